@@ -188,9 +188,13 @@ ahb_hwdata[31:0], ahb_hready (in), ahb_hreadyout, ahb_hrdata[31:0] and ahb_hresp
 (out). ahb_hburst and ahb_hprot are ignored.
 
 An address phase is taken at a rising edge of fab_clk with ahb_hsel = 1,
-ahb_htrans[1] = 1 and ahb_hready = 1. An OKAY transfer has no wait state. The
-slave answers ERROR, in the usual two cycles (ahb_hreadyout = 0 with
-ahb_hresp = 1, then ahb_hreadyout = 1 with ahb_hresp = 1), for:
+ahb_htrans[1] = 1 and ahb_hready = 1. Reads and most writes complete with no
+wait state. A write to CTRL, TONE_COUNT, COEF_ADDR or COEF_CMD takes exactly one
+wait state (ahb_hreadyout = 0, ahb_hresp = 0 in the first data-phase cycle),
+because its response depends on ahb_hwdata, which arrives 11 ns into a 20 ns
+cycle and leaves no time to drive ahb_hresp in the same cycle. The slave
+answers ERROR, in the usual two cycles (ahb_hreadyout = 0 with ahb_hresp = 1,
+then ahb_hreadyout = 1 with ahb_hresp = 1), for:
 
 - an address that is not in the register map, or not word aligned;
 - ahb_hsize other than 3'b010 (32 bits);
@@ -202,7 +206,8 @@ ahb_hresp = 1, then ahb_hreadyout = 1 with ahb_hresp = 1), for:
   1;
 - an address phase taken while the slave is in reset (below).
 
-A write that ends with ERROR changes no register. A read returns the register's
+A write that ends with ERROR changes no register, so a CTRL write that sets
+clear while a command is busy also leaves precode_en and update_en unchanged. A read returns the register's
 value in the data phase that follows the address phase, and reflects every write
 whose data phase has ended.
 
@@ -236,7 +241,9 @@ Scan
      - chain outputs; 0 in the RTL, where the chains do not exist yet
 
 Chains 0 to 6 are clocked by core_clk and chain 7 by fab_clk. While scan_en is
-1 both memory ports are disabled and clock gates pass the clock.
+1 both memory ports are disabled and clock gates pass the clock. With test_mode
+at 1 the reset synchronizers are bypassed, so core_rst_n and fab_rst_n must be
+held high while patterns are shifted.
 
 Number formats
 --------------
@@ -464,13 +471,20 @@ beat first.
        that tone reads it from memory
    * - err beat at a tone out of range, or with update_en = 0
      - accepted, counted in DROP_COUNTER, no effect
+   * - configuration write and command (two crossings)
+     - the order in which they take effect in the core is free; software that
+       needs an order waits for cfg_pending to clear before it issues the
+       command
+   * - indirect command whose COEF_ADDR tone is no longer below TONE_COUNT
+     - carried out on the word that COEF_ADDR names (the word address stays
+       below 504)
 
 Symbol reads have priority on the memories' read ports. The update engine and
 indirect reads use the cycles in which no symbol reads. A tone that is not
 precoded reads nothing and leaves its three cycles free. With every cycle taken
 by precoded symbols, the engine waits; in a G.fast symbol period of 1,562
 cycles with 336 precoded tones, 554 cycles are free, and each LMS beat needs
-three of them and about 12 cycles in all, so at least 46 beats are applied per
+three of them and about 12 cycles in all, so about 46 beats can be applied per
 symbol period.
 
 An applied LMS beat is visible to every symbol that is accepted after the

@@ -1,0 +1,26 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+signoff_sky130 = signoff/vpc_slice.toml
+signoff_ihp = signoff/vpc_slice_ihp.toml
+
+include flow/flow.mk
+-include flow/ihp/ihp.mk
+
+.PHONY: all bench bench-ihp model ci signoff
+
+all: place
+
+# rtl and testbench through the sign-off command
+bench:
+	signoff run $(signoff_sky130) --only lock,design,bench
+
+bench-ihp:
+	signoff run $(signoff_ihp) --only lock,design,bench
+
+# protocol models, outside ci
+model:
+	bash model/murphi/run.sh
+
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,190 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, before any
+design work, by working concrete cases through it step by step and recomputing
+its budgets. Each fault below was shown with a failing case, and the plan was
+fixed. A second review of the reset and command-crossing changes added cases A
+to D. Status reads covered only once the named test exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - Tones accepted three cycles apart at the full rate. A shared broadcast
+       register took the second tone's symbols while the first tone's stage 1
+       for k = 1 and 2 and its accumulator start still needed them.
+     - high
+     - Each lane loads its own operand register once per tone at edge 4 and
+       holds it for three cycles.
+     - test=workload, with distinct symbols in every tone
+     - open
+   * - 2
+     - Toggle crossings under a reset of one domain. After two configuration
+       writes a fabric reset gave the core no edge, so the core kept old
+       enables. A core reset after one indirect command reran the command on
+       release.
+     - high
+     - Four-phase level handshakes, each end reset by both resets. The whole
+       configuration is resent after either reset, with sym_in_ready and
+       err_ready low until it lands.
+     - model/murphi/vpc_crossing.m (ownership, data, order, deadlock),
+       test=core_reset, test=fab_reset, test=reset_sweep
+     - open
+   * - 3
+     - TONE_BASE and TONE_COUNT written 20 ns apart. The core sampled between
+       them while TONE_COUNT was still settling, so tones mapped wrongly and an
+       err beat could update the wrong tone.
+     - high
+     - The whole configuration is copied into a transfer register and sent as
+       one set only when no transfer is in flight, with a pending bit on the
+       fabric side.
+     - test=config, model/murphi/vpc_crossing.m (data)
+     - open
+   * - 4
+     - Core reset after the first write of a burst. Word k = 0 was new and
+       k = 1 and 2 old in every lane, and an asynchronous reset edge near clk0
+       could move addr0 or din0 inside the setup window.
+     - high
+     - Write-port registers without asynchronous reset. The write sequencer
+       sees the reset through a synchronizer and stops at a tone boundary, and
+       the minimum reset length covers the burst. The clear sweep stops the
+       same way.
+     - test=core_reset, with indirect read-back of the tone
+     - open
+   * - 5
+     - Two updates of one tone back to back. The second read k = 0 from memory
+       before the first had written it, losing the first update. A symbol that
+       chose the buffers at the last write could capture words of a later tone.
+     - high
+     - One request at a time, and the buffers are held until every symbol that
+       chose them has captured its words. The update rate is recomputed at 46
+       beats per symbol period at full load.
+     - model/murphi/vpc_update_pipe.m (data, order), test=hazard, test=workload
+     - open
+   * - 6
+     - An LMS beat read a word, an indirect write landed, and the LMS write then
+       overwrote it. A queued LMS write after a clear restored a non-zero
+       value.
+     - medium
+     - LMS beats, indirect accesses and the clear are served one at a time, in
+       the order accepted.
+     - test=indirect, model/murphi/vpc_update_pipe.m (order)
+     - open
+   * - 7
+     - A clear followed by a STATUS read in the next cycle returned a snapshot
+       from before the clear, with clear_busy at 0. core_in_reset could never
+       read 1.
+     - medium
+     - Busy and pending bits are set on the fabric side by the starting write
+       and cleared by its own acknowledge. core_in_reset comes from a
+       synchronizer on the fabric side.
+     - test=indirect, test=config, test=core_reset
+     - open
+   * - 8
+     - The read address of an odd tone was latched on both memories of a lane
+       while the engine wrote the even tone's word at the same address of the
+       even memory.
+     - medium
+     - csb1 is low only on the four memories of the tone's parity. The
+       testbench cannot watch the macros, so the case is covered through its
+       data checks and the model.
+     - model/murphi/vpc_update_pipe.m (ownership), test=hazard
+     - open
+   * - 9
+     - TONE_COUNT = 341 put a tone's k = 2 at word 512, which wrapped onto tone
+       0. With TONE_BASE = 1900, tone 100 wrapped to local tone 248 and was
+       precoded.
+     - medium
+     - TONE_COUNT above 336 is answered ERROR, the range test uses the
+       subtraction's borrow, and COEF_ADDR is checked the same way.
+     - test=range
+     - open
+   * - 10
+     - Flat synthesis merged the four lanes' equal address and operand
+       registers into one register driving columns up to 1.1 mm away.
+     - medium
+     - Synthesis keeps vpc_lane as a hierarchy of its own.
+     - scripts/check_floorplan (CI), one copy in every column
+     - open
+   * - 11
+     - 23,600 cells gave a core about 2,910 um wide, which left about 180 um
+       for all five channels, about 35 um each before the 10 um halos.
+     - high
+     - Edge channels 15 um and routing only, inner channels at least 45 um, so
+       the core is at least 2,897 um wide. COEF_BITS and the die follow from
+       the first synthesis, and the floorplan is redrawn if it does not fit.
+     - scripts/check_floorplan (CI)
+     - open
+   * - 12
+     - With the register slave, the crossings and the err registers in the
+       south strip, 400 to 450 nets crossed the south row's channels against
+       about 300 usable tracks.
+     - high
+     - These units sit at the south side of the band's centre, with the AHB
+       and err pins at the mouths of the inner channels next to the centre, so
+       only port nets cross.
+     - global-route congestion map of the first placement
+     - open
+   * - 13
+     - The cycle budget left out flop overhead and OCV. 13.333 - 0.4 - 0.65 -
+       0.45 leaves 11.8 ns, 11.2 ns with 5% OCV and about 10.7 ns across the
+       die, while multiplier stage 1 came to 8.8 to 11.4 ns.
+     - medium
+     - Budgets restated at 11.2 ns local and 10.7 ns across the die. Stage 1
+       uses radix-4 Booth or an earlier operand select, with the spare latency
+       cycle as the fallback.
+     - placed timing at ss_100C_1v60
+     - open
+   * - 14
+     - A 2,980 by 1,985 um core with a 10 um margin gave a 3,000 by 2,005 um
+       die, a ratio of 1.496.
+     - low
+     - The die is exactly 3:2 and the core is derived from it.
+     - scripts/check_floorplan (CI)
+     - open
+   * - A
+     - Core reset during symbol reads and a finishing write burst. With an
+       asynchronous reset on the read address, csb1 and the forward buffers, the
+       reset edge could change a read-port pin near clk1, and the burst wrote
+       cleared buffers (zero) into k = 1 and 2.
+     - high
+     - No asynchronous reset on the read-port address and csb1 registers or
+       the forward buffers. Reads stop through the synchronized core reset.
+     - test=core_reset, test=both_resets
+     - open
+   * - B
+     - Clear sent as a configuration bit. A configuration resent after a reset
+       repeated the clear and erased later writes, and an indirect write issued
+       after the clear could land before it.
+     - high
+     - The clear is a one-shot command on the command crossing, in order with
+       the indirect commands.
+     - test=indirect, test=reset_sweep, model/murphi/vpc_crossing.m (order)
+     - open
+   * - C
+     - Fabric reset during an indirect write. The payload registers were
+       cleared or reloaded while the core still sampled them, so a wrong word
+       was written.
+     - high
+     - Crossing payloads in registers without reset, loaded only when a
+       request starts and not reloaded until both ends are idle.
+     - test=fab_reset, test=reset_sweep, model/murphi/vpc_crossing.m (data)
+     - open
+   * - D
+     - AHB write in the first cycle after fab_rst_n rises. The slave's internal
+       reset was still asserted, ahb_hreadyout was high, and the write ended
+       OKAY without effect.
+     - medium
+     - ahb_hreadyout is low during the internal reset. An address phase taken
+       then is recorded in a flop that the reset does not clear and is answered
+       ERROR.
+     - test=fab_reset
+     - open

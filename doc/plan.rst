@@ -1,0 +1,673 @@
+Block plan
+==========
+
+vpc_slice takes one tone of four G.fast lines every three core_clk cycles and
+returns the precoded tone ten cycles later. Four lanes, one for each output
+line, work in lock step on the same tone. Each lane reads the tone's three
+coefficients from its own pair of 512x32 SRAMs, multiplies them with the other
+three lines' symbols and adds the products to its own line's symbol. An update
+engine rewrites the coefficients by read-modify-write through the memories'
+second port, and an AHB-Lite slave on fab_clk holds the configuration. What is
+seen at the ports and registers is defined in the Interface specification.
+
+The block is built flat on sky130hd and signed off at 75 MHz at ss_100C_1v60.
+The IHP SG13G2 build is synthesized from the same RTL with its own kit layer
+and serves as the reference, timed before layout only at slow_1p08V_125C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off configuration
+     - Kit
+     - Built
+     - Cell limit
+   * - signoff/vpc_slice.toml
+     - sky130hd
+     - RTL to GDS, signed off
+     - 70,000
+   * - signoff/vpc_slice_ihp.toml
+     - ihp-sg13g2
+     - synthesis only, reference
+     - 90,000
+
+The lanes are not hardened as blocks of their own. The symbol broadcast, the
+update engine and the read-slot schedule reach all four lanes in the same
+cycle, and a flat run of this size fits the machine. Placement guides keep each
+lane in its column instead.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - Function
+     - Region
+   * - vpc_ingress
+     - 1
+     - sym_in handshake, tone mapping and word address, three-cycle slot
+       sequencer, read-slot grant to the update engine, output-buffer credits
+     - west end of the band
+   * - vpc_lane
+     - 4 (u_lane0 to u_lane3)
+     - coefficient capture from memory or forward buffers, operand register,
+       complex multiply, accumulator, round and saturate
+     - column j
+   * - vpc_lms
+     - 4, one in each lane
+     - old-value capture, LMS arithmetic, forward buffers, write register
+     - column j
+   * - vpc_coef_ram
+     - 8 (u_ram_even, u_ram_odd in each lane)
+     - kit layer, 512x32 with one read port and one write port
+     - macro rows
+   * - vpc_update
+     - 1
+     - err handshake, request sequencing, hazard and forward control, clear,
+       indirect access
+     - south side of the band's centre
+   * - vpc_egress
+     - 1
+     - output buffer, sym_out handshake, credit return
+     - east end of the band
+   * - vpc_regs
+     - 1
+     - AHB-Lite slave and registers (fab_clk)
+     - south side of the band's centre
+   * - vpc_cdc
+     - 1
+     - configuration, command and status crossings
+     - south side of the band's centre
+   * - vpc_clock_gate, vpc_sync, vpc_reset_sync
+     - many
+     - clock gate with test enable, two-flop synchronizer, reset synchronizer
+     - beside their users
+
+All kit-specific cells sit behind the wrappers in rtl/kit/sky130/ and
+rtl/kit/ihp/, and the rest of the RTL is shared. The clock gate is
+sky130_fd_sc_hd__sdlclkp_4 on sky130 and sg13g2_slgcp_1 on IHP, with its test
+enable driven by scan_en. Synthesis keeps vpc_lane as a hierarchy of its own.
+Flat synthesis would merge the four lanes' equal address and operand registers
+into one register driving all four columns, up to 1.1 mm away.
+
+Pipeline
+--------
+
+Edges are counted so that the input beat is transferred at edge 1 and its output
+beat at edge 11, ten cycles later. Symbol reads of one tone fill three
+consecutive read slots, so at the full rate of one tone every three cycles the
+read ports are busy in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 1
+     - input register at the west edge
+   * - 2
+     - word address of k = 0 in each lane's address register
+   * - 3, 4, 5
+     - memories latch the addresses of k = 0, 1, 2
+   * - 4
+     - the tone's four symbols in each lane's operand register
+   * - 4, 5, 6
+     - coefficient k captured in the lane (read data comes after the falling
+       edge)
+   * - 5, 6, 7
+     - multiplier stage 1, partial products reduced to carry-save for the real
+       and imaginary parts
+   * - 6, 7, 8
+     - multiplier stage 2, product register
+   * - 7, 8, 9
+     - accumulator adds product k, starting from x_j and the rounding constant
+   * - 10
+     - saturate into the output buffer at the east edge
+   * - 11
+     - output beat transferred (sym_out_ready high)
+
+The input register holds a tone for at least three cycles, because tones are at
+least three cycles apart. Each lane copies it into its own operand register
+once per tone, at edge 4, and that register feeds multiplier stage 1 for all
+three products and the accumulator's start. The next tone therefore never
+overwrites a tone in progress.
+
+The latency is 10 cycles against a bound of 11. The spare cycle is held back
+for a broadcast register across the macro field or an output register at the
+east edge, should placed timing need one. Using it would raise the latency
+fixed in the Interface specification to 11, so the specification would change
+with it. Update traffic never moves the latency, because symbol reads always
+win the read port.
+
+The output buffer in vpc_egress has six entries. vpc_ingress takes a credit for
+each accepted tone and gets it back when the tone leaves on sym_out, and it
+lowers sym_in_ready when no credit is left. A stalled sym_out stream therefore
+stops the input, never the pipeline, and there is no stall signal across the
+die. Six entries cover the four tones that can be in flight at the full rate
+(ten cycles at three cycles a tone) and the credit's return trip, so a receiver
+that keeps sym_out_ready high never slows the input.
+
+Memories and forwarding
+-----------------------
+
+Lane j's memories hold C_jk for its three other lines, k = 0, 1, 2 in increasing
+line order. Bit 0 of the local tone selects the even or the odd memory, and the
+word address is (local >> 1) * 3 + k. The 336 tones use 504 of the 512 words,
+and a tone's three words sit in one memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kit
+     - Macro
+     - Read port
+     - Write port
+   * - sky130
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - port 1 (csb1, addr1, dout1)
+     - port 0 (csb0 low, web0 low, wmask0 all ones)
+   * - IHP
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - port A
+     - port B, with A_DLY and B_DLY tied to 1 and BIST off
+
+Both kits return read data one cycle after the address edge. The sky130 macro
+drives dout1 only after the falling edge of clk1, which leaves half a period to
+the capture register. The wrapper holds both ports disabled while scan_en is 1.
+
+The read port belongs to the symbols. vpc_ingress decides one cycle ahead
+whether the next cycle carries a symbol read, and gives every other cycle to
+the update engine, which uses it for LMS reads and indirect reads. The four
+memories of the tone's parity read the same address in the same cycle, so one
+decision serves the whole slice. The other four keep csb1 high. Together with
+the write rule below, this keeps a read and a write of one word out of any
+single cycle, a case that neither kit's macro defines. The write port belongs
+to the update engine, which uses it for LMS writes, indirect writes and the
+clear sweep.
+
+A symbol uses either all the old or all the new coefficients of its tone, in
+all four lanes. It decides once, at its first read slot, whether its three
+words come from the memories or from the forward buffers, and the decision
+holds for every lane. The engine starts no write to a tone while a symbol of
+that tone reads it from the memories. It keeps the forward buffers from the
+moment the new words are computed until the last write is done and every
+symbol that chose the buffers has captured its three words.
+
+Update engine
+-------------
+
+vpc_update serves one request at a time, in the order accepted: an LMS beat, an
+indirect read, an indirect write or the clear sweep. It takes the next request
+only when the last has written all its words and released its buffers, so two
+requests never overlap on a tone. An err beat and a command that arrive in the
+same cycle are taken with the err beat first.
+
+An LMS beat runs in this order:
+
+1. The beat waits in the engine's input register, with err_ready low, until the
+   engine is free. A beat out of range or with update_en at 0 is counted and
+   dropped here.
+2. The engine reads k = 0, 1, 2 of the tone in three free read slots. Each
+   lane's vpc_lms captures its old words.
+3. vpc_lms computes all twelve new words (three in each lane) and loads them
+   into the forward buffers before any write starts.
+4. The three words are written in three cycles on port 0, once no symbol of
+   the tone is reading the memories.
+5. The buffers are released when the last write is done and every symbol that
+   chose them has captured its words.
+
+A beat takes three free read slots and about 12 cycles in all. At full load a
+symbol period of 1,562 cycles carries 336 precoded tones in 336 x 3 = 1,008
+cycles and leaves 554 free cycles, which serve 554 / 12 = 46 beats. The 336
+beats of one sync symbol are therefore applied within eight symbol periods,
+well inside one superframe.
+
+An indirect read takes one free read slot and returns the word to the command
+crossing. An indirect write takes one write cycle. The clear sweep writes zero
+to one address of all eight memories per cycle, about 520 cycles in all, and
+the lanes apply zero coefficients while it runs. Indirect writes and the clear
+queue behind an LMS beat in progress and are applied after it, so none is lost.
+
+Register interface and crossings
+--------------------------------
+
+vpc_regs decodes ahb_haddr[11:0]. Reads and most writes complete with no wait
+state. A write whose response depends on the written value takes one wait
+state, because ahb_hwdata arrives 11 ns into the 20 ns cycle and leaves no time
+to decide ahb_hresp in the same cycle. The map, the error responses and the
+STATUS bits are defined in the Interface specification. The busy and pending bits are set in the fabric domain by the
+write that starts a transfer and cleared by its own acknowledge, so a STATUS
+read in the next cycle never sees a stale idle.
+
+Every crossing is a four-phase request and acknowledge handshake with levels,
+through vpc_sync. Its payload is held stable from request to acknowledge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Direction
+     - Payload
+   * - configuration
+     - fab_clk to core_clk
+     - precode_en, update_en, STEP, TONE_BASE, TONE_COUNT (30 bits)
+   * - command
+     - fab_clk to core_clk, completion back
+     - operation, lane, local tone, k, write data (47 bits), read data and
+       error status back
+   * - status
+     - core_clk to fab_clk
+     - tone, update and drop counters (96 bits)
+   * - resets
+     - both ways
+     - each domain's reset, synchronized into the other
+
+The configuration registers are written on the fabric side as usual. When no
+transfer is in flight, the whole set is copied into a transfer register and
+sent as one message, so TONE_BASE and TONE_COUNT always change together and the
+core never samples a changing bus. The core applies a set between tones.
+
+The clear is a one-shot command on the command crossing. It is not part of the
+configuration set, so a resent configuration can never repeat it and it stays
+in order with the indirect commands around it. The payload of every crossing
+is held in registers without reset, loaded only when a request starts and not
+reloaded until both ends of the handshake are idle.
+
+Every path into a synchronizer or a held payload is constrained by
+set_max_delay -ignore_clock_latency of at most 13.333 ns with set_false_path
+-hold. A payload bit then settles within one core_clk period, before the
+request that it travels with can pass two synchronizer stages. There are no
+clock groups.
+
+Resets
+------
+
+core_rst_n and fab_rst_n are asserted asynchronously and released through
+vpc_reset_sync in their own domains. Each side of every handshake is reset by
+its own reset and by the other side's reset synchronized into its domain, so a
+reset of either domain returns both ends to idle together and no transfer is
+repeated or invented. The outcome of each reset is given in the Interface
+specification.
+
+The memories are stopped without any asynchronous edge reaching their pins.
+The write-port address, data and enable registers, the read-port address and
+csb1 registers and the forward buffers have no asynchronous reset. An
+asynchronous reset there could move a macro pin inside its setup window, or
+clear the buffers from which a started write burst is still being written. The
+write sequencer sees the core reset through a synchronizer and stops at a tone
+boundary, after a started burst of three writes, and an interrupted clear sweep
+stops the same way. Reads stop through the same synchronized reset.
+
+The minimum reset length of 16 fab_clk cycles (320 ns, 24 core_clk cycles)
+covers the longest case with margin. Take a core reset during a write burst
+with a command in flight. The write sequencer needs three core_clk cycles to
+see the reset and three more to finish the burst (80 ns). The fabric side needs
+up to three fab_clk cycles to see the reset, and a request or acknowledge level
+still inside a synchronizer needs up to three more to flush (120 ns). The two
+run in parallel, so about 120 ns is needed against 320 ns.
+
+The slave's internal reset holds ahb_hreadyout low. An address phase taken in
+that time is recorded in a flop that the reset does not clear and is answered
+with ERROR afterwards, so a write in the first cycles after fab_rst_n rises is
+never lost with OKAY.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - core_clk
+     - 13.333 ns (75 MHz)
+     - 40 ns
+     - 0.4 ns
+     - 0.05 ns
+   * - fab_clk
+     - 20 ns (50 MHz)
+     - 40 ns
+     - 0.6 ns
+     - 0.05 ns
+
+The two clocks are asynchronous in both modes. In func, scan_en and test_mode
+are held at 0 by case analysis, and in shift both are 1. Timing is signed off
+at ss_100C_1v60 with maximum RC, tt_025C_1v80, and ff_n40C_1v95 with minimum RC,
+where hold is closed too. Every corner carries 5% OCV, and the SRAM carries 10%
+because its only Liberty view is typical.
+
+Floorplan
+---------
+
+The eight macros stand in two rows of four, and lane j owns column j, with
+u_ram_even in the south row and u_ram_odd in the north row. The south row is
+placed R0 and the north row MX, so the read-port pins (dout1, clk1 and
+addr1[1:0] on the macro's top edge) face the band between the rows. Only R0 and
+MX are used, so the macros' met4 supply stripes stay vertical under the met5
+straps.
+
+The macro has pins on all four edges, and met1 to met4 are blocked over it.
+Every net between the band and a macro's far side therefore runs in a channel,
+and every macro has a channel on each side, five across the core. The two edge
+channels carry only the ten or so pins of one macro side. They are 15 um wide,
+routing only, with a placement blockage. The three inner channels share the
+rest of the width, are at least 45 um wide and hold no cells except buffers in
+their mouths. Each macro has a 10 um halo, and soft blockages keep the placer
+out of the channel mouths. The minimum core width follows:
+
+.. code-block:: text
+
+   4 x 683.1 + 2 x 15 + 3 x 45 = 2,897.4 um
+
+The outline comes from the utilization rule. Utilization is the standard-cell
+area S of the netlist that enters floorplanning plus the macro area, over the
+core area. The die is exactly 3:2 with the long side east-west, and the core is
+the die less 10 um on every side.
+
+.. code-block:: text
+
+   macro area   M = 8 x 683.1 x 416.5 um     = 2.2761 mm2
+   core area    A = (S + M) / 0.45
+   die 3:2      W + 20 = 1.5 (H + 20), so W = 1.5 H + 10
+   core         1.5 H^2 + 10 H = A
+   inner channels   (W - 2,762.4) / 3
+
+The minimum width of 2,897.4 um needs H = 1,924.9 um, A = 5.577 mm2 and
+therefore S of at least 0.234 mm2, about 21,200 cells at 11 um2 each. If the
+first synthesis gives less, the floorplan is redrawn before the die is fixed.
+The outline is fixed at RTL freeze from the measured S. The planned values are
+in Planned figures.
+
+The band between the rows is as tall as the lanes need, and the rest of the
+height goes to the strips between the macro rows and the core edges. The band
+holds vpc_ingress at its west end, each lane under its column, and vpc_egress at
+the east end. A lane keeps its capture registers along the two read-port edges
+and its multipliers and accumulator between them. vpc_update, vpc_regs, vpc_cdc
+and the err input registers sit at the south side of the band's centre. Each
+macro's write-port registers stand in the strip beside its write pins.
+
+Apart from the macros' own nets, only port nets cross the south row. About 200
+write-port and far-side address nets and about 130 port nets (err, AHB, clocks
+and resets) share its three inner channels. A 45 um channel offers about 97 vertical tracks
+on met2 and 48 on met4, so the three carry these nets on about 76% of their
+vertical tracks at the minimum width and less at the planned width. The
+global-route congestion map of the first placement confirms it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Position
+   * - sym_in_*
+     - west
+     - within the band's height
+   * - sym_out_*
+     - east
+     - within the band's height
+   * - err_*, ahb_*
+     - south
+     - at the mouths of the inner channels next to the centre
+   * - core_clk, fab_clk, core_rst_n, fab_rst_n
+     - south
+     - centre
+   * - scan_en, test_mode, scan_in[7:0], scan_out[7:0]
+     - north
+     - spread along the edge
+
+The pins are placed by script. The err and AHB pins are about 0.8 mm from their
+registers, which is within the port budgets.
+
+Power grid
+----------
+
+The grid has met1 rails, met4 vertical straps over the standard-cell areas and
+met5 horizontal straps over the whole core, macros included. The met5 straps
+join the macros' met4 vccd1 and vssd1 stripes to VDD and VSS. The grid is fed
+at the ends of the met5 straps on the west and east edges, and the static drop
+must stay within 2% on each rail (36 mV at 1.80 V) with 8 mW in each SRAM.
+
+The met5 run to the middle of the die dominates the drop. A strap of width w,
+fed at both ends and loaded evenly along the core width W, drops I_s R / 8 at
+its centre. With N = H / p straps of a net at pitch p sharing the current I:
+
+.. code-block:: text
+
+   drop = I x R_sq(met5) x W x p / (8 x w x H)
+   R_sq(met5) = 0.0285 ohm/sq
+   I = (8 x 8 mW + logic power) / 1.80 V
+
+Most of the 36 mV goes to the met5 run and the rest to the via stacks, met4 and
+the met1 rails. The pitch also puts at least two straps of each net across
+every macro (416.5 um tall). The static IR analysis fixes the width and pitch,
+which stand in Planned figures.
+
+Clock structure
+---------------
+
+core_clk enters at the south centre and fab_clk beside it. core_clk runs up the
+centre channel into the band and along it to the lanes, the memories and the
+strips. The memories' clk1 pins are balanced with the lane capture registers
+that they feed, because the read data has only half a period. The write
+registers in the strips are balanced with the clk0 pins beside them. fab_clk has
+a small tree of its own at the south side of the band's centre.
+
+Clock gates serve each lane's pipeline (enabled from its valid bits), the update
+datapath, the output buffer entries and the register banks. The skew between
+gated and free branches is part of the cross-die budget below.
+
+Scan
+----
+
+Full scan uses mux-D flip-flops, which replace the functional flops after
+synthesis and are stitched in placement order. There are eight chains. Chains 0
+to 6 are on core_clk and balanced, and chain 7 holds every fab_clk flop. No
+chain crosses a domain, so no lockup latch is needed, and no chain ends on a
+synchronizer's first stage. In test mode the reset ports reach the flops
+directly, past the reset synchronizers. scan_in and scan_out stand in the RTL,
+the outputs tied low there, and the chains are inserted later. A scan shift
+simulation of the final netlist passes a pattern through every chain.
+
+Timing budgets
+--------------
+
+A path inside a lane gets the core_clk period less uncertainty, a mux-D flop's
+clock-to-output (about 0.65 ns) and setup (about 0.45 ns) at the slow corner,
+and 5% OCV:
+
+.. code-block:: text
+
+   (13.333 - 0.4 - 0.65 - 0.45) x 0.95 = 11.2 ns
+
+A path across the die also loses clock OCV on the unshared branches of the tree
+(about 0.2 ns) and the skew between gated and free branches (about 0.3 ns),
+leaving about 10.7 ns.
+
+The read data has half a period, from the falling edge of clk1 to the next
+rising edge at the capture register. The memory's clk1 to dout1 delay is 0.53 ns
+at most in its typical view, taken as 0.58 ns with the 10% derate. The figures
+in this table rest on that view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read-data path item
+     - ns
+   * - half period
+     - 6.667
+   * - setup uncertainty
+     - -0.40
+   * - clk1 to dout1, typical view and 10% derate
+     - -0.58
+   * - pin buffer and up to 500 um of wire
+     - -1.00
+   * - even, odd and forward select (two mux levels)
+     - -1.20
+   * - capture flop setup
+     - -0.45
+   * - 5% OCV on the data path
+     - -0.16
+   * - slack by hand (estimate)
+     - 2.88
+
+Because the macro is modelled at typical only, at least 1.5 ns of this slack
+must remain after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - input register to each lane's address register (subtract, shift-add,
+       compare, slot select, up to 2.7 mm)
+     - 10 ns
+   * - multiplier stage 1 (operand select, partial products, 28 rows to
+       carry-save)
+     - 8.8 to 11.4 ns by hand against 11.2 ns
+   * - accumulator loop, local to the lane
+     - 8 ns
+   * - saturate to the east output buffer, up to 2.6 mm from lane 0
+     - 6 ns by hand, 10.7 ns allowed
+   * - port registers
+     - within 1 mm of their pins
+
+Multiplier stage 1 is the tightest path. The lanes use radix-4 Booth recoding
+(15 rows, six levels of reduction) or move the operand select ahead of a
+register, and the spare latency cycle is the fallback.
+
+Size
+----
+
+The applied coefficient width COEF_BITS sets most of the area and changes
+neither throughput nor latency. It may lie between 12 and 16. The first
+synthesis records the cell counts at 14 and at 16, and COEF_BITS is the value
+whose count is nearest 35,000. The estimate below is made at 14. Wider
+multipliers bring it to about 26,000 cells at 16, the largest count in the range
+and still below 35,000, so the Interface specification sets COEF_BITS to 16. No
+logic is added to reach a size. The units add up to the counts in Planned
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells at COEF_BITS = 14 (estimate)
+   * - four lanes (multipliers, accumulator, registers)
+     - 17,000
+   * - four vpc_lms
+     - 1,600
+   * - vpc_ingress
+     - 1,200
+   * - vpc_egress
+     - 1,500
+   * - vpc_update
+     - 800
+   * - vpc_regs and vpc_cdc
+     - 1,500
+
+Planned figures
+---------------
+
+Each value here depends on a run that has not been made yet. The rule stays
+fixed, and the value is replaced from the run. Status is planned until then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rule
+     - Value
+     - Status
+   * - cells at COEF_BITS = 14
+     - first synthesis
+     - 23,600
+     - planned
+   * - cells at COEF_BITS = 16
+     - first synthesis
+     - 26,000
+     - planned
+   * - COEF_BITS
+     - count nearest 35,000, within 12 to 16
+     - 16
+     - planned
+   * - standard-cell area S
+     - first synthesis (11 um2 a cell)
+     - 0.286 mm2
+     - planned
+   * - core area A
+     - (S + 2.2761 mm2) / 0.45
+     - 5.694 mm2
+     - planned
+   * - core W x H
+     - W = 1.5 H + 10, W x H = A
+     - 2,927 x 1,945 um
+     - planned
+   * - die
+     - core plus 10 um on every side
+     - 2,947 x 1,965 um
+     - planned
+   * - inner channel width
+     - (W - 2,762.4) / 3, at least 45 um
+     - 55 um
+     - planned
+   * - band height
+     - as tall as the lanes need
+     - 400 um
+     - planned
+   * - strip height
+     - (H - 833 - band) / 2
+     - 356 um
+     - planned
+   * - logic power at tt_025C_1v80
+     - workload run
+     - 30 mW
+     - planned
+   * - supply current I
+     - (64 mW + logic power) / 1.80 V
+     - 52 mA
+     - planned
+   * - met5 straps
+     - static IR analysis
+     - 3.2 um wide, 180 um pitch for each net
+     - planned
+   * - met4 straps
+     - static IR analysis
+     - 1.6 um wide, 150 um pitch for each net
+     - planned
+   * - met5 drop
+     - formula in Power grid
+     - 16 mV
+     - planned
+   * - static drop, each rail
+     - static IR analysis, limit 36 mV
+     - about 18 mV
+     - planned
+   * - flops in chains 0 to 6
+     - scan insertion
+     - about 630 each
+     - planned
+   * - flops in chain 7
+     - scan insertion
+     - about 300
+     - planned
+   * - read-data slack after placement
+     - placed timing at ss_100C_1v60, at least 1.5 ns
+     - 2.88 ns by hand
+     - estimate
+
+Verification
+------------
+
+The update pipeline and the command and configuration crossings are
+model-checked in Murphi (model/murphi/vpc_update_pipe.m and
+model/murphi/vpc_crossing.m) for ownership, data, order and deadlock, and every
+counterexample becomes a testbench case. The testbench is written from the
+Interface specification alone and prints FIGURE tone_cycles,
+FIGURE latency_max_cycles and FIGURE latency_min_cycles. A symbol that uses a
+mix of old and new coefficients fails it. The cases that the design review
+raised and the run that covers each are listed in Design review.

@@ -1,0 +1,63 @@
+flow_root := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+flow_build ?= $(flow_root)/build/flow
+flow_scripts = $(flow_root)/flow/sky130
+
+COEF_BITS ?=
+FLOW_VARIANT ?= $(if $(COEF_BITS),coef$(COEF_BITS),base)
+
+orfs_work = $(flow_build)/orfs
+orfs_results = $(orfs_work)/results/sky130hd/vpc_slice/$(FLOW_VARIANT)
+netlist = $(orfs_results)/1_2_yosys.v
+stages = $(flow_build)/$(FLOW_VARIANT)
+platform_ready = $(flow_build)/platform/sky130hd/config.mk
+
+# synthesis maps against the slow corner, where the clock is judged
+orfs = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(flow_root)/flow/sky130/config.mk WORK_HOME=$(orfs_work) \
+	FLOW_VARIANT=$(FLOW_VARIANT) flow_build=$(flow_build) \
+	LIB_FILES="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(flow_build)/platform/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" \
+	$(if $(COEF_BITS),VERILOG_TOP_PARAMS="COEF_BITS $(COEF_BITS)") \
+	$(if $(RTL_FILES),VERILOG_FILES="$(RTL_FILES)")
+
+openroad_stage = env VPC_PLATFORM=$(flow_build)/platform VPC_NETLIST=$(netlist) VPC_STAGES=$(stages) \
+	VPC_SDC=$(flow_root)/constraints/vpc_slice.func.sdc QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -threads 4 -exit
+
+.PHONY: platform synth floorplan place ci-place check-floorplan $(floorplan_stages) $(place_stages)
+
+platform: $(platform_ready)
+$(platform_ready): $(flow_root)/scripts/make_platform.sh
+	$(flow_root)/scripts/make_platform.sh $(flow_build)/platform
+
+synth: $(platform_ready)
+	$(orfs) $(netlist)
+	@mkdir -p $(stages)/reports
+	grep -A3 -E "Chip area|cells$$" $(orfs_work)/reports/sky130hd/vpc_slice/$(FLOW_VARIANT)/synth_stat.txt | head -20
+
+# floorplan stages, each from the database of the one before
+floorplan_stages = 2_1_floorplan 2_2_macros 2_3_pins 2_4_taps 2_5_scan 2_6_pdn
+place_stages = 3_1_global 3_2_stitch 3_3_repair 3_4_detailed
+
+$(stages)/2_1_floorplan.odb: $(netlist) $(flow_scripts)/2_1_floorplan.tcl
+$(stages)/2_2_macros.odb: $(stages)/2_1_floorplan.odb $(flow_scripts)/2_2_macros.tcl
+$(stages)/2_3_pins.odb: $(stages)/2_2_macros.odb $(flow_scripts)/2_3_pins.tcl
+$(stages)/2_4_taps.odb: $(stages)/2_3_pins.odb $(flow_scripts)/2_4_taps.tcl
+$(stages)/2_5_scan.odb: $(stages)/2_4_taps.odb $(flow_scripts)/2_5_scan.tcl
+$(stages)/2_6_pdn.odb: $(stages)/2_5_scan.odb $(flow_scripts)/2_6_pdn.tcl
+$(stages)/3_1_global.odb: $(stages)/2_6_pdn.odb $(flow_scripts)/3_1_global.tcl
+$(stages)/3_2_stitch.odb: $(stages)/3_1_global.odb $(flow_scripts)/3_2_stitch.tcl
+$(stages)/3_3_repair.odb: $(stages)/3_2_stitch.odb $(flow_scripts)/3_3_repair.tcl
+$(stages)/3_4_detailed.odb: $(stages)/3_3_repair.odb $(flow_scripts)/3_4_detailed.tcl
+
+$(stages)/%.odb:
+	@mkdir -p $(stages)/logs $(stages)/reports
+	$(openroad_stage) $(flow_scripts)/$*.tcl > $(stages)/logs/$*.log 2>&1 || (tail -40 $(stages)/logs/$*.log; exit 1)
+	@grep -h "^stage" $(stages)/logs/$*.log || true
+
+$(floorplan_stages) $(place_stages): %: $(stages)/%.odb
+
+floorplan: $(stages)/2_6_pdn.odb
+
+place: $(stages)/3_4_detailed.odb
+	$(openroad_stage) $(flow_scripts)/report_place.tcl > $(stages)/logs/report_place.log 2>&1 || (tail -40 $(stages)/logs/report_place.log; exit 1)
+	cat $(stages)/reports/place_summary.txt

@@ -1,0 +1,128 @@
+module vpc_lms #(
+  parameter int LANE = 0
+) (
+  input  logic        clk,
+  input  logic        scan_en,
+
+  input  logic [31:0] ram_even_data,
+  input  logic [31:0] ram_odd_data,
+  input  logic        capture_even,
+  input  logic        capture_odd,
+  input  logic [2:0]  load_word,
+  input  logic        apply,
+  input  logic        replace,
+  input  logic [2:0]  replace_word,
+  input  logic [31:0] replace_data,
+  input  logic        error_re,
+  input  logic        error_im,
+  input  logic        error_valid,
+  input  logic [3:0]  pilot_re,
+  input  logic [3:0]  pilot_im,
+  input  logic [7:0]  step,
+
+  input  logic [2:0]  forward_select,
+  output logic [31:0] forward_data,
+  output logic [31:0] read_result,
+
+  input  logic [2:0]  write_word,
+  input  logic [8:0]  write_address,
+  input  logic        write_even,
+  input  logic        write_odd,
+  input  logic        write_zero,
+  output logic        ram_write_even,
+  output logic        ram_write_odd,
+  output logic [8:0]  ram_write_address,
+  output logic [31:0] ram_write_data
+);
+
+  // old value from the late read data
+  logic        capture_clk;
+  logic [31:0] coefficient;
+
+  vpc_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_even | capture_odd),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    coefficient <= ({32{capture_even}} & ram_even_data) | ({32{capture_odd}} & ram_odd_data);
+  end
+
+  // pilot of the line that the loaded word multiplies
+  logic word_pilot_re;
+  logic word_pilot_im;
+
+  always_comb begin
+    word_pilot_re = 1'b0;
+    word_pilot_im = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      word_pilot_re = word_pilot_re | (load_word[k] & pilot_re[(k < LANE) ? k : k + 1]);
+      word_pilot_im = word_pilot_im | (load_word[k] & pilot_im[(k < LANE) ? k : k + 1]);
+    end
+  end
+
+  // d = s * conj(p), each part +2, 0 or -2
+  logic update;
+  logic re_plus;
+  logic re_minus;
+  logic im_plus;
+  logic im_minus;
+
+  assign update = apply & error_valid;
+  assign re_plus = update & (error_re == word_pilot_re) & (error_im == word_pilot_im);
+  assign re_minus = update & (error_re != word_pilot_re) & (error_im != word_pilot_im);
+  assign im_plus = update & (error_im == word_pilot_re) & (error_re != word_pilot_im);
+  assign im_minus = update & (error_im != word_pilot_re) & (error_re == word_pilot_im);
+
+  // c - step * d, saturated to 16 bits
+  logic signed [16:0] delta;
+  logic signed [16:0] sum_re;
+  logic signed [16:0] sum_im;
+  logic [15:0]        new_re;
+  logic [15:0]        new_im;
+
+  assign delta = {8'd0, step, 1'b0};
+  assign sum_re = 17'($signed(coefficient[31:16])) + (re_minus ? delta : 17'd0) - (re_plus ? delta : 17'd0);
+  assign sum_im = 17'($signed(coefficient[15:0])) + (im_minus ? delta : 17'd0) - (im_plus ? delta : 17'd0);
+  assign new_re = (sum_re[16] == sum_re[15]) ? sum_re[15:0] : {sum_re[16], {15{~sum_re[16]}}};
+  assign new_im = (sum_im[16] == sum_im[15]) ? sum_im[15:0] : {sum_im[16], {15{~sum_im[16]}}};
+
+  // forward buffers, one gated clock per word
+  logic [2:0][31:0] buffer;
+
+  for (genvar k = 0; k < 3; k++) begin : g_word
+    logic        word_clk;
+    logic [31:0] word;
+
+    vpc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load_word[k]),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (replace & replace_word[k]) begin
+        word <= replace_data;
+      end else begin
+        word <= {new_re, new_im};
+      end
+    end
+
+    assign buffer[k] = word;
+  end
+
+  assign forward_data = ({32{forward_select[0]}} & buffer[0]) | ({32{forward_select[1]}} & buffer[1]) | ({32{forward_select[2]}} & buffer[2]);
+  assign read_result = buffer[0];
+
+  // write port registers, no reset
+  always_ff @(posedge clk) begin
+    ram_write_even <= (|write_word) & write_even;
+    ram_write_odd <= (|write_word) & write_odd;
+    ram_write_address <= write_address;
+    ram_write_data <= {32{~write_zero}} & (({32{write_word[0]}} & buffer[0]) | ({32{write_word[1]}} & buffer[1]) | ({32{write_word[2]}} & buffer[2]));
+  end
+
+endmodule

@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+logs=build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
+
+# each step runs in the background and leaves its exit code beside its log
+step() {
+  local name=$1
+  shift
+  ( "$@" >"$logs/$name.log" 2>&1; echo $? >"$logs/$name.rc" ) &
+}
+
+flow_then_checks() {
+  make ci-place || return 1
+  make check-floorplan || return 1
+  signoff run signoff/vpc_slice.toml --early "$(make -s print-placed-odb)"
+}
+
+ihp_then_early() {
+  make ihp-synth || return 1
+  signoff run signoff/vpc_slice_ihp.toml --early "$(make -s print-ihp-netlist)"
+}
+
+step bench_sky130 signoff run signoff/vpc_slice.toml --only lock,design,bench,mutants
+step bench_ihp signoff run signoff/vpc_slice_ihp.toml --only lock,design,bench
+step flow_sky130 flow_then_checks
+step flow_ihp ihp_then_early
+wait
+
+passed=0
+failed=0
+for rc_file in "$logs"/*.rc; do
+  name=$(basename "$rc_file" .rc)
+  if [ "$(cat "$rc_file")" = 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $name: $(tail -1 "$logs/$name.log")"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name"
+    tail -60 "$logs/$name.log"
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]
