@@ -1,5 +1,3 @@
-source /opt/signoff/sdc.tcl
-
 # clocks
 create_clock -name core_clk -period 13.333 [get_ports core_clk]
 create_clock -name fab_clk -period 20.0 [get_ports fab_clk]
@@ -7,20 +5,22 @@ set_clock_uncertainty -setup 0.4 [get_clocks core_clk]
 set_clock_uncertainty -setup 0.6 [get_clocks fab_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk fab_clk}]
 
-# functional mode
-# scan shift and the reset bypass are off, so scan paths and the port-to-flop reset paths are not timed here
+# scan enable and reset bypass
+# scan_en holds every scan mux on its functional input
 set_case_analysis 0 [get_ports scan_en]
+# test_mode is low, so the reset ports reach only their synchronizers
 set_case_analysis 0 [get_ports test_mode]
-
-# on-chip variation
-set_timing_derate -early -cell_delay -net_delay 0.95
-set_timing_derate -late -cell_delay -net_delay 1.05
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {core_clk fab_clk}]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
 
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set fabric [at_mean_arrival fab_clk]
 
@@ -53,7 +53,7 @@ set_input_delay {*}$fabric -min 0.0 $ahb_inputs
 set_output_delay {*}$fabric -max 11.0 $ahb_outputs
 set_output_delay {*}$fabric -min 0.0 $ahb_outputs
 
-# scan ports, half a period
+# scan chains, north edge
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core -max 6.667 $core_scan_in
@@ -66,19 +66,20 @@ set_output_delay {*}$fabric -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[7]}]
 
 # resets
-set_input_delay {*}$core -max 6.667 [get_ports core_rst_n]
-set_input_delay {*}$core -min 0.0 [get_ports core_rst_n]
-set_input_delay {*}$fabric -max 10.0 [get_ports fab_rst_n]
-set_input_delay {*}$fabric -min 0.0 [get_ports fab_rst_n]
-# both resets are asserted asynchronously and released through their own two-flop synchronizers,
-# so each port is bounded by one core period and has no hold check
+# both resets are asserted asynchronously and released through a two-flop synchronizer in their own domain,
+# so one core period bounds the ports
 set_max_delay 13.333 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
+# the reset ports are asynchronous and have no hold check
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 
 # clock-domain crossings
-# the clocks are asynchronous and every crossing is a level handshake into a two-flop synchronizer,
-# so each direction is bounded by one core period and has no hold check
+# core to fabric: every crossing is a level held from request to acknowledge into a two-flop synchronizer,
+# so one core period bounds the path
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+# core to fabric: the clocks are asynchronous, so a hold check has no meaning on the crossing
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
+# fabric to core: the configuration, command and status buses stay stable while their request is synchronized,
+# so one core period bounds the path
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+# fabric to core: the clocks are asynchronous, so a hold check has no meaning on the crossing
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]

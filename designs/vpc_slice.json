@@ -16,16 +16,39 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "fab_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "vpc_slice_tb",
-    "files": ["tb/vpc_slice_tb.sv"],
+    "files": [
+      "tb/vpc_tb_pkg.sv",
+      "tb/vpc_slice_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -43,9 +66,22 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/vpc_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/sky130/config.mk", "sdc": ["constraints/vpc_slice.func.sdc"]},
-  "goal": {"figure": "bench_tone_cycles", "claimed": 3.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/sky130/config.mk",
+    "sdc": [
+      "constraints/vpc_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tone_cycles",
+    "claimed": 3.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -266,7 +266,7 @@ Number formats
    * - STEP
      - 8-bit unsigned, in LSBs of the stored coefficient
 
-COEF_BITS is 16 in this design (see the plan for the choice). With
+COEF_BITS is 12 in this design (see the plan for the choice). With
 F = COEF_BITS - 1, each output part is computed exactly as
 
 .. code-block:: text

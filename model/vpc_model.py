@@ -7,7 +7,7 @@ gives the outcome of a sequence of transfers, not its timing.
 
 import sys
 
-COEF_BITS = 16
+COEF_BITS = 12
 FRAC = COEF_BITS - 1
 LINES = 4
 MAX_TONES = 336

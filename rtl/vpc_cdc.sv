@@ -54,11 +54,14 @@ module vpc_cdc (
 
   logic        core_alive;
   logic        fab_alive;
+  logic        fab_running;
+  logic        core_running;
 
-  logic        cfg_req;
   logic        cfg_send;
-  logic        cfg_ack_fab;
   logic        cfg_start;
+  logic        cfg_loaded;
+  logic        cfg_req;
+  logic        cfg_ack_fab;
   logic        cfg_hold_clk;
   logic [29:0] cfg_hold;
   logic        cfg_req_core;
@@ -66,21 +69,24 @@ module vpc_cdc (
   logic        cfg_land;
   logic        cfg_copy_clk;
 
+  logic        cmd_loaded;
   logic        cmd_req;
   logic        cmd_ack_fab;
   logic        cmd_hold_clk;
   logic [46:0] cmd_hold;
   logic        cmd_req_core;
-  logic        cmd_ack;
-  logic        cmd_live;
   logic        cmd_accept;
+  logic        cmd_live;
+  logic        cmd_ending;
+  logic        cmd_ack;
   logic        cmd_copy_clk;
   logic        read_load;
   logic        read_clk;
 
+  logic        status_start;
+  logic        status_loaded;
   logic        status_req;
   logic        status_ack_core;
-  logic        status_start;
   logic        status_hold_clk;
   logic [95:0] status_hold;
   logic        status_req_fab;
@@ -108,6 +114,26 @@ module vpc_cdc (
 
   assign core_in_reset = !core_alive;
 
+  // Every payload register is loaded one cycle before its request rises, and
+  // never while its own domain is in reset. A reset that meets the load edge
+  // therefore also stops the request, and the far side never samples a
+  // register that is being loaded or cleared.
+  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      fab_running <= 1'b0;
+    end else begin
+      fab_running <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_running <= 1'b0;
+    end else begin
+      core_running <= 1'b1;
+    end
+  end
+
   // configuration, fabric side
   vpc_sync u_cfg_ack_sync (
     .clk      (fab_clk),
@@ -116,27 +142,30 @@ module vpc_cdc (
     .sync_out (cfg_ack_fab)
   );
 
-  assign cfg_start = cfg_send & !cfg_req & !cfg_ack_fab & core_alive;
+  assign cfg_start = cfg_send & !cfg_loaded & !cfg_req & !cfg_ack_fab & core_alive & fab_running;
 
-  // cfg_send is set out of reset so the reset values go to the core unasked.
+  // cfg_send comes out of reset set, so the reset values go to the core unasked
   always_ff @(posedge fab_clk or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
-      cfg_req <= 1'b0;
       cfg_send <= 1'b1;
+      cfg_loaded <= 1'b0;
+      cfg_req <= 1'b0;
       config_pending <= 1'b0;
     end else begin
-      if (!core_alive) begin
-        cfg_req <= 1'b0;
-      end else if (cfg_start) begin
-        cfg_req <= 1'b1;
-      end else if (cfg_ack_fab) begin
-        cfg_req <= 1'b0;
-      end
-
       if (config_write | !core_alive) begin
         cfg_send <= 1'b1;
       end else if (cfg_start) begin
         cfg_send <= 1'b0;
+      end
+
+      cfg_loaded <= cfg_start;
+
+      if (!core_alive) begin
+        cfg_req <= 1'b0;
+      end else if (cfg_loaded) begin
+        cfg_req <= 1'b1;
+      end else if (cfg_ack_fab) begin
+        cfg_req <= 1'b0;
       end
 
       if (config_write) begin
@@ -206,29 +235,31 @@ module vpc_cdc (
     .sync_out (cmd_ack_fab)
   );
 
-  assign command_ready = !command_busy & !cmd_req & !cmd_ack_fab & core_alive;
-  assign command_fail = (cmd_req & !cmd_ack_fab & !core_alive) | (command_start & !core_alive);
+  assign command_ready = !command_busy & !cmd_loaded & !cmd_req & !cmd_ack_fab & core_alive;
+  assign command_fail = (cmd_loaded | (cmd_req & !cmd_ack_fab)) & !core_alive;
   assign read_done = cmd_req & cmd_ack_fab & (cmd_hold[46:45] == 2'd1);
 
   always_ff @(posedge fab_clk or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
+      cmd_loaded <= 1'b0;
       cmd_req <= 1'b0;
       command_busy <= 1'b0;
       clear_busy <= 1'b0;
     end else begin
+      cmd_loaded <= command_start;
+
       if (!core_alive) begin
         cmd_req <= 1'b0;
-      end else if (command_start) begin
+      end else if (cmd_loaded) begin
         cmd_req <= 1'b1;
       end else if (cmd_ack_fab) begin
         cmd_req <= 1'b0;
       end
 
-      // a start that meets a core reset fails at once
-      if (command_start & core_alive) begin
+      if (command_start) begin
         command_busy <= 1'b1;
         clear_busy <= command_op == 2'd3;
-      end else if (!core_alive | (!cmd_req & !cmd_ack_fab)) begin
+      end else if (!core_alive | (!cmd_loaded & !cmd_req & !cmd_ack_fab)) begin
         command_busy <= 1'b0;
         clear_busy <= 1'b0;
       end
@@ -254,7 +285,7 @@ module vpc_cdc (
     .sync_out (cmd_req_core)
   );
 
-  assign cmd_accept = cmd_req_core & !cmd_ack & !cmd_valid & fab_alive;
+  assign cmd_accept = cmd_req_core & !cmd_valid & !cmd_ending & !cmd_ack & fab_alive;
 
   // A command whose fabric side was reset still runs to its end, but it is
   // not acknowledged, so a request raised after that reset is never completed
@@ -263,6 +294,7 @@ module vpc_cdc (
     if (!core_rst_n) begin
       cmd_valid <= 1'b0;
       cmd_live <= 1'b0;
+      cmd_ending <= 1'b0;
       cmd_ack <= 1'b0;
     end else begin
       if (cmd_accept) begin
@@ -279,9 +311,11 @@ module vpc_cdc (
         cmd_live <= 1'b0;
       end
 
+      cmd_ending <= cmd_done & cmd_valid & cmd_live;
+
       if (!fab_alive) begin
         cmd_ack <= 1'b0;
-      end else if (cmd_done & cmd_valid & cmd_live) begin
+      end else if (cmd_ending) begin
         cmd_ack <= 1'b1;
       end else if (!cmd_req_core) begin
         cmd_ack <= 1'b0;
@@ -326,17 +360,22 @@ module vpc_cdc (
     .sync_out (status_ack_core)
   );
 
-  assign status_start = !status_req & !status_ack_core & fab_alive;
+  assign status_start = !status_loaded & !status_req & !status_ack_core & fab_alive & core_running;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      status_loaded <= 1'b0;
       status_req <= 1'b0;
-    end else if (!fab_alive) begin
-      status_req <= 1'b0;
-    end else if (status_start) begin
-      status_req <= 1'b1;
-    end else if (status_ack_core) begin
-      status_req <= 1'b0;
+    end else begin
+      status_loaded <= status_start;
+
+      if (!fab_alive) begin
+        status_req <= 1'b0;
+      end else if (status_loaded) begin
+        status_req <= 1'b1;
+      end else if (status_ack_core) begin
+        status_req <= 1'b0;
+      end
     end
   end
 
@@ -371,7 +410,7 @@ module vpc_cdc (
     end
   end
 
-  // The copies read 0 while the core is in reset, as the counters do.
+  // the copies read 0 while the core is in reset, as the counters do
   assign status_copy_enable = status_land | !core_alive;
 
   vpc_clock_gate u_status_copy_gate (

@@ -1,5 +1,5 @@
 module vpc_slice #(
-  parameter int COEF_BITS = 16
+  parameter int COEF_BITS = 12
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -151,7 +151,7 @@ module vpc_slice_tb;
   int      cfg_floor;
   config_t regs_cfg;
 
-  // coefficient versions of every local tone
+  // coefficient versions of every position tone
   coef_set_t   ver_set[MAX_TONES][$];
   logic [11:0] ver_known[MAX_TONES][$];
   int          ver_seq[MAX_TONES][$];
@@ -436,11 +436,11 @@ module vpc_slice_tb;
         unsettle(slot, ver_set[slot].size() - 2, $realtime + 1200 * core_period);
     end else if (cmd_active.kind == KIND_CLEAR) begin
       for (int slot = 0; slot < MAX_TONES; slot++) begin
-        int before = ver_set[slot].size() - 1;
+        int prior = ver_set[slot].size() - 1;
         slot_unsettled[slot] = 0;
         push_version(slot, '0, 12'hFFF, req_count);
         if (lossy)
-          unsettle(slot, before, $realtime + 1200 * core_period);
+          unsettle(slot, prior, $realtime + 1200 * core_period);
       end
       mut_cmd_edge = core_cycle + 1;
       mut_cmd_all = 1;
@@ -656,13 +656,13 @@ module vpc_slice_tb;
     int slot = -1;
     for (int cv = lo; cv <= hi; cv++) begin
       config_t cfg = cfg_list[cv];
-      int local = tone_local(beat[10:0], cfg.base, cfg.count);
-      if (cfg.update_en && local >= 0) begin
-        if (any_apply && (cfg.step != step || local != slot))
+      int position = tone_local(beat[10:0], cfg.base, cfg.count);
+      if (cfg.update_en && position >= 0) begin
+        if (any_apply && (cfg.step != step || position != slot))
           conflict = 1;
         any_apply = 1;
         step = cfg.step;
-        slot = local;
+        slot = position;
       end else begin
         any_drop = 1;
       end
@@ -728,8 +728,8 @@ module vpc_slice_tb;
     bit one_slot = 1;
     for (int cv = lo; cv <= hi; cv++) begin
       config_t cfg = cfg_list[cv];
-      int local = tone_local(record.tone, cfg.base, cfg.count);
-      if (!cfg.precode_en || local < 0) begin
+      int position = tone_local(record.tone, cfg.base, cfg.count);
+      if (!cfg.precode_en || position < 0) begin
         if (y == passthrough(record.data)) begin
           match_cfg.push_back(cv);
           match_slot.push_back(-1);
@@ -738,13 +738,13 @@ module vpc_slice_tb;
       end else begin
         int vlo;
         int vhi;
-        version_bounds(local, record.hi_seq, record.done_seq, vlo, vhi);
+        version_bounds(position, record.hi_seq, record.done_seq, vlo, vhi);
         for (int idx = vlo; idx <= vhi; idx++) begin
-          if (slot_unsettled[local] && !ver_possible[local][idx])
+          if (slot_unsettled[position] && !ver_possible[position][idx])
             continue;
-          if (set_matches(local, idx, record.data, y)) begin
+          if (set_matches(position, idx, record.data, y)) begin
             match_cfg.push_back(cv);
-            match_slot.push_back(local);
+            match_slot.push_back(position);
             match_idx.push_back(idx);
           end
         end
@@ -752,11 +752,11 @@ module vpc_slice_tb;
     end
     if (match_cfg.size() == 0) begin
       config_t cfg = cfg_list[hi];
-      int local = tone_local(record.tone, cfg.base, cfg.count);
-      logic [127:0] newest = (cfg.precode_en && local >= 0)
-                             ? precode(record.data, ver_set[local][$]) : passthrough(record.data);
+      int position = tone_local(record.tone, cfg.base, cfg.count);
+      logic [127:0] newest = (cfg.precode_en && position >= 0)
+                             ? precode(record.data, ver_set[position][$]) : passthrough(record.data);
       fail($sformatf("tone %0d accepted at core cycle %0d: sym_out_data %h matches no whole configuration and coefficient version; newest expected %h (precode_en %b, local %0d, %0d configurations, x %h)",
-                     record.tone, record.accept_cycle, y, newest, cfg.precode_en, local, hi - lo + 1,
+                     record.tone, record.accept_cycle, y, newest, cfg.precode_en, position, hi - lo + 1,
                      record.data));
       return;
     end
@@ -1053,7 +1053,7 @@ module vpc_slice_tb;
 
   function automatic bit counter_allowed(logic [31:0] value, real window_start, real window_end,
                                          ref real upper_time[$], ref longint upper_value[$],
-                                         ref real lower_time[$], ref longint lower_value[$], int slack);
+                                         ref real lower_time[$], ref longint lower_value[$], input int slack);
     longint upper = 0;
     longint lower = 0;
     for (int index = upper_time.size() - 1; index >= 0; index--)
@@ -1359,8 +1359,10 @@ module vpc_slice_tb;
     #(0.1);
     #(real'(random_range(0, 20000)) / 1000.0);
     forever begin
-      real low = FAB_HALF + real'(random_range(-40, 40)) / 1000.0;
-      real high = FAB_HALF + real'(random_range(-40, 40)) / 1000.0;
+      real low;
+      real high;
+      low = FAB_HALF + real'(random_range(-40, 40)) / 1000.0;
+      high = FAB_HALF + real'(random_range(-40, 40)) / 1000.0;
       next_fab_edge = $realtime + low;
       #(low - 0.5);
       fab_sample();
@@ -1541,7 +1543,13 @@ module vpc_slice_tb;
     request.idle_before = idle_before;
     request.seq_trans = random_range(0, 3) == 0;
     request.during_reset = during_reset;
-    master_queue.push_back(request);
+    if (!fab_rst_n && !during_reset) begin
+      result_done[request.id] = 1;
+      result_resp[request.id] = RESP_ABORTED;
+      result_data[request.id] = '0;
+    end else begin
+      master_queue.push_back(request);
+    end
     return request.id;
   endfunction
 
@@ -1588,7 +1596,7 @@ module vpc_slice_tb;
     int polls = 0;
     forever begin
       reg_read(REG_STATUS, status, resp);
-      if (resp == RESP_OKAY && !status[bit_index])
+      if (resp == RESP_ABORTED || (resp == RESP_OKAY && !status[bit_index]))
         break;
       polls++;
       if (polls > timeout)
@@ -1765,9 +1773,9 @@ module vpc_slice_tb;
     int mismatches = 0;
     load_cases("tonemap.hex", 4, count);
     for (int record = 0; record < count; record++) begin
-      int local = tone_local(11'(case_word(record, 4, 2)), 11'(case_word(record, 4, 0)),
+      int position = tone_local(11'(case_word(record, 4, 2)), 11'(case_word(record, 4, 0)),
                              9'(case_word(record, 4, 1)));
-      if (local != int'(case_word(record, 4, 3)))
+      if (position != int'(case_word(record, 4, 3)))
         mismatches++;
     end
     load_cases("lms.hex", 27, count);
@@ -1887,9 +1895,9 @@ module vpc_slice_tb;
     push_err(random_beat(tone_of(random_range(0, MAX_TONES / 2 - 1) * 2 + 1)), 0);
   endfunction
 
-  task automatic wait_err_taken(longint before, int timeout);
+  task automatic wait_err_taken(longint prior, int timeout);
     int waited = 0;
-    while (err_accepted_total == before) begin
+    while (err_accepted_total == prior) begin
       @(posedge core_clk);
       waited++;
       if (waited > timeout)
@@ -2119,7 +2127,7 @@ module vpc_slice_tb;
     logic [31:0] values[$];
     int slot;
     coef_set_t seen;
-    longint before;
+    longint prior;
     start_slice(1, 8'(random_range(1, 255)), 11'(random_range(0, 2047 - MAX_TONES)));
 
     // write and read back, corners first
@@ -2180,9 +2188,9 @@ module vpc_slice_tb;
     for (int index = 0; index < 300; index++)
       push_symbol(tone_of(random_range(0, MAX_TONES - 1)), random_symbol(), 0);
     wait_core(30);
-    before = err_accepted_total;
+    prior = err_accepted_total;
     push_err(random_beat(tone_of(slot)) | 32'h7800_0000, 0);
-    wait_err_taken(before, 200);
+    wait_err_taken(prior, 200);
     reg_write_status(REG_CTRL, {29'd0, 1'b1, regs_cfg.update_en, regs_cfg.precode_en}, resp, status);
     wait_command_done(3000);
     wait_streams_drained(4000);
@@ -2217,7 +2225,7 @@ module vpc_slice_tb;
     int slot;
     int clear_seq;
     int seeded[$];
-    longint before;
+    longint prior;
     start_slice(1, 8'(random_range(100, 255)), 11'(random_range(0, 2047 - MAX_TONES)));
     seed_slots(0, 48, 7, 1);
 
@@ -2244,9 +2252,9 @@ module vpc_slice_tb;
     // each cycle of an update's write burst
     slot = random_range(0, MAX_TONES / 2 - 1) * 2 + 1;
     for (int offset = 0; offset < 24; offset++) begin
-      before = err_accepted_total;
+      prior = err_accepted_total;
       push_err(random_beat(tone_of(slot)) | 32'h7800_0000, 0);
-      wait_err_taken(before, 200);
+      wait_err_taken(prior, 200);
       wait_core(offset);
       #(real'(random_range(0, 13000)) / 1000.0);
       core_reset_pulse(RESET_NS);
@@ -2329,7 +2337,7 @@ module vpc_slice_tb;
 
     // alone, in mid-traffic, with an address phase inside the reset or right after it
     for (int round = 0; round < 4; round++) begin
-      int inside = random_range(0, 1000);
+      int extra = random_range(0, 1000);
       push_traffic(150, 20, 2, 6, 0);
       fork
         background_ahb(1);
@@ -2349,7 +2357,7 @@ module vpc_slice_tb;
           void'(ahb_push(REG_STEP, 0, 0, 0, 3'd2, 0, 0, 1));
         end
       end else begin
-        #(RESET_NS + real'(inside % 200));
+        #(RESET_NS + real'(extra % 200));
         set_fab_reset(1);
         void'(ahb_push(round == 1 ? REG_ID : REG_STATUS, 0, 0));
         void'(ahb_push(REG_STEP, 1, 32'h33, 0));

@@ -1,6 +1,8 @@
+`timescale 1ns/1ps
+
 package vpc_tb_pkg;
 
-  localparam int COEF_BITS = 16;
+  localparam int COEF_BITS = 12;
   localparam int FRAC = COEF_BITS - 1;
   localparam int LINES = 4;
   localparam int MAX_TONES = 336;

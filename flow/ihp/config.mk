@@ -1,4 +1,6 @@
-IHP_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+ihp_project := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+ihp_kit = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+ihp_sram = RM_IHPSG13_2P_512x32_c2_bm_bist
 
 export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = vpc_slice
@@ -7,27 +9,23 @@ export NUM_CORES = 4
 
 # sources
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES ?= $(sort $(wildcard $(IHP_PROJECT)/rtl/*.sv)) \
-                        $(sort $(wildcard $(IHP_PROJECT)/rtl/kit/ihp/*.sv))
-export SDC_FILE = $(IHP_PROJECT)/constraints/vpc_slice_ihp.func.sdc
+export VERILOG_FILES ?= $(sort $(wildcard $(ihp_project)/rtl/*.sv)) \
+                        $(sort $(wildcard $(ihp_project)/rtl/kit/ihp/*.sv))
+export SDC_FILE = $(ihp_project)/constraints/vpc_slice_ihp.func.sdc
 
 # coefficient memory
-IHP_SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
-IHP_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-export ADDITIONAL_LEFS = $(IHP_SRAM_DIR)/lef/$(IHP_SRAM).lef
-export ADDITIONAL_SLOW_LIBS = $(IHP_SRAM_DIR)/lib/$(IHP_SRAM)_slow_1p08V_125C.lib
-export ADDITIONAL_TYP_LIBS = $(IHP_SRAM_DIR)/lib/$(IHP_SRAM)_typ_1p20V_25C.lib
-export ADDITIONAL_FAST_LIBS = $(IHP_SRAM_DIR)/lib/$(IHP_SRAM)_fast_1p32V_m55C.lib
-export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export ADDITIONAL_LEFS = $(ihp_kit)/sg13g2_sram/lef/$(ihp_sram).lef
+export ADDITIONAL_LIBS = $(ihp_kit)/sg13g2_sram/lib/$(ihp_sram)_slow_1p08V_125C.lib
 
 # synthesis
-# map against the slow corner, where the 75 MHz target is judged, not the platform's typical one
-export LIB_FILES = $(SLOW_LIB_FILES)
+# map against the kit's slow corner, where the 75 MHz target is judged, and not the platform's typical one
+export LIB_FILES = $(ihp_kit)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
 export ABC_CLOCK_PERIOD_IN_PS = 13333
 export ABC_AREA = 1
+# each lane keeps its own hierarchy, so its copies of the address and operand registers are not merged,
+# and every other module is flattened
 export SYNTH_HIERARCHICAL = 1
-export SYNTH_CANONICALIZE_TCL = $(IHP_PROJECT)/flow/ihp/keep_lanes.tcl
-# every module but the lanes is flattened
+export SYNTH_CANONICALIZE_TCL = $(ihp_project)/flow/ihp/keep_lanes.tcl
 export SYNTH_MINIMUM_KEEP_SIZE = 1000000
 
 # floorplan
