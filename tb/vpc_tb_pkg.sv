@@ -41,14 +41,20 @@ package vpc_tb_pkg;
   } config_t;
 
   function automatic int other_line(int lane, int k);
+
+    /*verilator no_inline_task*/
     return k < lane ? k : k + 1;
   endfunction
 
   function automatic int k_of_line(int lane, int line);
+
+    /*verilator no_inline_task*/
     return line < lane ? line : line - 1;
   endfunction
 
   function automatic logic signed [15:0] sat16(longint value);
+
+    /*verilator no_inline_task*/
     if (value > 32767)
       return 16'sd32767;
     if (value < -32768)
@@ -57,22 +63,32 @@ package vpc_tb_pkg;
   endfunction
 
   function automatic longint symbol_re(logic [111:0] x, int line);
+
+    /*verilator no_inline_task*/
     return longint'($signed(x[28 * line +: 14]));
   endfunction
 
   function automatic longint symbol_im(logic [111:0] x, int line);
+
+    /*verilator no_inline_task*/
     return longint'($signed(x[28 * line + 14 +: 14]));
   endfunction
 
   function automatic longint coef_re(logic [31:0] word);
+
+    /*verilator no_inline_task*/
     return longint'($signed(word[31:16])) >>> (16 - COEF_BITS);
   endfunction
 
   function automatic longint coef_im(logic [31:0] word);
+
+    /*verilator no_inline_task*/
     return longint'($signed(word[15:0])) >>> (16 - COEF_BITS);
   endfunction
 
   function automatic logic [127:0] passthrough(logic [111:0] x);
+
+    /*verilator no_inline_task*/
     logic [127:0] y;
     for (int line = 0; line < LINES; line++) begin
       y[32 * line +: 16] = 16'(symbol_re(x, line));
@@ -82,6 +98,8 @@ package vpc_tb_pkg;
   endfunction
 
   function automatic logic [127:0] precode(logic [111:0] x, coef_set_t coefs);
+
+    /*verilator no_inline_task*/
     logic [127:0] y;
     for (int lane = 0; lane < LINES; lane++) begin
       longint acc_re = (symbol_re(x, lane) <<< FRAC) + (64'sd1 <<< (FRAC - 1));
@@ -99,10 +117,14 @@ package vpc_tb_pkg;
   endfunction
 
   function automatic longint sign_of(logic bit_value);
+
+    /*verilator no_inline_task*/
     return bit_value ? -64'sd1 : 64'sd1;
   endfunction
 
   function automatic coef_set_t lms_update(coef_set_t coefs, logic [31:0] beat, logic [7:0] step);
+
+    /*verilator no_inline_task*/
     coef_set_t result = coefs;
     for (int lane = 0; lane < LINES; lane++) begin
       longint s_re = sign_of(beat[11 + lane]);
@@ -128,6 +150,7 @@ package vpc_tb_pkg;
 
   // local tone, or -1 when the tone is out of range
   function automatic int tone_local(logic [10:0] tone, logic [10:0] base, logic [8:0] count);
+    /*verilator no_inline_task*/
     logic [11:0] difference = {1'b0, tone} - {1'b0, base};
     if (difference[11] || difference[10:0] >= 11'(count))
       return -1;
@@ -136,6 +159,8 @@ package vpc_tb_pkg;
 
   function automatic logic [127:0] expected_output(logic [10:0] tone, logic [111:0] x,
                                                    config_t cfg, coef_set_t coefs);
+
+    /*verilator no_inline_task*/
     if (!cfg.precode_en || tone_local(tone, cfg.base, cfg.count) < 0)
       return passthrough(x);
     return precode(x, coefs);

@@ -87,7 +87,7 @@ for index in "${!crossing_faults[@]}"; do
 done
 
 variant crossing_short_reset "$crossing" "reset_edges: 3" "reset_edges: 2"
-check crossing_short_reset "$build/crossing_short_reset.m" "core took a configuration sent before a reset"
+check crossing_short_reset "$build/crossing_short_reset.m" "core still holds a configuration at the end of a fabric reset"
 
 if [ "$failures" -ne 0 ]; then
   echo "$failures model runs did not give the expected result"

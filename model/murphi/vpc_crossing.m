@@ -66,14 +66,16 @@ var
   in_flight: command_t;
   executed: array [1..command_budget] of 0..2;
   reset_during: array [1..command_budget] of boolean;
-  transfer_fresh: boolean;
   transfer_stale: boolean;
   transfer_old: boolean;
   old_seen: sync_t;
-  payload_fresh: boolean;
-  response_fresh: boolean;
   landed: set_t;
   resets_over: boolean;
+
+  -- a register loaded at an edge of one clock can still be changing at the next edge of the other
+  transfer_fresh: boolean;
+  payload_fresh: boolean;
+  response_fresh: boolean;
 
 procedure clear_sync(var s: sync_t);
 begin
@@ -348,7 +350,7 @@ begin
     transfer_stale := true;
   end;
 
-  -- the fabric side restarts: drop the configuration, finish a taken command silently
+  -- a fabric reset drops the configuration and lets a taken command finish without an acknowledge
   if fab_down then
     core_cfg_state := c_idle;
     if fault != 10 then

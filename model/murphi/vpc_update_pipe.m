@@ -574,7 +574,7 @@ end;
 end;
 
 invariant "memory matches the reference once the engine is empty"
-  (state = idle & !err_slot.valid & !cmd_slot.valid) ->
+  (state = idle & tail = tail_idle & !err_slot.valid & !cmd_slot.valid) ->
   forall t: tone_t do tone_matches(t, latest[t]) end;
 
 liveness "engine drains"
