@@ -415,7 +415,10 @@ landing against a tone accepted in the same cycle is free.
 After a reset of either domain, the core holds no valid configuration, and
 sym_in_ready and err_ready stay 0 until the fabric side has sent the whole
 configuration again. The fabric side starts that transfer by itself once both
-domains are out of reset.
+domains are out of reset. It waits two fab_clk cycles after its own internal
+reset ends before it starts or abandons any transfer, so that its view of the
+core's reset has settled. The core sees a fabric reset two core_clk cycles
+late, and from then on cfg_valid is 0 until a set sent after the reset lands.
 
 Commands and indirect access
 ----------------------------
@@ -425,15 +428,20 @@ STATUS.cmd_busy (and clear_busy for a clear) in its data phase, and the bit
 clears when the core acknowledges that the command has completed. Software
 polls STATUS before it issues the next command; a command written while
 cmd_busy is 1 gets an ERROR response and is not issued. Commands and their
-payload (COEF_ADDR, COEF_DATA) cross on their own handshake, and the payload is
-held in registers that are loaded only when a command starts.
+payload cross on their own handshake. A command uses the COEF_ADDR and
+COEF_DATA values at the time of its COEF_CMD or CTRL write, copied into
+registers that are loaded only when a command starts, so later writes of
+COEF_ADDR or COEF_DATA do not change a command in flight. The result of an
+indirect read overwrites COEF_DATA when the command completes.
 
 - Indirect read: the word at (lane, local tone, k) of COEF_ADDR is read through
   a free read slot and written to COEF_DATA when the command completes.
 - Indirect write: COEF_DATA is written to that word.
 - Clear: every word 0 to 511 of all eight memories is written to zero, one
-  address per cycle. While the sweep runs, every precoded tone uses zero
-  coefficients, so y = x. The sweep takes about 520 core_clk cycles.
+  address per cycle. The sweep starts when every earlier request has
+  released its buffers and no symbol reads the memories. From then until its
+  last write every precoded tone uses zero coefficients, so y = x. The sweep
+  takes about 520 core_clk cycles.
 
 Ordering and conflicts
 ----------------------
@@ -441,9 +449,9 @@ Ordering and conflicts
 The update engine serves one request at a time: an LMS beat, an indirect read,
 an indirect write or a clear. It starts the next only when the last has written
 all its words and released its buffers, so two requests never overlap on a
-tone. Requests are served in the order in which they reach the engine. An err
-beat and a command that reach it in the same cycle are served with the err
-beat first.
+tone. Requests are served in the order in which they reach the engine, even when
+an err beat and a command both wait. An err beat and a command that reach it
+in the same cycle are served with the err beat first.
 
 .. list-table::
    :header-rows: 1
@@ -512,9 +520,11 @@ No port accepts a transfer while the logic behind it is in reset.
        the configuration is resent after the release
    * - fabric reset alone
      - registers take their reset values, STATUS reads 0, the slave answers as
-       described under the AHB port; the core keeps running the tones in flight,
-       finishes a command it has started, then holds sym_in_ready and err_ready
-       at 0 until the reset configuration has been sent again
+       described under the AHB port; the core keeps running the tones in flight
+       and holds sym_in_ready and err_ready at 0 until the reset configuration
+       has been sent again; a command that the core has taken before it sees
+       the reset is carried out once and not acknowledged, and the core takes
+       no new command until it has finished
    * - both resets, in any order or overlap
      - both sides return to idle; no command or configuration transfer is
        repeated or invented
@@ -522,6 +532,11 @@ No port accepts a transfer while the logic behind it is in reset.
      - a sym_in or err beat is accepted from the first cycle in which the ready
        is 1; an AHB address phase in the first cycle after the slave's internal
        reset is served as usual
+
+A command that ends with STATUS.cmd_error has been applied at most once, so
+software reads the word back. A command written within a few fab_clk cycles of
+a core reset edge can get OKAY and still end with cmd_error, because
+STATUS.core_in_reset follows the core through a synchronizer.
 
 The memory write port is stopped cleanly. Its address, data and enable
 registers, the read-port address and enable registers and the forward buffers
