@@ -81,7 +81,7 @@ module vpc_lane #(
     end
   end
 
-  // no reset on the pins: the synchronized reset stops the port between edges
+  // no reset on the pins, so they change only at clock edges; the synchronized reset stops the port
   always_ff @(posedge clk) begin
     if (sym_start & sym_read) begin
       read_address <= sym_address;
@@ -214,11 +214,16 @@ module vpc_lane #(
   );
 
   // coefficient capture from the late read data; engine reads are captured in u_lms
-  logic [31:0] forward_data;
-  logic [31:0] coefficient;
+  logic [2*COEF_BITS-1:0] even_applied;
+  logic [2*COEF_BITS-1:0] odd_applied;
+  logic [2*COEF_BITS-1:0] forward_data;
+  logic [2*COEF_BITS-1:0] coefficient;
+
+  assign even_applied = {ram_even_data[31 -: COEF_BITS], ram_even_data[15 -: COEF_BITS]};
+  assign odd_applied = {ram_odd_data[31 -: COEF_BITS], ram_odd_data[15 -: COEF_BITS]};
 
   always_ff @(posedge pipeline_clk) begin
-    coefficient <= ({32{fetch_symbol_even}} & ram_even_data) | ({32{fetch_symbol_odd}} & ram_odd_data) | forward_data;
+    coefficient <= ({2*COEF_BITS{fetch_symbol_even}} & even_applied) | ({2*COEF_BITS{fetch_symbol_odd}} & odd_applied) | forward_data;
   end
 
   // operand register, held for the three products of a tone
@@ -254,10 +259,10 @@ module vpc_lane #(
   logic signed [13:0]          x_re;
   logic signed [13:0]          x_im;
 
-  assign coef_re_high = coefficient[31 -: HIGH_BITS];
-  assign coef_im_high = coefficient[15 -: HIGH_BITS];
-  assign coef_re_low = {1'b0, coefficient[31-HIGH_BITS -: LOW_BITS]};
-  assign coef_im_low = {1'b0, coefficient[15-HIGH_BITS -: LOW_BITS]};
+  assign coef_re_high = coefficient[2*COEF_BITS-1 -: HIGH_BITS];
+  assign coef_im_high = coefficient[COEF_BITS-1 -: HIGH_BITS];
+  assign coef_re_low = {1'b0, coefficient[COEF_BITS+LOW_BITS-1 -: LOW_BITS]};
+  assign coef_im_low = {1'b0, coefficient[LOW_BITS-1:0]};
   assign x_re = other_re;
   assign x_im = other_im;
 
@@ -323,9 +328,18 @@ module vpc_lane #(
   assign result_data[15:0] = (scaled_re[16] == scaled_re[15]) ? scaled_re[15:0] : {scaled_re[16], {15{~scaled_re[16]}}};
   assign result_data[31:16] = (scaled_im[16] == scaled_im[15]) ? scaled_im[15:0] : {scaled_im[16], {15{~scaled_im[16]}}};
 
+  // no memory reads and writes words of one tone in one cycle
+  always @(posedge clk) begin
+    if (rst_n & ~scan_en) begin
+      assert (~(read_even & write_enable_even) | (read_address / 9'd3 != ram_write_address / 9'd3));
+      assert (~(read_odd & write_enable_odd) | (read_address / 9'd3 != ram_write_address / 9'd3));
+    end
+  end
+
   // update arithmetic, forward buffers and write port
   vpc_lms #(
-    .LANE (LANE)
+    .LANE      (LANE),
+    .COEF_BITS (COEF_BITS)
   ) u_lms (
     .clk               (clk),
     .scan_en           (scan_en),

@@ -1,5 +1,6 @@
 module vpc_lms #(
-  parameter int LANE = 0
+  parameter int LANE = 0,
+  parameter int COEF_BITS = 16
 ) (
   input  logic        clk,
   input  logic        scan_en,
@@ -21,7 +22,7 @@ module vpc_lms #(
   input  logic [7:0]  step,
 
   input  logic [2:0]  forward_select,
-  output logic [31:0] forward_data,
+  output logic [2*COEF_BITS-1:0] forward_data,
   output logic [31:0] read_result,
 
   input  logic [2:0]  write_word,
@@ -90,7 +91,8 @@ module vpc_lms #(
   assign new_im = (sum_im[16] == sum_im[15]) ? sum_im[15:0] : {sum_im[16], {15{~sum_im[16]}}};
 
   // forward buffers, one gated clock per word
-  logic [2:0][31:0] buffer;
+  logic [2:0][31:0]            buffer;
+  logic [2:0][2*COEF_BITS-1:0] applied;
 
   for (genvar k = 0; k < 3; k++) begin : g_word
     logic        word_clk;
@@ -112,9 +114,10 @@ module vpc_lms #(
     end
 
     assign buffer[k] = word;
+    assign applied[k] = {word[31 -: COEF_BITS], word[15 -: COEF_BITS]};
   end
 
-  assign forward_data = ({32{forward_select[0]}} & buffer[0]) | ({32{forward_select[1]}} & buffer[1]) | ({32{forward_select[2]}} & buffer[2]);
+  assign forward_data = ({2*COEF_BITS{forward_select[0]}} & applied[0]) | ({2*COEF_BITS{forward_select[1]}} & applied[1]) | ({2*COEF_BITS{forward_select[2]}} & applied[2]);
   assign read_result = buffer[0];
 
   // write port registers, no reset

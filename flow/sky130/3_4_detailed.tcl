@@ -3,25 +3,43 @@ read_db $stages/3_3_repair.odb
 read_sdc $::env(VPC_SDC)
 source $platform/sky130hd/setRC.tcl
 
+set block [ord::get_db_block]
+
+# shared units, port and repair buffers belong to no lane and join the column they were placed in,
+# so the fences never push a cell out
+set joined 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
+  set x [lindex [$inst getLocation] 0]
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    if {$x >= [$box xMin] && $x < [$box xMax]} {
+      [lindex [$region getGroups] 0] addInst $inst
+      incr joined
+      break
+    }
+  }
+}
+puts "stage detailed: $joined unassigned cells joined the column they lie in"
+
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 detailed_placement
 optimize_mirroring
-set violations [check_placement -verbose]
-if {$violations} {
-  error "$violations placement violations"
-}
+check_placement -verbose
 
-set block [ord::get_db_block]
 foreach region [$block getRegions] {
   set box [lindex [$region getBoundaries] 0]
+  set lane_cells 0
   set outside 0
-  foreach inst [$region getRegionInsts] {
+  foreach inst [$block getInsts] {
+    if {![string match u_[$region getName]/* [$inst getName]] || [[$inst getMaster] isBlock]} continue
+    incr lane_cells
     set inst_box [$inst getBBox]
     if {[$inst_box xMin] < [$box xMin] || [$inst_box xMax] > [$box xMax]} { incr outside }
   }
-  puts "stage detailed: [$region getName] [llength [$region getRegionInsts]] cells, $outside outside its column"
+  puts "stage detailed: [$region getName] $lane_cells cells, $outside outside its column"
 }
 
 estimate_parasitics -placement
