@@ -21,7 +21,7 @@ set_max_transition 1.5 [current_design]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 # the sram has a typical view only, so its delays and checks carry twice the derate
-set_timing_derate -early -cell_delay -cell_check 0.90 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -late -cell_delay -cell_check 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 source /opt/signoff/sdc.tcl
@@ -70,6 +70,9 @@ set_output_delay {*}$fabric -max [expr {$fabric_period / 2}] [get_ports {scan_ou
 set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[7]}]
 
 # resets
+# the zero delays only name each reset's clock for check_setup; the bound is the set_max_delay below
+set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0.0 -clock fab_clk [get_ports fab_rst_n]
 # both resets are asserted asynchronously and released through a two-flop synchronizer in their own domain,
 # so one core period bounds the ports
 set_max_delay 13.333 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]

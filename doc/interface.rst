@@ -216,7 +216,11 @@ fab_rst_n falling until the second rising edge of fab_clk after it rises. An
 address phase taken in that time (another slave's ready can complete it on a
 shared bus) is recorded in a flop that the reset does not clear, and its data
 phase ends with ERROR once the reset is over. In the first cycle after the
-internal reset ends, the slave takes an address phase as usual.
+internal reset ends, the slave takes an address phase as usual. The record flop
+is loaded in every cycle in which ahb_hready is 1, so the bus must drive
+ahb_hready high while fab_rst_n is low, as an AHB-Lite interconnect does in
+reset; otherwise the flop keeps its power-up value and can give one ERROR
+response without a transfer.
 
 Scan
 ----

@@ -23,7 +23,7 @@ openroad_stage = env VPC_PLATFORM=$(flow_build)/platform VPC_NETLIST=$(netlist) 
 	VPC_SDC=$(flow_root)/constraints/vpc_slice.func.sdc QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -threads 4 -exit
 
-.PHONY: platform synth floorplan place ci-place check-floorplan $(floorplan_stages) $(place_stages)
+.PHONY: platform synth floorplan place ci-place check-floorplan check-floorplan-bad $(floorplan_stages) $(place_stages)
 
 platform: $(platform_ready)
 $(platform_ready): $(flow_root)/scripts/make_platform.sh
@@ -58,6 +58,30 @@ $(floorplan_stages) $(place_stages): %: $(stages)/%.odb
 
 floorplan: $(stages)/2_6_pdn.odb
 
+check_floorplan = env FLOORPLAN_DB=$(stages)/2_1_floorplan.odb PLATFORM=$(flow_build)/platform \
+	SDC=$(flow_root)/constraints/vpc_slice.func.sdc openroad -no_init -no_splash -threads 4 -exit \
+	$(flow_root)/scripts/check_floorplan.tcl
+
+# ci: synthesis to global placement and scan stitching, then the constraint, macro and supply checks
+# and the floorplan check on the globally placed design
+ci-place: $(stages)/3_2_stitch.odb
+	$(openroad_stage) $(flow_scripts)/ci_checks.tcl > $(stages)/logs/ci_checks.log 2>&1 || (grep -E "^FAIL|^ci" $(stages)/logs/ci_checks.log; exit 1)
+	grep -E "^FAIL|^ci" $(stages)/logs/ci_checks.log
+	PLACED_DB=$(stages)/3_2_stitch.odb $(check_floorplan) | grep -E "^(ok|FAIL|check|  )"; exit $${PIPESTATUS[0]}
+
+check-floorplan: $(stages)/3_4_detailed.odb
+	PLACED_DB=$(stages)/3_4_detailed.odb $(check_floorplan) | grep -E "^(ok|FAIL|check|  )"; exit $${PIPESTATUS[0]}
+
+# the check must fail on a design with known faults
+check-floorplan-bad: $(stages)/3_4_detailed.odb
+	env PLACED_DB=$(stages)/3_4_detailed.odb BAD_DB=$(stages)/bad_placed.odb \
+	  openroad -no_init -no_splash -threads 4 -exit $(flow_root)/tests/cases/check_floorplan_bad.tcl > $(stages)/logs/bad_case.log 2>&1
+	if PLACED_DB=$(stages)/bad_placed.odb $(check_floorplan) > $(stages)/logs/check_bad.log 2>&1; then \
+	  echo "check_floorplan passed a design with known faults"; exit 1; fi
+	grep -E "^FAIL|^check" $(stages)/logs/check_bad.log
+
 place: $(stages)/3_4_detailed.odb
 	$(openroad_stage) $(flow_scripts)/report_place.tcl > $(stages)/logs/report_place.log 2>&1 || (tail -40 $(stages)/logs/report_place.log; exit 1)
+	klayout -zz -r $(flow_scripts)/layout_image.py -rd boxes=$(stages)/reports/placed_boxes.txt \
+	  -rd png=$(stages)/reports/placed.png
 	cat $(stages)/reports/place_summary.txt

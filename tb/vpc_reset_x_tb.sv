@@ -20,7 +20,7 @@ module vpc_reset_x_tb;
   always #6.6665 core_clk = ~core_clk;
   always #10.0 fab_clk = ~fab_clk;
 
-  // single-slave bus: the slave's own ready closes every phase
+  // single-slave bus: the slave's own ready closes every phase, and the bus is ready while it is in reset
   vpc_slice dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
@@ -45,7 +45,7 @@ module vpc_reset_x_tb;
     .ahb_hburst    (3'b000),
     .ahb_hprot     (4'b0011),
     .ahb_hwdata    (32'd0),
-    .ahb_hready    (ahb_hreadyout),
+    .ahb_hready    (ahb_hreadyout | ~fab_rst_n),
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hresp     (ahb_hresp),

@@ -89,7 +89,6 @@ module vpc_slice_tb;
 
   // run control
   string       test_name;
-  logic [63:0] rng_state;
   real         core_period;
   real         core_high;
   real         core_low;
@@ -103,13 +102,12 @@ module vpc_slice_tb;
   real         next_fab_edge;
 
   function automatic logic [31:0] random32();
-    rng_state ^= rng_state << 13;
-    rng_state ^= rng_state >> 7;
-    rng_state ^= rng_state << 17;
-    return rng_state[31:0] ^ rng_state[63:32];
+    /*verilator no_inline_task*/
+    return $urandom();
   endfunction
 
   function automatic int random_range(int low, int high);
+    /*verilator no_inline_task*/
     return low + int'(random32() % 32'(high - low + 1));
   endfunction
 
@@ -899,6 +897,7 @@ module vpc_slice_tb;
 
   // stream drivers
   function automatic logic [13:0] random_part();
+    /*verilator no_inline_task*/
     int choice = random_range(0, 15);
     if (choice == 0)
       return 14'h2000;
@@ -908,6 +907,7 @@ module vpc_slice_tb;
   endfunction
 
   function automatic logic [111:0] random_symbol();
+    /*verilator no_inline_task*/
     logic [111:0] x;
     for (int part = 0; part < 8; part++)
       x[14 * part +: 14] = random_part();
@@ -1017,6 +1017,7 @@ module vpc_slice_tb;
         regs_cfg.update_en = data[1];
         push_config($realtime);
         cfg_write_end_edge = edge_no;
+        cfg_pending_state = UNKNOWN;
         if (data[2])
           issue_command(KIND_CLEAR, edge_no);
       end
@@ -1024,16 +1025,19 @@ module vpc_slice_tb;
         regs_cfg.step = data[7:0];
         push_config($realtime);
         cfg_write_end_edge = edge_no;
+        cfg_pending_state = UNKNOWN;
       end
       REG_TONE_BASE: begin
         regs_cfg.base = data[10:0];
         push_config($realtime);
         cfg_write_end_edge = edge_no;
+        cfg_pending_state = UNKNOWN;
       end
       REG_TONE_COUNT: begin
         regs_cfg.count = data[8:0];
         push_config($realtime);
         cfg_write_end_edge = edge_no;
+        cfg_pending_state = UNKNOWN;
       end
       REG_STATUS: begin
         if (data[STATUS_CMD_ERROR])
@@ -1226,6 +1230,11 @@ module vpc_slice_tb;
     result_data[phase.id] = rdata;
   endfunction
 
+  // writes whose response depends on ahb_hwdata take exactly one wait state
+  function automatic bit checked_write(ahb_phase_t phase);
+    return phase.write && phase.addr inside {12'h004, 12'h010, 12'h024, 12'h02c};
+  endfunction
+
   function automatic void fab_sample();
     longint edge_no = fab_cycle + 1;
     bit in_reset = fab_in_reset();
@@ -1242,7 +1251,8 @@ module vpc_slice_tb;
           end else begin
             if (dphase.error_first)
               fail("ahb_hresp fell inside an ERROR response");
-            if (!in_reset && !(dphase.recorded && edge_no <= fab_release_edge + 2))
+            if (!in_reset && !(dphase.recorded && edge_no <= fab_release_edge + 2)
+                && !(checked_write(dphase) && dphase.wait_cycles == 1))
               fail($sformatf("wait state on a transfer to %03h", dphase.addr));
           end
           if (dphase.wait_cycles > 400) begin
@@ -1254,6 +1264,9 @@ module vpc_slice_tb;
             fail("ERROR response without its first cycle (ahb_hreadyout 0, ahb_hresp 1)");
           if (dphase.recorded && in_reset)
             fail("data phase of an address phase taken in reset ended during the reset");
+          if (checked_write(dphase) && !dphase.recorded && dphase.wait_cycles != (ahb_hresp ? 2 : 1))
+            fail($sformatf("write to %03h ended after %0d wait cycles, expected exactly one wait state",
+                           dphase.addr, dphase.wait_cycles));
           dphase_valid = 0;
           ahb_complete(dphase, ahb_hresp, ahb_hrdata, edge_no);
         end
@@ -1387,1247 +1400,1261 @@ module vpc_slice_tb;
     end
   end
 
-  // test helpers
-  task automatic wait_core(int cycles);
-    repeat (cycles) @(posedge core_clk);
-  endtask
-
-  task automatic wait_fab(int cycles);
-    repeat (cycles) @(posedge fab_clk);
-  endtask
-
-  function automatic bit near_edge();
-    real now = $realtime;
-    real to_core = next_core_edge - now;
-    real to_fab = next_fab_edge - now;
-    return (to_core >= -0.1 && to_core <= 0.7) || (to_fab >= -0.1 && to_fab <= 0.7);
-  endfunction
-
-  task automatic set_core_reset(logic value);
-    while (near_edge())
-      #0.3;
-    core_rst_n = value;
-  endtask
-
-  task automatic set_fab_reset(logic value);
-    while (near_edge())
-      #0.3;
-    fab_rst_n = value;
-  endtask
-
-  task automatic core_reset_pulse(real length);
-    set_core_reset(0);
-    #(length);
-    set_core_reset(1);
-  endtask
-
-  task automatic fab_reset_pulse(real length);
-    set_fab_reset(0);
-    #(length);
-    set_fab_reset(1);
-  endtask
-
-  task automatic finish_run();
-    real tone_cycles;
-    longint span = 0;
-    longint intervals = 0;
-    if (finished)
-      return;
-    finished = 1;
-    if (ready_always && latency_count > 0) begin
-      $display("FIGURE latency_max_cycles %0d", latency_max);
-      $display("FIGURE latency_min_cycles %0d", latency_min);
-    end
-    if (test_name == "workload") begin
-      foreach (burst_first[burst]) begin
-        if (burst_tones[burst] < 2)
-          continue;
-        span += burst_last[burst] - burst_first[burst];
-        intervals += burst_tones[burst] - 1;
-      end
-      if (intervals == 0) begin
-        fail("no full-rate tones were measured");
-      end else begin
-        tone_cycles = real'(span) / real'(intervals);
-        $display("FIGURE tone_cycles %0.3f", tone_cycles);
-        if (tone_cycles > 3.0)
-          fail($sformatf("%0.3f core cycles per tone at full rate, limit 3.0", tone_cycles));
-      end
-    end
-    $display("run %s: %0d tones, %0d err beats, %0d core cycles, %0d failures", test_name,
-             tones_accepted_total, err_accepted_total, core_cycle, errors);
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL %0d failures", errors);
-    $finish;
-  endtask
-
-  task automatic give_up(string message);
-    fail(message);
-    finish_run();
-  endtask
-
-  function automatic void push_symbol(logic [10:0] tone, logic [111:0] data, int gap, int burst = 0);
-    symbol_item_t item;
-    item = '0;
-    item.tone = tone;
-    item.data = data;
-    item.gap = gap;
-    item.burst = burst;
-    sym_queue.push_back(item);
-  endfunction
-
-  function automatic void push_directed(logic [10:0] tone, logic [111:0] data, logic [127:0] y, int gap);
-    symbol_item_t item;
-    item = '0;
-    item.tone = tone;
-    item.data = data;
-    item.gap = gap;
-    item.directed = 1;
-    item.directed_y = y;
-    sym_queue.push_back(item);
-  endfunction
-
-  function automatic void push_err(logic [31:0] beat, int gap);
-    err_item_t item;
-    item.beat = beat;
-    item.gap = gap;
-    err_queue.push_back(item);
-  endfunction
-
-  function automatic logic [31:0] random_beat(logic [10:0] tone);
-    logic [31:0] beat = random32();
-    beat[10:0] = tone;
-    if (random_range(0, 3) != 0)
-      beat[30:27] = 4'hF;
-    return beat;
-  endfunction
-
-  task automatic wait_streams_drained(int timeout);
-    int waited = 0;
-    while (sym_queue.size() > 0 || sym_in_valid || err_queue.size() > 0 || err_valid || expected_tones.size() > 0)
-    begin
-      @(posedge core_clk);
-      waited++;
-      if (waited > timeout)
-        give_up($sformatf("streams did not drain in %0d cycles (%0d tones queued, %0d outstanding, sym_in_ready %b, err_ready %b)",
-                          timeout, sym_queue.size(), expected_tones.size(), sym_in_ready, err_ready));
-    end
-  endtask
-
-  task automatic wait_inputs_taken(int timeout);
-    int waited = 0;
-    while (sym_queue.size() > 0 || sym_in_valid || err_queue.size() > 0 || err_valid) begin
-      @(posedge core_clk);
-      waited++;
-      if (waited > timeout)
-        give_up($sformatf("inputs not taken in %0d cycles (sym_in_ready %b, err_ready %b)", timeout, sym_in_ready,
-                          err_ready));
-    end
-  endtask
-
-  // ahb helpers
-  function automatic int ahb_push(logic [11:0] addr, logic write, logic [31:0] wdata, int idle_before = 0,
-                                  logic [2:0] size = 3'd2, bit other = 0, int other_waits = 0,
-                                  bit during_reset = 0);
-    ahb_request_t request;
-    ahb_next_id++;
-    request.id = ahb_next_id;
-    request.addr = addr;
-    request.write = write;
-    request.size = size;
-    request.wdata = wdata;
-    request.other = other;
-    request.other_waits = other_waits;
-    request.idle_before = idle_before;
-    request.seq_trans = random_range(0, 3) == 0;
-    request.during_reset = during_reset;
-    if (!fab_rst_n && !during_reset) begin
-      result_done[request.id] = 1;
-      result_resp[request.id] = RESP_ABORTED;
-      result_data[request.id] = '0;
-    end else begin
-      master_queue.push_back(request);
-    end
-    return request.id;
-  endfunction
-
-  task automatic ahb_wait(int id, output logic [1:0] resp, output logic [31:0] data);
-    int waited = 0;
-    while (!result_done.exists(id)) begin
-      @(posedge fab_clk);
-      waited++;
-      if (waited > 5000)
-        give_up($sformatf("AHB transfer %0d never completed", id));
-    end
-    resp = result_resp[id];
-    data = result_data[id];
-    result_done.delete(id);
-    result_resp.delete(id);
-    result_data.delete(id);
-  endtask
-
-  task automatic reg_write(logic [11:0] addr, logic [31:0] data, output logic [1:0] resp);
-    logic [31:0] unused;
-    int id = ahb_push(addr, 1, data);
-    ahb_wait(id, resp, unused);
-  endtask
-
-  task automatic reg_read(logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
-    int id = ahb_push(addr, 0, 0);
-    ahb_wait(id, resp, data);
-  endtask
-
-  // write, and read STATUS in the next cycle
-  task automatic reg_write_status(logic [11:0] addr, logic [31:0] data, output logic [1:0] resp,
-                                  output logic [31:0] status);
-    logic [1:0] status_resp;
-    logic [31:0] unused;
-    int write_id = ahb_push(addr, 1, data);
-    int read_id = ahb_push(REG_STATUS, 0, 0);
-    ahb_wait(write_id, resp, unused);
-    ahb_wait(read_id, status_resp, status);
-  endtask
-
-  task automatic poll_status_clear(int bit_index, int timeout, string what);
-    logic [31:0] status;
-    logic [1:0] resp;
-    int polls = 0;
-    forever begin
-      reg_read(REG_STATUS, status, resp);
-      if (resp == RESP_ABORTED || (resp == RESP_OKAY && !status[bit_index]))
-        break;
-      polls++;
-      if (polls > timeout)
-        give_up($sformatf("%s: STATUS %h after %0d polls", what, status, polls));
-    end
-  endtask
-
-  task automatic wait_command_done(int timeout = 1500);
-    poll_status_clear(STATUS_CMD_BUSY, timeout, "command never completed");
-  endtask
-
-  task automatic wait_config_landed(int timeout = 300);
-    poll_status_clear(STATUS_CFG_PENDING, timeout, "configuration never landed");
-  endtask
-
-  task automatic wait_core_running(int timeout = 300);
-    poll_status_clear(STATUS_CORE_IN_RESET, timeout, "core never left reset");
-  endtask
-
-  task automatic write_config(logic [11:0] addr, logic [31:0] value);
-    logic [1:0] resp;
-    logic [31:0] status;
-    reg_write_status(addr, value, resp, status);
-  endtask
-
-  task automatic set_config(bit precode_en, bit update_en, logic [7:0] step, logic [10:0] base, logic [8:0] count);
-    write_config(REG_TONE_COUNT, count);
-    write_config(REG_TONE_BASE, base);
-    write_config(REG_STEP, step);
-    write_config(REG_CTRL, {30'd0, update_en, precode_en});
-    wait_config_landed();
-  endtask
-
-  task automatic clear_memories();
-    logic [1:0] resp;
-    logic [31:0] status;
-    reg_write_status(REG_CTRL, {29'd0, 1'b1, regs_cfg.update_en, regs_cfg.precode_en}, resp, status);
-    if (resp != RESP_OKAY)
-      give_up("clear was refused");
-    wait_command_done();
-  endtask
-
-  function automatic logic [31:0] coef_address(int lane, int slot, int k);
-    return {6'd0, 2'(k), 6'd0, 2'(lane), 7'd0, 9'(slot)};
-  endfunction
-
-  task automatic indirect_write(int lane, int slot, int k, logic [31:0] value);
-    logic [1:0] resp;
-    logic [31:0] data;
-    int ids[4];
-    ids[0] = ahb_push(REG_COEF_ADDR, 1, coef_address(lane, slot, k));
-    ids[1] = ahb_push(REG_COEF_DATA, 1, value);
-    ids[2] = ahb_push(REG_COEF_CMD, 1, 32'd2);
-    ids[3] = ahb_push(REG_STATUS, 0, 0);
-    foreach (ids[index])
-      ahb_wait(ids[index], resp, data);
-    wait_command_done();
-  endtask
-
-  task automatic indirect_read(int lane, int slot, int k, output logic [31:0] value);
-    logic [1:0] resp;
-    logic [31:0] data;
-    int ids[3];
-    ids[0] = ahb_push(REG_COEF_ADDR, 1, coef_address(lane, slot, k));
-    ids[1] = ahb_push(REG_COEF_CMD, 1, 32'd1);
-    ids[2] = ahb_push(REG_STATUS, 0, 0);
-    foreach (ids[index])
-      ahb_wait(ids[index], resp, data);
-    wait_command_done();
-    reg_read(REG_COEF_DATA, value, resp);
-  endtask
-
-  task automatic load_slot(int slot, coef_set_t set);
-    for (int word = 0; word < 12; word++)
-      indirect_write(word / 3, slot, word % 3, set[32 * word +: 32]);
-  endtask
-
-  task automatic read_slot(int slot, output coef_set_t set);
-    logic [31:0] value;
-    for (int word = 0; word < 12; word++) begin
-      indirect_read(word / 3, slot, word % 3, value);
-      set[32 * word +: 32] = value;
-    end
-  endtask
-
-  task automatic settle();
-    wait_streams_drained(40000);
-    wait_command_done(3000);
-    wait_config_landed();
-    wait_core(100);
-    declare_quiet();
-  endtask
-
-  task automatic seed_slots(int first, int count, int stride, int beats);
-    for (int round = 0; round < beats; round++)
-      for (int slot = first; slot < first + count * stride && slot < MAX_TONES; slot += stride)
-        push_err(random_beat(11'(int'(regs_cfg.base) + slot)) | 32'h7800_0000, 0);
-    wait_inputs_taken(20000);
-    settle();
-  endtask
-
-  task automatic sweep_tones(int gap_max);
-    for (int slot = 0; slot < int'(regs_cfg.count); slot++)
-      push_symbol(11'(int'(regs_cfg.base) + slot), random_symbol(), random_range(0, gap_max));
-    wait_streams_drained(20000);
-  endtask
-
-  task automatic read_counters();
-    logic [31:0] value;
-    logic [1:0] resp;
-    reg_read(REG_TONE_COUNTER, value, resp);
-    reg_read(REG_UPDATE_COUNTER, value, resp);
-    reg_read(REG_DROP_COUNTER, value, resp);
-  endtask
-
-  task automatic final_checks();
-    logic [31:0] value;
-    out_ready_mode = 0;
-    settle();
-    if (!regs_cfg.precode_en || regs_cfg.count == 0)
-      set_config(1, regs_cfg.update_en, regs_cfg.step, regs_cfg.base, 9'(MAX_TONES));
-    sweep_tones(0);
-    for (int index = 0; index < 8; index++)
-      indirect_read(random_range(0, 3), random_range(0, int'(regs_cfg.count) - 1), random_range(0, 2), value);
-    settle();
-    wait_fab(COUNTER_LAG + 4);
-    read_counters();
-    if (expected_tones.size() != 0)
-      fail($sformatf("%0d tones never left the slice", expected_tones.size()));
-  endtask
-
-  task automatic bring_up();
-    wait (core_rst_n === 1'b0 && fab_rst_n === 1'b0);
-    #(RESET_NS + real'(random_range(0, 200)));
-    if (1'(random32())) begin
-      set_core_reset(1);
-      #(real'(random_range(0, 100)));
-      set_fab_reset(1);
-    end else begin
-      set_fab_reset(1);
-      #(real'(random_range(0, 100)));
-      set_core_reset(1);
-    end
-    while (fab_in_reset() || core_in_reset())
-      @(posedge fab_clk);
-    wait_fab(2);
-  endtask
-
-  // cross-check of the scoreboard against the model's vectors
+  bit abort_run;
+  bit workload_stop;
+  bit background_done;
   logic [31:0] case_words[8192];
 
-  task automatic load_cases(string name, int width, output int count);
-    for (int index = 0; index < 8192; index++)
-      case_words[index] = 'x;
-    $readmemh({"tests/cases/", name}, case_words);
-    count = int'(case_words[0]);
-    if (^case_words[0] === 1'bx || count <= 0 || 1 + count * width > 8192 || ^case_words[count * width] === 1'bx)
-      give_up($sformatf("tests/cases/%s is missing or short", name));
-  endtask
+  class bench;
+    static task automatic wait_core(int cycles);
+      repeat (cycles) @(posedge core_clk);
+    endtask
 
-  function automatic logic [31:0] case_word(int record, int width, int offset);
-    return case_words[1 + record * width + offset];
-  endfunction
+    static task automatic wait_fab(int cycles);
+      repeat (cycles) @(posedge fab_clk);
+    endtask
 
-  function automatic coef_set_t case_set(int record, int width, int offset);
-    coef_set_t set;
-    for (int word = 0; word < 12; word++)
-      set[32 * word +: 32] = case_word(record, width, offset + word);
-    return set;
-  endfunction
+    static function automatic bit near_edge();
+      real now = $realtime;
+      real to_core = next_core_edge - now;
+      real to_fab = next_fab_edge - now;
+      return (to_core >= -0.1 && to_core <= 0.7) || (to_fab >= -0.1 && to_fab <= 0.7);
+    endfunction
 
-  task automatic self_check_vectors();
-    int count;
-    int mismatches = 0;
-    load_cases("tonemap.hex", 4, count);
-    for (int record = 0; record < count; record++) begin
-      int position = tone_local(11'(case_word(record, 4, 2)), 11'(case_word(record, 4, 0)),
-                             9'(case_word(record, 4, 1)));
-      if (position != int'(case_word(record, 4, 3)))
-        mismatches++;
-    end
-    load_cases("lms.hex", 27, count);
-    for (int record = 0; record < count; record++)
-      if (lms_update(case_set(record, 27, 3), case_word(record, 27, 2), 8'(case_word(record, 27, 1)))
-          != case_set(record, 27, 15))
-        mismatches++;
-    begin
+    static task automatic set_core_reset(logic value);
+      while (near_edge())
+        #0.3;
+      core_rst_n = value;
+    endtask
+
+    static task automatic set_fab_reset(logic value);
+      while (near_edge())
+        #0.3;
+      fab_rst_n = value;
+    endtask
+
+    static task automatic core_reset_pulse(real length);
+      set_core_reset(0);
+      #(length);
+      set_core_reset(1);
+    endtask
+
+    static task automatic fab_reset_pulse(real length);
+      set_fab_reset(0);
+      #(length);
+      set_fab_reset(1);
+    endtask
+
+    static task automatic finish_run();
+      real tone_cycles;
+      longint span = 0;
+      longint intervals = 0;
+      if (finished)
+        return;
+      finished = 1;
+      if (ready_always && latency_count > 0) begin
+        $display("FIGURE latency_max_cycles %0d", latency_max);
+        $display("FIGURE latency_min_cycles %0d", latency_min);
+      end
+      if (test_name == "workload") begin
+        foreach (burst_first[burst]) begin
+          if (burst_tones[burst] < 2)
+            continue;
+          span += burst_last[burst] - burst_first[burst];
+          intervals += burst_tones[burst] - 1;
+        end
+        if (intervals == 0) begin
+          fail("no full-rate tones were measured");
+        end else begin
+          tone_cycles = real'(span) / real'(intervals);
+          $display("FIGURE tone_cycles %0.3f", tone_cycles);
+          if (tone_cycles > 3.0)
+            fail($sformatf("%0.3f core cycles per tone at full rate, limit 3.0", tone_cycles));
+        end
+      end
+      $display("run %s: %0d tones, %0d err beats, %0d core cycles, %0d failures", test_name,
+               tones_accepted_total, err_accepted_total, core_cycle, errors);
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL %0d failures", errors);
+      $finish;
+    endtask
+
+
+    static task automatic give_up(string message);
+      fail(message);
+      abort_run = 1;
+      wait (finished);
+    endtask
+
+
+    static function automatic void push_symbol(logic [10:0] tone, logic [111:0] data, int gap, int burst = 0);
+      symbol_item_t item;
+      item = '0;
+      item.tone = tone;
+      item.data = data;
+      item.gap = gap;
+      item.burst = burst;
+      sym_queue.push_back(item);
+    endfunction
+
+    static function automatic void push_directed(logic [10:0] tone, logic [111:0] data, logic [127:0] y, int gap);
+      symbol_item_t item;
+      item = '0;
+      item.tone = tone;
+      item.data = data;
+      item.gap = gap;
+      item.directed = 1;
+      item.directed_y = y;
+      sym_queue.push_back(item);
+    endfunction
+
+    static function automatic void push_err(logic [31:0] beat, int gap);
+      err_item_t item;
+      item.beat = beat;
+      item.gap = gap;
+      err_queue.push_back(item);
+    endfunction
+
+    static function automatic logic [31:0] random_beat(logic [10:0] tone);
+      /*verilator no_inline_task*/
+      logic [31:0] beat = random32();
+      beat[10:0] = tone;
+      if (random_range(0, 3) != 0)
+        beat[30:27] = 4'hF;
+      return beat;
+    endfunction
+
+    static task automatic wait_streams_drained(int timeout);
+      int waited = 0;
+      while (sym_queue.size() > 0 || sym_in_valid || err_queue.size() > 0 || err_valid || expected_tones.size() > 0)
+      begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > timeout)
+          give_up($sformatf("streams did not drain in %0d cycles (%0d tones queued, %0d outstanding, sym_in_ready %b, err_ready %b)",
+                            timeout, sym_queue.size(), expected_tones.size(), sym_in_ready, err_ready));
+      end
+    endtask
+
+    static task automatic wait_inputs_taken(int timeout);
+      int waited = 0;
+      while (sym_queue.size() > 0 || sym_in_valid || err_queue.size() > 0 || err_valid) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > timeout)
+          give_up($sformatf("inputs not taken in %0d cycles (sym_in_ready %b, err_ready %b)", timeout, sym_in_ready,
+                            err_ready));
+      end
+    endtask
+
+    // ahb helpers
+    static function automatic int ahb_push(logic [11:0] addr, logic write, logic [31:0] wdata, int idle_before = 0,
+                                    logic [2:0] size = 3'd2, bit other = 0, int other_waits = 0,
+                                    bit during_reset = 0);
+      ahb_request_t request;
+      ahb_next_id++;
+      request.id = ahb_next_id;
+      request.addr = addr;
+      request.write = write;
+      request.size = size;
+      request.wdata = wdata;
+      request.other = other;
+      request.other_waits = other_waits;
+      request.idle_before = idle_before;
+      request.seq_trans = random_range(0, 3) == 0;
+      request.during_reset = during_reset;
+      if (!fab_rst_n && !during_reset) begin
+        result_done[request.id] = 1;
+        result_resp[request.id] = RESP_ABORTED;
+        result_data[request.id] = '0;
+      end else begin
+        master_queue.push_back(request);
+      end
+      return request.id;
+    endfunction
+
+    static task automatic ahb_wait(int id, output logic [1:0] resp, output logic [31:0] data);
+      int waited = 0;
+      while (!result_done.exists(id)) begin
+        @(posedge fab_clk);
+        waited++;
+        if (waited > 5000)
+          give_up($sformatf("AHB transfer %0d never completed", id));
+      end
+      resp = result_resp[id];
+      data = result_data[id];
+      result_done.delete(id);
+      result_resp.delete(id);
+      result_data.delete(id);
+    endtask
+
+    static task automatic reg_write(logic [11:0] addr, logic [31:0] data, output logic [1:0] resp);
+      logic [31:0] unused;
+      int id = ahb_push(addr, 1, data);
+      ahb_wait(id, resp, unused);
+    endtask
+
+    static task automatic reg_read(logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
+      int id = ahb_push(addr, 0, 0);
+      ahb_wait(id, resp, data);
+    endtask
+
+    // write, and read STATUS in the next cycle
+    static task automatic reg_write_status(logic [11:0] addr, logic [31:0] data, output logic [1:0] resp,
+                                    output logic [31:0] status);
+      logic [1:0] status_resp;
+      logic [31:0] unused;
+      int write_id = ahb_push(addr, 1, data);
+      int read_id = ahb_push(REG_STATUS, 0, 0);
+      ahb_wait(write_id, resp, unused);
+      ahb_wait(read_id, status_resp, status);
+    endtask
+
+    static task automatic poll_status_clear(int bit_index, int timeout, string what);
+      logic [31:0] status;
+      logic [1:0] resp;
+      int polls = 0;
+      forever begin
+        reg_read(REG_STATUS, status, resp);
+        if (resp == RESP_ABORTED || (resp == RESP_OKAY && !status[bit_index]))
+          break;
+        polls++;
+        if (polls > timeout)
+          give_up($sformatf("%s: STATUS %h after %0d polls", what, status, polls));
+      end
+    endtask
+
+    static task automatic wait_command_done(int timeout = 1500);
+      poll_status_clear(STATUS_CMD_BUSY, timeout, "command never completed");
+    endtask
+
+    static task automatic wait_config_landed(int timeout = 300);
+      poll_status_clear(STATUS_CFG_PENDING, timeout, "configuration never landed");
+    endtask
+
+    static task automatic wait_core_running(int timeout = 300);
+      poll_status_clear(STATUS_CORE_IN_RESET, timeout, "core never left reset");
+    endtask
+
+    static task automatic write_config(logic [11:0] addr, logic [31:0] value);
+      logic [1:0] resp;
+      logic [31:0] status;
+      reg_write_status(addr, value, resp, status);
+    endtask
+
+    static task automatic set_config(bit precode_en, bit update_en, logic [7:0] step, logic [10:0] base, logic [8:0] count);
+      write_config(REG_TONE_COUNT, count);
+      write_config(REG_TONE_BASE, base);
+      write_config(REG_STEP, step);
+      write_config(REG_CTRL, {30'd0, update_en, precode_en});
+      wait_config_landed();
+    endtask
+
+    static task automatic clear_memories();
+      logic [1:0] resp;
+      logic [31:0] status;
+      reg_write_status(REG_CTRL, {29'd0, 1'b1, regs_cfg.update_en, regs_cfg.precode_en}, resp, status);
+      if (resp != RESP_OKAY)
+        give_up("clear was refused");
+      wait_command_done();
+    endtask
+
+    static function automatic logic [31:0] coef_address(int lane, int slot, int k);
+      /*verilator no_inline_task*/
+      return {6'd0, 2'(k), 6'd0, 2'(lane), 7'd0, 9'(slot)};
+    endfunction
+
+    static task automatic indirect_write(int lane, int slot, int k, logic [31:0] value);
+      logic [1:0] resp;
+      logic [31:0] data;
+      int ids[4];
+      ids[0] = ahb_push(REG_COEF_ADDR, 1, coef_address(lane, slot, k));
+      ids[1] = ahb_push(REG_COEF_DATA, 1, value);
+      ids[2] = ahb_push(REG_COEF_CMD, 1, 32'd2);
+      ids[3] = ahb_push(REG_STATUS, 0, 0);
+      foreach (ids[index])
+        ahb_wait(ids[index], resp, data);
+      wait_command_done();
+    endtask
+
+    static task automatic indirect_read(int lane, int slot, int k, output logic [31:0] value);
+      logic [1:0] resp;
+      logic [31:0] data;
+      int ids[3];
+      ids[0] = ahb_push(REG_COEF_ADDR, 1, coef_address(lane, slot, k));
+      ids[1] = ahb_push(REG_COEF_CMD, 1, 32'd1);
+      ids[2] = ahb_push(REG_STATUS, 0, 0);
+      foreach (ids[index])
+        ahb_wait(ids[index], resp, data);
+      wait_command_done();
+      reg_read(REG_COEF_DATA, value, resp);
+    endtask
+
+    static task automatic load_slot(int slot, coef_set_t set);
+      for (int word = 0; word < 12; word++)
+        indirect_write(word / 3, slot, word % 3, set[32 * word +: 32]);
+    endtask
+
+    static task automatic read_slot(int slot, output coef_set_t set);
+      logic [31:0] value;
+      for (int word = 0; word < 12; word++) begin
+        indirect_read(word / 3, slot, word % 3, value);
+        set[32 * word +: 32] = value;
+      end
+    endtask
+
+    static task automatic settle();
+      wait_streams_drained(40000);
+      wait_command_done(3000);
+      wait_config_landed();
+      wait_core(100);
+      declare_quiet();
+    endtask
+
+    static task automatic seed_slots(int first, int count, int stride, int beats);
+      for (int round = 0; round < beats; round++)
+        for (int slot = first; slot < first + count * stride && slot < MAX_TONES; slot += stride)
+          push_err(random_beat(11'(int'(regs_cfg.base) + slot)) | 32'h7800_0000, 0);
+      wait_inputs_taken(20000);
+      settle();
+    endtask
+
+    static task automatic sweep_tones(int gap_max);
+      for (int slot = 0; slot < int'(regs_cfg.count); slot++)
+        push_symbol(11'(int'(regs_cfg.base) + slot), random_symbol(), random_range(0, gap_max));
+      wait_streams_drained(20000);
+    endtask
+
+    static task automatic read_counters();
+      logic [31:0] value;
+      logic [1:0] resp;
+      reg_read(REG_TONE_COUNTER, value, resp);
+      reg_read(REG_UPDATE_COUNTER, value, resp);
+      reg_read(REG_DROP_COUNTER, value, resp);
+    endtask
+
+    static task automatic final_checks();
+      logic [31:0] value;
+      out_ready_mode = 0;
+      settle();
+      if (!regs_cfg.precode_en || regs_cfg.count == 0)
+        set_config(1, regs_cfg.update_en, regs_cfg.step, regs_cfg.base, 9'(MAX_TONES));
+      sweep_tones(0);
+      for (int index = 0; index < 8; index++)
+        indirect_read(random_range(0, 3), random_range(0, int'(regs_cfg.count) - 1), random_range(0, 2), value);
+      settle();
+      wait_fab(COUNTER_LAG + 4);
+      read_counters();
+      if (expected_tones.size() != 0)
+        fail($sformatf("%0d tones never left the slice", expected_tones.size()));
+    endtask
+
+    static task automatic bring_up();
+      wait (core_rst_n === 1'b0 && fab_rst_n === 1'b0);
+      #(RESET_NS + real'(random_range(0, 200)));
+      if (1'(random32())) begin
+        set_core_reset(1);
+        #(real'(random_range(0, 100)));
+        set_fab_reset(1);
+      end else begin
+        set_fab_reset(1);
+        #(real'(random_range(0, 100)));
+        set_core_reset(1);
+      end
+      while (fab_in_reset() || core_in_reset())
+        @(posedge fab_clk);
+      wait_fab(2);
+    endtask
+
+    // cross-check of the scoreboard against the model's vectors
+
+    static task automatic load_cases(string name, int width, output int count);
+      for (int index = 0; index < 8192; index++)
+        case_words[index] = 'x;
+      $readmemh({"tests/cases/", name}, case_words);
+      count = int'(case_words[0]);
+      if (^case_words[0] === 1'bx || count <= 0 || 1 + count * width > 8192 || ^case_words[count * width] === 1'bx)
+        give_up($sformatf("tests/cases/%s is missing or short", name));
+    endtask
+
+    static function automatic logic [31:0] case_word(int record, int width, int offset);
+      return case_words[1 + record * width + offset];
+    endfunction
+
+    static function automatic coef_set_t case_set(int record, int width, int offset);
+      coef_set_t set;
+      for (int word = 0; word < 12; word++)
+        set[32 * word +: 32] = case_word(record, width, offset + word);
+      return set;
+    endfunction
+
+    static task automatic self_check_vectors();
+      int count;
+      int mismatches = 0;
+      load_cases("tonemap.hex", 4, count);
+      for (int record = 0; record < count; record++) begin
+        int position = tone_local(11'(case_word(record, 4, 2)), 11'(case_word(record, 4, 0)),
+                               9'(case_word(record, 4, 1)));
+        if (position != int'(case_word(record, 4, 3)))
+          mismatches++;
+      end
+      load_cases("lms.hex", 27, count);
+      for (int record = 0; record < count; record++)
+        if (lms_update(case_set(record, 27, 3), case_word(record, 27, 2), 8'(case_word(record, 27, 1)))
+            != case_set(record, 27, 15))
+          mismatches++;
+      begin
+        coef_set_t sets[$];
+        load_cases("precode_coef.hex", 12, count);
+        for (int record = 0; record < count; record++)
+          sets.push_back(case_set(record, 12, 0));
+        load_cases("precode_symbol.hex", 9, count);
+        for (int record = 0; record < count; record++) begin
+          logic [127:0] x = {case_word(record, 9, 4), case_word(record, 9, 3), case_word(record, 9, 2),
+                             case_word(record, 9, 1)};
+          logic [127:0] y = {case_word(record, 9, 8), case_word(record, 9, 7), case_word(record, 9, 6),
+                             case_word(record, 9, 5)};
+          if (precode(x[111:0], sets[case_word(record, 9, 0)]) != y)
+            mismatches++;
+        end
+      end
+      if (mismatches != 0)
+        give_up($sformatf("the scoreboard disagrees with the reference model on %0d directed vectors", mismatches));
+    endtask
+
+    // shared sequences
+
+    static function automatic logic [10:0] tone_of(int slot);
+      return 11'(int'(regs_cfg.base) + slot);
+    endfunction
+
+    static function automatic coef_set_t random_set();
+      /*verilator no_inline_task*/
+      coef_set_t set;
+      for (int word = 0; word < 12; word++)
+        set[32 * word +: 32] = random32();
+      return set;
+    endfunction
+
+    static task automatic start_slice(bit update_en, logic [7:0] step, logic [10:0] base);
+      bring_up();
+      set_config(1, update_en, step, base, 9'(MAX_TONES));
+      clear_memories();
+    endtask
+
+    static task automatic resolve_all();
+      real latest = 0.0;
+      int pushed = 0;
+      for (int slot = 0; slot < MAX_TONES; slot++)
+        if (slot_unsettled[slot] && slot_resolve_after[slot] > latest)
+          latest = slot_resolve_after[slot];
+      if (latest >= NEVER)
+        give_up("bench: unresolved tones wait for a reset release");
+      while ($realtime <= latest)
+        @(posedge core_clk);
+      if (!regs_cfg.precode_en || regs_cfg.count != 9'(MAX_TONES))
+        set_config(1, regs_cfg.update_en, regs_cfg.step, regs_cfg.base, 9'(MAX_TONES));
+      for (int slot = 0; slot < MAX_TONES; slot++)
+        if (slot_unsettled[slot]) begin
+          push_symbol(tone_of(slot), random_symbol(), 0);
+          pushed++;
+        end
+      wait_streams_drained(20000);
+    endtask
+
+    static task automatic background_ahb(bit commands);
+      logic [31:0] value;
+      logic [1:0] resp;
+      background_done = 0;
+      while (!workload_stop) begin
+        case (random_range(0, commands ? 6 : 4))
+          0: reg_read(REG_STATUS, value, resp);
+          1: read_counters();
+          2: write_config(REG_CTRL, {30'd0, regs_cfg.update_en, regs_cfg.precode_en});
+          3: write_config(REG_STEP, {24'd0, regs_cfg.step});
+          4: reg_read(REG_ID, value, resp);
+          default: begin
+            if (!cmd_active_valid && core_in_reset_expectation() == 0 && regs_cfg.count == 9'(MAX_TONES)
+                && !coef_data_read_involved)
+              indirect_read(random_range(0, 3), random_range(0, MAX_TONES - 1), random_range(0, 2), value);
+          end
+        endcase
+        wait_fab(random_range(0, 24));
+      end
+      background_done = 1;
+    endtask
+
+    static task automatic stop_background();
+      workload_stop = 1;
+      while (!background_done)
+        @(posedge fab_clk);
+      workload_stop = 0;
+    endtask
+
+    // random tones: mostly in range, a few out of range
+    static task automatic push_traffic(int tones, int beats, int gap_max, int beat_gap_max, int slot_parity);
+      for (int index = 0; index < tones; index++) begin
+        logic [10:0] tone = random_range(0, 9) == 0 ? 11'(int'(regs_cfg.base) + MAX_TONES + random_range(0, 40))
+                                                     : tone_of(random_range(0, MAX_TONES - 1));
+        push_symbol(tone, random_symbol(), random_range(0, gap_max));
+      end
+      for (int index = 0; index < beats; index++) begin
+        int slot = random_range(0, MAX_TONES / 2 - 1) * 2 + slot_parity;
+        push_err(random_beat(tone_of(slot)), random_range(0, beat_gap_max));
+      end
+    endtask
+
+    // at a core reset, beats still queued would update tones whose state the reset left open
+    static function automatic void replace_queued_beats();
+      err_queue.delete();
+      if (err_valid) begin
+        err_data = random_beat(tone_of(random_range(0, MAX_TONES / 2 - 1) * 2 + 1));
+      end
+      push_err(random_beat(tone_of(random_range(0, MAX_TONES / 2 - 1) * 2 + 1)), 0);
+    endfunction
+
+    static task automatic wait_err_taken(longint prior, int timeout);
+      int waited = 0;
+      while (err_accepted_total == prior) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > timeout)
+          give_up("err beat was not taken");
+      end
+    endtask
+
+    static task automatic clear_cmd_error();
+      logic [1:0] resp;
+      logic [31:0] status;
+      reg_write_status(REG_STATUS, 32'h0000_0100, resp, status);
+    endtask
+
+    // runs
+    static task automatic test_workload();
+      logic [7:0] step = 8'(random_range(64, 255));
+      logic [10:0] base = 11'(random_range(0, 2047 - MAX_TONES));
+      start_slice(1, step, base);
+      seed_slots(0, MAX_TONES / 3, 3, 1);
+      deadline_on = 1;
+      fork
+        background_ahb(1);
+      join_none
+      for (int period = 0; period < 6; period++) begin
+        longint start = core_cycle;
+        for (int slot = 0; slot < MAX_TONES; slot++)
+          push_symbol(tone_of(slot), random_symbol(), 0, period + 1);
+        for (int index = 0; index < 44; index++) begin
+          logic [10:0] tone = index < 40 ? tone_of(random_range(0, MAX_TONES - 1))
+                                         : 11'(int'(base) + MAX_TONES + random_range(0, 50));
+          push_err(random_beat(tone), 0);
+        end
+        while (core_cycle < start + 1562)
+          @(posedge core_clk);
+      end
+      stop_background();
+      final_checks();
+    endtask
+
+    static task automatic test_hazard();
+      int gaps[5] = '{0, 1, 0, 2, 3};
+      int slot = random_range(0, MAX_TONES - 3);
+      start_slice(1, 8'(random_range(100, 255)), 11'(random_range(0, 2047 - MAX_TONES)));
+      load_slot(slot, random_set());
+      load_slot(slot ^ 1, random_set());
+      declare_quiet();
+      for (int offset = 0; offset < 36; offset++) begin
+        push_err(random_beat(tone_of(slot)) | 32'h7800_0000, 0);
+        if (offset % 3 == 1)
+          push_err(random_beat(tone_of(slot)) | 32'h7800_0000, 0);
+        for (int index = 0; index < 10; index++) begin
+          int target = (offset % 4 == 3 && index % 2 == 1) ? (slot ^ 1) : slot;
+          push_symbol(tone_of(target), random_symbol(), index == 0 ? offset : gaps[(offset + index) % 5]);
+        end
+        wait_streams_drained(4000);
+      end
+      for (int index = 0; index < 80; index++)
+        push_symbol(tone_of(slot), random_symbol(), 0);
+      for (int index = 0; index < 3; index++)
+        push_err(random_beat(tone_of(slot)) | 32'h7800_0000, 0);
+      wait_streams_drained(4000);
+      for (int index = 0; index < 40; index++)
+        push_symbol(tone_of(random_range(0, 1) ? slot : slot + 2), random_symbol(), random_range(0, 1));
+      for (int index = 0; index < 6; index++)
+        push_err(random_beat(tone_of(slot + 2 * random_range(0, 1))) | 32'h7800_0000, random_range(0, 4));
+      wait_streams_drained(4000);
+      final_checks();
+    endtask
+
+    static task automatic test_stall();
+      ready_always = 0;
+      start_slice(1, 8'(random_range(1, 255)), 11'(random_range(0, 2047 - MAX_TONES)));
+      seed_slots(0, MAX_TONES / 3, 3, 1);
+
+      out_ready_mode = 1;
+      out_ready_percent = 50;
+      push_traffic(300, 40, 2, 6, 0);
+      wait_streams_drained(20000);
+
+      out_ready_mode = 2;
+      push_traffic(20, 0, 0, 0, 0);
+      wait_core(150);
+      if (expected_tones.size() != OUTPUT_BUFFER)
+        fail($sformatf("after a long stall %0d tones are outstanding, expected a full buffer of %0d",
+                       expected_tones.size(), OUTPUT_BUFFER));
+      if (!sym_in_valid)
+        fail("bench: the stall test ran out of tones");
+      out_ready_mode = 0;
+      wait_streams_drained(4000);
+
+      for (int round = 0; round < 10; round++) begin
+        push_traffic(60, 6, 1, 10, round % 2);
+        out_ready_mode = 2;
+        wait_core(random_range(20, 200));
+        out_ready_mode = 1;
+        out_ready_percent = random_range(5, 95);
+        wait_core(100);
+      end
+      out_ready_percent = 90;
+      wait_streams_drained(20000);
+      final_checks();
+    endtask
+
+    static task automatic test_range();
+      int count;
+      int group_start;
+      int slots[$];
       coef_set_t sets[$];
+      logic [1:0] resp;
+      logic [31:0] value;
+      logic [10:0] base;
+
+      // tone mapping
+      start_slice(1, 8'd255, 11'd0);
+      load_cases("tonemap.hex", 4, count);
+      for (int record = 0; record < count; record++)
+        if (case_word(record, 4, 3) != 32'hFFFF_FFFF)
+          slots.push_back(int'(case_word(record, 4, 3)));
+      for (int round = 0; round < 2; round++)
+        foreach (slots[index])
+          push_err(random_beat(11'(slots[index])) | 32'h7800_0000, 0);
+      wait_inputs_taken(4000);
+      settle();
+      group_start = 0;
+      while (group_start < count) begin
+        logic [31:0] group_base = case_word(group_start, 4, 0);
+        logic [31:0] group_count = case_word(group_start, 4, 1);
+        int record = group_start;
+        set_config(1, 0, 8'd255, group_base[10:0], group_count[8:0]);
+        while (record < count && case_word(record, 4, 0) == group_base && case_word(record, 4, 1) == group_count)
+        begin
+          push_symbol(11'(case_word(record, 4, 2)), random_symbol(), random_range(0, 3));
+          record++;
+        end
+        wait_streams_drained(4000);
+        group_start = record;
+      end
+
+      // updates at the edges of the range, including the borrow
+      set_config(1, 1, 8'd255, 11'd2000, 9'(MAX_TONES));
+      foreach (slots[index]) ;
+      push_err(random_beat(11'd1999) | 32'h7800_0000, 0);
+      push_err(random_beat(11'd2000) | 32'h7800_0000, 0);
+      push_err(random_beat(11'd2047) | 32'h7800_0000, 0);
+      push_err(random_beat(11'd0) | 32'h7800_0000, 0);
+      push_err(random_beat(11'd47) | 32'h7800_0000, 0);
+      push_err(random_beat(11'd287) | 32'h7800_0000, 0);
+      wait_inputs_taken(4000);
+      settle();
+      wait_fab(COUNTER_LAG + 4);
+      read_counters();
+      for (int tone = 1996; tone < 2048; tone++)
+        push_symbol(11'(tone), random_symbol(), 0);
+      for (int tone = 0; tone < 4; tone++)
+        push_symbol(11'(tone), random_symbol(), 0);
+      wait_streams_drained(4000);
+
+      // register limits
+      write_config(REG_TONE_COUNT, MAX_TONES);
+      write_config(REG_TONE_COUNT, MAX_TONES + 1);
+      reg_read(REG_TONE_COUNT, value, resp);
+      if (value != MAX_TONES)
+        fail($sformatf("TONE_COUNT reads %0d after a write of 337", value));
+      write_config(REG_TONE_COUNT, 100);
+      reg_write(REG_COEF_ADDR, coef_address(1, 99, 2), resp);
+      reg_write(REG_COEF_ADDR, coef_address(1, 100, 2), resp);
+      if (resp != RESP_ERROR)
+        fail("COEF_ADDR with local tone equal to TONE_COUNT was not refused");
+      reg_write(REG_COEF_ADDR, coef_address(2, 5, 3), resp);
+      reg_write(REG_COEF_ADDR, coef_address(3, 0, 2), resp);
+      reg_read(REG_COEF_ADDR, value, resp);
+      write_config(REG_TONE_COUNT, 0);
+      reg_write(REG_COEF_ADDR, coef_address(0, 0, 0), resp);
+      write_config(REG_TONE_COUNT, MAX_TONES);
+      wait_config_landed();
+
+      // precode saturation and rounding
+      base = 11'(random_range(0, 2047 - MAX_TONES));
+      set_config(1, 0, 8'd0, base, 9'(MAX_TONES));
       load_cases("precode_coef.hex", 12, count);
       for (int record = 0; record < count; record++)
         sets.push_back(case_set(record, 12, 0));
+      foreach (sets[index])
+        load_slot(index, sets[index]);
+      declare_quiet();
       load_cases("precode_symbol.hex", 9, count);
       for (int record = 0; record < count; record++) begin
         logic [127:0] x = {case_word(record, 9, 4), case_word(record, 9, 3), case_word(record, 9, 2),
                            case_word(record, 9, 1)};
         logic [127:0] y = {case_word(record, 9, 8), case_word(record, 9, 7), case_word(record, 9, 6),
                            case_word(record, 9, 5)};
-        if (precode(x[111:0], sets[case_word(record, 9, 0)]) != y)
-          mismatches++;
+        push_directed(tone_of(int'(case_word(record, 9, 0))), x[111:0], y, random_range(0, 2));
       end
-    end
-    if (mismatches != 0)
-      give_up($sformatf("the scoreboard disagrees with the reference model on %0d directed vectors", mismatches));
-  endtask
+      wait_streams_drained(8000);
 
-  // shared sequences
-  bit workload_stop;
-  bit background_done;
-  int last_clear_seq;
-
-  function automatic logic [10:0] tone_of(int slot);
-    return 11'(int'(regs_cfg.base) + slot);
-  endfunction
-
-  function automatic coef_set_t random_set();
-    coef_set_t set;
-    for (int word = 0; word < 12; word++)
-      set[32 * word +: 32] = random32();
-    return set;
-  endfunction
-
-  task automatic start_slice(bit update_en, logic [7:0] step, logic [10:0] base);
-    bring_up();
-    set_config(1, update_en, step, base, 9'(MAX_TONES));
-    clear_memories();
-  endtask
-
-  task automatic resolve_all();
-    real latest = 0.0;
-    int pushed = 0;
-    for (int slot = 0; slot < MAX_TONES; slot++)
-      if (slot_unsettled[slot] && slot_resolve_after[slot] > latest)
-        latest = slot_resolve_after[slot];
-    if (latest >= NEVER)
-      give_up("bench: unresolved tones wait for a reset release");
-    while ($realtime <= latest)
-      @(posedge core_clk);
-    if (!regs_cfg.precode_en || regs_cfg.count != 9'(MAX_TONES))
-      set_config(1, regs_cfg.update_en, regs_cfg.step, regs_cfg.base, 9'(MAX_TONES));
-    for (int slot = 0; slot < MAX_TONES; slot++)
-      if (slot_unsettled[slot]) begin
-        push_symbol(tone_of(slot), random_symbol(), 0);
-        pushed++;
-      end
-    wait_streams_drained(20000);
-  endtask
-
-  task automatic background_ahb(bit commands);
-    logic [31:0] value;
-    logic [1:0] resp;
-    background_done = 0;
-    while (!workload_stop) begin
-      case (random_range(0, commands ? 6 : 4))
-        0: reg_read(REG_STATUS, value, resp);
-        1: read_counters();
-        2: write_config(REG_CTRL, {30'd0, regs_cfg.update_en, regs_cfg.precode_en});
-        3: write_config(REG_STEP, {24'd0, regs_cfg.step});
-        4: reg_read(REG_ID, value, resp);
-        default: begin
-          if (!cmd_active_valid && core_in_reset_expectation() == 0 && regs_cfg.count == 9'(MAX_TONES)
-              && !coef_data_read_involved)
-            indirect_read(random_range(0, 3), random_range(0, MAX_TONES - 1), random_range(0, 2), value);
+      // update saturation
+      load_cases("lms.hex", 27, count);
+      for (int record = 0; record < count; record++) begin
+        int slot = int'(case_word(record, 27, 0));
+        logic [7:0] step = 8'(case_word(record, 27, 1));
+        coef_set_t after = case_set(record, 27, 15);
+        coef_set_t seen;
+        if (!regs_cfg.update_en || regs_cfg.step != step)
+          set_config(1, 1, step, base, 9'(MAX_TONES));
+        load_slot(slot, case_set(record, 27, 3));
+        push_err(case_word(record, 27, 2) | 32'(tone_of(slot)), 0);
+        wait_inputs_taken(1000);
+        settle();
+        if (record < 6) begin
+          read_slot(slot, seen);
+          if (seen != after)
+            fail($sformatf("lms case %0d: read back %h, model gives %h", record, seen, after));
         end
-      endcase
-      wait_fab(random_range(0, 24));
-    end
-    background_done = 1;
-  endtask
-
-  task automatic stop_background();
-    workload_stop = 1;
-    while (!background_done)
-      @(posedge fab_clk);
-    workload_stop = 0;
-  endtask
-
-  // random tones: mostly in range, a few out of range
-  task automatic push_traffic(int tones, int beats, int gap_max, int beat_gap_max, int slot_parity);
-    for (int index = 0; index < tones; index++) begin
-      logic [10:0] tone = random_range(0, 9) == 0 ? 11'(int'(regs_cfg.base) + MAX_TONES + random_range(0, 40))
-                                                   : tone_of(random_range(0, MAX_TONES - 1));
-      push_symbol(tone, random_symbol(), random_range(0, gap_max));
-    end
-    for (int index = 0; index < beats; index++) begin
-      int slot = random_range(0, MAX_TONES / 2 - 1) * 2 + slot_parity;
-      push_err(random_beat(tone_of(slot)), random_range(0, beat_gap_max));
-    end
-  endtask
-
-  // at a core reset, beats still queued would update tones whose state the reset left open
-  function automatic void replace_queued_beats();
-    err_queue.delete();
-    if (err_valid) begin
-      err_data = random_beat(tone_of(random_range(0, MAX_TONES / 2 - 1) * 2 + 1));
-    end
-    push_err(random_beat(tone_of(random_range(0, MAX_TONES / 2 - 1) * 2 + 1)), 0);
-  endfunction
-
-  task automatic wait_err_taken(longint prior, int timeout);
-    int waited = 0;
-    while (err_accepted_total == prior) begin
-      @(posedge core_clk);
-      waited++;
-      if (waited > timeout)
-        give_up("err beat was not taken");
-    end
-  endtask
-
-  task automatic clear_cmd_error();
-    logic [1:0] resp;
-    logic [31:0] status;
-    reg_write_status(REG_STATUS, 32'h0000_0100, resp, status);
-  endtask
-
-  // runs
-  task automatic test_workload();
-    logic [7:0] step = 8'(random_range(64, 255));
-    logic [10:0] base = 11'(random_range(0, 2047 - MAX_TONES));
-    start_slice(1, step, base);
-    seed_slots(0, MAX_TONES / 3, 3, 1);
-    deadline_on = 1;
-    fork
-      background_ahb(1);
-    join_none
-    for (int period = 0; period < 6; period++) begin
-      longint start = core_cycle;
-      for (int slot = 0; slot < MAX_TONES; slot++)
-        push_symbol(tone_of(slot), random_symbol(), 0, period + 1);
-      for (int index = 0; index < 44; index++) begin
-        logic [10:0] tone = index < 40 ? tone_of(random_range(0, MAX_TONES - 1))
-                                       : 11'(int'(base) + MAX_TONES + random_range(0, 50));
-        push_err(random_beat(tone), 0);
+        push_symbol(tone_of(slot), random_symbol(), 0);
+        wait_streams_drained(1000);
       end
-      while (core_cycle < start + 1562)
-        @(posedge core_clk);
-    end
-    stop_background();
-    final_checks();
-  endtask
+      final_checks();
+    endtask
 
-  task automatic test_hazard();
-    int gaps[5] = '{0, 1, 0, 2, 3};
-    int slot = random_range(0, MAX_TONES - 3);
-    start_slice(1, 8'(random_range(100, 255)), 11'(random_range(0, 2047 - MAX_TONES)));
-    load_slot(slot, random_set());
-    load_slot(slot ^ 1, random_set());
-    declare_quiet();
-    for (int offset = 0; offset < 36; offset++) begin
-      push_err(random_beat(tone_of(slot)) | 32'h7800_0000, 0);
-      if (offset % 3 == 1)
-        push_err(random_beat(tone_of(slot)) | 32'h7800_0000, 0);
-      for (int index = 0; index < 10; index++) begin
-        int target = (offset % 4 == 3 && index % 2 == 1) ? (slot ^ 1) : slot;
-        push_symbol(tone_of(target), random_symbol(), index == 0 ? offset : gaps[(offset + index) % 5]);
-      end
-      wait_streams_drained(4000);
-    end
-    for (int index = 0; index < 80; index++)
-      push_symbol(tone_of(slot), random_symbol(), 0);
-    for (int index = 0; index < 3; index++)
-      push_err(random_beat(tone_of(slot)) | 32'h7800_0000, 0);
-    wait_streams_drained(4000);
-    for (int index = 0; index < 40; index++)
-      push_symbol(tone_of(random_range(0, 1) ? slot : slot + 2), random_symbol(), random_range(0, 1));
-    for (int index = 0; index < 6; index++)
-      push_err(random_beat(tone_of(slot + 2 * random_range(0, 1))) | 32'h7800_0000, random_range(0, 4));
-    wait_streams_drained(4000);
-    final_checks();
-  endtask
-
-  task automatic test_stall();
-    ready_always = 0;
-    start_slice(1, 8'(random_range(1, 255)), 11'(random_range(0, 2047 - MAX_TONES)));
-    seed_slots(0, MAX_TONES / 3, 3, 1);
-
-    out_ready_mode = 1;
-    out_ready_percent = 50;
-    push_traffic(300, 40, 2, 6, 0);
-    wait_streams_drained(20000);
-
-    out_ready_mode = 2;
-    push_traffic(20, 0, 0, 0, 0);
-    wait_core(150);
-    if (expected_tones.size() != OUTPUT_BUFFER)
-      fail($sformatf("after a long stall %0d tones are outstanding, expected a full buffer of %0d",
-                     expected_tones.size(), OUTPUT_BUFFER));
-    if (!sym_in_valid)
-      fail("bench: the stall test ran out of tones");
-    out_ready_mode = 0;
-    wait_streams_drained(4000);
-
-    for (int round = 0; round < 10; round++) begin
-      push_traffic(60, 6, 1, 10, round % 2);
-      out_ready_mode = 2;
-      wait_core(random_range(20, 200));
-      out_ready_mode = 1;
-      out_ready_percent = random_range(5, 95);
-      wait_core(100);
-    end
-    out_ready_percent = 90;
-    wait_streams_drained(20000);
-    final_checks();
-  endtask
-
-  task automatic test_range();
-    int count;
-    int group_start;
-    int slots[$];
-    coef_set_t sets[$];
-    logic [1:0] resp;
-    logic [31:0] value;
-    logic [10:0] base;
-
-    // tone mapping
-    start_slice(1, 8'd255, 11'd0);
-    load_cases("tonemap.hex", 4, count);
-    for (int record = 0; record < count; record++)
-      if (case_word(record, 4, 3) != 32'hFFFF_FFFF)
-        slots.push_back(int'(case_word(record, 4, 3)));
-    for (int round = 0; round < 2; round++)
-      foreach (slots[index])
-        push_err(random_beat(11'(slots[index])) | 32'h7800_0000, 0);
-    wait_inputs_taken(4000);
-    settle();
-    group_start = 0;
-    while (group_start < count) begin
-      logic [31:0] group_base = case_word(group_start, 4, 0);
-      logic [31:0] group_count = case_word(group_start, 4, 1);
-      int record = group_start;
-      set_config(1, 0, 8'd255, group_base[10:0], group_count[8:0]);
-      while (record < count && case_word(record, 4, 0) == group_base && case_word(record, 4, 1) == group_count)
-      begin
-        push_symbol(11'(case_word(record, 4, 2)), random_symbol(), random_range(0, 3));
-        record++;
-      end
-      wait_streams_drained(4000);
-      group_start = record;
-    end
-
-    // updates at the edges of the range, including the borrow
-    set_config(1, 1, 8'd255, 11'd2000, 9'(MAX_TONES));
-    foreach (slots[index]) ;
-    push_err(random_beat(11'd1999) | 32'h7800_0000, 0);
-    push_err(random_beat(11'd2000) | 32'h7800_0000, 0);
-    push_err(random_beat(11'd2047) | 32'h7800_0000, 0);
-    push_err(random_beat(11'd0) | 32'h7800_0000, 0);
-    push_err(random_beat(11'd47) | 32'h7800_0000, 0);
-    push_err(random_beat(11'd287) | 32'h7800_0000, 0);
-    wait_inputs_taken(4000);
-    settle();
-    wait_fab(COUNTER_LAG + 4);
-    read_counters();
-    for (int tone = 1996; tone < 2048; tone++)
-      push_symbol(11'(tone), random_symbol(), 0);
-    for (int tone = 0; tone < 4; tone++)
-      push_symbol(11'(tone), random_symbol(), 0);
-    wait_streams_drained(4000);
-
-    // register limits
-    write_config(REG_TONE_COUNT, MAX_TONES);
-    write_config(REG_TONE_COUNT, MAX_TONES + 1);
-    reg_read(REG_TONE_COUNT, value, resp);
-    if (value != MAX_TONES)
-      fail($sformatf("TONE_COUNT reads %0d after a write of 337", value));
-    write_config(REG_TONE_COUNT, 100);
-    reg_write(REG_COEF_ADDR, coef_address(1, 99, 2), resp);
-    reg_write(REG_COEF_ADDR, coef_address(1, 100, 2), resp);
-    if (resp != RESP_ERROR)
-      fail("COEF_ADDR with local tone equal to TONE_COUNT was not refused");
-    reg_write(REG_COEF_ADDR, coef_address(2, 5, 3), resp);
-    reg_write(REG_COEF_ADDR, coef_address(3, 0, 2), resp);
-    reg_read(REG_COEF_ADDR, value, resp);
-    write_config(REG_TONE_COUNT, 0);
-    reg_write(REG_COEF_ADDR, coef_address(0, 0, 0), resp);
-    write_config(REG_TONE_COUNT, MAX_TONES);
-    wait_config_landed();
-
-    // precode saturation and rounding
-    base = 11'(random_range(0, 2047 - MAX_TONES));
-    set_config(1, 0, 8'd0, base, 9'(MAX_TONES));
-    load_cases("precode_coef.hex", 12, count);
-    for (int record = 0; record < count; record++)
-      sets.push_back(case_set(record, 12, 0));
-    foreach (sets[index])
-      load_slot(index, sets[index]);
-    declare_quiet();
-    load_cases("precode_symbol.hex", 9, count);
-    for (int record = 0; record < count; record++) begin
-      logic [127:0] x = {case_word(record, 9, 4), case_word(record, 9, 3), case_word(record, 9, 2),
-                         case_word(record, 9, 1)};
-      logic [127:0] y = {case_word(record, 9, 8), case_word(record, 9, 7), case_word(record, 9, 6),
-                         case_word(record, 9, 5)};
-      push_directed(tone_of(int'(case_word(record, 9, 0))), x[111:0], y, random_range(0, 2));
-    end
-    wait_streams_drained(8000);
-
-    // update saturation
-    load_cases("lms.hex", 27, count);
-    for (int record = 0; record < count; record++) begin
-      int slot = int'(case_word(record, 27, 0));
-      logic [7:0] step = 8'(case_word(record, 27, 1));
-      coef_set_t after = case_set(record, 27, 15);
+    static task automatic test_indirect();
+      logic [1:0] resp;
+      logic [31:0] status;
+      logic [31:0] value;
+      int lanes[$];
+      int slots[$];
+      int ks[$];
+      logic [31:0] values[$];
+      int slot;
       coef_set_t seen;
-      if (!regs_cfg.update_en || regs_cfg.step != step)
-        set_config(1, 1, step, base, 9'(MAX_TONES));
-      load_slot(slot, case_set(record, 27, 3));
-      push_err(case_word(record, 27, 2) | 32'(tone_of(slot)), 0);
-      wait_inputs_taken(1000);
-      settle();
-      if (record < 6) begin
-        read_slot(slot, seen);
-        if (seen != after)
-          fail($sformatf("lms case %0d: read back %h, model gives %h", record, seen, after));
+      longint prior;
+      start_slice(1, 8'(random_range(1, 255)), 11'(random_range(0, 2047 - MAX_TONES)));
+
+      // write and read back, corners first
+      lanes = '{0, 3, 1, 2};
+      slots = '{0, MAX_TONES - 1, MAX_TONES - 2, 1};
+      ks = '{0, 2, 1, 2};
+      for (int index = 4; index < 28; index++) begin
+        lanes.push_back(random_range(0, 3));
+        slots.push_back(random_range(0, MAX_TONES - 1));
+        ks.push_back(random_range(0, 2));
       end
-      push_symbol(tone_of(slot), random_symbol(), 0);
-      wait_streams_drained(1000);
-    end
-    final_checks();
-  endtask
+      foreach (lanes[index]) begin
+        values.push_back(random32());
+        indirect_write(lanes[index], slots[index], ks[index], values[index]);
+      end
+      for (int index = lanes.size() - 1; index >= 0; index--)
+        indirect_read(lanes[index], slots[index], ks[index], value);
+      foreach (slots[index])
+        push_symbol(tone_of(slots[index]), random_symbol(), random_range(0, 1));
+      wait_streams_drained(4000);
 
-  task automatic test_indirect();
-    logic [1:0] resp;
-    logic [31:0] status;
-    logic [31:0] value;
-    int lanes[$];
-    int slots[$];
-    int ks[$];
-    logic [31:0] values[$];
-    int slot;
-    coef_set_t seen;
-    longint prior;
-    start_slice(1, 8'(random_range(1, 255)), 11'(random_range(0, 2047 - MAX_TONES)));
-
-    // write and read back, corners first
-    lanes = '{0, 3, 1, 2};
-    slots = '{0, MAX_TONES - 1, MAX_TONES - 2, 1};
-    ks = '{0, 2, 1, 2};
-    for (int index = 4; index < 28; index++) begin
-      lanes.push_back(random_range(0, 3));
-      slots.push_back(random_range(0, MAX_TONES - 1));
-      ks.push_back(random_range(0, 2));
-    end
-    foreach (lanes[index]) begin
-      values.push_back(random32());
-      indirect_write(lanes[index], slots[index], ks[index], values[index]);
-    end
-    for (int index = lanes.size() - 1; index >= 0; index--)
-      indirect_read(lanes[index], slots[index], ks[index], value);
-    foreach (slots[index])
-      push_symbol(tone_of(slots[index]), random_symbol(), random_range(0, 1));
-    wait_streams_drained(4000);
-
-    // commands while busy are refused
-    reg_write_status(REG_CTRL, {29'd0, 1'b1, regs_cfg.update_en, regs_cfg.precode_en}, resp, status);
-    reg_write(REG_COEF_ADDR, coef_address(1, 7, 1), resp);
-    reg_write_status(REG_COEF_CMD, 32'd1, resp, status);
-    if (resp != RESP_ERROR)
-      fail("indirect read during a clear was not refused");
-    reg_write_status(REG_CTRL, {29'd0, 1'b1, regs_cfg.update_en, regs_cfg.precode_en}, resp, status);
-    if (resp != RESP_ERROR)
-      fail("clear during a clear was not refused");
-    reg_write_status(REG_CTRL, {30'd0, regs_cfg.update_en, regs_cfg.precode_en}, resp, status);
-    if (resp != RESP_OKAY)
-      fail("configuration write during a clear was refused");
-    wait_command_done();
-
-    // write, clear, write
-    slot = random_range(0, MAX_TONES - 1);
-    indirect_write(2, slot, 1, 32'h1234_5678);
-    clear_memories();
-    indirect_write(2, slot, 1, 32'h8765_4321);
-    indirect_read(2, slot, 1, value);
-    if (value != 32'h8765_4321)
-      fail($sformatf("write, clear, write: read back %h", value));
-    for (int index = 0; index < 3; index++) begin
-      reg_write(REG_COEF_ADDR, coef_address(index, slot, 2 - index), resp);
-      reg_write(REG_COEF_DATA, random32(), resp);
-      reg_write_status(REG_COEF_CMD, 32'd2, resp, status);
+      // commands while busy are refused
+      reg_write_status(REG_CTRL, {29'd0, 1'b1, regs_cfg.update_en, regs_cfg.precode_en}, resp, status);
+      reg_write(REG_COEF_ADDR, coef_address(1, 7, 1), resp);
       reg_write_status(REG_COEF_CMD, 32'd1, resp, status);
       if (resp != RESP_ERROR)
-        fail("indirect read right after an indirect write was not refused");
+        fail("indirect read during a clear was not refused");
+      reg_write_status(REG_CTRL, {29'd0, 1'b1, regs_cfg.update_en, regs_cfg.precode_en}, resp, status);
+      if (resp != RESP_ERROR)
+        fail("clear during a clear was not refused");
+      reg_write_status(REG_CTRL, {30'd0, regs_cfg.update_en, regs_cfg.precode_en}, resp, status);
+      if (resp != RESP_OKAY)
+        fail("configuration write during a clear was refused");
       wait_command_done();
-    end
 
-    // an update in flight, then a clear: the clear erases it
-    slot = random_range(0, MAX_TONES - 1);
-    load_slot(slot, random_set());
-    declare_quiet();
-    for (int index = 0; index < 300; index++)
-      push_symbol(tone_of(random_range(0, MAX_TONES - 1)), random_symbol(), 0);
-    wait_core(30);
-    prior = err_accepted_total;
-    push_err(random_beat(tone_of(slot)) | 32'h7800_0000, 0);
-    wait_err_taken(prior, 200);
-    reg_write_status(REG_CTRL, {29'd0, 1'b1, regs_cfg.update_en, regs_cfg.precode_en}, resp, status);
-    wait_command_done(3000);
-    wait_streams_drained(4000);
-    read_slot(slot, seen);
-    if (seen != '0)
-      fail($sformatf("update before a clear survived it: %h", seen));
+      // write, clear, write
+      slot = random_range(0, MAX_TONES - 1);
+      indirect_write(2, slot, 1, 32'h1234_5678);
+      clear_memories();
+      indirect_write(2, slot, 1, 32'h8765_4321);
+      indirect_read(2, slot, 1, value);
+      if (value != 32'h8765_4321)
+        fail($sformatf("write, clear, write: read back %h", value));
+      for (int index = 0; index < 3; index++) begin
+        reg_write(REG_COEF_ADDR, coef_address(index, slot, 2 - index), resp);
+        reg_write(REG_COEF_DATA, random32(), resp);
+        reg_write_status(REG_COEF_CMD, 32'd2, resp, status);
+        reg_write_status(REG_COEF_CMD, 32'd1, resp, status);
+        if (resp != RESP_ERROR)
+          fail("indirect read right after an indirect write was not refused");
+        wait_command_done();
+      end
 
-    // a clear, then an update: the update starts from zero
-    load_slot(slot, random_set());
-    declare_quiet();
-    reg_write_status(REG_CTRL, {29'd0, 1'b1, regs_cfg.update_en, regs_cfg.precode_en}, resp, status);
-    wait_core(ORDER_WINDOW + 8);
-    push_err(random_beat(tone_of(slot)) | 32'h7800_0000, 0);
-    wait_command_done();
-    settle();
-    read_slot(slot, seen);
-    push_symbol(tone_of(slot), random_symbol(), 0);
-
-    // indirect read while every cycle carries a precoded tone
-    for (int index = 0; index < 300; index++)
-      push_symbol(tone_of(random_range(0, MAX_TONES - 1)), random_symbol(), 0);
-    wait_core(40);
-    indirect_read(random_range(0, 3), slot, random_range(0, 2), value);
-    wait_streams_drained(4000);
-    final_checks();
-  endtask
-
-  task automatic test_core_reset();
-    logic [31:0] value;
-    logic [1:0] resp;
-    logic [31:0] status;
-    int slot;
-    int clear_seq;
-    int seeded[$];
-    longint prior;
-    start_slice(1, 8'(random_range(100, 255)), 11'(random_range(0, 2047 - MAX_TONES)));
-    seed_slots(0, 48, 7, 1);
-
-    // alone, in mid-traffic
-    for (int round = 0; round < 3; round++) begin
-      push_traffic(150, 24, 2, 6, 0);
-      fork
-        background_ahb(0);
-      join_none
-      wait_core(random_range(60, 300));
-      set_core_reset(0);
-      replace_queued_beats();
-      #(RESET_NS + real'(random_range(0, 200)));
-      set_core_reset(1);
-      wait_inputs_taken(4000);
-      stop_background();
-      wait_core_running();
-      resolve_all();
-      settle();
-      wait_fab(COUNTER_LAG + 4);
-      read_counters();
-    end
-
-    // each cycle of an update's write burst
-    slot = random_range(0, MAX_TONES / 2 - 1) * 2 + 1;
-    for (int offset = 0; offset < 24; offset++) begin
+      // an update in flight, then a clear: the clear erases it
+      slot = random_range(0, MAX_TONES - 1);
+      load_slot(slot, random_set());
+      declare_quiet();
+      for (int index = 0; index < 300; index++)
+        push_symbol(tone_of(random_range(0, MAX_TONES - 1)), random_symbol(), 0);
+      wait_core(30);
       prior = err_accepted_total;
       push_err(random_beat(tone_of(slot)) | 32'h7800_0000, 0);
       wait_err_taken(prior, 200);
-      wait_core(offset);
-      #(real'(random_range(0, 13000)) / 1000.0);
-      core_reset_pulse(RESET_NS);
-      wait_core_running();
-      for (int word = 0; word < 12; word++)
-        indirect_read(word / 3, slot, word % 3, value);
-      push_symbol(tone_of(slot), random_symbol(), 0);
-      wait_streams_drained(2000);
-      if (slot_unsettled[slot])
-        resolve_all();
-    end
+      reg_write_status(REG_CTRL, {29'd0, 1'b1, regs_cfg.update_en, regs_cfg.precode_en}, resp, status);
+      wait_command_done(3000);
+      wait_streams_drained(4000);
+      read_slot(slot, seen);
+      if (seen != '0)
+        fail($sformatf("update before a clear survived it: %h", seen));
 
-    // each cycle of an indirect write
-    for (int offset = 0; offset < 16; offset++) begin
-      int ids[3];
-      logic [31:0] unused;
-      int lane = random_range(0, 3);
-      int k = random_range(0, 2);
-      ids[0] = ahb_push(REG_COEF_ADDR, 1, coef_address(lane, slot, k));
-      ids[1] = ahb_push(REG_COEF_DATA, 1, random32());
-      ids[2] = ahb_push(REG_COEF_CMD, 1, 32'd2);
-      foreach (ids[index])
-        ahb_wait(ids[index], resp, unused);
-      wait_core(offset);
-      #(real'(random_range(0, 13000)) / 1000.0);
+      // a clear, then an update: the update starts from zero
+      load_slot(slot, random_set());
+      declare_quiet();
+      reg_write_status(REG_CTRL, {29'd0, 1'b1, regs_cfg.update_en, regs_cfg.precode_en}, resp, status);
+      wait_core(ORDER_WINDOW + 8);
+      push_err(random_beat(tone_of(slot)) | 32'h7800_0000, 0);
+      wait_command_done();
+      settle();
+      read_slot(slot, seen);
+      push_symbol(tone_of(slot), random_symbol(), 0);
+
+      // indirect read while every cycle carries a precoded tone
+      for (int index = 0; index < 300; index++)
+        push_symbol(tone_of(random_range(0, MAX_TONES - 1)), random_symbol(), 0);
+      wait_core(40);
+      indirect_read(random_range(0, 3), slot, random_range(0, 2), value);
+      wait_streams_drained(4000);
+      final_checks();
+    endtask
+
+    static task automatic test_core_reset();
+      logic [31:0] value;
+      logic [1:0] resp;
+      logic [31:0] status;
+      int slot;
+      int clear_seq;
+      int seeded[$];
+      longint prior;
+      start_slice(1, 8'(random_range(100, 255)), 11'(random_range(0, 2047 - MAX_TONES)));
+      seed_slots(0, 48, 7, 1);
+
+      // alone, in mid-traffic
+      for (int round = 0; round < 3; round++) begin
+        push_traffic(150, 24, 2, 6, 0);
+        fork
+          background_ahb(0);
+        join_none
+        wait_core(random_range(60, 300));
+        set_core_reset(0);
+        replace_queued_beats();
+        #(RESET_NS + real'(random_range(0, 200)));
+        set_core_reset(1);
+        wait_inputs_taken(4000);
+        stop_background();
+        wait_core_running();
+        resolve_all();
+        settle();
+        wait_fab(COUNTER_LAG + 4);
+        read_counters();
+      end
+
+      // each cycle of an update's write burst
+      slot = random_range(0, MAX_TONES / 2 - 1) * 2 + 1;
+      for (int offset = 0; offset < 24; offset++) begin
+        prior = err_accepted_total;
+        push_err(random_beat(tone_of(slot)) | 32'h7800_0000, 0);
+        wait_err_taken(prior, 200);
+        wait_core(offset);
+        #(real'(random_range(0, 13000)) / 1000.0);
+        core_reset_pulse(RESET_NS);
+        wait_core_running();
+        for (int word = 0; word < 12; word++)
+          indirect_read(word / 3, slot, word % 3, value);
+        push_symbol(tone_of(slot), random_symbol(), 0);
+        wait_streams_drained(2000);
+        if (slot_unsettled[slot])
+          resolve_all();
+      end
+
+      // each cycle of an indirect write
+      for (int offset = 0; offset < 16; offset++) begin
+        int ids[3];
+        logic [31:0] unused;
+        int lane = random_range(0, 3);
+        int k = random_range(0, 2);
+        ids[0] = ahb_push(REG_COEF_ADDR, 1, coef_address(lane, slot, k));
+        ids[1] = ahb_push(REG_COEF_DATA, 1, random32());
+        ids[2] = ahb_push(REG_COEF_CMD, 1, 32'd2);
+        foreach (ids[index])
+          ahb_wait(ids[index], resp, unused);
+        wait_core(offset);
+        #(real'(random_range(0, 13000)) / 1000.0);
+        core_reset_pulse(RESET_NS);
+        wait_core_running();
+        wait_command_done(200);
+        clear_cmd_error();
+        indirect_read(lane, slot, k, value);
+        if (slot_unsettled[slot])
+          resolve_all();
+      end
+
+      // a clear cut short keeps whole tones, and clears a prefix of them
+      for (int index = 0; index < MAX_TONES; index++)
+        if (ver_set[index][$] != '0)
+          seeded.push_back(index);
+      reg_write_status(REG_CTRL, {29'd0, 1'b1, regs_cfg.update_en, regs_cfg.precode_en}, resp, status);
+      clear_seq = cmd_active.seq;
+      wait_core(random_range(60, 360));
+      clear_seq = cmd_active.seq;
       core_reset_pulse(RESET_NS);
       wait_core_running();
       wait_command_done(200);
+      reg_read(REG_STATUS, status, resp);
+      if (!status[STATUS_CMD_ERROR])
+        fail("clear cut by a core reset left STATUS.cmd_error at 0");
       clear_cmd_error();
-      indirect_read(lane, slot, k, value);
-      if (slot_unsettled[slot])
-        resolve_all();
-    end
-
-    // a clear cut short keeps whole tones, and clears a prefix of them
-    for (int index = 0; index < MAX_TONES; index++)
-      if (ver_set[index][$] != '0)
-        seeded.push_back(index);
-    reg_write_status(REG_CTRL, {29'd0, 1'b1, regs_cfg.update_en, regs_cfg.precode_en}, resp, status);
-    clear_seq = cmd_active.seq;
-    wait_core(random_range(60, 360));
-    clear_seq = cmd_active.seq;
-    core_reset_pulse(RESET_NS);
-    wait_core_running();
-    wait_command_done(200);
-    reg_read(REG_STATUS, status, resp);
-    if (!status[STATUS_CMD_ERROR])
-      fail("clear cut by a core reset left STATUS.cmd_error at 0");
-    clear_cmd_error();
-    resolve_all();
-    begin
-      bit kept = 0;
-      int cleared = 0;
-      foreach (seeded[index]) begin
-        int pair = seeded[index];
-        bit is_cleared;
-        if (slot_unsettled[pair])
-          continue;
-        is_cleared = ver_seq[pair][$] == clear_seq;
-        if (is_cleared && kept)
-          fail($sformatf("clear cut by a reset: local tone %0d cleared after an earlier tone was kept", pair));
-        if (!is_cleared)
-          kept = 1;
-        else
-          cleared++;
+      resolve_all();
+      begin
+        bit kept = 0;
+        int cleared = 0;
+        foreach (seeded[index]) begin
+          int pair = seeded[index];
+          bit is_cleared;
+          if (slot_unsettled[pair])
+            continue;
+          is_cleared = ver_seq[pair][$] == clear_seq;
+          if (is_cleared && kept)
+            fail($sformatf("clear cut by a reset: local tone %0d cleared after an earlier tone was kept", pair));
+          if (!is_cleared)
+            kept = 1;
+          else
+            cleared++;
+        end
+        $display("clear cut by a reset: %0d of %0d seeded tones cleared", cleared, seeded.size());
       end
-      $display("clear cut by a reset: %0d of %0d seeded tones cleared", cleared, seeded.size());
-    end
-    final_checks();
-  endtask
+      final_checks();
+    endtask
 
-  task automatic test_fab_reset();
-    logic [31:0] value;
-    logic [1:0] resp;
-    logic [7:0] step = 8'(random_range(100, 255));
-    logic [10:0] base = 11'(random_range(0, 2047 - MAX_TONES));
-    int slot;
-    start_slice(1, step, base);
-    seed_slots(0, 48, 7, 1);
+    static task automatic test_fab_reset();
+      logic [31:0] value;
+      logic [1:0] resp;
+      logic [7:0] step = 8'(random_range(100, 255));
+      logic [10:0] base = 11'(random_range(0, 2047 - MAX_TONES));
+      int slot;
+      start_slice(1, step, base);
+      seed_slots(0, 48, 7, 1);
 
-    // alone, in mid-traffic, with an address phase inside the reset or right after it
-    for (int round = 0; round < 4; round++) begin
-      int extra = random_range(0, 1000);
-      push_traffic(150, 20, 2, 6, 0);
-      fork
-        background_ahb(1);
-      join_none
-      wait_core(random_range(60, 300));
-      set_fab_reset(0);
-      stop_background();
-      if (round % 2 == 0) begin
-        int edges = round == 0 ? 16 : random_range(1, 14);
-        wait_fab(edges);
-        void'(ahb_push(REG_STATUS, 0, 0, 0, 3'd2, 1, 0, 1));
-        void'(ahb_push(round == 0 ? REG_STEP : REG_ID, round == 0, 32'h5A, 0, 3'd2, 0, 0, 1));
-        #(RESET_NS + 1.0 - real'(edges) * 2.0 * FAB_HALF);
-        set_fab_reset(1);
-        if (round == 0) begin
+      // alone, in mid-traffic, with an address phase inside the reset or right after it
+      for (int round = 0; round < 4; round++) begin
+        int extra = random_range(0, 1000);
+        push_traffic(150, 20, 2, 6, 0);
+        fork
+          background_ahb(1);
+        join_none
+        wait_core(random_range(60, 300));
+        set_fab_reset(0);
+        stop_background();
+        if (round % 2 == 0) begin
+          int edges = round == 0 ? 16 : random_range(1, 14);
+          wait_fab(edges);
           void'(ahb_push(REG_STATUS, 0, 0, 0, 3'd2, 1, 0, 1));
-          void'(ahb_push(REG_STEP, 0, 0, 0, 3'd2, 0, 0, 1));
+          void'(ahb_push(round == 0 ? REG_STEP : REG_ID, round == 0, 32'h5A, 0, 3'd2, 0, 0, 1));
+          #(RESET_NS + 1.0 - real'(edges) * 2.0 * FAB_HALF);
+          set_fab_reset(1);
+          if (round == 0) begin
+            void'(ahb_push(REG_STATUS, 0, 0, 0, 3'd2, 1, 0, 1));
+            void'(ahb_push(REG_STEP, 0, 0, 0, 3'd2, 0, 0, 1));
+          end
+        end else begin
+          #(RESET_NS + real'(extra % 200));
+          set_fab_reset(1);
+          void'(ahb_push(round == 1 ? REG_ID : REG_STATUS, 0, 0));
+          void'(ahb_push(REG_STEP, 1, 32'h33, 0));
+          void'(ahb_push(REG_STEP, 0, 0, 0));
         end
-      end else begin
-        #(RESET_NS + real'(extra % 200));
-        set_fab_reset(1);
-        void'(ahb_push(round == 1 ? REG_ID : REG_STATUS, 0, 0));
-        void'(ahb_push(REG_STEP, 1, 32'h33, 0));
-        void'(ahb_push(REG_STEP, 0, 0, 0));
+        while (fab_in_reset())
+          @(posedge fab_clk);
+        wait_fab(8);
+        for (int addr = 0; addr <= int'(REG_COEF_CMD); addr += 4)
+          reg_read(12'(addr), value, resp);
+        wait_inputs_taken(8000);
+        wait_streams_drained(8000);
+        set_config(1, 1, step, base, 9'(MAX_TONES));
+        resolve_all();
+        settle();
       end
-      while (fab_in_reset())
-        @(posedge fab_clk);
-      wait_fab(8);
-      for (int addr = 0; addr <= int'(REG_COEF_CMD); addr += 4)
-        reg_read(12'(addr), value, resp);
-      wait_inputs_taken(8000);
-      wait_streams_drained(8000);
-      set_config(1, 1, step, base, 9'(MAX_TONES));
-      resolve_all();
-      settle();
-    end
 
-    // each cycle of an indirect write
-    slot = random_range(0, MAX_TONES / 2 - 1) * 2 + 1;
-    for (int offset = 0; offset < 12; offset++) begin
-      int ids[3];
-      logic [31:0] unused;
-      int lane = random_range(0, 3);
-      int k = random_range(0, 2);
-      ids[0] = ahb_push(REG_COEF_ADDR, 1, coef_address(lane, slot, k));
-      ids[1] = ahb_push(REG_COEF_DATA, 1, random32());
-      ids[2] = ahb_push(REG_COEF_CMD, 1, 32'd2);
-      foreach (ids[index])
-        ahb_wait(ids[index], resp, unused);
-      wait_core(offset);
-      #(real'(random_range(0, 13000)) / 1000.0);
-      fab_reset_pulse(RESET_NS);
-      while (fab_in_reset())
-        @(posedge fab_clk);
-      set_config(1, 1, step, base, 9'(MAX_TONES));
-      resolve_all();
-      indirect_read(lane, slot, k, value);
-    end
-    final_checks();
-  endtask
-
-  task automatic test_both_resets();
-    logic [31:0] value;
-    logic [1:0] resp;
-    logic [7:0] step = 8'(random_range(100, 255));
-    logic [10:0] base = 11'(random_range(0, 2047 - MAX_TONES));
-    start_slice(1, step, base);
-    seed_slots(0, 48, 7, 1);
-    for (int round = 0; round < 6; round++) begin
-      real core_length = round < 3 ? RESET_NS : RESET_NS + real'(random_range(0, 300));
-      real fab_length = round < 3 ? RESET_NS : RESET_NS + real'(random_range(0, 300));
-      real offset = real'(random_range(0, 300));
-      push_traffic(120, 16, 2, 6, 0);
-      fork
-        background_ahb(1);
-      join_none
-      wait_core(random_range(40, 300));
-      if (random_range(0, 1) == 1 && !cmd_active_valid)
-        void'(ahb_push(REG_CTRL, 1, {29'd0, 1'b1, regs_cfg.update_en, regs_cfg.precode_en}));
-      wait_fab(random_range(0, 12));
-      case (round % 3)
-        0: begin
-          set_core_reset(0);
-          fab_rst_n = 0;
-          replace_queued_beats();
-          stop_background();
-          fork
-            begin #(core_length); set_core_reset(1); end
-            begin #(fab_length); set_fab_reset(1); end
-          join
-        end
-        1: begin
-          set_core_reset(0);
-          replace_queued_beats();
-          #(offset);
-          set_fab_reset(0);
-          stop_background();
-          fork
-            begin #(core_length - offset > 0.0 ? core_length - offset : RESET_NS); set_core_reset(1); end
-            begin #(fab_length); set_fab_reset(1); end
-          join
-        end
-        default: begin
-          set_fab_reset(0);
-          stop_background();
-          #(offset);
-          set_core_reset(0);
-          replace_queued_beats();
-          fork
-            begin #(core_length); set_core_reset(1); end
-            begin #(fab_length - offset > 0.0 ? fab_length - offset : RESET_NS); set_fab_reset(1); end
-          join
-        end
-      endcase
-      while (fab_in_reset() || core_in_reset())
-        @(posedge fab_clk);
-      wait_core_running();
-      reg_read(REG_STATUS, value, resp);
-      wait_inputs_taken(8000);
-      wait_streams_drained(8000);
-      set_config(1, 1, step, base, 9'(MAX_TONES));
-      resolve_all();
-      settle();
-      wait_fab(COUNTER_LAG + 4);
-      read_counters();
-    end
-    final_checks();
-  endtask
-
-  task automatic test_reset_sweep();
-    logic [31:0] value;
-    logic [1:0] resp;
-    logic [31:0] unused;
-    logic [7:0] step = 8'(random_range(100, 255));
-    logic [10:0] base = 11'(random_range(0, 2047 - MAX_TONES));
-    int slot = random_range(0, MAX_TONES - 1);
-    start_slice(1, step, base);
-    load_slot(slot, random_set());
-    declare_quiet();
-    for (int kind = 0; kind < 4; kind++) begin
-      bit fabric = kind >= 2;
-      bit command = kind % 2 == 1;
-      for (int offset = 0; offset < 20; offset++) begin
+      // each cycle of an indirect write
+      slot = random_range(0, MAX_TONES / 2 - 1) * 2 + 1;
+      for (int offset = 0; offset < 12; offset++) begin
+        int ids[3];
+        logic [31:0] unused;
         int lane = random_range(0, 3);
         int k = random_range(0, 2);
-        if (command) begin
-          int ids[3];
-          ids[0] = ahb_push(REG_COEF_ADDR, 1, coef_address(lane, slot, k));
-          ids[1] = ahb_push(REG_COEF_DATA, 1, random32());
-          ids[2] = ahb_push(REG_COEF_CMD, 1, 32'd2);
-          foreach (ids[index])
-            ahb_wait(ids[index], resp, unused);
-        end else begin
-          int id = ahb_push(REG_CTRL, 1, {30'd0, regs_cfg.update_en, !regs_cfg.precode_en});
-          ahb_wait(id, resp, unused);
-        end
+        ids[0] = ahb_push(REG_COEF_ADDR, 1, coef_address(lane, slot, k));
+        ids[1] = ahb_push(REG_COEF_DATA, 1, random32());
+        ids[2] = ahb_push(REG_COEF_CMD, 1, 32'd2);
+        foreach (ids[index])
+          ahb_wait(ids[index], resp, unused);
         wait_core(offset);
         #(real'(random_range(0, 13000)) / 1000.0);
-        if (fabric)
-          fab_reset_pulse(RESET_NS);
-        else
-          core_reset_pulse(RESET_NS);
+        fab_reset_pulse(RESET_NS);
+        while (fab_in_reset())
+          @(posedge fab_clk);
+        set_config(1, 1, step, base, 9'(MAX_TONES));
+        resolve_all();
+        indirect_read(lane, slot, k, value);
+      end
+      final_checks();
+    endtask
+
+    static task automatic test_both_resets();
+      logic [31:0] value;
+      logic [1:0] resp;
+      logic [7:0] step = 8'(random_range(100, 255));
+      logic [10:0] base = 11'(random_range(0, 2047 - MAX_TONES));
+      start_slice(1, step, base);
+      seed_slots(0, 48, 7, 1);
+      for (int round = 0; round < 6; round++) begin
+        real core_length = round < 3 ? RESET_NS : RESET_NS + real'(random_range(0, 300));
+        real fab_length = round < 3 ? RESET_NS : RESET_NS + real'(random_range(0, 300));
+        real offset = real'(random_range(0, 300));
+        push_traffic(120, 16, 2, 6, 0);
+        fork
+          background_ahb(1);
+        join_none
+        wait_core(random_range(40, 300));
+        if (random_range(0, 1) == 1 && !cmd_active_valid)
+          void'(ahb_push(REG_CTRL, 1, {29'd0, 1'b1, regs_cfg.update_en, regs_cfg.precode_en}));
+        wait_fab(random_range(0, 12));
+        case (round % 3)
+          0: begin
+            set_core_reset(0);
+            fab_rst_n = 0;
+            replace_queued_beats();
+            stop_background();
+            fork
+              begin #(core_length); set_core_reset(1); end
+              begin #(fab_length); set_fab_reset(1); end
+            join
+          end
+          1: begin
+            set_core_reset(0);
+            replace_queued_beats();
+            #(offset);
+            set_fab_reset(0);
+            stop_background();
+            fork
+              begin #(core_length - offset > 0.0 ? core_length - offset : RESET_NS); set_core_reset(1); end
+              begin #(fab_length); set_fab_reset(1); end
+            join
+          end
+          default: begin
+            set_fab_reset(0);
+            stop_background();
+            #(offset);
+            set_core_reset(0);
+            replace_queued_beats();
+            fork
+              begin #(core_length); set_core_reset(1); end
+              begin #(fab_length - offset > 0.0 ? fab_length - offset : RESET_NS); set_fab_reset(1); end
+            join
+          end
+        endcase
         while (fab_in_reset() || core_in_reset())
           @(posedge fab_clk);
         wait_core_running();
-        push_symbol(tone_of(slot), random_symbol(), 0);
-        push_symbol(tone_of(MAX_TONES + 3), random_symbol(), 0);
-        wait_streams_drained(2000);
-        if (fabric)
-          set_config(1, 1, step, base, 9'(MAX_TONES));
-        else
-          wait_config_landed();
-        if (command) begin
-          wait_command_done(200);
-          clear_cmd_error();
-          indirect_read(lane, slot, k, value);
-          if (slot_unsettled[slot])
-            resolve_all();
-        end
-        push_symbol(tone_of(slot), random_symbol(), 0);
-        wait_streams_drained(2000);
+        reg_read(REG_STATUS, value, resp);
+        wait_inputs_taken(8000);
+        wait_streams_drained(8000);
+        set_config(1, 1, step, base, 9'(MAX_TONES));
+        resolve_all();
+        settle();
+        wait_fab(COUNTER_LAG + 4);
+        read_counters();
       end
-    end
-    final_checks();
-  endtask
+      final_checks();
+    endtask
 
-  task automatic test_config();
-    logic [1:0] resp;
-    logic [31:0] unused;
-    start_slice(1, 8'd255, 11'd0);
-    seed_slots(0, MAX_TONES / 3, 3, 1);
-    set_config(1, 0, 8'd255, 11'd0, 9'(MAX_TONES));
-    for (int index = 0; index < 1400; index++)
-      push_symbol(11'(random_range(0, 700)), random_symbol(), random_range(0, 1));
-    for (int burst = 0; burst < 24; burst++) begin
+    static task automatic test_reset_sweep();
+      logic [31:0] value;
+      logic [1:0] resp;
+      logic [31:0] unused;
+      logic [7:0] step = 8'(random_range(100, 255));
+      logic [10:0] base = 11'(random_range(0, 2047 - MAX_TONES));
+      int slot = random_range(0, MAX_TONES - 1);
+      start_slice(1, step, base);
+      load_slot(slot, random_set());
+      declare_quiet();
+      for (int kind = 0; kind < 4; kind++) begin
+        bit fabric = kind >= 2;
+        bit command = kind % 2 == 1;
+        for (int offset = 0; offset < 20; offset++) begin
+          int lane = random_range(0, 3);
+          int k = random_range(0, 2);
+          if (command) begin
+            int ids[3];
+            ids[0] = ahb_push(REG_COEF_ADDR, 1, coef_address(lane, slot, k));
+            ids[1] = ahb_push(REG_COEF_DATA, 1, random32());
+            ids[2] = ahb_push(REG_COEF_CMD, 1, 32'd2);
+            foreach (ids[index])
+              ahb_wait(ids[index], resp, unused);
+          end else begin
+            int id = ahb_push(REG_CTRL, 1, {30'd0, regs_cfg.update_en, !regs_cfg.precode_en});
+            ahb_wait(id, resp, unused);
+          end
+          wait_core(offset);
+          #(real'(random_range(0, 13000)) / 1000.0);
+          if (fabric)
+            fab_reset_pulse(RESET_NS);
+          else
+            core_reset_pulse(RESET_NS);
+          while (fab_in_reset() || core_in_reset())
+            @(posedge fab_clk);
+          wait_core_running();
+          push_symbol(tone_of(slot), random_symbol(), 0);
+          push_symbol(tone_of(MAX_TONES + 3), random_symbol(), 0);
+          wait_streams_drained(2000);
+          if (fabric)
+            set_config(1, 1, step, base, 9'(MAX_TONES));
+          else
+            wait_config_landed();
+          if (command) begin
+            wait_command_done(200);
+            clear_cmd_error();
+            indirect_read(lane, slot, k, value);
+            if (slot_unsettled[slot])
+              resolve_all();
+          end
+          push_symbol(tone_of(slot), random_symbol(), 0);
+          wait_streams_drained(2000);
+        end
+      end
+      final_checks();
+    endtask
+
+    static task automatic test_config();
+      logic [1:0] resp;
+      logic [31:0] unused;
+      start_slice(1, 8'd255, 11'd0);
+      seed_slots(0, MAX_TONES / 3, 3, 1);
+      set_config(1, 0, 8'd255, 11'd0, 9'(MAX_TONES));
+      for (int index = 0; index < 1400; index++)
+        push_symbol(11'(random_range(0, 700)), random_symbol(), random_range(0, 1));
+      for (int burst = 0; burst < 24; burst++) begin
+        int ids[$];
+        int writes = random_range(2, 8);
+        for (int index = 0; index < writes; index++) begin
+          case (random_range(0, 3))
+            0: ids.push_back(ahb_push(REG_CTRL, 1, {30'd0, 1'b0, 1'(random32())}));
+            1: ids.push_back(ahb_push(REG_STEP, 1, random32()));
+            2: ids.push_back(ahb_push(REG_TONE_BASE, 1, 32'(random_range(0, 300))));
+            default: ids.push_back(ahb_push(REG_TONE_COUNT, 1, 32'(random_range(1, MAX_TONES))));
+          endcase
+          if (random_range(0, 1) == 1)
+            ids.push_back(ahb_push(REG_STATUS, 0, 0));
+        end
+        foreach (ids[index])
+          ahb_wait(ids[index], resp, unused);
+        wait_fab(random_range(0, 30));
+      end
+      wait_config_landed();
+      wait_streams_drained(8000);
+      settle();
+      set_config(1, 1, 8'(random_range(1, 255)), 11'(random_range(0, 2047 - MAX_TONES)), 9'(MAX_TONES));
+      push_traffic(400, 40, 1, 8, 0);
+      wait_streams_drained(20000);
+      final_checks();
+    endtask
+
+    static task automatic test_ahb();
+      int count;
       int ids[$];
-      int writes = random_range(2, 8);
-      for (int index = 0; index < writes; index++) begin
-        case (random_range(0, 3))
-          0: ids.push_back(ahb_push(REG_CTRL, 1, {30'd0, 1'b0, 1'(random32())}));
-          1: ids.push_back(ahb_push(REG_STEP, 1, random32()));
-          2: ids.push_back(ahb_push(REG_TONE_BASE, 1, 32'(random_range(0, 300))));
-          default: ids.push_back(ahb_push(REG_TONE_COUNT, 1, 32'(random_range(1, MAX_TONES))));
-        endcase
-        if (random_range(0, 1) == 1)
-          ids.push_back(ahb_push(REG_STATUS, 0, 0));
+      logic [1:0] resp;
+      logic [31:0] value;
+      logic [31:0] status;
+      bring_up();
+      load_cases("regs.hex", 5, count);
+      for (int record = 0; record < count; record++) begin
+        logic [31:0] control = case_word(record, 5, 0);
+        if (random_range(0, 4) == 0)
+          void'(ahb_push(12'(random32()), 1'(random32()), random32(), 0, 3'd2, 1, random_range(0, 3)));
+        ids.push_back(ahb_push(control[11:0], control[12], case_word(record, 5, 1), random_range(0, 2) == 0 ? 1 : 0,
+                               control[18:16]));
+      end
+      foreach (ids[record]) begin
+        ahb_wait(ids[record], resp, value);
+        if (resp != 2'(case_word(record, 5, 2)))
+          fail($sformatf("register script record %0d: response %0d, model gives %0d", record, resp,
+                         case_word(record, 5, 2)));
+        else if (((value ^ case_word(record, 5, 3)) & case_word(record, 5, 4)) != 0)
+          fail($sformatf("register script record %0d: read %h, model gives %h (mask %h)", record, value,
+                         case_word(record, 5, 3), case_word(record, 5, 4)));
+      end
+
+      // write then read in the next cycle
+      ids.delete();
+      for (int index = 0; index < 8; index++) begin
+        ids.push_back(ahb_push(REG_STEP, 1, random32()));
+        ids.push_back(ahb_push(REG_STEP, 0, 0));
+        ids.push_back(ahb_push(REG_COEF_DATA, 1, random32()));
+        ids.push_back(ahb_push(REG_COEF_DATA, 0, 0));
+        ids.push_back(ahb_push(REG_TONE_BASE, 1, random32()));
+        ids.push_back(ahb_push(REG_STATUS, 0, 0));
+        ids.push_back(ahb_push(REG_TONE_BASE, 0, 0));
       end
       foreach (ids[index])
-        ahb_wait(ids[index], resp, unused);
-      wait_fab(random_range(0, 30));
-    end
-    wait_config_landed();
-    wait_streams_drained(8000);
-    settle();
-    set_config(1, 1, 8'(random_range(1, 255)), 11'(random_range(0, 2047 - MAX_TONES)), 9'(MAX_TONES));
-    push_traffic(400, 40, 1, 8, 0);
-    wait_streams_drained(20000);
-    final_checks();
-  endtask
+        ahb_wait(ids[index], resp, value);
 
-  task automatic test_ahb();
-    int count;
-    int ids[$];
-    logic [1:0] resp;
-    logic [31:0] value;
-    logic [31:0] status;
-    bring_up();
-    load_cases("regs.hex", 5, count);
-    for (int record = 0; record < count; record++) begin
-      logic [31:0] control = case_word(record, 5, 0);
-      if (random_range(0, 4) == 0)
-        void'(ahb_push(12'(random32()), 1'(random32()), random32(), 0, 3'd2, 1, random_range(0, 3)));
-      ids.push_back(ahb_push(control[11:0], control[12], case_word(record, 5, 1), random_range(0, 2) == 0 ? 1 : 0,
-                             control[18:16]));
-    end
-    foreach (ids[record]) begin
-      ahb_wait(ids[record], resp, value);
-      if (resp != 2'(case_word(record, 5, 2)))
-        fail($sformatf("register script record %0d: response %0d, model gives %0d", record, resp,
-                       case_word(record, 5, 2)));
-      else if (((value ^ case_word(record, 5, 3)) & case_word(record, 5, 4)) != 0)
-        fail($sformatf("register script record %0d: read %h, model gives %h (mask %h)", record, value,
-                       case_word(record, 5, 3), case_word(record, 5, 4)));
-    end
+      // counters
+      set_config(1, 1, 8'd9, 11'd100, 9'(MAX_TONES));
+      clear_memories();
+      for (int index = 0; index < 20; index++)
+        push_symbol(11'(random_range(90, 450)), random_symbol(), random_range(0, 3));
+      push_err(random_beat(11'd100), 0);
+      push_err(random_beat(11'd435), 2);
+      push_err(random_beat(11'd99), 1);
+      push_err(random_beat(11'd436), 0);
+      push_err(random_beat(11'd300), 5);
+      wait_streams_drained(4000);
+      settle();
+      wait_fab(COUNTER_LAG + 4);
+      read_counters();
 
-    // write then read in the next cycle
-    ids.delete();
-    for (int index = 0; index < 8; index++) begin
-      ids.push_back(ahb_push(REG_STEP, 1, random32()));
-      ids.push_back(ahb_push(REG_STEP, 0, 0));
-      ids.push_back(ahb_push(REG_COEF_DATA, 1, random32()));
-      ids.push_back(ahb_push(REG_COEF_DATA, 0, 0));
-      ids.push_back(ahb_push(REG_TONE_BASE, 1, random32()));
-      ids.push_back(ahb_push(REG_STATUS, 0, 0));
-      ids.push_back(ahb_push(REG_TONE_BASE, 0, 0));
-    end
-    foreach (ids[index])
-      ahb_wait(ids[index], resp, value);
+      // cmd_error is set by a core reset during a clear and cleared by writing 1
+      reg_write_status(REG_CTRL, {29'd0, 1'b1, regs_cfg.update_en, regs_cfg.precode_en}, resp, status);
+      wait_core(50);
+      core_reset_pulse(RESET_NS);
+      wait_core_running();
+      wait_command_done(200);
+      reg_read(REG_STATUS, status, resp);
+      reg_write_status(REG_STATUS, 32'hFFFF_FEFF, resp, status);
+      if (!status[STATUS_CMD_ERROR])
+        fail("STATUS.cmd_error cleared by a write of 0 to bit 8");
+      reg_write_status(REG_STATUS, 32'h0000_0100, resp, status);
+      if (status[STATUS_CMD_ERROR])
+        fail("STATUS.cmd_error not cleared by a write of 1");
+      resolve_all();
+      final_checks();
+    endtask
 
-    // counters
-    set_config(1, 1, 8'd9, 11'd100, 9'(MAX_TONES));
-    clear_memories();
-    for (int index = 0; index < 20; index++)
-      push_symbol(11'(random_range(90, 450)), random_symbol(), random_range(0, 3));
-    push_err(random_beat(11'd100), 0);
-    push_err(random_beat(11'd435), 2);
-    push_err(random_beat(11'd99), 1);
-    push_err(random_beat(11'd436), 0);
-    push_err(random_beat(11'd300), 5);
-    wait_streams_drained(4000);
-    settle();
-    wait_fab(COUNTER_LAG + 4);
-    read_counters();
+  endclass
 
-    // cmd_error is set by a core reset during a clear and cleared by writing 1
-    reg_write_status(REG_CTRL, {29'd0, 1'b1, regs_cfg.update_en, regs_cfg.precode_en}, resp, status);
-    wait_core(50);
-    core_reset_pulse(RESET_NS);
-    wait_core_running();
-    wait_command_done(200);
-    reg_read(REG_STATUS, status, resp);
-    reg_write_status(REG_STATUS, 32'hFFFF_FEFF, resp, status);
-    if (!status[STATUS_CMD_ERROR])
-      fail("STATUS.cmd_error cleared by a write of 0 to bit 8");
-    reg_write_status(REG_STATUS, 32'h0000_0100, resp, status);
-    if (status[STATUS_CMD_ERROR])
-      fail("STATUS.cmd_error not cleared by a write of 1");
-    resolve_all();
-    final_checks();
-  endtask
+  initial begin
+    wait (abort_run);
+    bench::finish_run();
+  end
 
   initial begin
     logic [63:0] seed;
@@ -2689,7 +2716,7 @@ module vpc_slice_tb;
     foreach (test_name[index])
       seed = (seed ^ 64'(test_name[index])) * 64'h0000_0100_0000_01B3;
     void'($value$plusargs("seed=%d", seed));
-    rng_state = seed | 64'd1;
+    void'($urandom(seed[31:0]));
     $display("run %s, seed %0d", test_name, seed);
     push_config(0.0);
     for (int slot = 0; slot < MAX_TONES; slot++) begin
@@ -2713,28 +2740,28 @@ module vpc_slice_tb;
 
   initial begin
     #3.0;
-    self_check_vectors();
+    bench::self_check_vectors();
     case (test_name)
-      "workload": test_workload();
-      "hazard": test_hazard();
-      "stall": test_stall();
-      "range": test_range();
-      "indirect": test_indirect();
-      "core_reset": test_core_reset();
-      "fab_reset": test_fab_reset();
-      "both_resets": test_both_resets();
-      "reset_sweep": test_reset_sweep();
-      "config": test_config();
-      "ahb": test_ahb();
+      "workload": bench::test_workload();
+      "hazard": bench::test_hazard();
+      "stall": bench::test_stall();
+      "range": bench::test_range();
+      "indirect": bench::test_indirect();
+      "core_reset": bench::test_core_reset();
+      "fab_reset": bench::test_fab_reset();
+      "both_resets": bench::test_both_resets();
+      "reset_sweep": bench::test_reset_sweep();
+      "config": bench::test_config();
+      "ahb": bench::test_ahb();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    finish_run();
+    bench::finish_run();
   end
 
   // watchdog
   initial begin
     #3_000_000.0;
-    give_up("watchdog: the run did not finish in 3 ms");
+    bench::give_up("watchdog: the run did not finish in 3 ms");
   end
 
 endmodule

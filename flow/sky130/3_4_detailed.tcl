@@ -29,19 +29,6 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-foreach region [$block getRegions] {
-  set box [lindex [$region getBoundaries] 0]
-  set lane_cells 0
-  set outside 0
-  foreach inst [$block getInsts] {
-    if {![string match u_[$region getName]/* [$inst getName]] || [[$inst getMaster] isBlock]} continue
-    incr lane_cells
-    set inst_box [$inst getBBox]
-    if {[$inst_box xMin] < [$box xMin] || [$inst_box xMax] > [$box xMax]} { incr outside }
-  }
-  puts "stage detailed: [$region getName] $lane_cells cells, $outside outside its column"
-}
-
 estimate_parasitics -placement
 puts "stage detailed: worst slack [format %.3f [sta::worst_slack -max]] ns, tns [format %.1f [sta::total_negative_slack -max]] ns"
 

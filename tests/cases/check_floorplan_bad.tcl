@@ -1,0 +1,28 @@
+# a placed design with three faults that scripts/check_floorplan.tcl must report:
+# a south-row macro turned R180, sym_in_valid on the north edge, and chain 0 cut after its first flop
+read_db $::env(PLACED_DB)
+set block [ord::get_db_block]
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0"} {
+    set macro $inst
+    break
+  }
+}
+$macro setPlacementStatus PLACED
+$macro setOrient R180
+$macro setPlacementStatus FIRM
+
+set die [$block getDieArea]
+place_pin -pin_name sym_in_valid -layer met2 -force_to_die_boundary \
+  -location [list [ord::dbu_to_microns [$die xCenter]] [ord::dbu_to_microns [$die yMax]]]
+
+set first [lindex [lmap iterm [[[$block findBTerm "scan_in\[0\]"] getNet] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}] 0]
+while {[$first findITerm SCD] eq "NULL"} {
+  set net [[lindex [lmap iterm [$first getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+  set first [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}] 0]
+}
+set next [lindex [lmap iterm [[[$first findITerm Q] getNet] getITerms] {expr {[[$iterm getMTerm] getName] eq "SCD" ? $iterm : [continue]}}] 0]
+$next disconnect
+
+write_db $::env(BAD_DB)
