@@ -150,10 +150,12 @@ module vpc_slice_tb;
   config_t regs_cfg;
 
   // coefficient versions of every position tone
-  coef_set_t   ver_set[MAX_TONES][$];
-  logic [11:0] ver_known[MAX_TONES][$];
-  int          ver_seq[MAX_TONES][$];
-  bit          ver_possible[MAX_TONES][$];
+  // keyed by vkey(slot, index), because arrays of queues lose entries when written through a function
+  coef_set_t   ver_set[longint];
+  logic [11:0] ver_known[longint];
+  int          ver_seq[longint];
+  bit          ver_possible[longint];
+  int          ver_count[MAX_TONES];
   int          ver_floor[MAX_TONES];
   bit          slot_unsettled[MAX_TONES];
   int          slot_from[MAX_TONES];
@@ -328,26 +330,32 @@ module vpc_slice_tb;
   endfunction
 
   // versions
+  function automatic longint vkey(int slot, int idx);
+    return longint'(slot) * 65536 + longint'(idx);
+  endfunction
+
   function automatic int last_version_upto(int slot, int seq);
-    for (int idx = ver_seq[slot].size() - 1; idx >= 0; idx--)
-      if (ver_seq[slot][idx] <= seq)
+    for (int idx = ver_count[slot] - 1; idx >= 0; idx--)
+      if (ver_seq[vkey(slot, idx)] <= seq)
         return idx;
     return 0;
   endfunction
 
   function automatic void push_version(int slot, coef_set_t set, logic [11:0] known, int seq);
-    ver_set[slot].push_back(set);
-    ver_known[slot].push_back(known);
-    ver_seq[slot].push_back(seq);
-    ver_possible[slot].push_back(1'b1);
+    longint key = vkey(slot, ver_count[slot]);
+    ver_set[key] = set;
+    ver_known[key] = known;
+    ver_seq[key] = seq;
+    ver_possible[key] = 1'b1;
+    ver_count[slot]++;
   endfunction
 
   function automatic void unsettle(int slot, int from, real resolve_after);
     if (!slot_unsettled[slot]) begin
       slot_unsettled[slot] = 1;
       slot_from[slot] = from;
-      for (int idx = 0; idx < ver_possible[slot].size(); idx++)
-        ver_possible[slot][idx] = 1'b1;
+      for (int idx = 0; idx < ver_count[slot]; idx++)
+        ver_possible[vkey(slot, idx)] = 1'b1;
     end else if (from < slot_from[slot]) begin
       slot_from[slot] = from;
     end
@@ -355,11 +363,13 @@ module vpc_slice_tb;
   endfunction
 
   function automatic void settle_slot(int slot, int idx);
-    while (ver_set[slot].size() > idx + 1) begin
-      void'(ver_set[slot].pop_back());
-      void'(ver_known[slot].pop_back());
-      void'(ver_seq[slot].pop_back());
-      void'(ver_possible[slot].pop_back());
+    while (ver_count[slot] > idx + 1) begin
+      longint key = vkey(slot, ver_count[slot] - 1);
+      ver_set.delete(key);
+      ver_known.delete(key);
+      ver_seq.delete(key);
+      ver_possible.delete(key);
+      ver_count[slot]--;
     end
     slot_unsettled[slot] = 0;
     ver_floor[slot] = idx;
@@ -370,14 +380,14 @@ module vpc_slice_tb;
     int last = -1;
     int first = -1;
     bit same = 1;
-    for (int idx = slot_from[slot]; idx < ver_set[slot].size(); idx++) begin
-      if (!ver_possible[slot][idx])
+    for (int idx = slot_from[slot]; idx < ver_count[slot]; idx++) begin
+      if (!ver_possible[vkey(slot, idx)])
         continue;
       count++;
       if (first < 0)
         first = idx;
-      else if (ver_set[slot][idx] != ver_set[slot][first] || ver_known[slot][idx] != 12'hFFF
-               || ver_known[slot][first] != 12'hFFF)
+      else if (ver_set[vkey(slot, idx)] != ver_set[vkey(slot, first)] || ver_known[vkey(slot, idx)] != 12'hFFF
+               || ver_known[vkey(slot, first)] != 12'hFFF)
         same = 0;
       last = idx;
     end
@@ -416,14 +426,16 @@ module vpc_slice_tb;
 
   // commands
   function automatic void place_command(bit lossy);
+    real resolve = core_rst_n ? $realtime + 1200 * core_period : NEVER;
     cmd_active.placed = 1;
     req_count++;
     cmd_active.seq = req_count;
     if (cmd_active.kind == KIND_WRITE) begin
       int slot = cmd_active.slot;
-      coef_set_t set = ver_set[slot][$];
-      logic [11:0] known = ver_known[slot][$];
-      check_mutation(slot, "indirect write");
+      coef_set_t set = ver_set[vkey(slot, ver_count[slot] - 1)];
+      logic [11:0] known = ver_known[vkey(slot, ver_count[slot] - 1)];
+      if (!lossy)
+        check_mutation(slot, "indirect write");
       set[32 * cmd_active.word +: 32] = cmd_active.data;
       known[cmd_active.word] = 1'b1;
       push_version(slot, set, known, req_count);
@@ -431,14 +443,15 @@ module vpc_slice_tb;
       mut_cmd_slot = slot;
       mut_cmd_all = 0;
       if (lossy)
-        unsettle(slot, ver_set[slot].size() - 2, $realtime + 1200 * core_period);
+        unsettle(slot, ver_count[slot] - 2, resolve);
     end else if (cmd_active.kind == KIND_CLEAR) begin
       for (int slot = 0; slot < MAX_TONES; slot++) begin
-        int prior = ver_set[slot].size() - 1;
-        slot_unsettled[slot] = 0;
+        int prior = ver_count[slot] - 1;
+        if (!lossy)
+          slot_unsettled[slot] = 0;
         push_version(slot, '0, 12'hFFF, req_count);
         if (lossy)
-          unsettle(slot, prior, $realtime + 1200 * core_period);
+          unsettle(slot, prior, resolve);
       end
       mut_cmd_edge = core_cycle + 1;
       mut_cmd_all = 1;
@@ -461,6 +474,17 @@ module vpc_slice_tb;
       coef_data_read_involved = 1;
       coef_data_read_completed = 0;
       read_cmd = cmd_active;
+    end
+
+    // taken in the cycles before STATUS.core_in_reset rises, so it may or may not run
+    if (!core_rst_n) begin
+      place_command(1);
+      cmd_active.aborted = 1;
+      cmd_error_on_completion = UNKNOWN;
+      if (kind == KIND_READ) begin
+        read_cmd = cmd_active;
+        coef_data_old_allowed = 1;
+      end
     end
   endfunction
 
@@ -505,7 +529,7 @@ module vpc_slice_tb;
       int from = last_version_upto(slot, done_seq);
       if (slot_unsettled[slot])
         from = min2(from, slot_from[slot]);
-      if (ver_seq[slot][$] > done_seq || slot_unsettled[slot])
+      if (ver_seq[vkey(slot, ver_count[slot] - 1)] > done_seq || slot_unsettled[slot])
         unsettle(slot, from, NEVER);
     end
     done_seq = req_count;
@@ -577,7 +601,24 @@ module vpc_slice_tb;
   endfunction
 
   function automatic void fab_reset_fall();
+    int in_flight = 0;
     abandon_ahb();
+
+    // beats not known to be served may meet the reset configuration in the engine
+    for (int index = upd_seqs.size() - 1; index >= 0; index--)
+      if (upd_seqs[index] > done_seq) begin
+        upd_seqs.delete(index);
+        in_flight++;
+      end
+    if (in_flight > 0) begin
+      err_slack += in_flight;
+      upd_hist_time.push_back($realtime);
+      upd_hist_value.push_back(upd_seqs.size());
+      for (int slot = 0; slot < MAX_TONES; slot++)
+        if (ver_seq[vkey(slot, ver_count[slot] - 1)] > done_seq)
+          unsettle(slot, last_version_upto(slot, done_seq), $realtime + 400 * core_period);
+    end
+
     regs_cfg = '0;
     push_config($realtime);
     fab_reset_version = cfg_list.size() - 1;
@@ -589,10 +630,10 @@ module vpc_slice_tb;
         place_command(1);
       end else if (cmd_active.kind == KIND_WRITE) begin
         int slot = cmd_active.slot;
-        if (ver_seq[slot][$] != cmd_active.seq)
+        if (ver_seq[vkey(slot, ver_count[slot] - 1)] != cmd_active.seq)
           fail("bench: fabric reset with an indirect write followed by updates of the same tone");
         else
-          unsettle(slot, ver_set[slot].size() - 2, $realtime + 1200 * core_period);
+          unsettle(slot, ver_count[slot] - 2, $realtime + 1200 * core_period);
       end else if (cmd_active.kind == KIND_CLEAR) begin
         for (int slot = 0; slot < MAX_TONES; slot++) begin
           int idx = last_version_upto(slot, cmd_active.seq - 1);
@@ -687,9 +728,9 @@ module vpc_slice_tb;
         check_mutation(slot, "err beat");
       if (edge_no > mut_cmd_edge && edge_no <= mut_cmd_edge + ORDER_WINDOW && (mut_cmd_all || mut_cmd_slot == slot))
         fail($sformatf("bench: err beat of local tone %0d too close to a command of the same tone to order them", slot));
-      push_version(slot, lms_update(ver_set[slot][$], beat, step), ver_known[slot][$], req_count);
+      push_version(slot, lms_update(ver_set[vkey(slot, ver_count[slot] - 1)], beat, step), ver_known[vkey(slot, ver_count[slot] - 1)], req_count);
       if (any_drop)
-        unsettle(slot, ver_set[slot].size() - 2, $realtime + 400 * core_period);
+        unsettle(slot, ver_count[slot] - 2, $realtime + 400 * core_period);
     end
     if (deadline_on) begin
       deadline_edge.push_back(edge_no);
@@ -699,8 +740,8 @@ module vpc_slice_tb;
 
   // tones
   function automatic bit set_matches(int slot, int idx, logic [111:0] x, logic [127:0] y);
-    logic [127:0] expected = precode(x, ver_set[slot][idx]);
-    logic [11:0] known = ver_known[slot][idx];
+    logic [127:0] expected = precode(x, ver_set[vkey(slot, idx)]);
+    logic [11:0] known = ver_known[vkey(slot, idx)];
     for (int lane = 0; lane < LINES; lane++)
       if (known[lane * 3 +: 3] == 3'b111 && y[32 * lane +: 32] != expected[32 * lane +: 32])
         return 0;
@@ -738,7 +779,7 @@ module vpc_slice_tb;
         int vhi;
         version_bounds(position, record.hi_seq, record.done_seq, vlo, vhi);
         for (int idx = vlo; idx <= vhi; idx++) begin
-          if (slot_unsettled[position] && !ver_possible[position][idx])
+          if (slot_unsettled[position] && !ver_possible[vkey(position, idx)])
             continue;
           if (set_matches(position, idx, record.data, y)) begin
             match_cfg.push_back(cv);
@@ -752,7 +793,7 @@ module vpc_slice_tb;
       config_t cfg = cfg_list[hi];
       int position = tone_local(record.tone, cfg.base, cfg.count);
       logic [127:0] newest = (cfg.precode_en && position >= 0)
-                             ? precode(record.data, ver_set[position][$]) : passthrough(record.data);
+                             ? precode(record.data, ver_set[vkey(position, ver_count[position] - 1)]) : passthrough(record.data);
       fail($sformatf("tone %0d accepted at core cycle %0d: sym_out_data %h matches no whole configuration and coefficient version; newest expected %h (precode_en %b, local %0d, %0d configurations, x %h)",
                      record.tone, record.accept_cycle, y, newest, cfg.precode_en, position, hi - lo + 1,
                      record.data));
@@ -772,13 +813,13 @@ module vpc_slice_tb;
         min_idx = min2(min_idx, match_idx[index]);
       ver_floor[slot] = max2(ver_floor[slot], min_idx);
       if (slot_unsettled[slot] && real'(record.accept_ps) / 1000.0 >= slot_resolve_after[slot]) begin
-        for (int idx = slot_from[slot]; idx < ver_set[slot].size(); idx++) begin
+        for (int idx = slot_from[slot]; idx < ver_count[slot]; idx++) begin
           bit seen = 0;
           foreach (match_idx[index])
             if (match_idx[index] == idx)
               seen = 1;
           if (!seen)
-            ver_possible[slot][idx] = 1'b0;
+            ver_possible[vkey(slot, idx)] = 1'b0;
         end
         try_settle(slot);
       end
@@ -1055,7 +1096,7 @@ module vpc_slice_tb;
     endcase
   endfunction
 
-  function automatic bit counter_allowed(logic [31:0] value, real window_start, real window_end,
+  function automatic bit counter_allowed(string name, logic [31:0] value, real window_start, real window_end,
                                          ref real upper_time[$], ref longint upper_value[$],
                                          ref real lower_time[$], ref longint lower_value[$], input int slack);
     longint upper = 0;
@@ -1072,7 +1113,7 @@ module vpc_slice_tb;
       end
     if (longint'(value) >= lower && longint'(value) <= upper + slack)
       return 1;
-    fail($sformatf("counter reads %0d, expected %0d to %0d", value, lower, upper + slack));
+    fail($sformatf("%s reads %0d, expected %0d to %0d", name, value, lower, upper + slack));
     return 0;
   endfunction
 
@@ -1084,13 +1125,13 @@ module vpc_slice_tb;
       return;
     case (addr)
       REG_TONE_COUNTER:
-        void'(counter_allowed(value, window_start, window_end, tone_hist_time, tone_hist_value, tone_hist_time,
+        void'(counter_allowed("TONE_COUNTER", value, window_start, window_end, tone_hist_time, tone_hist_value, tone_hist_time,
                               tone_hist_value, 0));
       REG_UPDATE_COUNTER:
-        void'(counter_allowed(value, window_start, window_end, upd_hist_time, upd_hist_value, upd_done_time,
+        void'(counter_allowed("UPDATE_COUNTER", value, window_start, window_end, upd_hist_time, upd_hist_value, upd_done_time,
                               upd_done_value, err_slack));
       default:
-        void'(counter_allowed(value, window_start, window_end, drop_hist_time, drop_hist_value, drop_done_time,
+        void'(counter_allowed("DROP_COUNTER", value, window_start, window_end, drop_hist_time, drop_hist_value, drop_done_time,
                               drop_done_value, err_slack));
     endcase
   endfunction
@@ -1099,15 +1140,15 @@ module vpc_slice_tb;
     int slot = command.slot;
     int lo = slot_unsettled[slot] ? slot_from[slot] : last_version_upto(slot, command.seq);
     bit allowed = 0;
-    for (int idx = lo; idx < ver_set[slot].size(); idx++) begin
+    for (int idx = lo; idx < ver_count[slot]; idx++) begin
       bit match;
-      if (slot_unsettled[slot] && !ver_possible[slot][idx])
+      if (slot_unsettled[slot] && !ver_possible[vkey(slot, idx)])
         continue;
-      match = !ver_known[slot][idx][command.word] || ver_set[slot][idx][32 * command.word +: 32] == value;
+      match = !ver_known[vkey(slot, idx)][command.word] || ver_set[vkey(slot, idx)][32 * command.word +: 32] == value;
       if (match)
         allowed = 1;
       else if (narrow && slot_unsettled[slot])
-        ver_possible[slot][idx] = 1'b0;
+        ver_possible[vkey(slot, idx)] = 1'b0;
     end
     if (narrow && slot_unsettled[slot] && allowed)
       try_settle(slot);
@@ -1867,7 +1908,6 @@ module vpc_slice_tb;
     static task automatic background_ahb(bit commands);
       logic [31:0] value;
       logic [1:0] resp;
-      background_done = 0;
       while (!workload_stop) begin
         case (random_range(0, commands ? 6 : 4))
           0: reg_read(REG_STATUS, value, resp);
@@ -1884,6 +1924,14 @@ module vpc_slice_tb;
         wait_fab(random_range(0, 24));
       end
       background_done = 1;
+    endtask
+
+    static task automatic start_background(bit commands);
+      background_done = 0;
+      workload_stop = 0;
+      fork
+        background_ahb(commands);
+      join_none
     endtask
 
     static task automatic stop_background();
@@ -1938,9 +1986,7 @@ module vpc_slice_tb;
       start_slice(1, step, base);
       seed_slots(0, MAX_TONES / 3, 3, 1);
       deadline_on = 1;
-      fork
-        background_ahb(1);
-      join_none
+      start_background(1);
       for (int period = 0; period < 6; period++) begin
         longint start = core_cycle;
         for (int slot = 0; slot < MAX_TONES; slot++)
@@ -2252,9 +2298,7 @@ module vpc_slice_tb;
       // alone, in mid-traffic
       for (int round = 0; round < 3; round++) begin
         push_traffic(150, 24, 2, 6, 0);
-        fork
-          background_ahb(0);
-        join_none
+        start_background(0);
         wait_core(random_range(60, 300));
         set_core_reset(0);
         replace_queued_beats();
@@ -2311,7 +2355,7 @@ module vpc_slice_tb;
 
       // a clear cut short keeps whole tones, and clears a prefix of them
       for (int index = 0; index < MAX_TONES; index++)
-        if (ver_set[index][$] != '0)
+        if (ver_set[vkey(index, ver_count[index] - 1)] != '0)
           seeded.push_back(index);
       reg_write_status(REG_CTRL, {29'd0, 1'b1, regs_cfg.update_en, regs_cfg.precode_en}, resp, status);
       clear_seq = cmd_active.seq;
@@ -2333,7 +2377,7 @@ module vpc_slice_tb;
           bit is_cleared;
           if (slot_unsettled[pair])
             continue;
-          is_cleared = ver_seq[pair][$] == clear_seq;
+          is_cleared = ver_seq[vkey(pair, ver_count[pair] - 1)] == clear_seq;
           if (is_cleared && kept)
             fail($sformatf("clear cut by a reset: local tone %0d cleared after an earlier tone was kept", pair));
           if (!is_cleared)
@@ -2359,9 +2403,7 @@ module vpc_slice_tb;
       for (int round = 0; round < 4; round++) begin
         int extra = random_range(0, 1000);
         push_traffic(150, 20, 2, 6, 0);
-        fork
-          background_ahb(1);
-        join_none
+        start_background(1);
         wait_core(random_range(60, 300));
         set_fab_reset(0);
         stop_background();
@@ -2431,12 +2473,14 @@ module vpc_slice_tb;
         real fab_length = round < 3 ? RESET_NS : RESET_NS + real'(random_range(0, 300));
         real offset = real'(random_range(0, 300));
         push_traffic(120, 16, 2, 6, 0);
-        fork
-          background_ahb(1);
-        join_none
+        start_background(1);
         wait_core(random_range(40, 300));
-        if (random_range(0, 1) == 1 && !cmd_active_valid)
+        if (random_range(0, 1) == 1 && !cmd_active_valid) begin
+          err_queue.delete();
+          while (err_valid)
+            @(posedge core_clk);
           void'(ahb_push(REG_CTRL, 1, {29'd0, 1'b1, regs_cfg.update_en, regs_cfg.precode_en}));
+        end
         wait_fab(random_range(0, 12));
         case (round % 3)
           0: begin

@@ -22,7 +22,10 @@ repair_tie_fanout -separation 5 [lindex [get_lib_pins */sky130_fd_sc_hd__conb_1/
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-global_connect
 puts "stage repair: after repair_design worst slack [format %.3f [sta::worst_slack -max]] ns, tns [format %.1f [sta::total_negative_slack -max]] ns"
+
+repair_timing -setup -skip_last_gasp
+global_connect
+puts "stage repair: after repair_timing worst slack [format %.3f [sta::worst_slack -max]] ns, tns [format %.1f [sta::total_negative_slack -max]] ns"
 
 write_db $stages/3_3_repair.odb

@@ -9,13 +9,15 @@ proc fail {message} {
 }
 
 # constraints: every name in the SDC matches an object, and check_setup is clean
-tee -variable sdc_log -quiet {read_sdc $::env(VPC_SDC)}
+set sdc_log ""
+tee -quiet -variable sdc_log "read_sdc $::env(VPC_SDC)"
 foreach line [split $sdc_log \n] {
   if {[regexp {not found|no valid objects} $line]} {
     fail "constraint matches nothing: $line"
   }
 }
-tee -variable setup_log -quiet {check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -loops -generated_clocks}
+set setup_log ""
+tee -quiet -variable setup_log "check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -loops -generated_clocks"
 if {[string trim $setup_log] ne ""} {
   fail "check_setup is not clean:\n$setup_log"
 }
@@ -67,8 +69,9 @@ foreach inst [$block getInsts] {
 if {[llength $loose]} {
   fail "[llength $loose] supply pins are not on VDD or VSS, such as [lrange $loose 0 4]"
 }
+# cells are not legalized yet, so their rail pins are left out of the grid's own connectivity
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
     fail "$net grid: $message"
   }
 }

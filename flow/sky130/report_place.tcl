@@ -45,6 +45,11 @@ foreach group {core_clk fab_clk asynchronous {path delay}} {
   set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
   puts $summary "setup_wns_[string map {{ } _} $group]_ns $slack"
 }
+# read data from the srams, which must keep 1.5 ns because their timing is typical only
+set paths [find_timing_paths -path_delay max -corner slow -from [get_cells -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8" *]]
+puts $summary "setup_wns_sram_read_ns [format %.3f [get_property [lindex $paths 0] slack]]"
+report_checks -corner slow -path_delay max -from [get_cells -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8" *] \
+  -fields {slew cap fanout} -digits 3 > $reports/place_sram_read_path.txt
 puts $summary "setup_wns_ns [format %.3f [sta::worst_slack -max]]"
 puts $summary "setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"
 puts $summary "setup_failing_endpoints [sta::endpoint_violation_count max]"
