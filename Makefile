@@ -24,3 +24,10 @@ model:
 
 ci:
 	bash scripts/ci.sh
+
+# databases that the early sign-off runs judge
+print-placed-odb:
+	@echo $(stages)/3_4_detailed.odb
+
+print-ihp-netlist:
+	@echo $(ihp_netlist)

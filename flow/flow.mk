@@ -62,15 +62,17 @@ check_floorplan = env FLOORPLAN_DB=$(stages)/2_1_floorplan.odb PLATFORM=$(flow_b
 	SDC=$(flow_root)/constraints/vpc_slice.func.sdc openroad -no_init -no_splash -threads 4 -exit \
 	$(flow_root)/scripts/check_floorplan.tcl
 
-# ci: synthesis to global placement and scan stitching, then the constraint, macro and supply checks
-# and the floorplan check on the globally placed design
-ci-place: $(stages)/3_2_stitch.odb
-	$(openroad_stage) $(flow_scripts)/ci_checks.tcl > $(stages)/logs/ci_checks.log 2>&1 || (grep -E "^FAIL|^ci" $(stages)/logs/ci_checks.log; exit 1)
-	grep -E "^FAIL|^ci" $(stages)/logs/ci_checks.log
-	PLACED_DB=$(stages)/3_2_stitch.odb $(check_floorplan) | grep -E "^(ok|FAIL|check|  )"; exit $${PIPESTATUS[0]}
+# ci: synthesis through global and detailed placement, then the constraint, macro and supply checks
+# and the floorplan check on the placed design
+ci-place: $(stages)/3_4_detailed.odb
+	$(openroad_stage) $(flow_scripts)/ci_checks.tcl > $(stages)/logs/ci_checks.log 2>&1; \
+	  status=$$?; grep -E "^FAIL|^ci" $(stages)/logs/ci_checks.log; exit $$status
+	PLACED_DB=$(stages)/3_4_detailed.odb $(check_floorplan) > $(stages)/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E "^(ok|FAIL|check|  )" $(stages)/logs/check_floorplan.log; exit $$status
 
 check-floorplan: $(stages)/3_4_detailed.odb
-	PLACED_DB=$(stages)/3_4_detailed.odb $(check_floorplan) | grep -E "^(ok|FAIL|check|  )"; exit $${PIPESTATUS[0]}
+	PLACED_DB=$(stages)/3_4_detailed.odb $(check_floorplan) > $(stages)/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E "^(ok|FAIL|check|  )" $(stages)/logs/check_floorplan.log; exit $$status
 
 # the check must fail on a design with known faults
 check-floorplan-bad: $(stages)/3_4_detailed.odb

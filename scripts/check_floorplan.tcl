@@ -149,15 +149,19 @@ foreach inst [$block getInsts] {
     if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
       incr intruders
       if {$intruders <= 5} { fail "[$inst getName] lies inside a macro halo" }
+      if {$intruders == 6} { fail "more cells lie inside macro halos" }
     }
   }
 }
+set crossing_rows 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   foreach keepout $keepouts {
     lassign $keepout x1 y1 x2 y2
     if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
-      fail "row [$row getName] runs into a macro halo"
+      incr crossing_rows
+      if {$crossing_rows <= 5} { fail "row [$row getName] runs into a macro halo" }
+      if {$crossing_rows == 6} { fail "more rows run into macro halos" }
     }
   }
 }

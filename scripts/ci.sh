@@ -15,7 +15,7 @@ step() {
 
 flow_then_checks() {
   make ci-place || return 1
-  make check-floorplan || return 1
+  make check-floorplan-bad || return 1
   signoff run signoff/vpc_slice.toml --early "$(make -s print-placed-odb)"
 }
 

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-read_db $stages/3_2_stitch.odb
+read_db $stages/3_4_detailed.odb
 
 set failures 0
 proc fail {message} {
@@ -69,9 +69,8 @@ foreach inst [$block getInsts] {
 if {[llength $loose]} {
   fail "[llength $loose] supply pins are not on VDD or VSS, such as [lrange $loose 0 4]"
 }
-# cells are not legalized yet, so their rail pins are left out of the grid's own connectivity
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net -floorplanning} message]} {
+  if {[catch {check_power_grid -net $net} message]} {
     fail "$net grid: $message"
   }
 }

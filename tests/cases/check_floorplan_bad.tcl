@@ -9,8 +9,14 @@ foreach inst [$block getInsts] {
     break
   }
 }
+set box [$macro getBBox]
+set x [$box xMin]
+set y [$box yMin]
 $macro setPlacementStatus PLACED
 $macro setOrient R180
+lassign [$macro getLocation] origin_x origin_y
+set turned [$macro getBBox]
+$macro setLocation [expr {$origin_x + $x - [$turned xMin]}] [expr {$origin_y + $y - [$turned yMin]}]
 $macro setPlacementStatus FIRM
 
 set die [$block getDieArea]
