@@ -9,3 +9,9 @@ set err_budget 20.0
 set ahb_budget 20.0
 
 source [file join [file dirname [info script]] vpc_slice.sdc]
+
+# resets during shift
+# the tester holds core_rst_n released while the chains shift, so the reset bypass carries no path in this mode
+set_case_analysis 1 [get_ports core_rst_n]
+# the tester holds fab_rst_n released while the chains shift, so the reset bypass carries no path in this mode
+set_case_analysis 1 [get_ports fab_rst_n]

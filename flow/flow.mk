@@ -23,20 +23,25 @@ openroad_stage = env VPC_PLATFORM=$(flow_build)/platform VPC_NETLIST=$(netlist) 
 	VPC_SDC=$(flow_root)/constraints/vpc_slice.func.sdc QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -threads 4 -exit
 
-.PHONY: platform synth floorplan place ci-place check-floorplan check-floorplan-bad $(floorplan_stages) $(place_stages)
-
 platform: $(platform_ready)
 $(platform_ready): $(flow_root)/scripts/make_platform.sh
 	$(flow_root)/scripts/make_platform.sh $(flow_build)/platform
 
-synth: $(platform_ready)
+rtl_sources = $(or $(RTL_FILES),$(wildcard $(flow_root)/rtl/*.sv $(flow_root)/rtl/kit/sky130/*.sv))
+$(netlist): $(platform_ready) $(rtl_sources) $(flow_root)/flow/sky130/config.mk $(flow_root)/flow/sky130/keep_lanes.tcl
 	$(orfs) $(netlist)
-	@mkdir -p $(stages)/reports
-	grep -A3 -E "Chip area|cells$$" $(orfs_work)/reports/sky130hd/vpc_slice/$(FLOW_VARIANT)/synth_stat.txt | head -20
+
+synth: $(netlist)
+	awk '/design hierarchy/ { total = 1 } total && /cells$$/ { print "cells", $$1; total = 0 } /Chip area for top/' \
+	  $(orfs_work)/reports/sky130hd/vpc_slice/$(FLOW_VARIANT)/synth_stat.txt
 
 # floorplan stages, each from the database of the one before
 floorplan_stages = 2_1_floorplan 2_2_macros 2_3_pins 2_4_taps 2_5_scan 2_6_pdn
 place_stages = 3_1_global 3_2_stitch 3_3_repair 3_4_detailed
+stage_inputs = $(flow_scripts)/setup.tcl $(platform_ready) \
+	$(addprefix $(flow_root)/constraints/,vpc_slice.sdc vpc_slice.func.sdc)
+
+.PHONY: platform synth floorplan place ci-place check-floorplan check-floorplan-bad $(floorplan_stages) $(place_stages)
 
 $(stages)/2_1_floorplan.odb: $(netlist) $(flow_scripts)/2_1_floorplan.tcl
 $(stages)/2_2_macros.odb: $(stages)/2_1_floorplan.odb $(flow_scripts)/2_2_macros.tcl
@@ -49,7 +54,7 @@ $(stages)/3_2_stitch.odb: $(stages)/3_1_global.odb $(flow_scripts)/3_2_stitch.tc
 $(stages)/3_3_repair.odb: $(stages)/3_2_stitch.odb $(flow_scripts)/3_3_repair.tcl
 $(stages)/3_4_detailed.odb: $(stages)/3_3_repair.odb $(flow_scripts)/3_4_detailed.tcl
 
-$(stages)/%.odb:
+$(stages)/%.odb: $(stage_inputs)
 	@mkdir -p $(stages)/logs $(stages)/reports
 	$(openroad_stage) $(flow_scripts)/$*.tcl > $(stages)/logs/$*.log 2>&1 || (tail -40 $(stages)/logs/$*.log; exit 1)
 	@grep -h "^stage" $(stages)/logs/$*.log || true

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the directed vectors of tests/cases/ from the reference model.
-
-Every file is a $readmemh stream of 32-bit words. The first word is the number
-of records, and the records follow with a fixed number of words each.
-"""
+"""Directed vectors for tests/cases/, as $readmemh words: a record count, then fixed-size records."""
 
 import os
 import random

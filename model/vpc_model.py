@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Bit-exact reference model of vpc_slice, at transaction level.
-
-Commands complete at once and configuration writes land at once, so the model
-gives the outcome of a sequence of transfers, not its timing.
-"""
+"""Reference model of vpc_slice. Commands and configuration writes take effect at once."""
 
 import sys
 
@@ -187,7 +183,6 @@ def lms_update(coefs, beat, step):
 
 
 class Slice:
-    """Registers, memories and streams, with every transfer taking effect at once."""
 
     def __init__(self):
         self.memory = [[None] * MEMORY_WORDS for _ in range(2 * LINES)]

@@ -24,8 +24,8 @@ ihp_then_early() {
   signoff run signoff/vpc_slice_ihp.toml --early "$(make -s print-ihp-netlist)"
 }
 
-step bench_sky130 signoff run signoff/vpc_slice.toml --only lock,design,bench,mutants
-step bench_ihp signoff run signoff/vpc_slice_ihp.toml --only lock,design,bench
+step bench_sky130 signoff run signoff/vpc_slice.toml -j 4 --only lock,design,bench,coverage,mutants,goals
+step bench_ihp signoff run signoff/vpc_slice_ihp.toml -j 2 --only lock,design,bench,goals --out build/signoff/vpc_slice_ihp.bench
 step flow_sky130 flow_then_checks
 step flow_ihp ihp_then_early
 wait

@@ -216,6 +216,12 @@ module vpc_slice_tb;
   longint tones_accepted_total;
 
   // statistics
+  int     recorded_phases;
+  int     first_cycle_phases;
+  int     first_ready_tones;
+  int     first_ready_beats;
+  bit     await_tone_ready;
+  bit     await_beat_ready;
   int     latency_min = 1 << 30;
   int     latency_max;
   longint latency_count;
@@ -665,6 +671,8 @@ module vpc_slice_tb;
   end
 
   always @(posedge core_rst_n) begin
+    await_tone_ready = 1;
+    await_beat_ready = 1;
     core_rise_time = $realtime;
     core_edges_since_rise = 0;
     fab_edges_since_core_rise = 0;
@@ -905,6 +913,14 @@ module vpc_slice_tb;
       if (out_hold && (!sym_out_valid || sym_out_tone != held_tone || sym_out_data != held_data))
         fail($sformatf("sym_out changed before it was taken: valid %b tone %0d (held %0d)", sym_out_valid,
                        sym_out_tone, held_tone));
+      if (await_tone_ready && sym_in_ready) begin
+        first_ready_tones += fire_in;
+        await_tone_ready = 0;
+      end
+      if (await_beat_ready && err_ready) begin
+        first_ready_beats += fire_err;
+        await_beat_ready = 0;
+      end
       if (fire_out)
         deliver_tone(edge_no);
       if (fire_in)
@@ -1332,6 +1348,10 @@ module vpc_slice_tb;
       dphase.ours = !addr_req.other;
       dphase.other_waits = addr_req.other_waits;
       dphase.recorded = !addr_req.other && in_reset;
+      if (dphase.recorded)
+        recorded_phases++;
+      if (!addr_req.other && edge_no == fab_release_edge + 1)
+        first_cycle_phases++;
       dphase.addr_edge = edge_no;
       dphase.addr_ps = to_ps(next_fab_edge);
       dphase.core_in_reset_expect = core_in_reset_expectation();
@@ -2387,6 +2407,9 @@ module vpc_slice_tb;
         end
         $display("clear cut by a reset: %0d of %0d seeded tones cleared", cleared, seeded.size());
       end
+      if (first_ready_tones == 0 || first_ready_beats == 0)
+        fail($sformatf("bench: %0d tones and %0d beats taken in the first ready cycle after a core reset",
+                       first_ready_tones, first_ready_beats));
       final_checks();
     endtask
 
@@ -2458,6 +2481,9 @@ module vpc_slice_tb;
         resolve_all();
         indirect_read(lane, slot, k, value);
       end
+      if (recorded_phases == 0 || first_cycle_phases == 0)
+        fail($sformatf("bench: %0d address phases taken in reset, %0d in the first cycle after it", recorded_phases,
+                       first_cycle_phases));
       final_checks();
     endtask
 
