@@ -136,7 +136,6 @@ module vpc_slice_tb;
   int  fab_edges_since_core_fall;
   int  fab_edges_since_core_rise;
   real core_fall_time = -NEVER;
-  real core_rise_time = -NEVER;
   real fab_fall_time = -NEVER;
   real fab_release_time = -NEVER;
   longint fab_release_edge;
@@ -673,7 +672,6 @@ module vpc_slice_tb;
   always @(posedge core_rst_n) begin
     await_tone_ready = 1;
     await_beat_ready = 1;
-    core_rise_time = $realtime;
     core_edges_since_rise = 0;
     fab_edges_since_core_rise = 0;
     core_reset_rise();
@@ -1907,7 +1905,6 @@ module vpc_slice_tb;
 
     static task automatic resolve_all();
       real latest = 0.0;
-      int pushed = 0;
       for (int slot = 0; slot < MAX_TONES; slot++)
         if (slot_unsettled[slot] && slot_resolve_after[slot] > latest)
           latest = slot_resolve_after[slot];
@@ -1920,7 +1917,6 @@ module vpc_slice_tb;
       for (int slot = 0; slot < MAX_TONES; slot++)
         if (slot_unsettled[slot]) begin
           push_symbol(tone_of(slot), random_symbol(), 0);
-          pushed++;
         end
       wait_streams_drained(20000);
     endtask
@@ -2124,7 +2120,6 @@ module vpc_slice_tb;
 
       // updates at the edges of the range, including the borrow
       set_config(1, 1, 8'd255, 11'd2000, 9'(MAX_TONES));
-      foreach (slots[index]) ;
       push_err(random_beat(11'd1999) | 32'h7800_0000, 0);
       push_err(random_beat(11'd2000) | 32'h7800_0000, 0);
       push_err(random_beat(11'd2047) | 32'h7800_0000, 0);
@@ -2378,7 +2373,6 @@ module vpc_slice_tb;
         if (ver_set[vkey(index, ver_count[index] - 1)] != '0)
           seeded.push_back(index);
       reg_write_status(REG_CTRL, {29'd0, 1'b1, regs_cfg.update_en, regs_cfg.precode_en}, resp, status);
-      clear_seq = cmd_active.seq;
       wait_core(random_range(60, 360));
       clear_seq = cmd_active.seq;
       core_reset_pulse(RESET_NS);

@@ -1,0 +1,60 @@
+Runs
+====
+
+One row for each run that decided something. Timing is setup at
+ss_100C_1v60 in func mode unless noted; figures that depend on the SRAM's
+typical-only view are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Std-cell area (um2)
+     - Record
+   * - r01
+     - 2ab9eb9
+     - synthesis, COEF_BITS 12, 14, 16
+     - not timed
+     - not timed
+     - not timed
+     - none run
+     - none run
+     - 324,346 / 368,555 / 369,212
+     - r01_first_synthesis.rst
+   * - r02
+     - 59aa6e6 (RTL of e323d4f)
+     - detailed placement
+     - -0.670
+     - -15.6
+     - +0.175 (ideal clocks)
+     - global route not run
+     - none run
+     - 396,056
+     - r02_first_placement.rst
+   * - r03
+     - 4cd23fa
+     - RTL bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r03_bench_and_mutants.rst
+   * - r04
+     - 59aa6e6 (RTL of e323d4f)
+     - IHP synthesis, pre-layout timing at slow_1p08V_125C
+     - +1.422
+     - 0
+     - not met (-0.74 at the SRAM write inputs, pre-layout)
+     - n/a
+     - n/a
+     - 491,476 (34,205 cells)
+     - r04_ihp_reference.rst
