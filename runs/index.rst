@@ -58,3 +58,13 @@ typical-only view are estimates.
      - n/a
      - 491,476 (34,205 cells)
      - r04_ihp_reference.rst
+   * - r05
+     - 6b73baf (RTL of e323d4f)
+     - own checks on the placed design
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r05_own_checks.rst

@@ -17,11 +17,50 @@ synthesized on IHP SG13G2 from the same RTL as the reference.
 
 ## Status
 
-STATUS_PARAGRAPH
+The block is not signed off. The RTL, the testbench, the protocol models, the
+constraints and the sky130 flow through detailed placement exist and run; the
+clock tree, routing, GDS and the whole `signoff` run have not been made yet.
+The figures below come from the runs recorded in runs/ (run ids in the table),
+made at commits 2ab9eb9 to 59aa6e6 on the RTL of commit e323d4f, which is the
+RTL of this commit. What stays open is listed in signoff/pending and below.
+
+Open items:
+
+- placed setup slack is -0.670 ns at ss_100C_1v60 (79 endpoints in lane 3's LMS
+  arithmetic), to be fixed in the RTL;
+- clock tree, routing, extraction, power and IR drop, DRC, LVS and the hand-off
+  views are not built, so neither the whole sign-off run nor the Makefile's
+  views target exists yet;
+- gate-level simulation of the synthesized netlists (sky130 and IHP) was not
+  run;
+- six mutants survive on the RTL (within the bars) and need tests that catch
+  them;
+- the IHP reference misses hold before layout at its SRAM write inputs
+  (-0.74 ns), which matters only if it were laid out;
+- CI takes about 70 minutes, mostly global placement, against an aim of 20.
+
+The design has one level, so there is no separate flat-timing step.
 
 ## Targets and results
 
-TARGETS_TABLE
+Figures marked (est.) rest on the SRAM's typical-only timing view.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| core clock, func, ss_100C_1v60 | 13.333 ns, 0.4 ns setup uncertainty | WNS -0.670 ns after detailed placement, ideal clocks | r02 |
+| fabric clock, func | 20 ns, 0.6 ns setup uncertainty | WNS +1.62 ns after detailed placement | r02 |
+| SRAM read data in half a period | at least 1.5 ns left after placement | +2.138 ns (est.) | r02 |
+| hold at ff_n40C_1v95 | 50 ps | +0.175 ns with ideal clocks; not signed off | r02 |
+| scan shift | 25 MHz, every chain | WNS +11.3 ns after placement; 8 chains of 560/561 flops (0-6) and 281 (7), a pattern passed through each | r02, r05 |
+| port budgets (sym_in 5.3, sym_out 6.0, err 6.7, AHB 11 ns) | in the SDC, from the mean clock arrival | SDC passes `signoff --early` on the placed database | CI |
+| latency | constant, at most 11 cycles | 10 cycles in every run, spread 0 | r03 |
+| throughput | one tone every 3 cycles | 3.0 cycles per tone | r03 |
+| outline | 3:2, 45% at floorplan | 2,973.0 x 1,982.0 um die, 44.97% | r02 |
+| layers | signals met1 to met4, grid met4 and met5 | flow settings checked; not routed yet | r02 |
+| static IR drop | 2% per rail, 8 mW per SRAM | not analysed yet | none |
+| cells | 70,000 planned | 55,433 synthesized, 58,237 placed (COEF_BITS 12) | r01, r02 |
+| coverage and mutants | 90% lines and branches; 26/30 and 14/20 mutants | pass; 6 survivors | r03 |
+| IHP reference at slow_1p08V_125C | 13.333 ns pre-layout | +1.422 ns, 34,205 cells; bench passes on the RTL | r04 |
 
 ## Layout of the repository
 
