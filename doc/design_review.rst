@@ -5,7 +5,8 @@ The plan was reviewed from the requirements and the plan alone, before any
 design work, by working concrete cases through it step by step and recomputing
 its budgets. Each fault below was shown with a failing case, and the plan was
 fixed. A second review of the reset and command-crossing changes added cases A
-to D. Status reads covered only once the named test exists and passes.
+to D. Cases E to G were found later, E from the port budgets while the slave
+was written and F and G by the Murphi models, and were settled in the same way. Status reads covered only once the named test exists and passes.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ to D. Status reads covered only once the named test exists and passes.
      - Each lane loads its own operand register once per tone at edge 4 and
        holds it for three cycles.
      - test=workload, with distinct symbols in every tone
-     - open
+     - covered
    * - 2
      - Toggle crossings under a reset of one domain. After two configuration
        writes a fabric reset gave the core no edge, so the core kept old
@@ -37,7 +38,7 @@ to D. Status reads covered only once the named test exists and passes.
        err_ready low until it lands.
      - model/murphi/vpc_crossing.m (ownership, data, order, deadlock),
        test=core_reset, test=fab_reset, test=reset_sweep
-     - open
+     - covered
    * - 3
      - TONE_BASE and TONE_COUNT written 20 ns apart. The core sampled between
        them while TONE_COUNT was still settling, so tones mapped wrongly and an
@@ -47,7 +48,7 @@ to D. Status reads covered only once the named test exists and passes.
        one set only when no transfer is in flight, with a pending bit on the
        fabric side.
      - test=config, model/murphi/vpc_crossing.m (data)
-     - open
+     - covered
    * - 4
      - Core reset after the first write of a burst. Word k = 0 was new and
        k = 1 and 2 old in every lane, and an asynchronous reset edge near clk0
@@ -58,7 +59,7 @@ to D. Status reads covered only once the named test exists and passes.
        the minimum reset length covers the burst. The clear sweep stops the
        same way.
      - test=core_reset, with indirect read-back of the tone
-     - open
+     - covered
    * - 5
      - Two updates of one tone back to back. The second read k = 0 from memory
        before the first had written it, losing the first update. A symbol that
@@ -68,7 +69,7 @@ to D. Status reads covered only once the named test exists and passes.
        chose them has captured its words. The update rate is recomputed at 46
        beats per symbol period at full load.
      - model/murphi/vpc_update_pipe.m (data, order), test=hazard, test=workload
-     - open
+     - covered
    * - 6
      - An LMS beat read a word, an indirect write landed, and the LMS write then
        overwrote it. A queued LMS write after a clear restored a non-zero
@@ -77,7 +78,7 @@ to D. Status reads covered only once the named test exists and passes.
      - LMS beats, indirect accesses and the clear are served one at a time, in
        the order accepted.
      - test=indirect, model/murphi/vpc_update_pipe.m (order)
-     - open
+     - covered
    * - 7
      - A clear followed by a STATUS read in the next cycle returned a snapshot
        from before the clear, with clear_busy at 0. core_in_reset could never
@@ -87,7 +88,7 @@ to D. Status reads covered only once the named test exists and passes.
        and cleared by its own acknowledge. core_in_reset comes from a
        synchronizer on the fabric side.
      - test=indirect, test=config, test=core_reset
-     - open
+     - covered
    * - 8
      - The read address of an odd tone was latched on both memories of a lane
        while the engine wrote the even tone's word at the same address of the
@@ -97,7 +98,7 @@ to D. Status reads covered only once the named test exists and passes.
        testbench cannot watch the macros, so the case is covered through its
        data checks and the model.
      - model/murphi/vpc_update_pipe.m (ownership), test=hazard
-     - open
+     - covered
    * - 9
      - TONE_COUNT = 341 put a tone's k = 2 at word 512, which wrapped onto tone
        0. With TONE_BASE = 1900, tone 100 wrapped to local tone 248 and was
@@ -106,14 +107,14 @@ to D. Status reads covered only once the named test exists and passes.
      - TONE_COUNT above 336 is answered ERROR, the range test uses the
        subtraction's borrow, and COEF_ADDR is checked the same way.
      - test=range
-     - open
+     - covered
    * - 10
      - Flat synthesis merged the four lanes' equal address and operand
        registers into one register driving columns up to 1.1 mm away.
      - medium
      - Synthesis keeps vpc_lane as a hierarchy of its own.
      - scripts/check_floorplan (CI), one copy in every column
-     - open
+     - covered
    * - 11
      - 23,600 cells gave a core about 2,910 um wide, which left about 180 um
        for all five channels, about 35 um each before the 10 um halos.
@@ -122,7 +123,7 @@ to D. Status reads covered only once the named test exists and passes.
        the core is at least 2,897 um wide. COEF_BITS and the die follow from
        the first synthesis, and the floorplan is redrawn if it does not fit.
      - scripts/check_floorplan (CI)
-     - open
+     - covered
    * - 12
      - With the register slave, the crossings and the err registers in the
        south strip, 400 to 450 nets crossed the south row's channels against
@@ -132,7 +133,7 @@ to D. Status reads covered only once the named test exists and passes.
        and err pins at the mouths of the inner channels next to the centre, so
        only port nets cross.
      - global-route congestion map of the first placement
-     - open
+     - open (global routing not run yet)
    * - 13
      - The cycle budget left out flop overhead and OCV. 13.333 - 0.4 - 0.65 -
        0.45 leaves 11.8 ns, 11.2 ns with 5% OCV and about 10.7 ns across the
@@ -142,14 +143,14 @@ to D. Status reads covered only once the named test exists and passes.
        uses radix-4 Booth or an earlier operand select, with the spare latency
        cycle as the fallback.
      - placed timing at ss_100C_1v60
-     - open
+     - open (placed WNS -0.670 ns, run r02)
    * - 14
      - A 2,980 by 1,985 um core with a 10 um margin gave a 3,000 by 2,005 um
        die, a ratio of 1.496.
      - low
      - The die is exactly 3:2 and the core is derived from it.
      - scripts/check_floorplan (CI)
-     - open
+     - covered
    * - A
      - Core reset during symbol reads and a finishing write burst. With an
        asynchronous reset on the read address, csb1 and the forward buffers, the
@@ -159,7 +160,7 @@ to D. Status reads covered only once the named test exists and passes.
      - No asynchronous reset on the read-port address and csb1 registers or
        the forward buffers. Reads stop through the synchronized core reset.
      - test=core_reset, test=both_resets
-     - open
+     - covered
    * - B
      - Clear sent as a configuration bit. A configuration resent after a reset
        repeated the clear and erased later writes, and an indirect write issued
@@ -168,7 +169,7 @@ to D. Status reads covered only once the named test exists and passes.
      - The clear is a one-shot command on the command crossing, in order with
        the indirect commands.
      - test=indirect, test=reset_sweep, model/murphi/vpc_crossing.m (order)
-     - open
+     - covered
    * - C
      - Fabric reset during an indirect write. The payload registers were
        cleared or reloaded while the core still sampled them, so a wrong word
@@ -177,7 +178,7 @@ to D. Status reads covered only once the named test exists and passes.
      - Crossing payloads in registers without reset, loaded only when a
        request starts and not reloaded until both ends are idle.
      - test=fab_reset, test=reset_sweep, model/murphi/vpc_crossing.m (data)
-     - open
+     - covered
    * - D
      - AHB write in the first cycle after fab_rst_n rises. The slave's internal
        reset was still asserted, ahb_hreadyout was high, and the write ended
@@ -187,4 +188,31 @@ to D. Status reads covered only once the named test exists and passes.
        then is recorded in a flop that the reset does not clear and is answered
        ERROR.
      - test=fab_reset
-     - open
+     - covered
+   * - E
+     - A write of TONE_COUNT, COEF_ADDR, COEF_CMD or CTRL must be answered
+       ERROR from the value in ahb_hwdata, which arrives 11 ns into the 20 ns
+       cycle, so a zero-wait response path had -2 ns before any logic.
+     - high
+     - These four writes take exactly one wait state, and every AHB output
+       comes from a flop.
+     - test=ahb, test=range
+     - covered
+   * - F
+     - Both resets overlapping with the fabric released first. The fabric
+       still saw the core as running for two cycles, started a transfer,
+       abandoned it and reloaded the payload while the core sampled it.
+     - high
+     - The fabric side starts or abandons no transfer until two cycles after
+       its own reset ends.
+     - model/murphi/vpc_crossing.m (data), test=both_resets
+     - covered
+   * - G
+     - A command taken by the core outlived a fabric reset. Its later
+       completion acknowledged the next command, which was reported done
+       before it ran.
+     - high
+     - A command taken before the core sees the fabric reset runs once and is
+       not acknowledged, and the core takes no new command until it finishes.
+     - model/murphi/vpc_crossing.m (order), test=reset_sweep
+     - covered
