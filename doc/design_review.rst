@@ -140,7 +140,7 @@ was written and F and G by the Murphi models, and were settled in the same way. 
        die, while multiplier stage 1 came to 8.8 to 11.4 ns.
      - medium
      - Budgets restated at 11.2 ns local and 10.7 ns across the die. Stage 1
-       uses radix-4 Booth or an earlier operand select, with the spare latency
+       splits each product into two narrow multiplies, with the spare latency
        cycle as the fallback.
      - placed timing at ss_100C_1v60
      - open (placed WNS -0.670 ns, run r02)

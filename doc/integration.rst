@@ -3,7 +3,7 @@ Integration notes
 
 vpc_slice is handed to the chip as a hard block on sky130hd. Its outline is a
 rectangle of exactly 3:2 with the long side east-west, and its size is given in
-the Block plan (Planned figures) and in the LEF. Signals use met1 to met4, and
+the Block plan (Planned and measured figures) and in the LEF. Signals use met1 to met4, and
 met5 carries only the power grid, so the block is an obstruction on every
 routing layer over its whole area and top-level wiring goes around it. The
 function at the ports is defined in the Interface specification.

@@ -381,7 +381,7 @@ The minimum width of 2,897.4 um needs H = 1,924.9 um, A = 5.577 mm2 and
 therefore S of at least 0.234 mm2, about 21,200 cells at 11 um2 each. If the
 first synthesis gives less, the floorplan is redrawn before the die is fixed.
 The outline is fixed at RTL freeze from the measured S. The planned values are
-in Planned figures.
+in Planned and measured figures.
 
 The band between the rows is as tall as the lanes need, and the rest of the
 height goes to the strips between the macro rows and the core edges. The band
@@ -445,7 +445,7 @@ its centre. With N = H / p straps of a net at pitch p sharing the current I:
 Most of the 36 mV goes to the met5 run and the rest to the via stacks, met4 and
 the met1 rails. The pitch also puts at least two straps of each net across
 every macro (416.5 um tall). The static IR analysis fixes the width and pitch,
-which stand in Planned figures.
+which stand in Planned and measured figures.
 
 Clock structure
 ---------------
@@ -536,21 +536,21 @@ must remain after placement.
    * - port registers
      - within 1 mm of their pins
 
-Multiplier stage 1 is the tightest path. The lanes use radix-4 Booth recoding
-(15 rows, six levels of reduction) or move the operand select ahead of a
-register, and the spare latency cycle is the fallback.
+Multiplier stage 1 was expected to be the tightest path. The lanes split each
+product into the coefficient's high and low halves, so stage 1 is two narrow
+multiplies and stage 2 adds them with the complex sum; the spare latency cycle
+stays the fallback. After placement the worst paths are in the LMS arithmetic
+of the lane farthest from vpc_update instead (run r02).
 
 Size
 ----
 
 The applied coefficient width COEF_BITS sets most of the area and changes
 neither throughput nor latency. It may lie between 12 and 16. The first
-synthesis records the cell counts at 14 and at 16, and COEF_BITS is the value
-whose count is nearest 35,000. The estimate below is made at 14. Wider
-multipliers bring it to about 26,000 cells at 16, the largest count in the range
-and still below 35,000, so the Interface specification sets COEF_BITS to 16. No
-logic is added to reach a size. The units add up to the counts in Planned
-figures.
+synthesis recorded the cell counts at 12, 14 and 16 (55,433, 64,888 and 66,687
+on sky130hd), all above 35,000, so COEF_BITS is 12, the nearest. The estimate
+below was made before synthesis at 14 and is kept for comparison; the measured
+counts are in Planned and measured figures. No logic is added to reach a size.
 
 .. list-table::
    :header-rows: 1
@@ -570,11 +570,11 @@ figures.
    * - vpc_regs and vpc_cdc
      - 1,500
 
-Planned figures
----------------
+Planned and measured figures
+----------------------------
 
-Each value here depends on a run that has not been made yet. The rule stays
-fixed, and the value is replaced from the run. Status is planned until then.
+Each value here depends on a run. The rule stays fixed, and the value is
+replaced from the run named beside it. Runs are recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -583,82 +583,76 @@ fixed, and the value is replaced from the run. Status is planned until then.
      - Rule
      - Value
      - Status
-   * - cells at COEF_BITS = 14
+   * - cells at COEF_BITS = 12, 14, 16
      - first synthesis
-     - 23,600
-     - planned
-   * - cells at COEF_BITS = 16
-     - first synthesis
-     - 26,000
-     - planned
+     - 55,433, 64,888 and 66,687
+     - measured (r01)
    * - COEF_BITS
      - count nearest 35,000, within 12 to 16
-     - 16
-     - planned
-   * - standard-cell area S
-     - first synthesis (11 um2 a cell)
-     - 0.286 mm2
-     - planned
-   * - core area A
-     - (S + 2.2761 mm2) / 0.45
-     - 5.694 mm2
-     - planned
+     - 12
+     - set from r01
+   * - standard-cell area S entering floorplanning
+     - synthesized netlist with scan flops
+     - 0.3275 mm2 (56,120 cells)
+     - measured (r02)
    * - core W x H
-     - W = 1.5 H + 10, W x H = A
-     - 2,927 x 1,945 um
-     - planned
+     - W = 1.5 H + 10, W x H = (S + 2.2763 mm2) / 0.45
+     - 2,952.7 x 1,961.1 um
+     - measured (r02)
    * - die
      - core plus 10 um on every side
-     - 2,947 x 1,965 um
-     - planned
+     - 2,973.0 x 1,982.0 um
+     - measured (r02)
    * - inner channel width
      - (W - 2,762.4) / 3, at least 45 um
-     - 55 um
-     - planned
+     - 63.5 um
+     - measured (r02)
    * - band height
      - as tall as the lanes need
-     - 400 um
-     - planned
-   * - strip height
-     - (H - 833 - band) / 2
-     - 356 um
-     - planned
+     - 397.7 um
+     - measured (r02)
+   * - strip heights
+     - the rest of the height
+     - 366.9 um (south) and 363.5 um (north)
+     - measured (r02)
+   * - flops in chains 0 to 6
+     - scan stitching
+     - 560 or 561 each
+     - measured (r05)
+   * - flops in chain 7
+     - scan stitching
+     - 281
+     - measured (r05)
+   * - read-data slack after placement
+     - placed timing at ss_100C_1v60, at least 1.5 ns
+     - 2.138 ns
+     - estimate (r02, typical-only SRAM view)
    * - logic power at tt_025C_1v80
      - workload run
      - 30 mW
-     - planned
+     - planned, not measured
    * - supply current I
      - (64 mW + logic power) / 1.80 V
      - 52 mA
-     - planned
+     - planned, not measured
    * - met5 straps
      - static IR analysis
      - 3.2 um wide, 180 um pitch for each net
-     - planned
+     - planned, not analysed
    * - met4 straps
      - static IR analysis
      - 1.6 um wide, 150 um pitch for each net
-     - planned
-   * - met5 drop
-     - formula in Power grid
-     - 16 mV
-     - planned
+     - planned, not analysed
    * - static drop, each rail
      - static IR analysis, limit 36 mV
      - about 18 mV
-     - planned
-   * - flops in chains 0 to 6
-     - scan insertion
-     - about 630 each
-     - planned
-   * - flops in chain 7
-     - scan insertion
-     - about 300
-     - planned
-   * - read-data slack after placement
-     - placed timing at ss_100C_1v60, at least 1.5 ns
-     - 2.88 ns by hand
-     - estimate
+     - planned, not analysed
+
+The planned size of about 35,000 cells was not reached at any setting: the
+delay-driven mapping builds the lanes' adders from small cells, about 1.6 times
+as many as a mapping with the kit's full-adder cells, which is too slow for the
+lanes at the slow corner. The same RTL gives 34,205 cells on IHP SG13G2
+(r04). Nothing was padded or cut.
 
 Verification
 ------------
