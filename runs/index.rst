@@ -68,3 +68,13 @@ typical-only view are estimates.
      - n/a
      - n/a
      - r05_own_checks.rst
+   * - r06
+     - this commit
+     - gate-level bench on the synthesized netlists (sky130 and IHP)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r06_gatesim_synth.rst

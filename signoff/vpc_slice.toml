@@ -3,9 +3,9 @@ design = "designs/vpc_slice.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/final.odb"
-gds = "build/flow/results/final.gds"
+synth = "build/flow/orfs/results/sky130hd/vpc_slice/base/1_2_yosys.v"
+odb = "build/flow/base/final.odb"
+gds = "build/flow/base/final.gds"
 
 [[mode]]
 name = "func"

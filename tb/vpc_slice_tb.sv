@@ -250,6 +250,13 @@ module vpc_slice_tb;
   longint deadline_edge[$];
   int     deadline_seq[$];
 
+  // precoded tones during a clear sweep
+  bit        sweep_watch;
+  bit        sweep_zero_seen;
+  int        sweep_zero_tones;
+  int        sweep_old_tones;
+  coef_set_t sweep_before[MAX_TONES];
+
   // fabric register model
   logic [31:0] coef_addr_reg;
   logic [31:0] coef_data_value;
@@ -832,6 +839,26 @@ module vpc_slice_tb;
     end
   endfunction
 
+  // once one tone has given y = x in a clear, every later precoded tone must too
+  function automatic void check_sweep_tone(tone_record_t record, logic [127:0] y);
+    int position = tone_local(record.tone, regs_cfg.base, regs_cfg.count);
+    logic [127:0] old_y;
+    if (!regs_cfg.precode_en || position < 0)
+      return;
+    old_y = precode(record.data, sweep_before[position]);
+    if (old_y == passthrough(record.data))
+      return;
+    if (y == passthrough(record.data)) begin
+      sweep_zero_seen = 1;
+      sweep_zero_tones++;
+    end else if (sweep_zero_seen) begin
+      fail($sformatf("tone %0d accepted at core cycle %0d used its old coefficients after an earlier tone gave y = x in the clear sweep",
+                     record.tone, record.accept_cycle));
+    end else begin
+      sweep_old_tones++;
+    end
+  endfunction
+
   function automatic void deliver_tone(longint edge_no);
     tone_record_t record;
     int latency;
@@ -856,6 +883,8 @@ module vpc_slice_tb;
     if (record.directed && sym_out_data != record.directed_y)
       fail($sformatf("directed case, tone %0d: sym_out_data %h, model gives %h", record.tone, sym_out_data,
                      record.directed_y));
+    if (sweep_watch)
+      check_sweep_tone(record, sym_out_data);
     tone_delivered++;
     tone_hist_time.push_back($realtime);
     tone_hist_value.push_back(tone_delivered);
@@ -2296,6 +2325,30 @@ module vpc_slice_tb;
       wait_core(40);
       indirect_read(random_range(0, 3), slot, random_range(0, 2), value);
       wait_streams_drained(4000);
+
+      // precoded tones at full rate through a clear sweep
+      set_config(1, 1, 8'd255, regs_cfg.base, 9'(MAX_TONES));
+      seed_slots(0, MAX_TONES, 1, 1);
+      for (int index = 0; index < MAX_TONES; index++)
+        sweep_before[index] = ver_set[vkey(index, ver_count[index] - 1)];
+      sweep_zero_seen = 0;
+      sweep_zero_tones = 0;
+      sweep_old_tones = 0;
+      sweep_watch = 1;
+      for (int index = 0; index < 600; index++)
+        push_symbol(tone_of(random_range(0, MAX_TONES - 1)), random_symbol(), 0);
+      wait_core(30);
+      reg_write_status(REG_CTRL, {29'd0, 1'b1, regs_cfg.update_en, regs_cfg.precode_en}, resp, status);
+      if (resp != RESP_OKAY)
+        fail("clear under full-rate tones was refused");
+      wait_command_done(3000);
+      wait_streams_drained(4000);
+      sweep_watch = 0;
+      $display("clear under full-rate tones: %0d tones before the sweep, %0d in it or after", sweep_old_tones,
+               sweep_zero_tones);
+      if (sweep_old_tones == 0 || sweep_zero_tones < 100)
+        fail($sformatf("bench: the clear sweep met %0d tones before it and %0d after its start", sweep_old_tones,
+                       sweep_zero_tones));
       final_checks();
     endtask
 
@@ -2404,6 +2457,24 @@ module vpc_slice_tb;
       if (first_ready_tones == 0 || first_ready_beats == 0)
         fail($sformatf("bench: %0d tones and %0d beats taken in the first ready cycle after a core reset",
                        first_ready_tones, first_ready_beats));
+
+      // test mode takes core_rst_n past the synchronizer, so the pulse must act at once
+      out_ready_mode = 2;
+      for (int index = 0; index < 4; index++)
+        push_symbol(tone_of(random_range(0, MAX_TONES - 1)), random_symbol(), 0);
+      wait_inputs_taken(200);
+      wait_core(LATENCY + 4);
+      if (!sym_out_valid || !sym_in_ready)
+        fail($sformatf("bench: sym_out_valid %b sym_in_ready %b before the test-mode reset", sym_out_valid,
+                       sym_in_ready));
+      test_mode = 1;
+      wait_core(2);
+      core_reset_pulse(RESET_NS);
+      wait_core(4);
+      test_mode = 0;
+      out_ready_mode = 0;
+      wait_core_running();
+      wait_config_landed();
       final_checks();
     endtask
 
@@ -2772,6 +2843,7 @@ module vpc_slice_tb;
     dphase_valid = 0;
     dphase_started = 0;
     deadline_on = 0;
+    sweep_watch = 0;
     err_slack = 0;
     tone_delivered = 0;
     if (!$value$plusargs("test=%s", test_name))
