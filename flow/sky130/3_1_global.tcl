@@ -63,35 +63,6 @@ foreach lane {0 1 2 3} {
     span [format %.1f [ord::dbu_to_microns [expr {$last - $first}]]] um scaled by [format %.3f $scale], $moved moved"
 }
 
-# shared units at the centre
-# the update engine, registers and crossings are fitted in both directions into a zone at the south side of the
-# band's centre, 400 by 180 um, so that only the port nets cross the south row; they join the fences they land in
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0"} { set south_top [[$inst getBBox] yMax] }
-}
-set halo [ord::microns_to_dbu 10.0]
-set centre [expr {($right(1) + $left(2)) / 2}]
-set zone [list [expr {$centre - [ord::microns_to_dbu 200.0]}] [expr {$south_top + $halo}] \
-  [expr {$centre + [ord::microns_to_dbu 200.0]}] [expr {$south_top + $halo + [ord::microns_to_dbu 180.0]}]]
-set shared [lmap inst [$block getInsts] {expr {[regexp {^u_(update|regs|cdc)[./]} [$inst getName]] ? $inst : [continue]}}]
-foreach axis {0 1} {
-  set values [lsort -integer [lmap inst $shared {lindex [$inst getLocation] $axis}]]
-  set first($axis) [lindex $values [expr {[llength $values] / 100}]]
-  set last($axis) [lindex $values [expr {[llength $values] * 99 / 100}]]
-  set low($axis) [lindex $zone $axis]
-  set high($axis) [lindex $zone [expr {$axis + 2}]]
-  set scale($axis) [expr {min(1.0, double($high($axis) - $low($axis)) / max(1, $last($axis) - $first($axis)))}]
-}
-foreach inst $shared {
-  set location [$inst getLocation]
-  foreach axis {0 1} {
-    set value [expr {int($low($axis) + ([lindex $location $axis] - $first($axis)) * $scale($axis))}]
-    lset location $axis [expr {max($low($axis), min($high($axis), $value))}]
-  }
-  $inst setLocation {*}$location
-}
-puts "stage global: [llength $shared] cells of the shared units fitted into the centre zone"
-
 global_connect
 estimate_parasitics -placement
 puts "stage global: worst slack [format %.3f [sta::worst_slack -max]] ns, tns [format %.1f [sta::total_negative_slack -max]] ns before repair"

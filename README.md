@@ -31,10 +31,10 @@ Open items:
 - clock tree, routing, extraction, power and IR drop, DRC, LVS and the hand-off
   views are not built, so neither the whole sign-off run nor the Makefile's
   views target exists yet;
-- gate-level simulation of the synthesized netlists (sky130 and IHP) was not
-  run;
-- six mutants survive on the RTL (within the bars) and need tests that catch
-  them;
+- gate-level simulation of the final netlist waits for the routed database
+  (the synthesized netlists of both kits pass);
+- four mutants survive on the RTL (within the bars); no port-visible
+  behaviour that the specification defines was found to separate them;
 - the IHP reference misses hold before layout at its SRAM write inputs
   (-0.74 ns), which matters only if it were laid out;
 - CI takes about 70 minutes, mostly global placement, against an aim of 20.
@@ -58,8 +58,8 @@ Figures marked (est.) rest on the SRAM's typical-only timing view.
 | outline | 3:2, 45% at floorplan | 2,973.0 x 1,982.0 um die, 44.97% | r02 |
 | layers | signals met1 to met4, grid met4 and met5 | flow settings checked; not routed yet | r02 |
 | static IR drop | 2% per rail, 8 mW per SRAM | not analysed yet | none |
-| cells | 70,000 planned | 55,433 synthesized, 58,237 placed (COEF_BITS 12) | r01, r02 |
-| coverage and mutants | 90% lines and branches; 26/30 and 14/20 mutants | pass; 6 survivors | r03 |
+| cells | 70,000 planned | 56,120 synthesized, 58,237 placed (COEF_BITS 12) | r02, r06 |
+| coverage and mutants | 90% lines and branches; 26/30 and 14/20 mutants | 100% and 100%; 29/30 and 17/20, 4 survivors | r03 |
 | IHP reference at slow_1p08V_125C | 13.333 ns pre-layout | +1.422 ns, 34,205 cells; bench passes on the RTL | r04 |
 
 ## Layout of the repository
