@@ -57,11 +57,53 @@ All 79 failing endpoints are in u_lane3's LMS forward-buffer words. The worst
 path starts at u_update.capture_valid[2] in the centre of the band, selects
 d for the word, adds or subtracts STEP * d and saturates in a chain of about 40
 small gates, and ends at u_lane3/u_lms.g_word[1].word[26] (13.05 ns of arrival
-against 12.4 ns required). It is a logic-depth problem in vpc_lms with the
+against 12.4 ns required). The worst path from the placement report (place_setup_paths.txt), shortened:
+
+.. code-block:: text
+
+   Startpoint: u_update.capture_valid[2]$_DFF_PN0_
+               (rising edge-triggered flip-flop clocked by core_clk)
+   Endpoint: u_lane3/u_lms.g_word[1].word[26]$_DFF_P_
+             (rising edge-triggered flip-flop clocked by core_clk)
+   Path Group: core_clk
+   Path Type: max
+   Corner: slow
+   
+   Fanout      Cap     Slew    Delay     Time   Description
+   ---------------------------------------------------------------------------------
+                      0.000    0.000    0.000   clock core_clk (rise edge)
+                               0.000    0.000   clock network delay (ideal)
+      ...
+        1    0.017    0.282    0.338   13.049 v u_lane3/_23351_/Y (sky130_fd_sc_hd__nand2_1)
+                      0.282    0.001   13.050 v u_lane3/u_lms.g_word[1].word[26]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)
+                                       13.050   data arrival time
+   
+                      0.000   13.333   13.333   clock core_clk (rise edge)
+                               0.000   13.333   clock network delay (ideal)
+                              -0.400   12.933   clock uncertainty
+                               0.000   12.933   clock reconvergence pessimism
+                                       12.933 ^ u_lane3/u_lms.g_word[1].word[26]$_DFF_P_/CLK (sky130_fd_sc_hd__sdfxtp_1)
+                              -0.553   12.380   library setup time
+                                       12.380   data required time
+   ---------------------------------------------------------------------------------
+                                       12.380   data required time
+                                      -13.050   data arrival time
+   ---------------------------------------------------------------------------------
+                                       -0.670   slack (VIOLATED)
+
+It is a logic-depth problem in vpc_lms with the
 longest wire of the engine's control, and it is to be fixed in the RTL by giving
 the d select or the LMS arithmetic a register of its own. The placed WNS meets
 the trial-netlist aim of no worse than -0.67 ns (5% of the period) only at the
 boundary.
+
+The layout picture (runs/placed.png) shows the macros in grey, the channel
+blockages as outlines, lanes 0 to 3 in red, green, blue and purple, and every
+other unit in orange. vpc_update, vpc_regs and vpc_cdc landed in the south
+strip near the clock and AHB pins instead of at the south side of the band's
+centre, where the plan puts them so that only port nets cross the south row.
+This is open: a zone for the shared units was tried after this run and gave
+-0.806 ns, worse, so it is not in the flow yet.
 
 Not checked at this stage: clock tree, routing, extracted parasitics, the fast
 corner with real clocks, IR drop, DRC and LVS.
