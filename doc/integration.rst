@@ -11,7 +11,9 @@ function at the ports is defined in the Interface specification.
 Hand-off views
 --------------
 
-``make views`` builds the views from the final routed database.
+``make views`` is to build the views from the final routed database. The
+block has not been routed yet, so neither the target nor the views exist, and
+the table lists what the hand-off will hold.
 
 .. list-table::
    :header-rows: 1
