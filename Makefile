@@ -7,7 +7,7 @@ signoff_ihp = signoff/vpc_slice_ihp.toml
 include flow/flow.mk
 -include flow/ihp/ihp.mk
 
-.PHONY: all bench bench-ihp model ci signoff
+.PHONY: all bench bench-ihp model ci print-placed-odb print-ihp-netlist
 
 all: place
 
@@ -20,6 +20,7 @@ bench-ihp:
 
 # protocol models, outside ci
 model:
+	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	bash model/murphi/run.sh
 
 ci:

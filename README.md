@@ -82,7 +82,7 @@ The project needs the tools installed on the `chip` machine image: `signoff`
 (the sign-off command, which judges every level), OpenROAD and
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, Verilator,
 Icarus Verilog, KLayout, and the sky130A and ihp-sg13g2 kits in `$PDK_ROOT`.
-`make model` also needs the Debian package rumur, which it does not install.
+`make model` installs the Debian package rumur when it is missing.
 
 ## Commands
 
