@@ -7,9 +7,14 @@ signoff_ihp = signoff/vpc_slice_ihp.toml
 include flow/flow.mk
 -include flow/ihp/ihp.mk
 
-.PHONY: all bench bench-ihp model ci print-placed-odb print-ihp-netlist
+.PHONY: all cts bench bench-ihp model ci print-placed-odb print-ihp-netlist
 
 all: place
+
+# first clock-tree trial, from the detailed placement
+$(stages)/4_1_cts.odb: $(stages)/3_4_detailed.odb $(flow_scripts)/4_1_cts.tcl
+
+cts: $(stages)/4_1_cts.odb
 
 # rtl and testbench through the sign-off command
 bench:

@@ -78,3 +78,13 @@ typical-only view are estimates.
      - n/a
      - n/a
      - r06_gatesim_synth.rst
+   * - r07
+     - this commit
+     - clock tree (first trial), repaired
+     - -5.172
+     - -451.3
+     - +0.031 (ff_n40C_1v95)
+     - global route not run
+     - none run
+     - not measured
+     - r07_first_clock_tree.rst
