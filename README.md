@@ -28,9 +28,12 @@ Open items:
 
 - placed setup slack is -0.670 ns at ss_100C_1v60 (79 endpoints in lane 3's LMS
   arithmetic), to be fixed in the RTL;
-- clock tree, routing, extraction, power and IR drop, DRC, LVS and the hand-off
-  views are not built, so neither the whole sign-off run nor the Makefile's
-  views target exists yet;
+- a first clock-tree trial (run r07) reached the lane flops 5.7 ns after the
+  port and the clock gates at 2.5 ns, and setup fell to -5.2 ns, so the tree
+  needs a trunk and balanced gated branches before routing;
+- routing, extraction, power and IR drop, DRC, LVS and the hand-off views are
+  not built, so neither the whole sign-off run nor the Makefile's views target
+  exists yet;
 - gate-level simulation of the final netlist waits for the routed database
   (the synthesized netlists of both kits pass);
 - four mutants survive on the RTL (within the bars); no port-visible
