@@ -40,7 +40,7 @@ Open items:
   behaviour that the specification defines was found to separate them;
 - the IHP reference misses hold before layout at its SRAM write inputs
   (-0.74 ns), which matters only if it were laid out;
-- CI takes about 30 minutes here, mostly placement, against an aim of 20.
+- CI takes about 20 minutes in a clean clone here, most of it placement.
 
 The design has one level, so there is no separate flat-timing step.
 
