@@ -18,11 +18,11 @@ synthesized on IHP SG13G2 from the same RTL as the reference.
 ## Status
 
 The block is not signed off. The RTL, the testbench, the protocol models, the
-constraints and the sky130 flow through detailed placement exist and run; the
-clock tree, routing, GDS and the whole `signoff` run have not been made yet.
-The figures below come from the runs recorded in runs/ (run ids in the table),
-made at commits 2ab9eb9 to 59aa6e6 on the RTL of commit e323d4f, which is the
-RTL of this commit. What stays open is listed in signoff/pending and below.
+constraints and the sky130 flow through detailed placement exist and run; a
+usable clock tree, routing, GDS and the whole `signoff` run have not been made
+yet. The figures below come from the runs recorded in runs/ (run ids in the
+table), made at commits 2ab9eb9 to 619a93a, all but the first on the RTL of
+commit e323d4f, which is the RTL of this commit. What stays open is listed in signoff/pending and below.
 
 Open items:
 
