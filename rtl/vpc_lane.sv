@@ -18,6 +18,7 @@ module vpc_lane #(
   input  logic         grant_odd,
   input  logic [8:0]   grant_address,
 
+  input  logic [2:0]   next_word,
   input  logic [2:0]   load_word,
   input  logic         apply,
   input  logic         replace,
@@ -158,7 +159,8 @@ module vpc_lane #(
 
   // pipeline control
   logic       coef_symbol;
-  logic [2:0] coef_step;
+  logic       coef_first;
+  logic       coef_last;
   logic       multiply_symbol;
   logic       multiply_first;
   logic       multiply_last;
@@ -169,7 +171,8 @@ module vpc_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_symbol <= 1'b0;
-      coef_step <= 3'b000;
+      coef_first <= 1'b0;
+      coef_last <= 1'b0;
       multiply_symbol <= 1'b0;
       multiply_first <= 1'b0;
       multiply_last <= 1'b0;
@@ -179,10 +182,11 @@ module vpc_lane #(
       result_valid <= 1'b0;
     end else begin
       coef_symbol <= fetch_symbol;
-      coef_step <= fetch_step;
+      coef_first <= fetch_step[0];
+      coef_last <= fetch_step[2];
       multiply_symbol <= coef_symbol;
-      multiply_first <= coef_step[0];
-      multiply_last <= coef_step[2];
+      multiply_first <= coef_first;
+      multiply_last <= coef_last;
       product_symbol <= multiply_symbol;
       product_first <= multiply_first;
       product_last <= multiply_last;
@@ -226,29 +230,33 @@ module vpc_lane #(
     coefficient <= ({2*COEF_BITS{fetch_symbol_even}} & even_applied) | ({2*COEF_BITS{fetch_symbol_odd}} & odd_applied) | forward_data;
   end
 
-  // operand register, held for the three products of a tone
-  logic [111:0] operand;
+  // other lines in increasing order, k = 0, 1, 2
+  localparam int FIRST_LINE = (LANE == 0) ? 1 : 0;
+  localparam int SECOND_LINE = (LANE <= 1) ? 2 : 1;
+  localparam int THIRD_LINE = (LANE <= 2) ? 3 : 2;
+
+  // operand registers, held for the three products of a tone
+  logic [27:0] own_symbol;
+  logic [27:0] second_symbol;
+  logic [27:0] third_symbol;
 
   always_ff @(posedge operand_clk) begin
-    operand <= sym_data;
+    own_symbol <= sym_data[28*LANE +: 28];
+    second_symbol <= sym_data[28*SECOND_LINE +: 28];
+    third_symbol <= sym_data[28*THIRD_LINE +: 28];
   end
 
-  // operand select
-  logic [13:0] own_re;
-  logic [13:0] own_im;
+  // operand select, one cycle ahead of stage 1
+  // Word 0 takes its line from sym_data, because the operand registers load at the same edge.
+  logic [27:0] next_other;
   logic [13:0] other_re;
   logic [13:0] other_im;
 
-  assign own_re = operand[28*LANE +: 14];
-  assign own_im = operand[28*LANE + 14 +: 14];
+  assign next_other = ({28{fetch_step[0]}} & sym_data[28*FIRST_LINE +: 28]) | ({28{fetch_step[1]}} & second_symbol) | ({28{fetch_step[2]}} & third_symbol);
 
-  always_comb begin
-    other_re = '0;
-    other_im = '0;
-    for (int k = 0; k < 3; k++) begin
-      other_re = other_re | ({14{coef_step[k]}} & operand[28*((k < LANE) ? k : k + 1) +: 14]);
-      other_im = other_im | ({14{coef_step[k]}} & operand[28*((k < LANE) ? k : k + 1) + 14 +: 14]);
-    end
+  always_ff @(posedge pipeline_clk) begin
+    other_re <= next_other[13:0];
+    other_im <= next_other[27:14];
   end
 
   // multiplier stage 1: high and low parts of the coefficient
@@ -311,8 +319,8 @@ module vpc_lane #(
   logic signed [ACC_BITS-1:0] acc_re;
   logic signed [ACC_BITS-1:0] acc_im;
 
-  assign start_re = (ACC_BITS'($signed(own_re)) <<< FRACTION) + (ACC_BITS'(1) <<< (FRACTION - 1));
-  assign start_im = (ACC_BITS'($signed(own_im)) <<< FRACTION) + (ACC_BITS'(1) <<< (FRACTION - 1));
+  assign start_re = (ACC_BITS'($signed(own_symbol[13:0])) <<< FRACTION) + (ACC_BITS'(1) <<< (FRACTION - 1));
+  assign start_im = (ACC_BITS'($signed(own_symbol[27:14])) <<< FRACTION) + (ACC_BITS'(1) <<< (FRACTION - 1));
 
   always_ff @(posedge pipeline_clk) begin
     acc_re <= (product_first ? start_re : acc_re) + ACC_BITS'(product_re);
@@ -347,6 +355,7 @@ module vpc_lane #(
     .ram_odd_data      (ram_odd_data),
     .capture_even      (fetch_engine_even),
     .capture_odd       (fetch_engine_odd),
+    .next_word         (next_word),
     .load_word         (load_word),
     .apply             (apply),
     .replace           (replace),

@@ -9,6 +9,7 @@ module vpc_lms #(
   input  logic [31:0] ram_odd_data,
   input  logic        capture_even,
   input  logic        capture_odd,
+  input  logic [2:0]  next_word,
   input  logic [2:0]  load_word,
   input  logic        apply,
   input  logic        replace,
@@ -51,7 +52,7 @@ module vpc_lms #(
     coefficient <= ({32{capture_even}} & ram_even_data) | ({32{capture_odd}} & ram_odd_data);
   end
 
-  // pilot of the line that the loaded word multiplies
+  // pilot of the line that the next loaded word multiplies
   logic word_pilot_re;
   logic word_pilot_im;
 
@@ -59,8 +60,8 @@ module vpc_lms #(
     word_pilot_re = 1'b0;
     word_pilot_im = 1'b0;
     for (int k = 0; k < 3; k++) begin
-      word_pilot_re = word_pilot_re | (load_word[k] & pilot_re[(k < LANE) ? k : k + 1]);
-      word_pilot_im = word_pilot_im | (load_word[k] & pilot_im[(k < LANE) ? k : k + 1]);
+      word_pilot_re = word_pilot_re | (next_word[k] & pilot_re[(k < LANE) ? k : k + 1]);
+      word_pilot_im = word_pilot_im | (next_word[k] & pilot_im[(k < LANE) ? k : k + 1]);
     end
   end
 
@@ -77,16 +78,41 @@ module vpc_lms #(
   assign im_plus = update & (error_im == word_pilot_re) & (error_re != word_pilot_im);
   assign im_minus = update & (error_im != word_pilot_re) & (error_re == word_pilot_im);
 
+  // -step * d, one addend per part
+  logic signed [9:0] delta;
+  logic signed [9:0] step_re;
+  logic signed [9:0] step_im;
+
+  assign delta = {1'b0, step, 1'b0};
+  assign step_re = re_plus ? -delta : (re_minus ? delta : 10'sd0);
+  assign step_im = im_plus ? -delta : (im_minus ? delta : 10'sd0);
+
+  // The addends are registered a cycle before the word loads, so the update
+  // path starts at local flops and not at the engine's far request registers.
+  logic              addend_clk;
+  logic signed [9:0] addend_re;
+  logic signed [9:0] addend_im;
+
+  vpc_clock_gate u_addend_gate (
+    .clk         (clk),
+    .enable      (|next_word),
+    .test_enable (scan_en),
+    .gated_clk   (addend_clk)
+  );
+
+  always_ff @(posedge addend_clk) begin
+    addend_re <= step_re;
+    addend_im <= step_im;
+  end
+
   // c - step * d, saturated to 16 bits
-  logic signed [16:0] delta;
   logic signed [16:0] sum_re;
   logic signed [16:0] sum_im;
   logic [15:0]        new_re;
   logic [15:0]        new_im;
 
-  assign delta = {8'd0, step, 1'b0};
-  assign sum_re = 17'($signed(coefficient[31:16])) + (re_minus ? delta : 17'd0) - (re_plus ? delta : 17'd0);
-  assign sum_im = 17'($signed(coefficient[15:0])) + (im_minus ? delta : 17'd0) - (im_plus ? delta : 17'd0);
+  assign sum_re = 17'($signed(coefficient[31:16])) + 17'(addend_re);
+  assign sum_im = 17'($signed(coefficient[15:0])) + 17'(addend_im);
   assign new_re = (sum_re[16] == sum_re[15]) ? sum_re[15:0] : {sum_re[16], {15{~sum_re[16]}}};
   assign new_im = (sum_im[16] == sum_im[15]) ? sum_im[15:0] : {sum_im[16], {15{~sum_im[16]}}};
 

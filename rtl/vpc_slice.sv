@@ -126,6 +126,7 @@ module vpc_slice #(
   // update engine
   logic         read_odd;
   logic [8:0]   read_address;
+  logic [2:0]   next_word;
   logic [2:0]   load_word;
   logic         apply;
   logic [3:0]   replace;
@@ -175,6 +176,7 @@ module vpc_slice #(
     .hazard_tone         (hazard_tone),
     .forward_enable      (forward_enable),
     .zero_enable         (zero_enable),
+    .next_word           (next_word),
     .load_word           (load_word),
     .apply               (apply),
     .replace             (replace),
@@ -216,6 +218,7 @@ module vpc_slice #(
     .grant         (grant),
     .grant_odd     (read_odd),
     .grant_address (read_address),
+    .next_word     (next_word),
     .load_word     (load_word),
     .apply         (apply),
     .replace       (replace[0]),
@@ -254,6 +257,7 @@ module vpc_slice #(
     .grant         (grant),
     .grant_odd     (read_odd),
     .grant_address (read_address),
+    .next_word     (next_word),
     .load_word     (load_word),
     .apply         (apply),
     .replace       (replace[1]),
@@ -292,6 +296,7 @@ module vpc_slice #(
     .grant         (grant),
     .grant_odd     (read_odd),
     .grant_address (read_address),
+    .next_word     (next_word),
     .load_word     (load_word),
     .apply         (apply),
     .replace       (replace[2]),
@@ -330,6 +335,7 @@ module vpc_slice #(
     .grant         (grant),
     .grant_odd     (read_odd),
     .grant_address (read_address),
+    .next_word     (next_word),
     .load_word     (load_word),
     .apply         (apply),
     .replace       (replace[3]),

@@ -33,6 +33,7 @@ module vpc_update (
   output logic         forward_enable,
   output logic         zero_enable,
 
+  output logic [2:0]   next_word,
   output logic [2:0]   load_word,
   output logic         apply,
   output logic [3:0]   replace,
@@ -223,6 +224,9 @@ module vpc_update (
   end
 
   assign final_capture = capture_valid[2] & capture_last[2];
+  assign next_word[0] = capture_valid[1] & (capture_word[1] == 2'd0);
+  assign next_word[1] = capture_valid[1] & (capture_word[1] == 2'd1);
+  assign next_word[2] = capture_valid[1] & (capture_word[1] == 2'd2);
   assign load_word[0] = capture_valid[2] & (capture_word[2] == 2'd0);
   assign load_word[1] = capture_valid[2] & (capture_word[2] == 2'd1);
   assign load_word[2] = capture_valid[2] & (capture_word[2] == 2'd2);
