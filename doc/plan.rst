@@ -32,8 +32,10 @@ and serves as the reference, timed before layout only at slow_1p08V_125C.
 
 The lanes are not hardened as blocks of their own. The symbol broadcast, the
 update engine and the read-slot schedule reach all four lanes in the same
-cycle, and a flat run of this size fits the machine. Placement guides keep each
-lane in its column instead.
+cycle, and a flat run of this size fits the machine. The lanes are placed
+without fences. Fencing each lane into its column compressed lanes 0 and 3,
+which share their columns with vpc_ingress and vpc_egress, and cost 1.1 ns of
+setup slack (run r09).
 
 Units
 -----
@@ -385,9 +387,10 @@ in Planned and measured figures.
 
 The band between the rows is as tall as the lanes need, and the rest of the
 height goes to the strips between the macro rows and the core edges. The band
-holds vpc_ingress at its west end, each lane under its column, and vpc_egress at
-the east end. A lane keeps its capture registers along the two read-port edges
-and its multipliers and accumulator between them. vpc_update, vpc_regs, vpc_cdc
+holds vpc_ingress at its west end, the lanes in order from west to east, and
+vpc_egress at the east end. The placer shifts each lane by up to half a column
+toward the nearer end of the band, since vpc_ingress and vpc_egress take room
+in the outer columns. vpc_update, vpc_regs, vpc_cdc
 and the err input registers sit at the south side of the band's centre. Each
 macro's write-port registers stand in the strip beside its write pins.
 
@@ -460,6 +463,13 @@ a small tree of its own at the south side of the band's centre.
 Clock gates serve each lane's pipeline (enabled from its valid bits), the update
 datapath, the output buffer entries and the register banks. The skew between
 gated and free branches is part of the cross-die budget below.
+
+The tree is judged at the slow corner on the routed design. The skew over all
+sinks of a clock, memories included, must stay within 0.3 ns, the allowance in
+Timing budgets. The insertion delay must stay within 4 ns. The clock OCV of
+about 0.2 ns in that budget is 10% of about 2 ns of unshared branch, and the
+trunk from the south-centre pin to the band takes about as much again.
+make clock-report measures both.
 
 Scan
 ----

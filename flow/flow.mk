@@ -28,7 +28,9 @@ $(platform_ready): $(flow_root)/scripts/make_platform.sh
 	$(flow_root)/scripts/make_platform.sh $(flow_build)/platform
 
 rtl_sources = $(or $(RTL_FILES),$(wildcard $(flow_root)/rtl/*.sv $(flow_root)/rtl/kit/sky130/*.sv))
-$(netlist): $(platform_ready) $(rtl_sources) $(flow_root)/flow/sky130/config.mk $(flow_root)/flow/sky130/keep_lanes.tcl
+# ORFS does not track its hooks, so its synthesis is cleared whenever an input here is newer than the netlist
+$(netlist): $(platform_ready) $(rtl_sources) $(flow_root)/flow/sky130/config.mk $(flow_root)/flow/sky130/keep_modules.tcl
+	$(orfs) clean_synth
 	$(orfs) $(netlist)
 
 synth: $(netlist)
@@ -92,3 +94,49 @@ place: $(stages)/3_4_detailed.odb
 	klayout -zz -r $(flow_scripts)/layout_image.py -rd boxes=$(stages)/reports/placed_boxes.txt \
 	  -rd png=$(stages)/reports/placed.png
 	cat $(stages)/reports/place_summary.txt
+
+# clock tree, routing and the layout, each stage from the database of the one before
+route_stages = 4_1_cts 5_1_groute 5_2_route
+.PHONY: $(route_stages) route gds layout
+
+$(stages)/4_1_cts.odb: $(stages)/3_4_detailed.odb $(flow_scripts)/4_1_cts.tcl $(flow_scripts)/common.tcl
+$(stages)/5_1_groute.odb: $(stages)/4_1_cts.odb $(flow_scripts)/5_1_groute.tcl $(flow_scripts)/common.tcl
+$(stages)/5_2_route.odb: $(stages)/5_1_groute.odb $(flow_scripts)/5_2_route.tcl
+$(stages)/final.odb: $(stages)/5_2_route.odb $(flow_scripts)/5_3_finish.tcl $(flow_scripts)/common.tcl
+	@mkdir -p $(stages)/logs $(stages)/reports
+	$(openroad_stage) $(flow_scripts)/5_3_finish.tcl > $(stages)/logs/5_3_finish.log 2>&1 || (tail -40 $(stages)/logs/5_3_finish.log; exit 1)
+	@grep -h "^stage" $(stages)/logs/5_3_finish.log || true
+$(route_stages): %: $(stages)/%.odb
+
+$(stages)/final.gds: $(stages)/final.odb $(flow_root)/scripts/stream_gds.sh
+	$(flow_root)/scripts/stream_gds.sh $(stages)/final.def $@ $(flow_build)/platform > $(stages)/logs/6_gds.log 2>&1 || (tail -40 $(stages)/logs/6_gds.log; exit 1)
+
+route: $(stages)/final.odb
+gds: $(stages)/final.gds
+layout: gds
+
+# clock skew and insertion delay at both corners, on the routed database unless CLOCK_DB names another;
+# the targets are the plan's (Clock structure)
+CLOCK_DB ?= $(stages)/final.odb
+CLOCK_MAX_SKEW ?= 0.3
+CLOCK_MAX_INSERTION ?= 4.0
+
+clock_report = env PLATFORM=$(flow_build)/platform SDC=$(flow_root)/constraints/vpc_slice.func.sdc \
+	bash $(flow_root)/scripts/clock_report.sh
+
+.PHONY: clock-report clock-report-bad
+
+clock-report: $(CLOCK_DB)
+	CLOCK_DB=$(CLOCK_DB) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) \
+	  REPORT_DIR=$(stages)/reports/clock $(clock_report)
+
+# the report must fail on a tree with a flop and a memory clock pin cut off, and for that reason alone,
+# so the targets here are loose
+clock-report-bad: $(stages)/4_1_cts.odb
+	@mkdir -p $(stages)/logs
+	env CLOCK_DB=$(stages)/4_1_cts.odb BAD_DB=$(stages)/bad_clock.odb \
+	  openroad -no_init -no_splash -threads 4 -exit $(flow_root)/tests/cases/clock_report_bad.tcl > $(stages)/logs/clock_bad_case.log 2>&1
+	if CLOCK_DB=$(stages)/bad_clock.odb CLOCK_MAX_SKEW=100 CLOCK_MAX_INSERTION=100 CORNERS=slow \
+	  REPORT_DIR=$(stages)/reports/clock_bad $(clock_report); then \
+	  echo "clock_report passed a tree with known faults"; exit 1; fi
+	test `grep -c "has no clock arrival" $(stages)/reports/clock_bad/clock_slow.log` -eq 2

@@ -182,27 +182,26 @@ if {[dict size $macros] == 4} {
 }
 pass "halos, channel blockages and rows checked"
 
-# lanes: each lane's cells in its own column, and the read address pins of its memories driven from
-# registers of that lane, so every column has its own copy of the address register
-set column_edges [list [$core xMin]]
-foreach lane {1 2 3} {
-  lappend column_edges [expr {($right([expr {$lane - 1}]) + $left($lane,even)) / 2}]
-}
-lappend column_edges [$core xMax]
-# buffers that repair puts on a lane's long nets lie along the net and are not counted
-set strays {0 0 0 0}
-foreach inst [$block getInsts] {
-  if {![regexp {^u_lane([0-3])/(.*)$} [$inst getName] -> lane local] || [[$inst getMaster] isBlock]} continue
-  if {[regexp {^(wire|load_slew|max_cap|max_length|split|rebuffer)[0-9]+$} $local]} continue
-  set box [$inst getBBox]
-  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-  if {$centre < [lindex $column_edges $lane] || $centre > [lindex $column_edges [expr {$lane + 1}]]} {
-    lset strays $lane [expr {[lindex $strays $lane] + 1}]
-  }
-}
+# lanes: in order from west to east, and the read address pins of each memory driven from registers of its
+# own lane, so synthesis has not merged the four copies of the address register into one
+set medians {}
 foreach lane {0 1 2 3} {
-  if {[lindex $strays $lane]} {
-    fail "lane $lane has [lindex $strays $lane] cells outside its column"
+  set xs {}
+  foreach inst [$block getInsts] {
+    if {[string match u_lane$lane/* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      lappend xs [lindex [$inst getLocation] 0]
+    }
+  }
+  if {![llength $xs]} {
+    fail "lane $lane has no cells"
+    lappend medians 0
+    continue
+  }
+  lappend medians [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+}
+foreach lane {1 2 3} {
+  if {[lindex $medians $lane] <= [lindex $medians [expr {$lane - 1}]]} {
+    fail "lane $lane lies west of lane [expr {$lane - 1}]"
   }
 }
 foreach cell [get_cells -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8" *] {
@@ -212,11 +211,8 @@ foreach cell [get_cells -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8" 
   set sources 0
   foreach pin [get_fanin -to $address -startpoints_only -flat] {
     set source [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set box [$source getBBox]
-    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {![string match u_lane$lane/* [$source getName]] ||
-        $centre < [lindex $column_edges $lane] || $centre > [lindex $column_edges [expr {$lane + 1}]]} {
-      fail "[$inst getName] takes its read address from [$source getName], outside lane $lane's column"
+    if {![string match u_lane$lane/* [$source getName]]} {
+      fail "[$inst getName] takes its read address from [$source getName], not a register of lane $lane"
     }
     incr sources
   }
@@ -224,7 +220,7 @@ foreach cell [get_cells -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8" 
     fail "[$inst getName] has no read address register"
   }
 }
-pass "lane columns and per-lane address registers checked"
+pass "lane order and per-lane address registers checked"
 
 # pins by edge: symbol streams west and east within the band, error stream, ahb port, clocks and resets
 # on the south edge at the centre channel, scan on the north edge

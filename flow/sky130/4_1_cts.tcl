@@ -1,55 +1,65 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] common.tcl]
 read_db $stages/3_4_detailed.odb
 read_sdc $::env(VPC_SDC)
 source $platform/sky130hd/setRC.tcl
 set_dont_use {*probe_p_8 *probec_p_8 *lpflow_*}
-
 set block [ord::get_db_block]
 
-# clock tree for both clocks
+# clock gates to the middle of their registers
+# the placer draws each gate toward the logic of its enable, up to 650 um from the registers it clocks,
+# and the gated branch then starts that far away; each gate is moved to the centre of its registers
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach pin [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$pin getInst] eq $inst} continue
+    set box [[$pin getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  if {$count == 0} continue
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  incr moved
+}
+puts "stage cts: $moved clock gates moved to their registers"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+legalize
+
+# clock tree for both clocks
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -balance_levels
 repair_clock_nets
-
-# clock buffers join no group, so each joins the lane column it was put in
-proc join_columns {block} {
-  set joined 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
-    set x [lindex [$inst getLocation] 0]
-    foreach region [$block getRegions] {
-      set box [lindex [$region getBoundaries] 0]
-      if {$x >= [$box xMin] && $x < [$box xMax]} {
-        [lindex [$region getGroups] 0] addInst $inst
-        incr joined
-        break
-      }
-    }
-  }
-  return $joined
-}
-puts "stage cts: [join_columns $block] cells joined the column they lie in"
-detailed_placement
-global_connect
+legalize
 
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(VPC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-puts "stage cts: before repair worst setup [format %.3f [sta::worst_slack -max]] ns, tns [format %.1f [sta::total_negative_slack -max]] ns, worst hold [format %.3f [sta::worst_slack -min]] ns"
+report_slack cts
+report_clock_latency
+
+source [file join [file dirname [info script]] balance_clock.tcl]
+puts "stage cts: [balance_clocks $block 0.1 8] delay cells balance the branches"
+legalize
+estimate_parasitics -placement
+report_slack cts
 report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
 
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 0.1
-puts "stage cts: [join_columns $block] cells joined the column they lie in"
-detailed_placement
-global_connect
+legalize
 estimate_parasitics -placement
-puts "stage cts: after repair worst setup [format %.3f [sta::worst_slack -max]] ns, tns [format %.1f [sta::total_negative_slack -max]] ns, worst hold [format %.3f [sta::worst_slack -min]] ns"
-report_checks -path_delay max -group_path_count 3 -format end
+report_slack cts
+report_checks -path_delay max -group_path_count 5 -format end
 write_db $stages/4_1_cts.odb

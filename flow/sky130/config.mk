@@ -24,10 +24,10 @@ export SLOW_LIB_FILES = $(cell_libs)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIO
 export FAST_LIB_FILES = $(cell_libs)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
 # synthesis
-# each lane keeps its own hierarchy, so its copies of the address and operand registers are not merged across the die,
-# and every other module is flattened
+# each lane keeps its own hierarchy, so its copies of the address and operand registers are not merged across the die;
+# the update engine, registers and crossings keep theirs too, and every other module is flattened
 export SYNTH_HIERARCHICAL = 1
-export SYNTH_CANONICALIZE_TCL = $(project_root)/flow/sky130/keep_lanes.tcl
+export SYNTH_CANONICALIZE_TCL = $(project_root)/flow/sky130/keep_modules.tcl
 export SYNTH_MINIMUM_KEEP_SIZE = 1000000
 export ABC_CLOCK_PERIOD_IN_PS = 13333
 # ABC's area script maps for delay, and without the stock adder map the adders are mapped by ABC too

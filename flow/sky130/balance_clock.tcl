@@ -1,0 +1,154 @@
+# latency balancing after the tree
+# the tree builder leaves the gated branches, the memories and the free registers up to 2.5 ns apart at the
+# slow corner, so each early branch gets delay cells at its root until every sink is within the tolerance of
+# its clock's latest sink
+
+proc sink_latencies {} {
+  sta::find_requireds
+  set latencies {}
+  foreach pin [all_registers -clock_pins] {
+    set latest ""
+    foreach vertex [$pin vertices] {
+      set paths [$vertex path_iterator rise max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\d+ \S+ [\^v](?:min|max) (\S+) \^ \(clock prop\)} [$path tag] -> clock]} continue
+        set edge [lindex [sta::Clock_waveform [get_clocks $clock]] 0]
+        set latency [expr {[$path arrival] * 1e9 - $edge}]
+        if {$latest eq "" || $latency > [lindex $latest 1]} {
+          set latest [list $clock $latency]
+        }
+      }
+      $paths finish
+    }
+    if {$latest ne ""} {
+      dict set latencies [string map {\\ ""} [get_full_name $pin]] $latest
+    }
+  }
+  return $latencies
+}
+
+# odb escapes the brackets in names and the timer doesn't
+proc iterm_name {iterm} {
+  return [string map {\\ ""} [iterm_pattern $iterm]]
+}
+
+proc iterm_pattern {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# walks the tree below a net, returning the latest sink latency under it and noting each cell's
+proc subtree_latest {net latencies} {
+  global tree_latest tree_children tree_sinks
+  set latest -1e9
+  set sinks {}
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set name [iterm_name $iterm]
+    if {[dict exists $latencies $name]} {
+      lappend sinks $iterm
+      set latest [expr {max($latest, [lindex [dict get $latencies $name] 1])}]
+      continue
+    }
+    set inst [$iterm getInst]
+    # the tree builder's dummy loads drive nothing
+    if {![llength [lmap out [$inst getITerms] {expr {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL" ? 1 : [continue]}}]]} continue
+    if {![regexp {__(clkbuf|clkinv|buf|inv|sdlclkp|dlclkp|clkdlybuf4s\d+)_} [[$inst getMaster] getName]]} {
+      error "clock net [$net getName] reaches $name, which is neither a sink nor a clock cell"
+    }
+    foreach out [$inst getITerms] {
+      if {[$out getIoType] ne "OUTPUT" || [$out getNet] eq "NULL"} continue
+      lappend children $iterm
+      set child_latest [subtree_latest [$out getNet] $latencies]
+      set tree_latest([iterm_name $iterm]) $child_latest
+      set latest [expr {max($latest, $child_latest)}]
+    }
+  }
+  set tree_children([$net getName]) $children
+  set tree_sinks([$net getName]) $sinks
+  return $latest
+}
+
+proc delay_cell {deficit} {
+  # slow-corner delays of one cell driving one clock-buffer input, with some margin
+  foreach {cell delay} {sky130_fd_sc_hd__clkdlybuf4s50_1 1.05 sky130_fd_sc_hd__clkdlybuf4s25_1 0.70 \
+      sky130_fd_sc_hd__clkdlybuf4s18_1 0.58 sky130_fd_sc_hd__clkbuf_2 0.38} {
+    if {$delay <= $deficit} {
+      return $cell
+    }
+  }
+  return ""
+}
+
+# one round: the highest cell or sink group that is early by more than the tolerance gets one delay cell
+proc place_delays {net target tolerance} {
+  global tree_latest tree_children tree_sinks balance_count
+  set added 0
+  foreach iterm $tree_children([$net getName]) {
+    set deficit [expr {$target - $tree_latest([iterm_name $iterm])}]
+    if {$deficit > $tolerance} {
+      set cell [delay_cell $deficit]
+      if {$cell ne ""} {
+        set location [lmap value [[$iterm getInst] getLocation] {ord::dbu_to_microns $value}]
+        insert_buffer -buffer_cell $cell -load_pins [get_pins [iterm_pattern $iterm]] -location $location \
+          -buffer_name clock_delay_[incr balance_count] -net_name clock_delay_net
+        incr added
+        continue
+      }
+    }
+    set inst [$iterm getInst]
+    foreach out [$inst getITerms] {
+      if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+        incr added [place_delays [$out getNet] $target $tolerance]
+      }
+    }
+  }
+
+  # sinks hung on a net that also drives tree cells get a buffer of their own
+  set sinks $tree_sinks([$net getName])
+  if {[llength $sinks] && [llength $tree_children([$net getName])]} {
+    global sink_latency
+    set latest [tcl::mathfunc::max {*}[lmap iterm $sinks {set sink_latency([iterm_name $iterm])}]]
+    if {$target - $latest > $tolerance} {
+      set box [[[lindex $sinks 0] getInst] getBBox]
+      set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [get_pins [lmap iterm $sinks {iterm_pattern $iterm}]] \
+        -location $location -buffer_name clock_delay_[incr balance_count] -net_name clock_delay_net
+      incr added
+    }
+  }
+  return $added
+}
+
+proc balance_clocks {block tolerance rounds} {
+  global sink_latency balance_count
+  set balance_count 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set latencies [sink_latencies]
+    array unset sink_latency
+    dict for {name value} $latencies {
+      set sink_latency($name) [lindex $value 1]
+    }
+    set added 0
+    foreach clock {core_clk fab_clk} {
+      set values {}
+      dict for {name value} $latencies {
+        if {[lindex $value 0] eq $clock} {
+          lappend values [lindex $value 1]
+        }
+      }
+      set target [tcl::mathfunc::max {*}$values]
+      set earliest [tcl::mathfunc::min {*}$values]
+      set net [[$block findBTerm $clock] getNet]
+      subtree_latest $net $latencies
+      set count [place_delays $net $target $tolerance]
+      puts [format "stage balance: round %d %s latency %.3f to %.3f ns, %d delay cells added" \
+        $round $clock $earliest $target $count]
+      incr added $count
+    }
+    if {$added == 0} break
+  }
+  return $balance_count
+}
