@@ -7,12 +7,9 @@ signoff_ihp = signoff/vpc_slice_ihp.toml
 include flow/flow.mk
 -include flow/ihp/ihp.mk
 
-.PHONY: all cts bench bench-ihp model ci print-placed-odb print-ihp-netlist
+.PHONY: all cts bench bench-ihp model ci signoff print-placed-odb print-ihp-netlist print-stages
 
 all: place
-
-# first clock-tree trial, from the detailed placement
-$(stages)/4_1_cts.odb: $(stages)/3_4_detailed.odb $(flow_scripts)/4_1_cts.tcl
 
 cts: $(stages)/4_1_cts.odb
 
@@ -31,9 +28,16 @@ model:
 ci:
 	bash scripts/ci.sh
 
+# hours: the layout from an empty build folder, the sign-off command on both kits and the own checks
+signoff:
+	bash scripts/signoff.sh
+
 # databases that the early sign-off runs judge
 print-placed-odb:
 	@echo $(stages)/3_4_detailed.odb
+
+print-stages:
+	@echo $(stages)
 
 print-ihp-netlist:
 	@echo $(ihp_netlist)

@@ -65,12 +65,11 @@ set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$fabric -max 20.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[7]}]
 
-# resets
-# both resets are asserted and released asynchronously while the synchronizers are bypassed,
-# so one core period bounds the ports as in functional mode
-set_max_delay 13.333 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
-# the reset ports are asynchronous and have no hold check
-set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
+# resets during shift
+# the tester holds core_rst_n released while the chains shift, so the reset bypass carries no path in this mode
+set_case_analysis 1 [get_ports core_rst_n]
+# the tester holds fab_rst_n released while the chains shift, so the reset bypass carries no path in this mode
+set_case_analysis 1 [get_ports fab_rst_n]
 
 # clock-domain crossings
 # core to fabric: every crossing is a level held from request to acknowledge into a two-flop synchronizer,

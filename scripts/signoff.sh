@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# the whole sign-off from a clean build: layout, the sign-off command on both kits and the project's own checks
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+logs=build/signoff_logs
+rm -rf "$logs"
+mkdir -p "$logs"
+stages=$(make -s print-stages)
+results=()
+
+run() {
+  local name=$1
+  shift
+  echo "$(date +%T) $name"
+  if "$@" >"$logs/$name.log" 2>&1; then
+    results+=("PASS $name")
+  else
+    results+=("FAIL $name: see $logs/$name.log")
+  fi
+  tail -3 "$logs/$name.log"
+}
+
+run layout make gds
+run signoff_sky130 signoff run signoff/vpc_slice.toml -j 8
+run signoff_ihp signoff run signoff/vpc_slice_ihp.toml -j 4 --only lock,function,size --out build/signoff/vpc_slice_ihp.prelayout
+run ihp_timing make ihp-timing
+run scan_shift scripts/scan_shift.sh "$stages/final.v"
+run reset_x scripts/reset_x.sh "$stages/final.v"
+run clock_report env SPEF_slow="$(ls build/signoff/vpc_slice/parasitics/*ss_100C_1v60*.spef 2>/dev/null | head -1)" \
+  SPEF_fast="$(ls build/signoff/vpc_slice/parasitics/*ff_n40C_1v95*.spef 2>/dev/null | head -1)" \
+  make clock-report CLOCK_DB="$stages/final.odb"
+run floorplan make check-floorplan
+
+printf '%s\n' "${results[@]}"
+! printf '%s\n' "${results[@]}" | grep -q "^FAIL"
