@@ -132,8 +132,11 @@ was written and F and G by the Murphi models, and were settled in the same way. 
      - These units sit at the south side of the band's centre, with the AHB
        and err pins at the mouths of the inner channels next to the centre, so
        only port nets cross.
-     - global-route congestion map of the first placement
-     - open (global routing not run yet)
+     - global route of run r10
+     - covered in part: the placer keeps the units in the south strip (drawing
+       them into the band pushed lane 1 beyond the north row, run r09), and
+       global routing still ends with no overflow (21% usage) after 44 extra
+       iterations
    * - 13
      - The cycle budget left out flop overhead and OCV. 13.333 - 0.4 - 0.65 -
        0.45 leaves 11.8 ns, 11.2 ns with 5% OCV and about 10.7 ns across the
@@ -143,7 +146,7 @@ was written and F and G by the Murphi models, and were settled in the same way. 
        splits each product into two narrow multiplies, with the spare latency
        cycle as the fallback.
      - placed timing at ss_100C_1v60
-     - open (placed WNS -0.670 ns, run r02)
+     - covered at placement (WNS +0.488 ns, run r09); routed timing in run r10
    * - 14
      - A 2,980 by 1,985 um core with a 10 um margin gave a 3,000 by 2,005 um
        die, a ratio of 1.496.

@@ -69,7 +69,7 @@ typical-only view are estimates.
      - n/a
      - r05_own_checks.rst
    * - r06
-     - this commit
+     - fc0b8de
      - gate-level bench on the synthesized netlists (sky130 and IHP)
      - n/a
      - n/a
@@ -79,7 +79,7 @@ typical-only view are estimates.
      - n/a
      - r06_gatesim_synth.rst
    * - r07
-     - this commit
+     - 853dbb1
      - clock tree (first trial), repaired
      - -5.172
      - -451.3
@@ -88,3 +88,23 @@ typical-only view are estimates.
      - none run
      - not measured
      - r07_first_clock_tree.rst
+   * - r08
+     - 6184342 (RTL of 94a775a)
+     - RTL bench, coverage, mutants; survivors examined
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r08_mutant_survivors.rst
+   * - r09
+     - 154b2b3 (RTL of 94a775a)
+     - detailed placement and clock tree, lanes without fences
+     - +0.488 placed; +0.021 after the tree
+     - 0
+     - +0.152 (ideal clocks); +0.045 after the tree (ff_n40C_1v95)
+     - global route in r10
+     - none run
+     - 380,300
+     - r09_free_placement.rst

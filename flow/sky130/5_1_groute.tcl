@@ -11,17 +11,26 @@ set block [ord::get_db_block]
 routing_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+pin_access
 global_route -congestion_iterations 100 -congestion_report_file $stages/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_slack groute
 
 # timing repair with global-route parasitics, setup at the slow corner and hold at the fast one
-global_route -start_incremental
+# repairs run outside the incremental router, which stopped with GRT-0183 when rerouting inside them
 repair_design
-repair_timing -setup -skip_last_gasp -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
 legalize
-global_route -end_incremental -congestion_report_file $stages/reports/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $stages/reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+# hold is not repaired here: every hold buffer reroutes its nets through the maze router, and 422
+# endpoints had not finished after 15 minutes; hold is left to an ECO on the routed database
+repair_timing -setup -skip_last_gasp -repair_tns 100
+global_route -start_incremental
+legalize
+global_route -end_incremental -congestion_report_file $stages/reports/congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+report_slack groute
 
 # antenna repair, with a margin since detailed routing lengthens some nets
 repair_antennas -iterations 5 -ratio_margin 30

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] common.tcl]
 read_db $stages/5_2_route.odb
 source $platform/sky130hd/setRC.tcl
-set_thread_count 8
+set_thread_count 12
 set block [ord::get_db_block]
 
 # antennas left by detailed routing get diodes and a second routing pass
@@ -10,7 +10,7 @@ routing_layers
 if {[check_antennas -report_file $stages/reports/antenna_before.rpt] > 0} {
   repair_antennas -iterations 5
   legalize
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 64 -verbose 1 \
+  detailed_route -droute_end_iter 64 -verbose 1 \
     -output_drc $stages/reports/route_drc_antenna.rpt
 }
 set antennas [check_antennas -report_file $stages/reports/antenna.rpt]
