@@ -12,8 +12,10 @@ Hand-off views
 --------------
 
 ``make views`` is to build the views from the final routed database. The
-block has not been routed yet, so neither the target nor the views exist, and
-the table lists what the hand-off will hold.
+block is routed (run r10) but not signed off, and the target does not exist
+yet, so the table lists what the hand-off will hold. ``make gds`` already
+writes the routed database, its DEF, the gate-level netlist with the scan
+chains and the GDS under build/flow/base.
 
 .. list-table::
    :header-rows: 1

@@ -385,18 +385,27 @@ first synthesis gives less, the floorplan is redrawn before the die is fixed.
 The outline is fixed at RTL freeze from the measured S. The planned values are
 in Planned and measured figures.
 
+The RTL was frozen at commit 94a775a. Its netlist enters floorplanning with
+55,301 cells (55,309 synthesized) and S = 0.3208 mm2, so A = 5.772 mm2 and
+H = 1,958.2 um. On the placement grid the core is 2,949.52 by 1,958.40 um and
+the die 2,970 by 1,980 um, at 44.96% utilization. A later RTL change needs a
+reason from a report, a review finding or a failing test.
+
 The band between the rows is as tall as the lanes need, and the rest of the
 height goes to the strips between the macro rows and the core edges. The band
 holds vpc_ingress at its west end, the lanes in order from west to east, and
 vpc_egress at the east end. The placer shifts each lane by up to half a column
 toward the nearer end of the band, since vpc_ingress and vpc_egress take room
-in the outer columns. vpc_update, vpc_regs, vpc_cdc
-and the err input registers sit at the south side of the band's centre. Each
-macro's write-port registers stand in the strip beside its write pins.
+in the outer columns. vpc_update, vpc_regs, vpc_cdc and the err input
+registers sit in the south strip below the centre channel, next to their pins,
+because drawing them into the band pushed lane 1 beyond the north row (run
+r09). Each macro's write-port registers stand in the strip beside its write
+pins.
 
-Apart from the macros' own nets, only port nets cross the south row. About 200
-write-port and far-side address nets and about 130 port nets (err, AHB, clocks
-and resets) share its three inner channels. A 45 um channel offers about 97 vertical tracks
+About 200 write-port and far-side address nets, about 130 port nets (err, AHB,
+clocks and resets) and the nets between the shared units and the lanes share
+the south row's three inner channels. Global routing of run r10 ends with no
+overflow. A 45 um channel offers about 97 vertical tracks
 on met2 and 48 on met4, so the three carry these nets on about 76% of their
 vertical tracks at the minimum width and less at the planned width. The
 global-route congestion map of the first placement confirms it.

@@ -108,3 +108,13 @@ typical-only view are estimates.
      - none run
      - 380,300
      - r09_free_placement.rst
+   * - r10
+     - 55266e9 (RTL of 94a775a)
+     - GDS and a whole sign-off run (SIGNOFF FAIL, 22 checks passed)
+     - -1.701 (ss), +2.566 (tt), +4.243 (ff)
+     - -21.8 (ss)
+     - -0.131 (ss), -0.118 (tt), -0.072 (ff)
+     - 0 after 44 extra iterations
+     - 0 (router and sky130A_mr.drc)
+     - 449,740 (with 11,036 diodes)
+     - r10_first_full_pass.rst

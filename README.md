@@ -13,34 +13,49 @@ gives indirect access to every coefficient.
 The block is implemented flat on sky130hd at 75 MHz (ss, 1.60 V, 100 C) and is
 synthesized on IHP SG13G2 from the same RTL as the reference.
 
-![placed layout](runs/placed.png)
+![routed layout, run r10](runs/routed.png)
 
 ## Status
 
 The block is not signed off. The RTL, the testbench, the protocol models, the
-constraints and the sky130 flow through detailed placement exist and run; a
-usable clock tree, routing, GDS and the whole `signoff` run have not been made
-yet. The figures below come from the runs recorded in runs/ (run ids in the
-table), made at commits 2ab9eb9 to 619a93a, all but the first on the RTL of
-commit e323d4f, which is the RTL of this commit. What stays open is listed in signoff/pending and below.
+constraints and the sky130 flow from synthesis to GDS exist and run, and the
+first whole `signoff` run was made on the routed database (run r10). Every
+check that it failed stands in signoff/pending with its figure and cause. The
+figures below come from the runs named in the table, made at commits 6184342
+and later on the RTL of commit 94a775a, which is the RTL of this commit.
+
+In run r10 routing (no router marker, open or short), DRC, LVS, the grid, the
+static IR drop, power, equivalence of the final netlist with the synthesized
+one and with the RTL, the gate-level bench on the final netlist, and the
+constraint checks passed. The layout of run r10 was built stage by stage with
+the committed scripts; `make signoff` (scripts/signoff.sh), which rebuilds it
+from an empty folder and runs every check in one go, has not yet been run
+whole. CI takes about 18 minutes in a clean clone here.
+
+The RTL is frozen at commit 94a775a: 55,309 cells synthesized (55,301 entering
+floorplanning, 0.3208 mm2 of standard cells), which the plan's utilization
+rule turns into a 2,970 by 1,980 um die at 44.96%. A later RTL change needs a
+reason from a report, a review finding or a failing test.
 
 Open items:
 
-- placed setup slack is -0.670 ns at ss_100C_1v60 (79 endpoints in lane 3's LMS
-  arithmetic), to be fixed in the RTL;
-- a first clock-tree trial (run r07) reached the lane flops 5.7 ns after the
-  port and the clock gates at 2.5 ns, and setup fell to -5.2 ns, so the tree
-  needs a trunk and balanced gated branches before routing;
-- routing, extraction, power and IR drop, DRC, LVS and the hand-off views are
-  not built, so neither the whole sign-off run nor the Makefile's views target
-  exists yet;
-- gate-level simulation of the final netlist waits for the routed database
-  (the synthesized netlists of both kits pass);
-- four mutants survive on the RTL (within the bars); no port-visible
-  behaviour that the specification defines was found to separate them;
+- routed setup misses by 1.70 ns at ss_100C_1v60 (35 endpoints) and hold by
+  up to 0.13 ns (SRAM write-data inputs and scan inputs), after 11,036
+  antenna diodes loaded long nets and hold was left unrepaired at global
+  route (run r10);
+- slew and capacitance limits are broken on about 1,600 pins at the slow
+  corner, 44 nets still break the antenna rule, and 22 register clock pins
+  have slow edges;
+- the clock tree misses the plan's targets: core_clk skew 1.24 ns and
+  insertion 5.86 ns at the slow corner against 0.3 and 4 ns;
+- the four-state reset check fails on the final netlist, because scan_out[0]
+  is the output of a datapath flop without reset;
+- four mutants survive on the RTL (within the bars); one is proved
+  equivalent by a proof whose set-up is not in the repository, the other
+  three are argued (run r08);
 - the IHP reference misses hold before layout at its SRAM write inputs
   (-0.74 ns), which matters only if it were laid out;
-- CI takes about 20 minutes in a clean clone here, most of it placement.
+- `make views` (the hand-off views) does not exist yet.
 
 The design has one level, so there is no separate flat-timing step.
 
@@ -50,20 +65,23 @@ Figures marked (est.) rest on the SRAM's typical-only timing view.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, func, ss_100C_1v60 | 13.333 ns, 0.4 ns setup uncertainty | WNS -0.670 ns after detailed placement, ideal clocks | r02 |
-| fabric clock, func | 20 ns, 0.6 ns setup uncertainty | WNS +1.62 ns after detailed placement | r02 |
-| SRAM read data in half a period | at least 1.5 ns left after placement | +2.138 ns (est.) | r02 |
-| hold at ff_n40C_1v95 | 50 ps | +0.175 ns with ideal clocks; not signed off | r02 |
-| scan shift | 25 MHz, every chain | WNS +11.3 ns after placement; 8 chains of 560/561 flops (0-6) and 281 (7), a pattern passed through each | r02, r05 |
-| port budgets (sym_in 5.3, sym_out 6.0, err 6.7, AHB 11 ns) | in the SDC, from the mean clock arrival | SDC passes `signoff --early` on the placed database | CI |
-| latency | constant, at most 11 cycles | 10 cycles in every run, spread 0 | r03 |
-| throughput | one tone every 3 cycles | 3.0 cycles per tone | r03 |
-| outline | 3:2, 45% at floorplan | 2,973.0 x 1,982.0 um die, 44.97% | r02 |
-| layers | signals met1 to met4, grid met4 and met5 | flow settings checked; not routed yet | r02 |
-| static IR drop | 2% per rail, 8 mW per SRAM | not analysed yet | none |
-| cells | 70,000 planned | 56,120 synthesized, 58,237 placed (COEF_BITS 12) | r02, r06 |
-| coverage and mutants | 90% lines and branches; 26/30 and 14/20 mutants | 100% and 100%; 29/30 and 17/20, 4 survivors | r03 |
-| IHP reference at slow_1p08V_125C | 13.333 ns pre-layout | +1.422 ns, 34,205 cells; bench passes on the RTL | r04 |
+| core clock, func, ss_100C_1v60 | 13.333 ns, 0.4 ns setup uncertainty | routed WNS -1.70 ns, 35 endpoints, TNS -21.8 ns; +0.488 ns after placement | r10, r09 |
+| hold, every corner | 0 ns after 0.05 ns uncertainty | routed WNS -0.131 (ss), -0.118 (tt), -0.072 ns (ff) | r10 |
+| outputs, func, ss_100C_1v60 | port budgets from the mean clock arrival | -0.152 ns at sym_out_tone, 3 endpoints | r10 |
+| SRAM read data in half a period | at least 1.5 ns left after placement | +1.623 ns (est.) | r09 |
+| clock skew, insertion (own check) | 0.3 ns, 4 ns at the slow corner | core_clk 1.239 ns, 5.861 ns; fab_clk 0.172 ns, 1.696 ns | r10 |
+| port registers near the mean clock arrival | 3% of the period or 500 ps | met in every mode and corner | r10 |
+| scan shift | 25 MHz, every chain | a pattern passes through all 8 chains of the final netlist (570 to 571 flops in 0-6, 281 in 7) | r10 |
+| latency | constant, at most 11 cycles | 10 cycles in every run, spread 0 | r08 |
+| throughput | one tone every 3 cycles | 3.0 cycles per tone | r08 |
+| outline | 3:2, 45% at floorplan | 2,970 x 1,980 um die, 44.96% | r09 |
+| layers | signals met1 to met4, grid met4 and met5 | routed on met1 to met4, no router marker, no open or short | r10 |
+| static IR drop | 2% per rail, 8 mW per SRAM, fed at the strap ends | 0.35% VDD, 0.37% VSS (est.) | r10 |
+| DRC, LVS | no marker, every pin on its net | DRC no marker, LVS every pin matched | r10 |
+| cells | 70,000 planned | 55,309 synthesized, 57,025 placed | r09 |
+| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100% and 100%; 29/30 and 17/20, 4 survivors | r08, r10 |
+| gate-level bench | the eleven runs on the synthesized and final netlists | pass on both (sky130); pass on the synthesized IHP netlist | r10, r06 |
+| IHP reference at slow_1p08V_125C | 13.333 ns pre-layout | +1.422 ns, 34,895 cells; bench passes on the RTL | r10 |
 
 ## Layout of the repository
 
@@ -93,7 +111,10 @@ Icarus Verilog, KLayout, and the sky130A and ihp-sg13g2 kits in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the CI test: bench, mutants and early checks through `signoff`, synthesis and the sky130 flow through global placement, the floorplan check, IHP synthesis |
 | `make bench` | `signoff run signoff/vpc_slice.toml --only lock,design,bench` |
-| `make synth`, `make floorplan`, `make place` | the sky130 flow stages, each from the previous stage's database |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | the sky130 flow stages, each from the previous stage's database; `make gds` ends with build/flow/base/final.odb, final.v and final.gds |
+| `make signoff` | the whole sign-off from an empty build folder (hours): the layout, `signoff run` on both kits, the IHP pre-layout timing and the own checks below |
+| `make clock-report`, `make clock-report-bad` | clock skew and insertion delay at both corners against the plan's 0.3 ns and 4 ns, and its bad case |
+| `make check-floorplan`, `make check-floorplan-bad` | the floorplan and scan targets on the placed design, and its bad case |
 | `make ihp-synth`, `make ihp-timing` | the IHP reference netlist and its pre-layout timing |
 | `make model` | the Murphi models (outside CI) |
 | `bash scripts/reset_x.sh [netlist]` | four-state reset simulation in Icarus |
