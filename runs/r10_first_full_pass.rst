@@ -142,6 +142,9 @@ Own checks
        corner; fab_clk 0.172 ns and 1.696 ns, within both
    * - floorplan and scan targets (make check-floorplan)
      - pass, utilization 44.96% at floorplan
+   * - clock report on a bad tree (make clock-report-bad)
+     - fails as it must: a lane flop's CLK and a memory's clk1 cut from the
+       clock-tree database are reported as having no clock arrival
 
 Causes and next steps
 ---------------------
@@ -151,7 +154,10 @@ rounds put 11,036 diodes on long nets, which turned +0.123 ns of setup into
 -1.232 ns and left pins with transitions of several nanoseconds that no
 repair step saw afterwards. The next run repairs antennas with jumpers and no
 margin, runs repair_design after the diodes, and repairs hold in an ECO stage
-on the routed database with the sign-off's SPEF. The clock tree needs its
+on the routed database with the sign-off's SPEF. A trial of that
+order in a side folder (repair_design, incremental routing and legalization
+after the diodes) stopped with EST-0104 (inconsistent parasitics state) right
+after the antenna repair, so no routed result came of it. The clock tree needs its
 balancing step to reach the 0.3 ns target at the slow corner with routed
 parasitics, and the write-port registers in the strips have slow clock edges
 at their leaves.
