@@ -239,3 +239,173 @@ read-data path from dout1 to the lane capture registers, which has half a
 period, and the slow and fast corner timing of every memory pin. None of the
 port paths passes through a memory. The 8 mW in each SRAM used for the IR-drop
 analysis is a stated figure, not a measured one.
+
+IHP SG13G2 reference
+--------------------
+
+vpc_slice_ihp is the same RTL synthesized for ihp-sg13g2, with the kit layer
+in rtl/kit/ihp in place of the sky130 one. Each lane holds two
+RM_IHPSG13_2P_512x32_c2_bm_bist memories, eight in all, with port A reading and
+port B writing. Their A_DLY and B_DLY pins are tied high as the datasheet asks,
+and the write mask B_BM is tied high. ``make ihp-synth`` maps the design
+against slow_1p08V_125C with a 13.333 ns target and writes
+build/ihp/results/1_synth.v. The reference is not placed or routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells as synthesized
+     - 34,887
+   * - Logic cells, buffers and ties aside
+     - 33,230 (90,000 planned)
+   * - Cell area
+     - 1.70 mm², of which 1.21 mm² is the eight memories (685.49 by 219.77 µm each)
+
+Sign-off without a layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+scripts/signoff.sh runs ``make ihp-timing``, which synthesizes first, and then
+two sign-off runs on the synthesized netlist::
+
+    signoff run signoff/vpc_slice_ihp.toml -j 4 --only lock,function,logic,goals --out build/signoff/vpc_slice_ihp.prelayout
+    signoff run signoff/vpc_slice_ihp.toml -j 4 --early build/ihp/results/1_synth.v --out build/signoff/vpc_slice_ihp.early
+
+Because there is no routed database, files.odb names the synthesis stage's
+database (1_synth.odb), which holds the synthesized netlist unplaced. Every
+check that reads the final netlist therefore judges the synthesized one. The
+results below are from both runs on the netlist of the current RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it judges on the reference
+     - Result
+   * - lock, design, bench, coverage, mutants
+     - sources and bench, as for sky130
+     - pass
+   * - gatesim
+     - the synthesized netlist, read once as files.synth and once from the database
+     - pass
+   * - size
+     - the synthesized netlist
+     - pass
+   * - rtl
+     - the synthesized netlist against the RTL, by proof at every output, register and memory input
+     - pass
+   * - equiv
+     - the database's netlist against 1_synth.v, which is the same netlist
+     - pass
+   * - structure
+     - the synthesized netlist
+     - pass
+   * - crossings
+     - the synthesized netlist in func and shift, 217 crossings
+     - pass
+   * - frozen
+     - nothing is frozen
+     - N/A
+   * - goals
+     - the bench figures
+     - pass
+   * - sdc, constrained, exceptions
+     - both SDC files at every corner, with ideal clocks (early run)
+     - pass
+
+The crossing entries are those of the sky130 configuration. The scan chains
+are stitched only during layout, so in this netlist scan_in is unread and
+scan_out is the RTL's constant 0. Both are listed under ``[[allow]]`` in
+signoff/vpc_slice_ihp.toml.
+
+The other checks need a layout and are not run. placement, macros, grid,
+routing, antenna, power and ir need a placed and routed database, drc and lvs
+need a GDS, and corners, parasitics, slack, clocks and electrical need a built
+clock tree and extracted parasitics. record is not run because
+runs/signoff.csv holds no row for vpc_slice_ihp. rebuilt, levels and faults
+have nothing to judge. None of these is run, so none has a pending row.
+
+Timing before layout
+~~~~~~~~~~~~~~~~~~~~
+
+``make ihp-timing`` times the func mode with ideal clocks and no wires, after
+the synthesis buffers are removed and fanout is repaired. Setup is judged at
+slow_1p08V_125C and is met, with +1.422 ns on core_clk and +6.762 ns on
+fab_clk. Hold at the memory inputs is printed at all three corners and is not
+judged, because the clock tree moves it. The kit has no memory view at -40 °C,
+so the memory's fast_1p32V_m55C view is used at the fast corner.
+
+.. list-table:: Worst hold slack at the memory inputs, in ns
+   :header-rows: 1
+
+   * - Inputs
+     - Pins
+     - slow
+     - typical
+     - fast
+   * - write data (B_DIN)
+     - 256
+     - -0.744
+     - -0.457
+     - -0.303
+   * - write address (B_ADDR)
+     - 72
+     - -0.518
+     - -0.331
+     - -0.236
+   * - write enables (B_MEN, B_WEN)
+     - 16
+     - -0.038
+     - -0.044
+     - -0.045
+   * - read address (A_ADDR)
+     - 72
+     - -0.444
+     - -0.284
+     - -0.202
+   * - read enables (A_MEN, A_REN)
+     - 16
+     - -0.060
+     - -0.060
+     - -0.052
+
+Every pin in the table misses hold at every corner. The write mask has no
+path, because a tie cell drives it. Each data and address pin is driven
+straight from a flop. The worst is u_lane0/u_lms.ram_write_data[0] into
+u_lane0/u_ram_even.u_sram/B_DIN[0], against a library hold time of 0.949 ns.
+The memory's hold times are largest at the slow corner, so the slow corner
+sets the repair. Setup slack into the same pins is at least 11.9 ns at every
+corner, which leaves ample room for delay. Apart from the memories, hold is met
+at the slow corner, and 123 endpoints miss by at most 0.026 ns at the fast
+corner (worst u_ingress.tone[0] from sym_in_tone[0]). The shift mode is not
+timed before layout.
+
+What a layout must add
+~~~~~~~~~~~~~~~~~~~~~~
+
+A layout of the reference must add the following to the synthesized netlist:
+
+- A floorplan for the eight memories, whose signal pins are on Metal2 along
+  one long edge. They take 1.21 mm² of the 1.70 mm² of cells.
+- A power grid that reaches the memories. Their VDD!, VDDARRAY! and VSS! pins
+  run upright on Metal4, and the stock grid does not reach them, so a macro
+  grid with Metal5 stripes must cross those pins. VDD! and VDDARRAY! are joined
+  to VDD, and VSS! to VSS.
+- A clock tree for core_clk and fab_clk that has the memories' A_CLK and B_CLK
+  among its sinks. Liberty's fanout limit of 8 binds the tree too, so leaf
+  clusters hold 8 sinks at most. Where a memory is clocked later than the
+  flops that drive it, the hold misses above grow by the difference.
+- Hold repair at the memory inputs, with the slow and fast corners both loaded
+  and the memory's views at each. Before the tree is built it must add at
+  least 0.744 ns on the write data, 0.518 ns on the write address, 0.444 ns on
+  the read address and 0.06 ns on the enables (432 pins in all). The kit's
+  delay cells sg13g2_dlygate4sd1_1 to sg13g2_dlygate4sd3_1 can be used.
+- Antenna repair on the nets into the memories. The memory's LEF gives every
+  signal pin a gate area (0.20085 µm² on Metal2), so check_antennas sees these
+  pins, and sg13g2_antennanp diodes are placed where it finds a violation.
+- Scan insertion and stitching as on sky130. The ``[[allow]]`` entries for
+  scan_in and scan_out are then removed, and an ``[[inserted]]`` entry holds
+  scan_en and test_mode at 0.
+- files.odb and files.gds pointed at the routed database and GDS, and the
+  sign-off run widened to every group.

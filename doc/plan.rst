@@ -179,6 +179,16 @@ Both kits return read data one cycle after the address edge. The sky130 macro
 drives dout1 only after the falling edge of clk1, which leaves half a period to
 the capture register. The wrapper holds both ports disabled while scan_en is 1.
 
+The sky130 macro's typical view limits its address and mask inputs to a
+0.04 ns transition, at the edge of its own tables, which no cell meets at any
+corner. These pins are held instead to the view's default_max_transition of
+0.5 ns, which the flow's run-time copy of the view puts on them. OpenSTA's
+set_max_transition takes no pin objects, so the SDC carries only the
+design-wide 1.5 ns, and sign-off holds the pins to that (listed under
+[[timing.macro_pin]]). Every delay and check at the memory pins comes from the
+typical view with a 10% derate, so the read and write timing at the memories
+is an estimate.
+
 The read port belongs to the symbols. vpc_ingress decides one cycle ahead
 whether the next cycle carries a symbol read, and gives every other cycle to
 the update engine, which uses it for LMS reads and indirect reads. The four
@@ -458,6 +468,34 @@ Most of the 36 mV goes to the met5 run and the rest to the via stacks, met4 and
 the met1 rails. The pitch also puts at least two straps of each net across
 every macro (416.5 um tall). The static IR analysis fixes the width and pitch,
 which stand in Planned and measured figures.
+
+Long nets and antennas
+----------------------
+
+The symbol broadcast, the write data to the eight memories, the scan and reset
+nets and the port nets cross up to 2.9 mm of core. Left whole, such a net has
+hundreds of femtofarads of wire, a transition of several nanoseconds at the
+slow corner and a metal area that breaks the antenna rule at every small gate
+it reaches. Every net is therefore split before global routing.
+
+At the slow corner a buf_4 reaches a 0.4 ns transition at 0.089 pF and 1.39 ns
+at 0.326 pF, about 4.3 ns per pF. A 0.5 ns transition, a third of the 1.5 ns
+limit, therefore allows about 0.11 pF. met2 and met3 carry 0.14 to 0.21 fF/um
+in the flow's wire model, and somewhat more once coupling is extracted, so
+with a few pins on the net:
+
+.. code-block:: text
+
+   maximum wire length   0.11 pF / 0.21 fF/um, less the pins  =  500 um
+   slew and capacitance repaired with 20% margin (1.2 ns, 80% of each pin's limit)
+
+The margin leaves room for coupling and for the diodes that antenna repair
+adds. Antennas are repaired after global routing with no ratio margin. The
+repair first moves the last segment to a higher layer (a jumper) and places a
+diode only where that fails, and slew and capacitance are repaired again
+after any diode. The memories' input pins carry an antenna gate area of
+0.06 um2 in the flow's copy of their abstract, so their nets are repaired like
+any other.
 
 Clock structure
 ---------------

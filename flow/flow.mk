@@ -23,43 +23,95 @@ openroad_stage = env VPC_PLATFORM=$(flow_build)/platform VPC_NETLIST=$(netlist) 
 	VPC_SDC=$(flow_root)/constraints/vpc_slice.func.sdc QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -threads 4 -exit
 
-platform: $(platform_ready)
-$(platform_ready): $(flow_root)/scripts/make_platform.sh
-	$(flow_root)/scripts/make_platform.sh $(flow_build)/platform
+# content keys
+# a target is made again when it is missing or when what it reads no longer matches the key that its last
+# good run left, and file dates are never compared. each key holds the digest of the key before it, so a
+# changed input reruns its stage and every later one, while a database rebuilt only because it was missing
+# leaves the later stages alone
+keys = $(stages)/keys
+key_file = $(if $(filter platform,$(1)),$(flow_build)/keys,$(keys))/$(1).key
+stage_key = cd $(flow_root) && scripts/stage_key.sh
+check_key = $(if $(filter current,$(shell $(stage_key) --check $(call key_file,$(1)) $(inputs.$(1)))),,FORCE)
+
+# $(call keyed,stage,stage before it,inputs) sets inputs.stage, and stale.stage to FORCE or empty
+define keyed
+inputs.$(1) := $(if $(2),$(call key_file,$(2))) $(3)
+stale.$(1) := $$(or $$(stale.$(2)),$$(call check_key,$(1)))
+endef
+
+# the key is removed while its stage runs and written back once the stage has succeeded
+key_start = @mkdir -p $(dir $(call key_file,$(1))) && rm -f $(call key_file,$(1)) && \
+	$(stage_key) $(inputs.$(1)) > $(call key_file,$(1)).next
+key_done = @mv $(call key_file,$(1)).next $(call key_file,$(1))
+
+.PHONY: FORCE
+FORCE:
 
 rtl_sources = $(or $(RTL_FILES),$(wildcard $(flow_root)/rtl/*.sv $(flow_root)/rtl/kit/sky130/*.sv))
-# ORFS does not track its hooks, so its synthesis is cleared whenever an input here is newer than the netlist
-$(netlist): $(platform_ready) $(rtl_sources) $(flow_root)/flow/sky130/config.mk $(flow_root)/flow/sky130/keep_modules.tcl
+openroad_reads = flow/sky130/setup.tcl constraints/vpc_slice.sdc constraints/vpc_slice.func.sdc
+eco_reads = signoff/vpc_slice.toml signoff/vpc_slice.limits.toml
+
+$(eval $(call keyed,platform,,scripts/make_platform.sh))
+$(eval $(call keyed,synth,platform,$(patsubst $(flow_root)/%,%,$(rtl_sources)) flow/sky130/config.mk \
+	flow/sky130/keep_modules.tcl FLOW_VARIANT=$(FLOW_VARIANT) COEF_BITS=$(COEF_BITS)))
+$(eval $(call keyed,2_1_floorplan,synth,flow/sky130/2_1_floorplan.tcl $(openroad_reads)))
+$(eval $(call keyed,2_2_macros,2_1_floorplan,flow/sky130/2_2_macros.tcl $(openroad_reads)))
+$(eval $(call keyed,2_3_pins,2_2_macros,flow/sky130/2_3_pins.tcl $(openroad_reads)))
+$(eval $(call keyed,2_4_taps,2_3_pins,flow/sky130/2_4_taps.tcl $(openroad_reads)))
+$(eval $(call keyed,2_5_scan,2_4_taps,flow/sky130/2_5_scan.tcl $(openroad_reads)))
+$(eval $(call keyed,2_6_pdn,2_5_scan,flow/sky130/2_6_pdn.tcl $(openroad_reads)))
+$(eval $(call keyed,3_1_global,2_6_pdn,flow/sky130/3_1_global.tcl $(openroad_reads)))
+$(eval $(call keyed,3_2_stitch,3_1_global,flow/sky130/3_2_stitch.tcl $(openroad_reads)))
+$(eval $(call keyed,3_3_repair,3_2_stitch,flow/sky130/3_3_repair.tcl flow/sky130/common.tcl $(openroad_reads)))
+$(eval $(call keyed,3_4_detailed,3_3_repair,flow/sky130/3_4_detailed.tcl flow/sky130/common.tcl $(openroad_reads)))
+$(eval $(call keyed,4_1_cts,3_4_detailed,flow/sky130/4_1_cts.tcl flow/sky130/common.tcl \
+	flow/sky130/balance_clock.tcl $(openroad_reads)))
+$(eval $(call keyed,5_1_groute,4_1_cts,flow/sky130/5_1_groute.tcl flow/sky130/common.tcl $(openroad_reads)))
+$(eval $(call keyed,5_2_route,5_1_groute,flow/sky130/5_2_route.tcl flow/sky130/common.tcl $(openroad_reads)))
+$(eval $(call keyed,5_3_eco,5_2_route,flow/sky130/5_3_eco.tcl flow/sky130/common.tcl $(openroad_reads) $(eco_reads)))
+$(eval $(call keyed,final,5_3_eco,flow/sky130/5_4_finish.tcl flow/sky130/common.tcl $(openroad_reads)))
+$(eval $(call keyed,gds,final,scripts/stream_gds.sh))
+
+platform: $(platform_ready)
+$(platform_ready): $(stale.platform)
+	$(call key_start,platform)
+	$(flow_root)/scripts/make_platform.sh $(flow_build)/platform
+	$(call key_done,platform)
+
+# ORFS does not track its hooks, so its synthesis is cleared whenever this rule runs
+$(netlist): $(stale.synth) | $(platform_ready)
+	$(call key_start,synth)
 	$(orfs) clean_synth
 	$(orfs) $(netlist)
+	$(call key_done,synth)
 
 synth: $(netlist)
 	awk '/design hierarchy/ { total = 1 } total && /cells$$/ { print "cells", $$1; total = 0 } /Chip area for top/' \
 	  $(orfs_work)/reports/sky130hd/vpc_slice/$(FLOW_VARIANT)/synth_stat.txt
 
-# floorplan stages, each from the database of the one before
+# floorplan and placement stages, each after the one before
 floorplan_stages = 2_1_floorplan 2_2_macros 2_3_pins 2_4_taps 2_5_scan 2_6_pdn
 place_stages = 3_1_global 3_2_stitch 3_3_repair 3_4_detailed
-stage_inputs = $(flow_scripts)/setup.tcl $(platform_ready) \
-	$(addprefix $(flow_root)/constraints/,vpc_slice.sdc vpc_slice.func.sdc)
 
 .PHONY: platform synth floorplan place ci-place check-floorplan check-floorplan-bad $(floorplan_stages) $(place_stages)
 
-$(stages)/2_1_floorplan.odb: $(netlist) $(flow_scripts)/2_1_floorplan.tcl
-$(stages)/2_2_macros.odb: $(stages)/2_1_floorplan.odb $(flow_scripts)/2_2_macros.tcl
-$(stages)/2_3_pins.odb: $(stages)/2_2_macros.odb $(flow_scripts)/2_3_pins.tcl
-$(stages)/2_4_taps.odb: $(stages)/2_3_pins.odb $(flow_scripts)/2_4_taps.tcl
-$(stages)/2_5_scan.odb: $(stages)/2_4_taps.odb $(flow_scripts)/2_5_scan.tcl
-$(stages)/2_6_pdn.odb: $(stages)/2_5_scan.odb $(flow_scripts)/2_6_pdn.tcl
-$(stages)/3_1_global.odb: $(stages)/2_6_pdn.odb $(flow_scripts)/3_1_global.tcl
-$(stages)/3_2_stitch.odb: $(stages)/3_1_global.odb $(flow_scripts)/3_2_stitch.tcl
-$(stages)/3_3_repair.odb: $(stages)/3_2_stitch.odb $(flow_scripts)/3_3_repair.tcl
-$(stages)/3_4_detailed.odb: $(stages)/3_3_repair.odb $(flow_scripts)/3_4_detailed.tcl
+$(stages)/2_1_floorplan.odb: $(stale.2_1_floorplan) | $(netlist)
+$(stages)/2_2_macros.odb: $(stale.2_2_macros) | $(stages)/2_1_floorplan.odb
+$(stages)/2_3_pins.odb: $(stale.2_3_pins) | $(stages)/2_2_macros.odb
+$(stages)/2_4_taps.odb: $(stale.2_4_taps) | $(stages)/2_3_pins.odb
+$(stages)/2_5_scan.odb: $(stale.2_5_scan) | $(stages)/2_4_taps.odb
+$(stages)/2_6_pdn.odb: $(stale.2_6_pdn) | $(stages)/2_5_scan.odb
+$(stages)/3_1_global.odb: $(stale.3_1_global) | $(stages)/2_6_pdn.odb
+$(stages)/3_2_stitch.odb: $(stale.3_2_stitch) | $(stages)/3_1_global.odb
+$(stages)/3_3_repair.odb: $(stale.3_3_repair) | $(stages)/3_2_stitch.odb
+$(stages)/3_4_detailed.odb: $(stale.3_4_detailed) | $(stages)/3_3_repair.odb
 
-$(stages)/%.odb: $(stage_inputs)
+$(stages)/%.odb:
 	@mkdir -p $(stages)/logs $(stages)/reports
+	$(call key_start,$*)
 	$(openroad_stage) $(flow_scripts)/$*.tcl > $(stages)/logs/$*.log 2>&1 || (tail -40 $(stages)/logs/$*.log; exit 1)
 	@grep -h "^stage" $(stages)/logs/$*.log || true
+	$(call key_done,$*)
 
 $(floorplan_stages) $(place_stages): %: $(stages)/%.odb
 
@@ -95,22 +147,42 @@ place: $(stages)/3_4_detailed.odb
 	  -rd png=$(stages)/reports/placed.png
 	cat $(stages)/reports/place_summary.txt
 
-# clock tree, routing and the layout, each stage from the database of the one before
-route_stages = 4_1_cts 5_1_groute 5_2_route
-.PHONY: $(route_stages) route gds layout
+# clock tree, routing, the eco and the layout, each stage after the one before
+route_stages = 4_1_cts 5_1_groute 5_2_route 5_3_eco
+.PHONY: $(route_stages) eco route gds layout
 
-$(stages)/4_1_cts.odb: $(stages)/3_4_detailed.odb $(flow_scripts)/4_1_cts.tcl $(flow_scripts)/common.tcl
-$(stages)/5_1_groute.odb: $(stages)/4_1_cts.odb $(flow_scripts)/5_1_groute.tcl $(flow_scripts)/common.tcl
-$(stages)/5_2_route.odb: $(stages)/5_1_groute.odb $(flow_scripts)/5_2_route.tcl
-$(stages)/final.odb: $(stages)/5_2_route.odb $(flow_scripts)/5_3_finish.tcl $(flow_scripts)/common.tcl
+$(stages)/4_1_cts.odb: $(stale.4_1_cts) | $(stages)/3_4_detailed.odb
+$(stages)/5_1_groute.odb: $(stale.5_1_groute) | $(stages)/4_1_cts.odb
+$(stages)/5_2_route.odb: $(stale.5_2_route) | $(stages)/5_1_groute.odb
+
+# the eco reads the sign-off's own extraction of the routed database
+eco_parasitics = $(stages)/eco_parasitics
+$(stages)/5_3_eco.odb: $(stale.5_3_eco) | $(stages)/5_2_route.odb
 	@mkdir -p $(stages)/logs $(stages)/reports
-	$(openroad_stage) $(flow_scripts)/5_3_finish.tcl > $(stages)/logs/5_3_finish.log 2>&1 || (tail -40 $(stages)/logs/5_3_finish.log; exit 1)
-	@grep -h "^stage" $(stages)/logs/5_3_finish.log || true
+	$(call key_start,5_3_eco)
+	cd $(flow_root) && signoff run signoff/vpc_slice.toml --only parasitics --out $(eco_parasitics) \
+	  -D routed=$(stages)/5_2_route.odb -j 3 > $(stages)/logs/eco_parasitics.log 2>&1 \
+	  && tail -1 $(stages)/logs/eco_parasitics.log | grep -q "^SIGNOFF PARTIAL" \
+	  || (tail -20 $(stages)/logs/eco_parasitics.log; exit 1)
+	VPC_SPEF_DIR=$(eco_parasitics)/parasitics $(openroad_stage) $(flow_scripts)/5_3_eco.tcl \
+	  > $(stages)/logs/5_3_eco.log 2>&1 || (tail -40 $(stages)/logs/5_3_eco.log; exit 1)
+	@grep -h "^stage" $(stages)/logs/5_3_eco.log || true
+	$(call key_done,5_3_eco)
+
+$(stages)/final.odb: $(stale.final) | $(stages)/5_3_eco.odb
+	@mkdir -p $(stages)/logs $(stages)/reports
+	$(call key_start,final)
+	$(openroad_stage) $(flow_scripts)/5_4_finish.tcl > $(stages)/logs/5_4_finish.log 2>&1 || (tail -40 $(stages)/logs/5_4_finish.log; exit 1)
+	@grep -h "^stage" $(stages)/logs/5_4_finish.log || true
+	$(call key_done,final)
 $(route_stages): %: $(stages)/%.odb
 
-$(stages)/final.gds: $(stages)/final.odb $(flow_root)/scripts/stream_gds.sh
+$(stages)/final.gds: $(stale.gds) | $(stages)/final.odb
+	$(call key_start,gds)
 	$(flow_root)/scripts/stream_gds.sh $(stages)/final.def $@ $(flow_build)/platform > $(stages)/logs/6_gds.log 2>&1 || (tail -40 $(stages)/logs/6_gds.log; exit 1)
+	$(call key_done,gds)
 
+eco: $(stages)/5_3_eco.odb
 route: $(stages)/final.odb
 gds: $(stages)/final.gds
 layout: gds

@@ -13,10 +13,13 @@ step() {
   ( "$@" >"$logs/$name.log" 2>&1; echo $? >"$logs/$name.rc" ) &
 }
 
+# the outline goal is measured on the placed database, and the goals need the bench's figures beside it
 flow_then_checks() {
   make ci-place || return 1
   make check-floorplan-bad || return 1
-  signoff run signoff/vpc_slice.toml --early "$(make -s print-placed-odb)"
+  signoff run signoff/vpc_slice.toml --early "$(make -s print-placed-odb)" || return 1
+  signoff run signoff/vpc_slice.toml -j 4 --only lock,design,bench,placement,goals \
+    -D routed="$(make -s print-placed-odb)" --out build/signoff/vpc_slice.goals
 }
 
 ihp_then_early() {
@@ -24,7 +27,7 @@ ihp_then_early() {
   signoff run signoff/vpc_slice_ihp.toml --early "$(make -s print-ihp-netlist)"
 }
 
-step bench_sky130 signoff run signoff/vpc_slice.toml -j 4 --only lock,design,bench,coverage,mutants,goals
+step bench_sky130 signoff run signoff/vpc_slice.toml -j 4 --only lock,design,bench,coverage,mutants
 step bench_ihp signoff run signoff/vpc_slice_ihp.toml -j 2 --only lock,design,bench,goals --out build/signoff/vpc_slice_ihp.bench
 step flow_sky130 flow_then_checks
 step flow_ihp ihp_then_early

@@ -32,20 +32,23 @@ awk '
   input && /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }
 ' "$macros/lef/$sram.lef" > "$out/sram/$sram.lef"
 
-# sram timing: the 0.04 ns transition limit on the address and mask buses
-# stops slew repair at the slow corner, and the limit is held in the SDC instead
+# sram timing: the 0.04 ns transition limit on the address and mask buses, far below the view's
+# table range, stops slew repair at the slow corner (RSZ-0090); the flow holds those pins to the view's
+# default_max_transition of 0.5 ns instead (plan, "Memory pin transitions")
 awk '
   /^ *bus\((addr0|addr1|wmask0)\)/ { limited = 1 }
   /^ *(bus|pin)\(/ && !/^ *bus\((addr0|addr1|wmask0)\)/ && !/^ *pin\((addr|wmask)/ { limited = 0 }
-  limited && /max_transition *: *0\.04 *;/ { next }
+  limited && /max_transition *: *0\.04 *;/ { sub(/0\.04/, "0.5") }
   { print }
 ' "$macros/lib/${sram}_TT_1p8V_25C.lib" > "$out/sram/${sram}_TT_1p8V_25C.lib"
 
 inputs=$(grep -c 'DIRECTION INPUT ;' "$macros/lef/$sram.lef")
 antennas=$(grep -c 'ANTENNAGATEAREA 0.06 ;' "$out/sram/$sram.lef")
 limits=$(grep -c 'max_transition *: *0\.04' "$out/sram/${sram}_TT_1p8V_25C.lib" || true)
-if [ "$inputs" -ne "$antennas" ] || [ "$limits" -ne 0 ]; then
-  echo "make_platform: sram views not as expected ($inputs inputs, $antennas antenna entries, $limits limits left)" >&2
+held=$(grep -c 'max_transition *: *0\.5 *;' "$out/sram/${sram}_TT_1p8V_25C.lib" || true)
+kit_limits=$(grep -c 'max_transition *: *0\.04' "$macros/lib/${sram}_TT_1p8V_25C.lib" || true)
+if [ "$inputs" -ne "$antennas" ] || [ "$limits" -ne 0 ] || [ "$held" -lt "$kit_limits" ]; then
+  echo "make_platform: sram views not as expected ($inputs inputs, $antennas antenna entries, $limits limits left, $held of $kit_limits held to 0.5 ns)" >&2
   exit 1
 fi
 echo "make_platform: $out/sky130hd and $out/sram ready ($antennas sram input pins)"

@@ -23,8 +23,10 @@ run() {
 
 run layout make gds
 run signoff_sky130 signoff run signoff/vpc_slice.toml -j 8
-run signoff_ihp signoff run signoff/vpc_slice_ihp.toml -j 4 --only lock,function,size --out build/signoff/vpc_slice_ihp.prelayout
+# ihp-timing runs make ihp-synth first, which writes the netlist and database that the ihp runs read
 run ihp_timing make ihp-timing
+run signoff_ihp signoff run signoff/vpc_slice_ihp.toml -j 4 --only lock,function,logic,goals --out build/signoff/vpc_slice_ihp.prelayout
+run signoff_ihp_early signoff run signoff/vpc_slice_ihp.toml -j 4 --early build/ihp/results/1_synth.v --out build/signoff/vpc_slice_ihp.early
 run scan_shift scripts/scan_shift.sh "$stages/final.v"
 run reset_x scripts/reset_x.sh "$stages/final.v"
 run clock_report env SPEF_slow="$(ls build/signoff/vpc_slice/parasitics/*ss_100C_1v60*.spef 2>/dev/null | head -1)" \

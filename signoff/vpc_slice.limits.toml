@@ -110,3 +110,9 @@ max = 11
 figure = "latency_spread_cycles"
 value = "bench_max_latency_max_cycles - bench_min_latency_min_cycles"
 max = 0
+
+# outline fixed at RTL freeze: 2970 x 1980 um, 3:2, from 45% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 5880000
+max = 5881000

@@ -2,9 +2,14 @@ include = "signoff/vpc_slice.limits.toml"
 design = "designs/vpc_slice.json"
 patience = 4
 
+# routed is the layout that sign-off judges; the ECO stage sets it to the routed database before the ECO,
+# so that its repairs read the sign-off's own extraction
+[vars]
+routed = "build/flow/base/final.odb"
+
 [files]
 synth = "build/flow/orfs/results/sky130hd/vpc_slice/base/1_2_yosys.v"
-odb = "build/flow/base/final.odb"
+odb = "$routed"
 gds = "build/flow/base/final.gds"
 
 [[mode]]
@@ -26,7 +31,7 @@ reason = "mux-D scan flops replace the plain flops after synthesis and are stitc
 
 [[timing.macro_pin]]
 name = ["u_lane*/u_ram_*.u_sram/addr0*", "u_lane*/u_ram_*.u_sram/addr1*", "u_lane*/u_ram_*.u_sram/wmask0*"]
-reason = "the memory's typical view limits these inputs to a 0.04 ns transition, which no cell meets at any corner; they are held to the SDC's limit"
+reason = "the memory's typical view limits these inputs to a 0.04 ns transition, at the edge of its own tables and met by no cell at any corner; sign-off holds them to the SDC's 1.5 ns, and the flow repairs them to the view's default_max_transition of 0.5 ns through its run-time copy of the view"
 
 # clock-domain crossings, as the plan's crossing table draws them
 [[crossing]]

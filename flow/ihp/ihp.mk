@@ -23,5 +23,5 @@ ihp-timing: ihp-synth
 		$(ihp_pinned) openroad -no_init -no_splash -threads 4 -exit scripts/ihp_timing.tcl \
 		> $(ihp_reports)/ihp_timing.txt 2>&1; \
 	status=$$?; \
-	grep -E "^(stage|as synthesized|without|after|memory|worst|IHP TIMING)" $(ihp_reports)/ihp_timing.txt; \
+	grep -E "^(stage|as synthesized|without|after|memory|write|read|worst|IHP TIMING)" $(ihp_reports)/ihp_timing.txt; \
 	exit $$status

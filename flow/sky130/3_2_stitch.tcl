@@ -72,17 +72,65 @@ for {set chain 0} {$chain < 7} {incr chain} {
 }
 dict set chains 7 [chain_order [dict get $flops fab_clk]]
 
-# stitch: scan_in, Q to SCD along the chain, last Q to scan_out
-dict for {chain insts} $chains {
+# a chain ends on a flop that reset clears, so scan_out is known once reset is applied,
+# and never on a synchronizer's first stage
+proc has_reset {inst} {
+  return [expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}]
+}
+proc may_end {inst} {
+  global domain timer_cell
+  return [expr {[has_reset $inst] && ![first_stage $inst $domain $timer_cell]}]
+}
+proc distance {a b} {
+  lassign [location $a] ax ay
+  lassign [location $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+proc nearest {insts target} {
+  set best ""
+  foreach inst $insts {
+    if {$best eq "" || [distance $inst $target] < [distance $best $target]} { set best $inst }
+  }
+  return $best
+}
+
+# a core chain without such a flop (a slab of datapath flops only) swaps one of its flops for the nearest
+# one of another core chain that has more than one, so the chains keep their lengths
+for {set chain 0} {$chain < 7} {incr chain} {
+  set insts [dict get $chains $chain]
+  if {[llength [lmap inst $insts {expr {[may_end $inst] ? $inst : [continue]}}]]} continue
   set last [lindex $insts end]
-  set moved 0
-  while {[first_stage $last $domain $timer_cell]} {
-    set insts [linsert [lrange $insts 0 end-1] 0 $last]
-    set last [lindex $insts end]
-    if {[incr moved] > 20} {
-      error "chain $chain: no flop to end on that is not a synchronizer's first stage"
+  set donor ""
+  set taken ""
+  for {set other 0} {$other < 7} {incr other} {
+    if {$other == $chain} continue
+    set eligible [lmap inst [dict get $chains $other] {expr {[may_end $inst] ? $inst : [continue]}}]
+    if {[llength $eligible] < 2} continue
+    set candidate [nearest $eligible $last]
+    if {$taken eq "" || [distance $candidate $last] < [distance $taken $last]} {
+      set taken $candidate
+      set donor $other
     }
   }
+  if {$taken eq ""} { error "chain $chain: no flop with a reset to end on in any core chain" }
+  set given [nearest $insts $taken]
+  set donor_insts [dict get $chains $donor]
+  dict set chains $donor [lreplace $donor_insts [lsearch -exact $donor_insts $taken] [lsearch -exact $donor_insts $taken] $given]
+  dict set chains $chain [lreplace $insts [lsearch -exact $insts $given] [lsearch -exact $insts $given] $taken]
+  puts "stage stitch: chain $chain takes [$taken getName] from chain $donor for [$given getName]"
+}
+
+# stitch: scan_in, Q to SCD along the chain, last Q to scan_out
+dict for {chain insts} $chains {
+  # the flop that may end the chain nearest to the chain's end is moved there
+  set last [nearest [lmap inst $insts {expr {[may_end $inst] ? $inst : [continue]}}] [lindex $insts end]]
+  if {$last eq ""} {
+    error "chain $chain: no flop with a reset to end on that is not a synchronizer's first stage"
+  }
+  set index [lsearch -exact $insts $last]
+  set insts [concat [lreplace $insts $index $index] [list $last]]
+  puts [format "stage stitch: chain %d ends on a reset flop %.0f um from the end of its order" $chain \
+    [distance $last [lindex [lreplace $insts end end] end]]]
 
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   foreach inst $insts {

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] common.tcl]
 read_db $stages/3_2_stitch.odb
 read_sdc $::env(VPC_SDC)
 source $platform/sky130hd/setRC.tcl
@@ -20,7 +21,7 @@ repair_tie_fanout -separation 5 [lindex [get_lib_pins */sky130_fd_sc_hd__conb_1/
 
 # the scan enable and reset bypass nets switch in shift, so they are repaired with the case analysis lifted
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_long_nets
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts "stage repair: after repair_design worst slack [format %.3f [sta::worst_slack -max]] ns, tns [format %.1f [sta::total_negative_slack -max]] ns"
 

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] common.tcl]
 read_db $stages/3_3_repair.odb
 read_sdc $::env(VPC_SDC)
 source $platform/sky130hd/setRC.tcl
@@ -13,7 +14,7 @@ puts "stage detailed: worst slack [format %.3f [sta::worst_slack -max]] ns after
 
 # two rounds of repair, each legalized
 for {set round 1} {$round <= 2} {incr round} {
-  repair_design
+  repair_long_nets
   repair_timing -setup -skip_last_gasp
   global_connect
   detailed_placement

@@ -31,9 +31,12 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 legalize
 
 # clock tree for both clocks
+# the builder's own latency balancing strings up to five clkbuf_16 above the clock gates and the memories
+# (2.3 ns at the slow corner) to match the deepest gated branch; it is turned off, and the branches are
+# balanced below by delay cells at the early branch roots
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable -balance_levels
+  -sink_clustering_enable -balance_levels -no_insertion_delay
 repair_clock_nets
 legalize
 
@@ -45,7 +48,10 @@ estimate_parasitics -placement
 report_slack cts
 report_clock_latency
 
+# the memories launch read data on the falling edge, half a cycle before the lane registers capture it,
+# so their clock pins are balanced to arrive 0.5 ns ahead of the registers
 source [file join [file dirname [info script]] balance_clock.tcl]
+set ::memory_clock_lead 0.5
 puts "stage cts: [balance_clocks $block 0.1 8] delay cells balance the branches"
 legalize
 estimate_parasitics -placement

@@ -16,15 +16,17 @@ global_route -congestion_iterations 100 -congestion_report_file $stages/reports/
 estimate_parasitics -global_routing
 report_slack groute
 
-# timing repair with global-route parasitics, setup at the slow corner and hold at the fast one
-# repairs run outside the incremental router, which stopped with GRT-0183 when rerouting inside them
-repair_design
+# repairs with global-route parasitics run outside the incremental router, which stopped with GRT-0183
+# when rerouting inside them
+repair_long_nets
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $stages/reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
-# hold is not repaired here: every hold buffer reroutes its nets through the maze router, and 422
-# endpoints had not finished after 15 minutes; hold is left to an ECO on the routed database
+report_slack groute
+
+# hold is not repaired here: each hold buffer reroutes its nets through the maze router, which did not
+# finish 422 endpoints in 15 minutes, so hold is repaired after the tree and in the ECO stage
 repair_timing -setup -skip_last_gasp -repair_tns 100
 global_route -start_incremental
 legalize
@@ -32,9 +34,19 @@ global_route -end_incremental -congestion_report_file $stages/reports/congestion
 estimate_parasitics -global_routing
 report_slack groute
 
-# antenna repair, with a margin since detailed routing lengthens some nets
-repair_antennas -iterations 5 -ratio_margin 30
+# antennas: a jumper to a higher layer first, diodes only where that fails, and no ratio margin,
+# since diodes on long nets cost slew and setup; detailed routing's residue is repaired in 5_4_finish
+repair_antennas -iterations 3
 check_placement
+puts "stage groute: [check_antennas -report_file $stages/reports/antenna_groute.rpt] nets break the antenna rule after repair"
+
+# the diodes load their nets, so slew and capacitance are repaired again; repair_design after the
+# antenna repair stopped with EST-0104 on global-route parasitics, so placement parasitics serve here
+estimate_parasitics -placement
+repair_long_nets
+global_route -start_incremental
+legalize
+global_route -end_incremental -congestion_report_file $stages/reports/congestion_repair_antenna.rpt
 estimate_parasitics -global_routing
 report_slack groute
 

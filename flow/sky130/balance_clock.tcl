@@ -73,7 +73,7 @@ proc subtree_latest {net latencies} {
 proc delay_cell {deficit} {
   # slow-corner delays of one cell driving one clock-buffer input, with some margin
   foreach {cell delay} {sky130_fd_sc_hd__clkdlybuf4s50_1 1.05 sky130_fd_sc_hd__clkdlybuf4s25_1 0.70 \
-      sky130_fd_sc_hd__clkdlybuf4s18_1 0.58 sky130_fd_sc_hd__clkbuf_2 0.38} {
+      sky130_fd_sc_hd__clkdlybuf4s18_1 0.58 sky130_fd_sc_hd__clkbuf_2 0.38 sky130_fd_sc_hd__clkbuf_1 0.25} {
     if {$delay <= $deficit} {
       return $cell
     }
@@ -81,19 +81,33 @@ proc delay_cell {deficit} {
   return ""
 }
 
-# one round: the highest cell or sink group that is early by more than the tolerance gets one delay cell
+proc delay_chain {deficit} {
+  array set delay {sky130_fd_sc_hd__clkdlybuf4s50_1 1.05 sky130_fd_sc_hd__clkdlybuf4s25_1 0.70
+    sky130_fd_sc_hd__clkdlybuf4s18_1 0.58 sky130_fd_sc_hd__clkbuf_2 0.38 sky130_fd_sc_hd__clkbuf_1 0.25}
+  set cells {}
+  while {[set cell [delay_cell $deficit]] ne ""} {
+    lappend cells $cell
+    set deficit [expr {$deficit - $delay($cell)}]
+  }
+  return $cells
+}
+
+# one round: the highest cell or sink group that is early by more than the tolerance gets a chain of
+# delay cells that makes up most of its deficit
 proc place_delays {net target tolerance} {
   global tree_latest tree_children tree_sinks balance_count
   set added 0
   foreach iterm $tree_children([$net getName]) {
     set deficit [expr {$target - $tree_latest([iterm_name $iterm])}]
     if {$deficit > $tolerance} {
-      set cell [delay_cell $deficit]
-      if {$cell ne ""} {
+      set cells [delay_chain $deficit]
+      if {[llength $cells]} {
         set location [lmap value [[$iterm getInst] getLocation] {ord::dbu_to_microns $value}]
-        insert_buffer -buffer_cell $cell -load_pins [get_pins [iterm_pattern $iterm]] -location $location \
-          -buffer_name clock_delay_[incr balance_count] -net_name clock_delay_net
-        incr added
+        foreach cell $cells {
+          insert_buffer -buffer_cell $cell -load_pins [get_pins [iterm_pattern $iterm]] -location $location \
+            -buffer_name clock_delay_[incr balance_count] -net_name clock_delay_net
+        }
+        incr added [llength $cells]
         continue
       }
     }
@@ -113,7 +127,8 @@ proc place_delays {net target tolerance} {
     if {$target - $latest > $tolerance} {
       set box [[[lindex $sinks 0] getInst] getBBox]
       set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [get_pins [lmap iterm $sinks {iterm_pattern $iterm}]] \
+      # get_pins on a list of patterns quotes their escaped brackets again and finds nothing, so each is looked up alone
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [lmap iterm $sinks {get_pins [iterm_pattern $iterm]}] \
         -location $location -buffer_name clock_delay_[incr balance_count] -net_name clock_delay_net
       incr added
     }
@@ -127,6 +142,14 @@ proc balance_clocks {block tolerance rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     set latencies [sink_latencies]
+    # a memory clock pin counts as late by the lead it should keep
+    if {[info exists ::memory_clock_lead]} {
+      dict for {name value} $latencies {
+        if {[string match *u_sram/clk* $name]} {
+          dict set latencies $name [list [lindex $value 0] [expr {[lindex $value 1] + $::memory_clock_lead}]]
+        }
+      }
+    }
     array unset sink_latency
     dict for {name value} $latencies {
       set sink_latency($name) [lindex $value 1]

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] common.tcl]
-read_db $stages/5_2_route.odb
+read_db $stages/5_3_eco.odb
 source $platform/sky130hd/setRC.tcl
 set_thread_count 12
 set block [ord::get_db_block]
