@@ -192,6 +192,7 @@ layout: gds
 CLOCK_DB ?= $(stages)/final.odb
 CLOCK_MAX_SKEW ?= 0.3
 CLOCK_MAX_INSERTION ?= 4.0
+CLOCK_MAX_MACRO_LEAD ?= 0.8
 
 clock_report = env PLATFORM=$(flow_build)/platform SDC=$(flow_root)/constraints/vpc_slice.func.sdc \
 	bash $(flow_root)/scripts/clock_report.sh
@@ -200,6 +201,7 @@ clock_report = env PLATFORM=$(flow_build)/platform SDC=$(flow_root)/constraints/
 
 clock-report: $(CLOCK_DB)
 	CLOCK_DB=$(CLOCK_DB) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) \
+	  CLOCK_MAX_MACRO_LEAD=$(CLOCK_MAX_MACRO_LEAD) \
 	  REPORT_DIR=$(stages)/reports/clock $(clock_report)
 
 # the report must fail on a tree with a flop and a memory clock pin cut off, and for that reason alone,

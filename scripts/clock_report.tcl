@@ -84,6 +84,7 @@ set sinks [all_registers -clock_pins]
 if {![llength $sinks]} { give_up "no register or macro clock pin found" }
 foreach pin $sinks {
   set name [get_full_name $pin]
+  set macro [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
   set reached {}
   foreach vertex [$pin vertices] {
     foreach transition {rise fall} {
@@ -108,7 +109,7 @@ foreach pin $sinks {
     lappend unclocked $name
   }
   dict for {clock latency} $reached {
-    dict lappend latencies $clock [list $name $latency]
+    dict lappend latencies $clock [list $name $latency $macro]
   }
 }
 foreach {names problem} [list $unclocked "has no clock arrival" [lsort -unique $ideal] "sees an ideal clock"] {
@@ -157,11 +158,22 @@ foreach clock [lsort [lmap clock $clocks {get_name $clock}]] {
     continue
   }
 
+  # skew is taken over the registers; the memories are planned to lead them, and their lead on the
+  # registers' mean is held between 0 and CLOCK_MAX_MACRO_LEAD
   set values {}
+  set macro_values {}
   foreach sink [dict get $latencies $clock] {
-    lassign $sink name latency
-    lappend values $latency
+    lassign $sink name latency macro
+    if {$macro} {
+      lappend macro_values $latency
+    } else {
+      lappend values $latency
+    }
     puts $sink_table [join [list $corner $clock $name [format %.4f $latency]] \t]
+  }
+  if {![llength $values]} {
+    fail "$clock reaches no register clock pin"
+    continue
   }
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
@@ -178,10 +190,22 @@ foreach clock [lsort [lmap clock $clocks {get_name $clock}]] {
   if {$max_insertion ne "none" && $high > $max_insertion} {
     fail "$clock insertion delay [format %.3f $high] ns at $corner exceeds [format %.3f $max_insertion] ns"
   }
+  set lead_text ""
+  if {[llength $macro_values]} {
+    set max_lead [env_or_empty CLOCK_MAX_MACRO_LEAD]
+    if {![string is double -strict $max_lead]} { set max_lead 0 }
+    set lead_low [expr {$mean - [tcl::mathfunc::max {*}$macro_values]}]
+    set lead_high [expr {$mean - [tcl::mathfunc::min {*}$macro_values]}]
+    set lead_text [format "  memories lead %.3f to %.3f ns (at most %.3f)" $lead_low $lead_high $max_lead]
+    if {$lead_low < 0 || $lead_high > $max_lead} {
+      fail [format "%s memory clock lead %.3f to %.3f ns at %s lies outside 0 to %.3f ns" $clock $lead_low $lead_high $corner $max_lead]
+    }
+    set high [expr {max($high, [tcl::mathfunc::max {*}$macro_values])}]
+  }
   set result [expr {$failures == $failures_before ? "pass" : "fail"}]
 
-  puts [format "clock %-8s %-4s %5d sinks  latency %.3f to %.3f ns, mean %.3f  skew %.3f ns (report_clock_skew %s)  insertion %.3f ns  targets %s / %s ns  %s" \
-    $clock $corner [llength $values] $low $high $mean $skew $sta_skew $high $max_skew $max_insertion $result]
+  puts [format "clock %-8s %-4s %5d sinks  latency %.3f to %.3f ns, mean %.3f  skew %.3f ns (report_clock_skew %s)  insertion %.3f ns  targets %s / %s ns%s  %s" \
+    $clock $corner [llength $values] $low $high $mean $skew $sta_skew $high $max_skew $max_insertion $lead_text $result]
   puts $summary [join [list $corner $clock [llength $values] [format %.4f $low] [format %.4f $high] [format %.4f $mean] \
     [format %.4f $skew] $sta_skew [format %.4f $high] $max_skew $max_insertion $parasitics $result] \t]
 }

@@ -21,12 +21,22 @@ run() {
   tail -3 "$logs/$name.log"
 }
 
-run layout make gds
-run signoff_sky130 signoff run signoff/vpc_slice.toml -j 8
+# the ihp reference runs beside the sky130 layout, on its own cores
 # ihp-timing runs make ihp-synth first, which writes the netlist and database that the ihp runs read
-run ihp_timing make ihp-timing
-run signoff_ihp signoff run signoff/vpc_slice_ihp.toml -j 4 --only lock,function,logic,goals --out build/signoff/vpc_slice_ihp.prelayout
-run signoff_ihp_early signoff run signoff/vpc_slice_ihp.toml -j 4 --early build/ihp/results/1_synth.v --out build/signoff/vpc_slice_ihp.early
+ihp() {
+  run ihp_timing make ihp-timing
+  run signoff_ihp signoff run signoff/vpc_slice_ihp.toml -j 4 --only lock,function,logic,goals --out build/signoff/vpc_slice_ihp.prelayout
+  run signoff_ihp_early signoff run signoff/vpc_slice_ihp.toml -j 4 --early build/ihp/results/1_synth.v --out build/signoff/vpc_slice_ihp.early
+  printf '%s\n' "${results[@]}" > "$logs/ihp.results"
+}
+ihp > "$logs/ihp.out" 2>&1 &
+ihp_job=$!
+
+run layout make gds
+run signoff_sky130 signoff run signoff/vpc_slice.toml -j 8 --record
+wait $ihp_job
+cat "$logs/ihp.out"
+mapfile -t -O "${#results[@]}" results < <(cat "$logs/ihp.results" 2>/dev/null || echo "FAIL ihp: no results")
 run scan_shift scripts/scan_shift.sh "$stages/final.v"
 run reset_x scripts/reset_x.sh "$stages/final.v"
 run clock_report env SPEF_slow="$(ls build/signoff/vpc_slice/parasitics/*ss_100C_1v60*.spef 2>/dev/null | head -1)" \
