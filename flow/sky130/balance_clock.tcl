@@ -121,18 +121,19 @@ proc place_delays {net target tolerance} {
     }
   }
 
-  # early sinks that share a net with tree cells or with later sinks get a buffer of their own, which
-  # later rounds delay like any other branch
-  global sink_latency
+  # sinks hung on a net that also drives tree cells get a buffer of their own
   set sinks $tree_sinks([$net getName])
-  set early [lmap iterm $sinks {expr {$target - $sink_latency([iterm_name $iterm]) > $tolerance ? $iterm : [continue]}}]
-  if {[llength $early] && ([llength $tree_children([$net getName])] || [llength $early] < [llength $sinks])} {
-    set box [[[lindex $early 0] getInst] getBBox]
-    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-    # get_pins on a list of patterns quotes their escaped brackets again and finds nothing, so each is looked up alone
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [lmap iterm $early {get_pins [iterm_pattern $iterm]}] \
-      -location $location -buffer_name clock_delay_[incr balance_count] -net_name clock_delay_net
-    incr added
+  if {[llength $sinks] && [llength $tree_children([$net getName])]} {
+    global sink_latency
+    set latest [tcl::mathfunc::max {*}[lmap iterm $sinks {set sink_latency([iterm_name $iterm])}]]
+    if {$target - $latest > $tolerance} {
+      set box [[[lindex $sinks 0] getInst] getBBox]
+      set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+      # get_pins on a list of patterns quotes their escaped brackets again and finds nothing, so each is looked up alone
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [lmap iterm $sinks {get_pins [iterm_pattern $iterm]}] \
+        -location $location -buffer_name clock_delay_[incr balance_count] -net_name clock_delay_net
+      incr added
+    }
   }
   return $added
 }
