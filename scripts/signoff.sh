@@ -33,6 +33,12 @@ ihp > "$logs/ihp.out" 2>&1 &
 ihp_job=$!
 
 run layout make gds
+# a sign-off of a stale or missing layout would be recorded as this run's, so it stops here
+if [ "${results[-1]}" != "PASS layout" ]; then
+  wait $ihp_job
+  printf '%s\n' "${results[@]}"
+  exit 1
+fi
 run signoff_sky130 signoff run signoff/vpc_slice.toml -j 8 --record
 wait $ihp_job
 cat "$logs/ihp.out"

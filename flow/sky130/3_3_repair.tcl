@@ -8,16 +8,6 @@ set_dont_use {*probe_p_8 *probec_p_8 *lpflow_*}
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
-# inner channels closed to cells from here on
-# the soft blockages that keep the global placer out of them don't bind the legalizer, and the buffers that
-# split long nets then settled in the centre channel (170 cells) and overflowed global routing there;
-# the mouths, 20 um at each end, stay open for buffers
-set mouth [ord::microns_to_dbu 20.0]
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} continue
-  set box [$blockage getBBox]
-  odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] + $mouth}] [$box xMax] [expr {[$box yMax] - $mouth}]
-}
 
 # scan_en and test_mode are held by case analysis, so buffer_ports passed them over
 foreach name {scan_en test_mode} {

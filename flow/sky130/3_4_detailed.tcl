@@ -8,6 +8,7 @@ set_dont_use {*probe_p_8 *probec_p_8 *lpflow_*}
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+clear_channels
 detailed_placement
 estimate_parasitics -placement
 puts "stage detailed: worst slack [format %.3f [sta::worst_slack -max]] ns after the first legalization"
@@ -17,6 +18,7 @@ for {set round 1} {$round <= 2} {incr round} {
   repair_long_nets
   repair_timing -setup -skip_last_gasp
   global_connect
+  clear_channels
   detailed_placement
   estimate_parasitics -placement
   puts "stage detailed: worst slack [format %.3f [sta::worst_slack -max]] ns after repair round $round"

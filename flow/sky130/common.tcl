@@ -1,6 +1,35 @@
 proc legalize {} {
+  clear_channels
   detailed_placement
   global_connect
+}
+
+# cells out of the inner channels before each legalization
+# the soft blockages that keep the global placer out of the channels don't bind repair or the legalizer, and
+# the buffers that split long nets settled in the centre channel (170 cells) and overflowed global routing
+# there; each such cell goes to the nearer end of its channel, and the 20 um mouths stay open for buffers
+proc clear_channels {} {
+  set block [ord::get_db_block]
+  set mouth [ord::microns_to_dbu 20.0]
+  set moved 0
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    set low [expr {[$box yMin] + $mouth}]
+    set high [expr {[$box yMax] - $mouth}]
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED"} continue
+      set cell [$inst getBBox]
+      if {[$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax] || [$cell yMax] <= $low || [$cell yMin] >= $high} continue
+      if {[$cell yMin] - $low < $high - [$cell yMin]} {
+        $inst setLocation [$cell xMin] [expr {$low - [$cell getDY]}]
+      } else {
+        $inst setLocation [$cell xMin] $high
+      }
+      incr moved
+    }
+  }
+  return $moved
 }
 
 proc report_slack {stage} {
