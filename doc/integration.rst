@@ -11,11 +11,11 @@ function at the ports is defined in the Interface specification.
 Hand-off views
 --------------
 
-``make views`` is to build the views from the final routed database. The
-block is routed (run r10) but not signed off, and the target does not exist
-yet, so the table lists what the hand-off will hold. ``make gds`` already
-writes the routed database, its DEF, the gate-level netlist with the scan
-chains and the GDS under build/flow/base.
+``make views`` writes the views below from the final routed database and
+the sign-off's extraction into build/flow/base/views, as Making the hand-off
+views describes. The SPEF and SDC files are those of the sign-off run and
+constraints/. The block is not signed off, so the views describe the open
+state that the README lists.
 
 .. list-table::
    :header-rows: 1
@@ -239,6 +239,95 @@ read-data path from dout1 to the lane capture registers, which has half a
 period, and the slow and fast corner timing of every memory pin. None of the
 port paths passes through a memory. The 8 mW in each SRAM used for the IR-drop
 analysis is a stated figure, not a measured one.
+
+Making the hand-off views
+-------------------------
+
+``make views`` writes the block's views to build/flow/base/views. It reads the
+routed database build/flow/base/final.odb and the parasitics that the sign-off
+run extracted from it (build/signoff/vpc_slice/parasitics), so it must follow a
+sign-off run on the same database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - vpc_slice_ss_100C_1v60.lib, vpc_slice_tt_025C_1v80.lib,
+       vpc_slice_ff_n40C_1v95.lib
+     - timing model of the ports at each corner, written by write_timing_model
+   * - vpc_slice.lef
+     - abstract with the pins, and every layer from nwell to met5 an
+       obstruction over the whole block (write_abstract_lef
+       -bloat_occupied_layers)
+   * - vpc_slice.v
+     - copy of final.v, the gate-level netlist with the scan chains
+   * - vpc_slice.gds
+     - copy of final.gds
+
+The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. Each model is
+written in an OpenROAD session of its own, with the sky130_fd_sc_hd Liberty and
+the sign-off's SPEF of that corner (max, nominal and min RC rules). With two
+corners loaded in one session, the fast model takes the slow corner's
+clock-to-output delays: 6.39 ns in place of 2.17 ns from fab_clk to
+ahb_hrdata[0] on the run r10 database. The abstract is written in the slow
+session. The functional SDC is read after ``set ::clock_tree_built 1``, so the
+clocks are propagated and scan_en and test_mode are held at 0.
+
+The models are written from a copy of the SDC without set_driving_cell, made in
+build/flow/base/views_work. write_timing_model counts the clock port's driver
+into every arc, and on the run r10 database the slow model with the drivers
+left in had 0.5 ns more insertion delay on core_clk and 0.22 to 0.51 ns more
+clock-to-output. The top level times its own drivers into the block's pins. The
+tool also sets the SDC's port delays, loads and derates aside, so the models
+carry no on-chip-variation derate.
+
+The SRAM has only a typical view (TT_1p8V_25C, the flow's run-time copy), and it
+is read at every corner. Timing at the memory pins therefore rests on that view
+and is an estimate, as described under Estimates. No arc of the models passes
+through a memory, since report_checks at ss_100C_1v60 found no path from a data
+input or to an output through a memory pin.
+
+.. list-table:: Figures of the models from the run r10 database, outputs at 20 fF
+   :header-rows: 1
+
+   * - Corner
+     - Clock-to-output, every output
+     - core_clk to err_ready
+     - core_clk insertion
+     - fab_clk insertion
+   * - ss_100C_1v60
+     - 3.94 to 11.50 ns
+     - 7.48 ns
+     - 4.13 to 5.35 ns
+     - 1.30 to 1.47 ns
+   * - tt_025C_1v80
+     - 2.08 to 6.09 ns
+     - 4.13 ns
+     - 2.33 to 2.98 ns
+     - 0.71 to 0.82 ns
+   * - ff_n40C_1v95
+     - 1.33 to 3.86 ns
+     - 2.73 ns
+     - 1.56 to 1.95 ns
+     - 0.47 to 0.55 ns
+
+Each clock-to-output arc holds the latest path at its corner, because the tool
+writes no early value. A hold check at the top against the fast model is
+therefore optimistic for an output that also has a shorter path. The setup and
+hold values at the inputs are single numbers taken with an ideal transition at
+the pin. The LEF carries no antenna values, so the top level must give the
+block's pins its own before antenna repair. VDD and VSS appear in each model as
+input pins without arcs.
+
+``make views`` ends with scripts/check_views.py. It fails unless every view is
+present and not empty, every port of the netlist is a pin of the LEF and of
+each model with the same direction, and clock-to-output at 20 fF falls from
+ss_100C_1v60 to tt_025C_1v80 to ff_n40C_1v95 on every arc. Each session also
+stops when a driver that has loads lacks parasitics. ``make views-bad`` shows
+these checks failing on a folder without the GDS, on a typical model without
+sym_in_valid, on a fast model written with the slow corner loaded, and on a
+fast SPEF without the net of sym_in_valid.
 
 IHP SG13G2 reference
 --------------------

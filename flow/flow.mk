@@ -214,3 +214,76 @@ clock-report-bad: $(stages)/4_1_cts.odb
 	  REPORT_DIR=$(stages)/reports/clock_bad $(clock_report); then \
 	  echo "clock_report passed a tree with known faults"; exit 1; fi
 	test `grep -c "has no clock arrival" $(stages)/reports/clock_bad/clock_slow.log` -eq 2
+
+# hand-off views of the routed block from the sign-off's extraction of it
+VIEWS_DB ?= $(stages)/final.odb
+VIEWS_NETLIST ?= $(VIEWS_DB:.odb=.v)
+VIEWS_GDS ?= $(VIEWS_DB:.odb=.gds)
+VIEWS_SPEF_DIR ?= $(flow_root)/build/signoff/vpc_slice/parasitics
+VIEWS_PLATFORM ?= $(flow_build)/platform
+VIEWS_OUT ?= $(stages)/views
+VIEWS_WORK ?= $(stages)/views_work
+
+views_corners = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+views_files = $(foreach corner,$(views_corners),vpc_slice_$(corner).lib) vpc_slice.lef vpc_slice.v vpc_slice.gds
+views_session = env VIEWS_DB=$(VIEWS_DB) VIEWS_SDC=$(VIEWS_WORK)/vpc_slice.func.sdc VPC_PLATFORM=$(VIEWS_PLATFORM) \
+	openroad -no_init -no_splash -threads 4 -exit
+check_views = python3 $(flow_root)/scripts/check_views.py --slow ss_100C_1v60 --typical tt_025C_1v80 --fast ff_n40C_1v95
+
+.PHONY: views views-bad
+
+# write_timing_model counts the clock port's driving cell into every arc, so the models are written from
+# copies of the sdc without set_driving_cell. each corner has a session of its own, because a fast model
+# written with the slow corner loaded takes the slow clock-to-output delays
+views: $(VIEWS_DB) $(VIEWS_NETLIST) $(VIEWS_GDS)
+	@mkdir -p $(VIEWS_OUT) $(VIEWS_WORK)
+	rm -f $(addprefix $(VIEWS_OUT)/,$(views_files))
+	for sdc in vpc_slice.sdc vpc_slice.func.sdc; do \
+	  sed '/^[[:space:]]*set_driving_cell/d' $(flow_root)/constraints/$$sdc > $(VIEWS_WORK)/$$sdc || exit 1; \
+	done
+	! grep -n set_driving_cell $(VIEWS_WORK)/vpc_slice.sdc $(VIEWS_WORK)/vpc_slice.func.sdc
+	for corner in $(views_corners); do \
+	  VIEWS_CORNER=$$corner VIEWS_SPEF_DIR=$(VIEWS_SPEF_DIR) VIEWS_OUT=$(VIEWS_OUT) $(views_session) \
+	    $(flow_scripts)/views.tcl > $(VIEWS_WORK)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/views_$$corner.log; exit 1; }; \
+	  grep "^views" $(VIEWS_WORK)/views_$$corner.log; \
+	done
+	cp $(VIEWS_NETLIST) $(VIEWS_OUT)/vpc_slice.v
+	cp $(VIEWS_GDS) $(VIEWS_OUT)/vpc_slice.gds
+	$(check_views) $(VIEWS_OUT)
+
+# the check must fail on a folder without the gds, on a model without sym_in_valid and on a fast model
+# written beside the slow corner, and each time for that reason alone. the session must refuse parasitics
+# that lack the loaded net of sym_in_valid
+views_bad = $(VIEWS_WORK)/bad
+only_failure = test `grep -c "^FAIL" $(views_bad)/$(1).log` -eq 1 && grep -q "^FAIL.*$(2)" $(views_bad)/$(1).log
+
+views-bad: views
+	rm -rf $(views_bad)
+	for case in missing pin mixed; do \
+	  mkdir -p $(views_bad)/$$case && ln -s $(addprefix $(abspath $(VIEWS_OUT))/,$(views_files)) $(views_bad)/$$case/ || exit 1; \
+	done
+	rm $(views_bad)/missing/vpc_slice.gds
+	rm $(views_bad)/pin/vpc_slice_tt_025C_1v80.lib
+	awk '/^    pin\("sym_in_valid"\) \{/ { skip = 1 } !skip { print } skip && /^    \}$$/ { skip = 0 }' \
+	  $(VIEWS_OUT)/vpc_slice_tt_025C_1v80.lib > $(views_bad)/pin/vpc_slice_tt_025C_1v80.lib
+	rm $(views_bad)/mixed/vpc_slice_ff_n40C_1v95.lib
+	VIEWS_SPEF_DIR=$(VIEWS_SPEF_DIR) BAD_LIB=$(views_bad)/mixed/vpc_slice_ff_n40C_1v95.lib $(views_session) \
+	  $(flow_root)/tests/cases/views_mixed_bad.tcl > $(views_bad)/mixed_case.log 2>&1
+	mkdir -p $(views_bad)/spef
+	net=`awk '$$2 == "sym_in_valid" { print $$1; exit }' $(VIEWS_SPEF_DIR)/ff_n40C_1v95.spef` && test -n "$$net" && \
+	  awk -v net="$$net" '$$1 == "*D_NET" && $$2 == net { skip = 1 } !skip { print } skip && $$1 == "*END" { skip = 0 }' \
+	  $(VIEWS_SPEF_DIR)/ff_n40C_1v95.spef > $(views_bad)/spef/ff_n40C_1v95.spef
+	for case in missing pin mixed; do \
+	  if $(check_views) $(views_bad)/$$case > $(views_bad)/$$case.log; then \
+	    echo "check_views passed the $$case case"; exit 1; fi; \
+	  grep -h "^FAIL" $(views_bad)/$$case.log; \
+	done
+	$(call only_failure,missing,vpc_slice.gds is missing or empty)
+	$(call only_failure,pin,vpc_slice_tt_025C_1v80.lib lacks 1: sym_in_valid$$)
+	$(call only_failure,mixed,at ff_n40C_1v95 are not faster than at tt_025C_1v80)
+	if VIEWS_CORNER=ff_n40C_1v95 VIEWS_SPEF_DIR=$(views_bad)/spef VIEWS_OUT=$(views_bad)/spef $(views_session) \
+	  $(flow_scripts)/views.tcl > $(views_bad)/spef.log 2>&1; then \
+	  echo "views.tcl wrote a model from parasitics without sym_in_valid"; exit 1; fi
+	grep "^views" $(views_bad)/spef.log
+	grep -q "^views: sym_in_valid has loads but no parasitics" $(views_bad)/spef.log
