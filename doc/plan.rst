@@ -500,23 +500,44 @@ any other.
 Clock structure
 ---------------
 
-core_clk enters at the south centre and fab_clk beside it. core_clk runs up the
-centre channel into the band and along it to the lanes, the memories and the
-strips. The memories' clk1 pins are balanced with the lane capture registers
-that they feed, because the read data has only half a period. The write
-registers in the strips are balanced with the clk0 pins beside them. fab_clk has
-a small tree of its own at the south side of the band's centre.
+core_clk enters at the south centre (x = 1,486 um) and fab_clk beside it. The
+tree builder places the core_clk root buffer near the die centre and builds
+three levels of clkbuf_16 from there to the lanes, the strips and the
+memories. Each clock gate is moved to the centre of the registers that it
+clocks before the tree is built, so a gated branch starts beside its
+registers. fab_clk has a small tree of its own in the south strip.
 
-Clock gates serve each lane's pipeline (enabled from its valid bits), the update
-datapath, the output buffer entries and the register banks. The skew between
-gated and free branches is part of the cross-die budget below.
+Gated and free branches differ in depth. A gated register sees the clock
+through the gate (0.33 ns at the slow corner) and a tree of two or three
+levels below it, while a free register and a memory hang from the top tree
+directly. The builder's own latency balancing evens this out by stringing up
+to five clkbuf_16 (2.3 ns) above the gates and the memories, which put the
+mean insertion at 5.4 ns in run r10. It is turned off. An own balancing step
+(flow/sky130/balance_clock.tcl) then walks the tree at the slow corner with
+placement parasitics and gives every branch that is early by more than 0.1 ns
+a chain of delay cells at its root, four fifths of the deficit a round for
+twelve rounds.
 
-The tree is judged at the slow corner on the routed design. The skew over all
-sinks of a clock, memories included, must stay within 0.3 ns, the allowance in
-Timing budgets. The insertion delay must stay within 4 ns. The clock OCV of
-about 0.2 ns in that budget is 10% of about 2 ns of unshared branch, and the
-trunk from the south-centre pin to the band takes about as much again.
-make clock-report measures both.
+The memories launch read data on the falling edge of clk1, half a period
+before the lane registers capture it, and take write data and addresses with
+a full period to spare. Their clock pins are therefore balanced to arrive
+0.5 ns ahead of the registers. That lead adds to the read-data budget and to
+the hold margin at the write inputs, and costs the write inputs' setup.
+
+The targets are judged at the slow corner on the routed design, over the
+registers of each clock: skew 0.3 ns and insertion delay 4 ns. The memories'
+lead on the registers' mean must lie between 0 and 0.8 ns. make clock-report
+measures all three.
+
+The insertion target is not reached with the builder's top tree. Its three
+levels take 1.5 to 2.4 ns to reach the gates across 1.5 mm, because each
+clkbuf_16 drives 300 to 500 fF of wire and gates there. Port and root buffer
+take 0.9 ns, a gate 0.33 ns and a gated tree 0.8 to 1.2 ns, so the latest
+registers come at 4.0 to 5.1 ns before balancing and about 5.2 ns after it
+(run r11). A trunk of its own, with a clkbuf_16 every 400 um on met4 to each
+lane column (about 0.25 ns a segment), would bring the gates within 1.2 ns and
+the insertion to about 3.4 ns. That trunk is not built, so the 4 ns target
+stays open.
 
 Scan
 ----
@@ -598,6 +619,22 @@ product into the coefficient's high and low halves, so stage 1 is two narrow
 multiplies and stage 2 adds them with the complex sum; the spare latency cycle
 stays the fallback. After placement the worst paths are in the LMS arithmetic
 of the lane farthest from vpc_update instead (run r02).
+
+Hold
+~~~~
+
+Hold is repaired three times. After the clock tree it is repaired at the slow
+and fast corners together with placement parasitics and a 0.1 ns margin,
+which covers the change from estimated to routed wires on most paths (run
+r10 ended routing 0.13 ns short at the memories' write inputs with hold left
+alone after the tree). Global routing repairs no hold, because each hold
+buffer there reroutes its nets through the maze router. The ECO stage then
+repairs the residue twice on the sign-off's own extraction of the routed
+design, with a 0.03 ns margin. The second round starts from the extraction of
+the first, because nets that the first round adds are timed without wire
+until they are routed and extracted (run r11: 0.03 ns in the flow's view
+became -0.066 ns at sign-off after the first round, and +0.015 ns after the
+second).
 
 Size
 ----

@@ -31,12 +31,14 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 legalize
 
 # clock tree for both clocks
+# without non-default rules: the double-spaced root nets held up global routing in the channels, which
+# disabled the rule on them one by one (GRT-0273) and converged only once all were gone
 # the builder's own latency balancing strings up to five clkbuf_16 above the clock gates and the memories
 # (2.3 ns at the slow corner) to match the deepest gated branch; it is turned off, and the branches are
 # balanced below by delay cells at the early branch roots
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable -balance_levels -no_insertion_delay
+  -sink_clustering_enable -balance_levels -no_insertion_delay -apply_ndr none
 repair_clock_nets
 legalize
 

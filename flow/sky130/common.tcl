@@ -38,11 +38,12 @@ proc report_slack {stage} {
 }
 
 # routing layers and their adjustments, the same in every routing stage
-# met1 is mostly taken by the cell rails and pins, and met2 by pin access
+# met1 is mostly taken by the cell rails and pins, and met2 by pin access; with 0.45 and 0.35 there, global
+# routing of the rebuilt layout did not converge in 160 extra iterations, with 0.35 and 0.25 it did in 53
 proc routing_layers {} {
   set_routing_layers -signal met1-met4 -clock met3-met4
-  set_global_routing_layer_adjustment met1 0.45
-  set_global_routing_layer_adjustment met2 0.35
+  set_global_routing_layer_adjustment met1 0.35
+  set_global_routing_layer_adjustment met2 0.25
   set_global_routing_layer_adjustment met3 0.1
   set_global_routing_layer_adjustment met4 0.1
 }
