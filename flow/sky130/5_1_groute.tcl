@@ -34,21 +34,18 @@ global_route -end_incremental -congestion_report_file $stages/reports/congestion
 estimate_parasitics -global_routing
 report_slack groute
 
-# antennas: a jumper to a higher layer first, diodes only where that fails, and no ratio margin,
+# antennas last: a jumper to a higher layer first, diodes only where that fails, and no ratio margin,
 # since diodes on long nets cost slew and setup; detailed routing's residue is repaired in 5_4_finish
 repair_antennas -iterations 3
 check_placement
 puts "stage groute: [check_antennas -report_file $stages/reports/antenna_groute.rpt] nets break the antenna rule after repair"
 
-# the diodes load their nets, so slew and capacitance are repaired again; repair_design after the
-# antenna repair stopped with EST-0104 on global-route parasitics, so placement parasitics serve here
-estimate_parasitics -placement
-repair_long_nets
-global_route -start_incremental
-legalize
-global_route -end_incremental -congestion_report_file $stages/reports/congestion_repair_antenna.rpt
 estimate_parasitics -global_routing
 report_slack groute
+
+# slew and capacitance are not repaired again after the diodes here: moving a cell in the incremental router
+# after the antenna repair crashed it (signal 11 in grt::GlobalRouter::addDirtyNet), so the ECO stage
+# repairs them on the extracted parasitics
 
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
