@@ -91,9 +91,18 @@ if {[dict size $moved]} {
 }
 
 # antennas left by detailed routing get diodes and a second routing pass
+# only the new diodes move while they are legalized: cells that the legalizer moved here kept their old
+# wires, and detailed routing then stopped on their broken nets (DRT-0206)
 if {[check_antennas -report_file $stages/reports/antenna_before.rpt] > 0} {
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { lappend placed $inst }
+  }
   repair_antennas -iterations 5
-  legalize
+  foreach inst $placed { $inst setPlacementStatus LOCKED }
+  detailed_placement
+  foreach inst $placed { $inst setPlacementStatus PLACED }
+  global_connect
   detailed_route -droute_end_iter 64 -verbose 1 \
     -output_drc $stages/reports/route_drc_antenna.rpt
 }
