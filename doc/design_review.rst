@@ -132,11 +132,13 @@ was written and F and G by the Murphi models, and were settled in the same way. 
      - These units sit at the south side of the band's centre, with the AHB
        and err pins at the mouths of the inner channels next to the centre, so
        only port nets cross.
-     - global route of run r10
-     - covered in part: the placer keeps the units in the south strip (drawing
-       them into the band pushed lane 1 beyond the north row, run r09), and
-       global routing still ends with no overflow (21% usage) after 44 extra
-       iterations
+     - global route of runs r10 and r12
+     - covered in part: the placer keeps the units in the south strip
+       (drawing them into the band pushed lane 1 beyond the north row, run
+       r09). Global routing ends with no overflow (r10 after 44 extra
+       iterations, r12 after 30 at 18.8% usage), once the buffers that split
+       long nets are kept out of the inner channels and met1 and met2 carry
+       adjustments of 0.35 and 0.25 (run r11)
    * - 13
      - The cycle budget left out flop overhead and OCV. 13.333 - 0.4 - 0.65 -
        0.45 leaves 11.8 ns, 11.2 ns with 5% OCV and about 10.7 ns across the
@@ -145,8 +147,12 @@ was written and F and G by the Murphi models, and were settled in the same way. 
      - Budgets restated at 11.2 ns local and 10.7 ns across the die. Stage 1
        splits each product into two narrow multiplies, with the spare latency
        cycle as the fallback.
-     - placed timing at ss_100C_1v60
-     - covered at placement (WNS +0.488 ns, run r09); routed timing in run r10
+     - placed and routed timing at ss_100C_1v60
+     - covered at placement (WNS +0.488 ns, run r09; +0.104 ns with long nets
+       split, run r12). Routed, the multiplier and accumulator paths meet
+       after the ECO stage, and the only misses (-0.196 ns) run from the
+       sym_out_ready input into the output buffer's tone counter (run r12),
+       so the budget holds inside the lanes and is open at that port
    * - 14
      - A 2,980 by 1,985 um core with a 10 um margin gave a 3,000 by 2,005 um
        die, a ratio of 1.496.

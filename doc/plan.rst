@@ -537,7 +537,10 @@ registers come at 4.0 to 5.1 ns before balancing and about 5.2 ns after it
 (run r11). A trunk of its own, with a clkbuf_16 every 400 um on met4 to each
 lane column (about 0.25 ns a segment), would bring the gates within 1.2 ns and
 the insertion to about 3.4 ns. That trunk is not built, so the 4 ns target
-stays open.
+stays open. On the routed design of run r12 the insertion is 5.67 ns and the
+skew over the registers 1.53 ns at the slow corner (2.01 and 0.53 ns at the
+fast corner), after the finish stage strengthened four sink buffers and moved
+delay cells to their loads.
 
 Scan
 ----

@@ -118,3 +118,23 @@ typical-only view are estimates.
      - 0 (router and sky130A_mr.drc)
      - 449,740 (with 11,036 diodes)
      - r10_first_full_pass.rst
+   * - r11
+     - 49dc671 to 35954dc (RTL of 94a775a)
+     - trials: long-net splitting, chain ends, clock balancing, global-route congestion, ECO on the r10 database
+     - +0.065 placed; e2 ECO on r10: +0.443 at sign-off
+     - 0 (e2)
+     - +0.015 (e2, every corner)
+     - 1,904 after 10 iterations with buffers in the channels; 0 after 22 with the fixes
+     - none run
+     - n/a
+     - r11_closure_trials.rst
+   * - r12
+     - 3a0d4a0 (RTL of 94a775a)
+     - `make signoff` from an empty build folder: ECO stage, GDS, whole sign-off run
+     - -0.196 (ss)
+     - -0.76 (ss)
+     - -0.022 (ss), -0.115 (tt), -0.079 (ff)
+     - 0 after 30 extra iterations
+     - 1 (m4.2), 2 router markers
+     - 460,564 (with 1,082 diodes)
+     - r12_closure_run.rst

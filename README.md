@@ -13,24 +13,23 @@ gives indirect access to every coefficient.
 The block is implemented flat on sky130hd at 75 MHz (ss, 1.60 V, 100 C) and is
 synthesized on IHP SG13G2 from the same RTL as the reference.
 
-![routed layout, run r10](runs/routed.png)
+![routed layout, run r12](runs/routed.png)
 
 ## Status
 
 The block is not signed off. The RTL, the testbench, the protocol models, the
-constraints and the sky130 flow from synthesis to GDS exist and run, and the
-first whole `signoff` run was made on the routed database (run r10). Every
-check that it failed stands in signoff/pending with its figure and cause. The
-figures below come from the runs named in the table, made at commits 6184342
-and later on the RTL of commit 94a775a, which is the RTL of this commit.
+constraints and the sky130 flow from synthesis through an ECO stage to GDS
+exist and run, and `make signoff` rebuilt the layout from an empty build
+folder and judged it whole (run r12, SIGNOFF FAIL with 23 checks passed). Every check that it failed
+stands in signoff/pending with its figure and cause. The figures below come
+from the runs named in the table, made at commit 3a0d4a0 for r12 and at
+6184342 and later for the others, all on the RTL of commit 94a775a, which is
+the RTL of this commit.
 
-In run r10 routing (no router marker, open or short), DRC, LVS, the grid, the
-static IR drop, power, equivalence of the final netlist with the synthesized
-one and with the RTL, the gate-level bench on the final netlist, and the
-constraint checks passed. The layout of run r10 was built stage by stage with
-the committed scripts; `make signoff` (scripts/signoff.sh), which rebuilds it
-from an empty folder and runs every check in one go, has not yet been run
-whole. CI takes about 18 minutes in a clean clone here.
+In run r12 lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl,
+structure, crossings, placement, grid, macros, parasitics, corners, power,
+ir, lvs, sdc, constrained, exceptions and goals passed, and routing and DRC fail on one spot of two met4 spacing markers at a memory pin. CI takes about 14
+minutes in a clean clone here.
 
 The RTL is frozen at commit 94a775a: 55,309 cells synthesized (55,301 entering
 floorplanning, 0.3208 mm2 of standard cells), which the plan's utilization
@@ -39,23 +38,22 @@ reason from a report, a review finding or a failing test.
 
 Open items:
 
-- routed setup misses by 1.70 ns at ss_100C_1v60 (35 endpoints) and hold by
-  up to 0.13 ns (SRAM write-data inputs and scan inputs), after 11,036
-  antenna diodes loaded long nets and hold was left unrepaired at global
-  route (run r10);
-- slew and capacitance limits are broken on about 1,600 pins at the slow
-  corner, 44 nets still break the antenna rule, and 22 register clock pins
-  have slow edges;
-- the clock tree misses the plan's targets: core_clk skew 1.24 ns and
-  insertion 5.86 ns at the slow corner against 0.3 and 4 ns;
-- the four-state reset check fails on the final netlist, because scan_out[0]
-  is the output of a datapath flop without reset;
+- routed setup misses by 0.196 ns at ss_100C_1v60 on seven endpoints, all
+  from the sym_out_ready input into the 32-bit tone counter of the output
+  buffer, and hold by up to 0.115 ns (tt) at eleven scan inputs of the
+  output buffer after the finish stage moved clock delay cells (run r12);
+- 18 pins over the slew limit and 4 over the capacitance limit at the slow
+  corner, among them a memory read-data pin that drives 121 fF against its
+  27.6 fF;
+- 18 nets break the antenna rule, and detailed routing leaves two met4
+  spacing markers at a memory pin of lane 2;
+- 31 register clock pins have edges over 150 ps at tt (worst 204 ps), and the
+  clock tree misses the plan's insertion target: core_clk skew 1.53 ns over the registers and insertion 5.67 ns at the slow corner against 0.3 and 4 ns, with the memories up to 1.49 ns ahead against 0.8 ns;
 - four mutants survive on the RTL (within the bars); one is proved
   equivalent by a proof whose set-up is not in the repository, the other
   three are argued (run r08);
-- the IHP reference misses hold before layout at its SRAM write inputs
-  (-0.74 ns), which matters only if it were laid out;
-- `make views` (the hand-off views) does not exist yet.
+- the IHP reference misses hold before layout at its SRAM inputs (-0.744 ns
+  at the slow corner), which matters only if it were laid out.
 
 The design has one level, so there is no separate flat-timing step.
 
@@ -65,23 +63,25 @@ Figures marked (est.) rest on the SRAM's typical-only timing view.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, func, ss_100C_1v60 | 13.333 ns, 0.4 ns setup uncertainty | routed WNS -1.70 ns, 35 endpoints, TNS -21.8 ns; +0.488 ns after placement | r10, r09 |
-| hold, every corner | 0 ns after 0.05 ns uncertainty | routed WNS -0.131 (ss), -0.118 (tt), -0.072 ns (ff) | r10 |
-| outputs, func, ss_100C_1v60 | port budgets from the mean clock arrival | -0.152 ns at sym_out_tone, 3 endpoints | r10 |
+| core clock, func, ss_100C_1v60 | 13.333 ns, 0.4 ns setup uncertainty | routed WNS -0.196 ns, 7 endpoints, TNS -0.76 ns; +0.104 ns after placement | r12 |
+| hold, every corner | 0 ns after 0.05 ns uncertainty | routed WNS -0.022 (ss), -0.115 (tt), -0.079 ns (ff), 11 endpoints | r12 |
+| electrical, ss_100C_1v60 | Liberty's and the SDC's slew and capacitance | 18 pins over slew, 4 over capacitance | r12 |
+| antenna | no net over the ratio | 18 nets | r12 |
 | SRAM read data in half a period | at least 1.5 ns left after placement | +1.623 ns (est.) | r09 |
-| clock skew, insertion (own check) | 0.3 ns, 4 ns at the slow corner | core_clk 1.239 ns, 5.861 ns; fab_clk 0.172 ns, 1.696 ns | r10 |
-| port registers near the mean clock arrival | 3% of the period or 500 ps | met in every mode and corner | r10 |
-| scan shift | 25 MHz, every chain | a pattern passes through all 8 chains of the final netlist (570 to 571 flops in 0-6, 281 in 7) | r10 |
-| latency | constant, at most 11 cycles | 10 cycles in every run, spread 0 | r08 |
-| throughput | one tone every 3 cycles | 3.0 cycles per tone | r08 |
-| outline | 3:2, 45% at floorplan | 2,970 x 1,980 um die, 44.96% | r09 |
-| layers | signals met1 to met4, grid met4 and met5 | routed on met1 to met4, no router marker, no open or short | r10 |
-| static IR drop | 2% per rail, 8 mW per SRAM, fed at the strap ends | 0.35% VDD, 0.37% VSS (est.) | r10 |
-| DRC, LVS | no marker, every pin on its net | DRC no marker, LVS every pin matched | r10 |
-| cells | 70,000 planned | 55,309 synthesized, 57,025 placed | r09 |
-| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100% and 100%; 29/30 and 17/20, 4 survivors | r08, r10 |
-| gate-level bench | the eleven runs on the synthesized and final netlists | pass on both (sky130); pass on the synthesized IHP netlist | r10, r06 |
-| IHP reference at slow_1p08V_125C | 13.333 ns pre-layout | +1.422 ns, 34,895 cells; bench passes on the RTL | r10 |
+| clock skew, insertion, memory lead (own check) | 0.3 ns, 4 ns, 0 to 0.8 ns at the slow corner | core_clk 1.533 ns, 5.665 ns, memories 0.391 to 1.487 ns; fab_clk 0.237 ns, 1.690 ns | r12 |
+| register clock pin slew at tt | 150 ps | 204 ps, 31 pins over | r12 |
+| scan shift | 25 MHz, every chain | a pattern passes through all 8 chains of the final netlist (570 to 571 flops in 0-6, 281 in 7) | r12 |
+| four-state reset | every control output 0 or 1 after reset | pass on the final netlist; every chain ends on a flop with a reset | r12 |
+| latency | constant, at most 11 cycles | 10 cycles in every run, spread 0 | r12 |
+| throughput | one tone every 3 cycles | 3.0 cycles per tone | r12 |
+| outline | 3:2, 45% at floorplan | 2,970 x 1,980 um die, 44.96% | r12 |
+| layers | signals met1 to met4, grid met4 and met5 | routed on met1 to met4, no open or short, 2 router markers | r12 |
+| static IR drop | 2% per rail, 8 mW per SRAM, fed at the strap ends | 0.37% (6.6 mV) (est.) | r12 |
+| DRC, LVS | no marker, every pin on its net | DRC one m4.2 marker where the router leaves two, LVS every pin matched | r12 |
+| cells | 70,000 planned | 55,309 synthesized, 63,692 placed with 1,082 diodes, 460,564 um2 | r12 |
+| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100% and 100%; 29/30 and 17/20, 4 survivors | r12, r08 |
+| gate-level bench | the eleven runs on the synthesized and final netlists | pass on both (sky130); pass on the synthesized IHP netlist | r12 |
+| IHP reference at slow_1p08V_125C | 13.333 ns pre-layout | +1.422 ns, 34,887 cells; logic checks pass | r12 |
 
 ## Layout of the repository
 
@@ -111,9 +111,10 @@ Icarus Verilog, KLayout, and the sky130A and ihp-sg13g2 kits in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the CI test: bench, mutants and early checks through `signoff`, synthesis and the sky130 flow through global placement, the floorplan check, IHP synthesis |
 | `make bench` | `signoff run signoff/vpc_slice.toml --only lock,design,bench` |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | the sky130 flow stages, each from the previous stage's database; `make gds` ends with build/flow/base/final.odb, final.v and final.gds |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make eco`, `make route`, `make gds` | the sky130 flow stages, each from the previous stage's database; `make eco` repairs the routed design in two rounds on the sign-off's extraction; `make gds` ends with build/flow/base/final.odb, final.v and final.gds. A stage runs again only when the content of one of its inputs has changed (scripts/stage_key.sh) |
+| `make views`, `make views-bad` | the hand-off views (Liberty at three corners, LEF, netlist, GDS) from the routed design and the sign-off's extraction, their check, and its bad cases |
 | `make signoff` | the whole sign-off from an empty build folder (hours): the layout, `signoff run` on both kits, the IHP pre-layout timing and the own checks below |
-| `make clock-report`, `make clock-report-bad` | clock skew and insertion delay at both corners against the plan's 0.3 ns and 4 ns, and its bad case |
+| `make clock-report`, `make clock-report-bad` | register clock skew, insertion delay and the memories' lead at both corners against the plan's 0.3 ns, 4 ns and 0 to 0.8 ns, and its bad case |
 | `make check-floorplan`, `make check-floorplan-bad` | the floorplan and scan targets on the placed design, and its bad case |
 | `make ihp-synth`, `make ihp-timing` | the IHP reference netlist and its pre-layout timing |
 | `make model` | the Murphi models (outside CI) |
