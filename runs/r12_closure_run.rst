@@ -4,8 +4,8 @@ Closure run
 The layout was rebuilt from an empty build folder by `make signoff`
 (scripts/signoff.sh) with the scripts of commit 3a0d4a0 and the RTL of
 94a775a, and judged whole by `signoff run signoff/vpc_slice.toml -j 8
---record`. The run was stopped and started again four times as faults showed
-(hard channel blockages, the global-route adjustments, the antenna order and
+--record`. The run was stopped or failed and was started again five times as faults showed
+(the channel blockages twice, the global-route adjustments, the antenna order and
 the finish stage). Each restart reran only the stages whose inputs had
 changed, and `make -q gds` confirms that every stage matches the committed
 scripts. Threads were pinned at four for each stage and twelve for detailed
@@ -127,6 +127,9 @@ Own checks
        the fast corner; fab_clk 0.237 ns and 1.690 ns, within both
    * - floorplan and scan targets
      - pass
+   * - hand-off views (make views, after the run)
+     - pass: Liberty at the three corners, LEF, netlist and GDS; clock to
+       output 1.76 to 3.75 ns at ff_n40C_1v95
    * - IHP reference
      - +1.422 ns at slow_1p08V_125C before layout; lock, function, logic and
        goals pass, and the early constraint checks pass

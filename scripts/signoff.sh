@@ -49,6 +49,7 @@ run clock_report env SPEF_slow="$(ls build/signoff/vpc_slice/parasitics/*ss_100C
   SPEF_fast="$(ls build/signoff/vpc_slice/parasitics/*ff_n40C_1v95*.spef 2>/dev/null | head -1)" \
   make clock-report CLOCK_DB="$stages/final.odb"
 run floorplan make check-floorplan
+run views make views
 
 printf '%s\n' "${results[@]}"
 ! printf '%s\n' "${results[@]}" | grep -q "^FAIL"

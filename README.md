@@ -81,6 +81,7 @@ Figures marked (est.) rest on the SRAM's typical-only timing view.
 | cells | 70,000 planned | 55,309 synthesized, 63,692 placed with 1,082 diodes, 460,564 um2 | r12 |
 | coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100% and 100%; 29/30 and 17/20, 4 survivors | r12, r08 |
 | gate-level bench | the eleven runs on the synthesized and final netlists | pass on both (sky130); pass on the synthesized IHP netlist | r12 |
+| hand-off views | Liberty at three corners, LEF, netlist, GDS | written from the routed design and checked by `make views` | r12 |
 | IHP reference at slow_1p08V_125C | 13.333 ns pre-layout | +1.422 ns, 34,887 cells; logic checks pass | r12 |
 
 ## Layout of the repository
@@ -113,7 +114,7 @@ Icarus Verilog, KLayout, and the sky130A and ihp-sg13g2 kits in `$PDK_ROOT`.
 | `make bench` | `signoff run signoff/vpc_slice.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make eco`, `make route`, `make gds` | the sky130 flow stages, each from the previous stage's database; `make eco` repairs the routed design in two rounds on the sign-off's extraction; `make gds` ends with build/flow/base/final.odb, final.v and final.gds. A stage runs again only when the content of one of its inputs has changed (scripts/stage_key.sh) |
 | `make views`, `make views-bad` | the hand-off views (Liberty at three corners, LEF, netlist, GDS) from the routed design and the sign-off's extraction, their check, and its bad cases |
-| `make signoff` | the whole sign-off from an empty build folder (hours): the layout, `signoff run` on both kits, the IHP pre-layout timing and the own checks below |
+| `make signoff` | the whole sign-off from an empty build folder (about three hours here): the layout, `signoff run` on both kits with the sky130 figures recorded in runs/signoff.csv, the IHP pre-layout timing, the own checks below and the views |
 | `make clock-report`, `make clock-report-bad` | register clock skew, insertion delay and the memories' lead at both corners against the plan's 0.3 ns, 4 ns and 0 to 0.8 ns, and its bad case |
 | `make check-floorplan`, `make check-floorplan-bad` | the floorplan and scan targets on the placed design, and its bad case |
 | `make ihp-synth`, `make ihp-timing` | the IHP reference netlist and its pre-layout timing |
