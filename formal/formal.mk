@@ -1,13 +1,14 @@
-# proofs for the mutants that the bench leaves alive (91, 100, 106), outside ci
+# proofs for the mutants that the bench leaves alive (91, 100, 106, and 99 on the ihp reference), outside ci
 
 formal_build ?= build/formal
 formal_out = $(abspath $(formal_build))
-formal_mutant_names = op_read op_read_lms cfg_req_stage1 core_running
+formal_mutant_names = op_read op_read_lms cfg_req_stage1 core_running read_active
 
 # jobs are sby file:task pairs, and sby exits with 0 on PASS and 2 on FAIL
 formal_proofs = update_op_read:prove update_op_read:cover cdc_cfg_req:prove cdc_cfg_req:cover \
-                cdc_status_hold:prove cdc_status_hold:cover
-formal_bad = update_op_read:op_lms cdc_cfg_req:short_reset cdc_status_hold:core_running
+                cdc_status_hold:prove cdc_status_hold:cover \
+                coef_ram_scan:prove_sky130 coef_ram_scan:prove_ihp coef_ram_scan:cover_sky130 coef_ram_scan:cover_ihp
+formal_bad = update_op_read:op_lms cdc_cfg_req:short_reset cdc_status_hold:core_running coef_ram_scan:read_active
 
 formal_sby = cd formal && FORMAL_MUTANTS=$(formal_out)/mutants sby -f -d $(formal_out)/$${file}_$${task} $${file}.sby $${task}
 

@@ -69,6 +69,14 @@ case $mutant in
       "  assign status_start = !status_loaded & !status_req & !status_ack_core & fab_alive & 1'b1;"
     ;;
 
+  read_active)
+    cp "$rtl/kit/ihp/vpc_coef_ram.sv" "$out/vpc_coef_ram_mutant.sv"
+    replace "$out/vpc_coef_ram_mutant.sv" "module vpc_coef_ram (" "module vpc_coef_ram_mutant ("
+    replace "$out/vpc_coef_ram_mutant.sv" \
+      "  assign read_active = read_enable & ~scan_en;" \
+      "  assign read_active = read_enable & 1'b1;"
+    ;;
+
   *)
     echo "mutate.sh: unknown mutant $mutant"
     exit 1

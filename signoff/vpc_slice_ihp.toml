@@ -18,6 +18,8 @@ sdc = ["constraints/vpc_slice_ihp.shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+# the kit's behaviour with a check that no word is written on one port and read on the other at one edge
+model = ["tb/vpc_sram_model_ihp.sv"]
 
 # clock-domain crossings, the same as in the sky130 layout
 [[crossing]]
