@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco_clock.tcl]
 read_db $stages/5_2_route.odb
 source $platform/sky130hd/setRC.tcl
 set_dont_use {*probe_p_8 *probec_p_8 *lpflow_*}
@@ -158,6 +159,17 @@ proc split_detoured_nets {} {
     if {$best eq "" || $best_reach < $near} continue
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [lmap iterm $far {pin_of $iterm}] \
       -location [lmap value $best {ord::dbu_to_microns $value}] -buffer_name detour_[incr count] -net_name detour_net
+
+    # a weak driver still drove the route up to the split, 450 um from a clkbuf_1 with 1.83 ns at its end
+    # (run r15), so the route gets a buf_8 beside the driver too
+    if {[regexp {__(buf|clkbuf)_(8|12|16)$} [[[$driver getInst] getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [pin_of $iterm] }
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads \
+      -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
+      -buffer_name detour_drive_$count -net_name detour_drive_net
   }
   puts "stage eco: [dict size $nets] nets over the slew limit, $count split on their routes"
 }
@@ -211,6 +223,9 @@ proc eco_round {round} {
 
   # new nets have no extracted parasitics and are timed without wire, so setup is repaired with a margin
   global_route -start_incremental
+  set ::eco_rerouted_nets {}
+  trim_port_skew 0.35
+  split_clock_nets
   buffer_macro_pins
   repair_design
   split_detoured_nets
@@ -249,6 +264,10 @@ proc eco_round {round} {
       dict set touched [$net getName] $net
     }
   }
+  foreach name $::eco_rerouted_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
+  }
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -262,21 +281,40 @@ proc eco_round {round} {
   return $changed
 }
 
+# no setup or hold miss and no slew or capacitance violator in the session's view
+proc eco_clean {} {
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  report_slack "eco check"
+  puts "stage eco: $slew slew and $capacitance capacitance violators"
+  return [expr {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $slew == 0 && $capacitance == 0}]
+}
+
 read_extraction $::env(VPC_SPEF_DIR)
 set ::clock_tree_built 1
 read_sdc $::env(VPC_SDC)
 
 eco_round 1
 
-# a second round on the sign-off's extraction of the first round's result
-write_db $stages/5_3_eco_round1.odb
-set extraction $stages/eco_parasitics_round1
-exec sh -c "cd $project && signoff run signoff/vpc_slice.toml --only parasitics --out $extraction \
-  -D routed=$stages/5_3_eco_round1.odb -j 3 > $stages/logs/eco_parasitics_round1.log 2>&1"
-if {![string match "SIGNOFF PARTIAL*" [lindex [split [string trim [read [open $stages/logs/eco_parasitics_round1.log]]] \n] end]]} {
-  error "the sign-off's extraction of the first eco round failed, see $stages/logs/eco_parasitics_round1.log"
+# further rounds on the sign-off's extraction of the last one
+# each round's new and rerouted nets are timed without wire until they are extracted, and two rounds left
+# a detoured net at -0.66 ns and 1.83 ns of slew (run r15), so rounds go on until the extraction shows no
+# miss, at most four
+for {set round 2} {$round <= 4} {incr round} {
+  set last [expr {$round - 1}]
+  write_db $stages/5_3_eco_round$last.odb
+  set extraction $stages/eco_parasitics_round$last
+  exec sh -c "cd $project && signoff run signoff/vpc_slice.toml --only parasitics --out $extraction \
+    -D routed=$stages/5_3_eco_round$last.odb -j 3 > $stages/logs/eco_parasitics_round$last.log 2>&1"
+  if {![string match "SIGNOFF PARTIAL*" [lindex [split [string trim [read [open $stages/logs/eco_parasitics_round$last.log]]] \n] end]]} {
+    error "the sign-off's extraction of eco round $last failed, see $stages/logs/eco_parasitics_round$last.log"
+  }
+  read_extraction $extraction/parasitics
+  if {[eco_clean]} {
+    puts "stage eco: round $last left no miss on its extraction"
+    break
+  }
+  eco_round $round
 }
-read_extraction $extraction/parasitics
-eco_round 2
 
 write_db $stages/5_3_eco.odb
