@@ -514,7 +514,9 @@ of distance, a 2.1 ns transition at the slow corner and still 1.6 ns with a
 buf_16 driving it. The ECO stage therefore gives every net that is still over
 the slew limit after repair_design a buf_8 on its own route, at the point
 farthest from both the driver and the far loads, and that buffer drives the
-far loads. The
+far loads. A weak driver still drives the route up to that point (450 um
+from a clkbuf_1, 1.83 ns at its end in run r15), so unless it is already a
+buf_8 or larger, a second buf_8 beside the driver takes all of its loads. The
 repair first moves the last segment to a higher layer (a jumper) and places a
 diode only where that fails, and slew and capacitance are repaired again
 after any diode. The memories' input pins carry an antenna gate area of
@@ -560,6 +562,18 @@ reached delay cells 1.1 mm away with 2.0 ns edges at the slow corner. The
 lowest tree buffers, those that drive no other tree buffer, therefore move to
 the centre of their loads before balancing, and the levels above stay by the
 pin. Moving every level to its loads put 1.3 ns more insertion on the tree.
+
+Balancing at placement does not hold through routing. In run r15 the routed
+spread over the registers was 1.3 ns at the slow corner, lane 1 came up to
+0.81 ns after the mean and 24 port registers stood more than 0.5 ns from it,
+and three level-3 nets of 2.4 to 2.9 mm left their far pins at 1.55 ns. Each
+ECO round therefore trims the tree on the sign-off's extraction before any
+other repair (flow/sky130/eco_clock.tcl). A port register more than 0.35 ns
+from the mean arrival at the slow or fast corner has a delay cell on its own
+branch swapped for a faster or slower one of the same site width, or taken
+out, and no register below the change may be pushed beyond 0.35 ns the other
+way. A clock net with a pin over 1.2 ns then gets a clkbuf_16 (clkbuf_8 for a
+small group) at the centre of its loads beyond half the farthest distance.
 
 The memories launch read data on the falling edge of clk1, half a period
 before the lane registers capture it, and take write data and addresses with
@@ -675,7 +689,7 @@ which covers the change from estimated to routed wires on most paths (run
 r10 ended routing 0.13 ns short at the memories' write inputs with hold left
 alone after the tree). Global routing repairs no hold, because each hold
 buffer there reroutes its nets through the maze router. The ECO stage then
-repairs the residue twice on the sign-off's own extraction of the routed
+repairs the residue in rounds on the sign-off's own extraction of the routed
 design, with a 0.1 ns margin for hold and 0.2 ns for setup. Its view has the
 slow and fast corners only and comes before the finish stage's diodes, and
 with 0.03 and 0.1 ns four scan inputs missed hold by up to 0.078 ns at the
@@ -683,7 +697,10 @@ typical corner and the tone counter missed setup by 0.049 ns (run r13). The seco
 the first, because nets that the first round adds are timed without wire
 until they are routed and extracted (run r11: 0.03 ns in the flow's view
 became -0.066 ns at sign-off after the first round, and +0.015 ns after the
-second).
+second). In run r15 two rounds still left -0.66 ns on a detoured net that
+the second round had split, so rounds go on until the extraction of the last
+one shows no setup or hold miss and no slew or capacitance violator, at most
+four.
 
 Size
 ----
