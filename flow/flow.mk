@@ -231,18 +231,20 @@ macro-pins: $(MACRO_DB)
 	MACRO_DB=$(MACRO_DB) MACRO_REPORT_DIR=$(stages)/reports/macro_pins $(macro_pins) > $(stages)/logs/macro_pins.log 2>&1; \
 	  status=$$?; grep -E "^(FAIL|macro_pins|Error)" $(stages)/logs/macro_pins.log; exit $$status
 
-# the check must fail on a database whose buffer at one memory input is a weak delay cell, and for that
-# reason alone
+# the check must fail on a database in which the driver of the slowest memory input is the weakest cell of
+# its kind, and for that reason alone
 macro-pins-bad: $(MACRO_DB)
 	@mkdir -p $(stages)/logs
-	env MACRO_DB=$(MACRO_DB) BAD_DB=$(stages)/bad_macro_pins.odb openroad -no_init -no_splash -threads 4 -exit \
+	env MACRO_DB=$(MACRO_DB) BAD_DB=$(stages)/bad_macro_pins.odb PLATFORM=$(flow_build)/platform \
+	  SDC=$(flow_root)/constraints/vpc_slice.func.sdc MACRO_SPEF=$(MACRO_SPEF) openroad -no_init -no_splash -threads 4 -exit \
 	  $(flow_root)/tests/cases/macro_pins_bad.tcl > $(stages)/logs/macro_pins_bad_case.log 2>&1 \
 	  || { cat $(stages)/logs/macro_pins_bad_case.log; exit 1; }
-	pin=`sed -n 's/^weakened .*, the driver of //p' $(stages)/logs/macro_pins_bad_case.log` && test -n "$$pin" && \
+	pins=`sed -n 's/^weakened .*, the driver of //p' $(stages)/logs/macro_pins_bad_case.log` && test -n "$$pins" && \
 	if MACRO_DB=$(stages)/bad_macro_pins.odb MACRO_REPORT_DIR=$(stages)/reports/macro_pins_bad $(macro_pins) \
 	  > $(stages)/logs/macro_pins_bad.log 2>&1; then echo "macro_pins passed a database with a known fault"; exit 1; fi; \
-	grep -E "^(FAIL|macro_pins)" $(stages)/logs/macro_pins_bad.log; \
-	test `grep -c "^FAIL" $(stages)/logs/macro_pins_bad.log` -eq 1 && grep -q "^FAIL $$pin transition" $(stages)/logs/macro_pins_bad.log
+	grep -E "^(weakened)" $(stages)/logs/macro_pins_bad_case.log; grep -E "^(FAIL|macro_pins)" $(stages)/logs/macro_pins_bad.log; \
+	test `grep -c "^FAIL" $(stages)/logs/macro_pins_bad.log` -eq `echo $$pins | wc -w` && \
+	for pin in $$pins; do grep -qF "FAIL $$pin transition" $(stages)/logs/macro_pins_bad.log || exit 1; done
 
 # hand-off views of the routed block from the sign-off's extraction of it
 VIEWS_DB ?= $(stages)/final.odb
