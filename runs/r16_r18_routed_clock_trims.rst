@@ -129,3 +129,51 @@ against 0.5 ns.
 The sign-off marks the lock comparison not applicable in a clone outside the
 project's own folder. `signoff run --only lock` in the project's folder passed
 for both kits on the same lock files.
+
+Worst paths of r17 at sign-off (func mode, clock tree lines left out):
+
+.. code-block:: text
+
+   Startpoint: sym_out_ready (input port clocked by core_clk)
+   Endpoint: u_egress.cnt_tones[28]$_DFF_PN0_          ss_100C_1v60, setup
+                    0.1051    0.0016    5.6338 ^ u_lane3/second_symbol[17]$_DFF_P_/CLK (reference pin)
+                              6.0000   11.6338 ^ input external delay
+        1   64.7586    0.2909    0.4006   12.1046 ^ input209/X (sky130_fd_sc_hd__buf_4)
+        1  105.2181    0.1805    0.2930   13.3935 v wire4650/X (sky130_fd_sc_hd__buf_6)
+        1    2.1002    0.0870    0.3022   17.3984 v _1239_/X (sky130_fd_sc_hd__xor2_1)
+                    0.1046    0.0017   18.5020 ^ u_egress.cnt_tones[28]$_DFF_PN0_/CLK
+                                        0.0453   slack (MET)
+
+   Startpoint: u_lane0/third_symbol[5]$_DFF_P_
+   Endpoint: u_ingress.tone_data[85]$_DFF_P_           ff_n40C_1v95, hold
+                    0.0622    0.0002    2.0551 ^ u_ingress.tone_data[85]$_DFF_P_/SCD (sky130_fd_sc_hd__sdfxtp_4)
+                                        0.1006   slack (MET)
+
+The setup path is the tone counter's enable from sym_out_ready, whose 6.0 ns
+budget counts from the mean clock arrival. Its register is clocked 0.87 ns
+after that mean since the trim slowed clock_delay_2163697 from s18 to s50,
+which is what lets the path meet.
+
+Run r18 (commit 9f8e90f)
+------------------------
+
+r18 continued r17's build from the finish stage. After the antenna rounds the
+finish stage had the result extracted by the sign-off and ran repair_design
+with 5% margin on it.
+
+.. code-block:: text
+
+   stage finish: antenna round 3, 0 nets break the antenna rule
+   stage finish: setup wns 0.036 ns tns 0.0 ns, hold wns 0.101 ns
+   stage finish: 1 slew and 0 capacitance violators on the extraction
+   stage finish: 4 new or resized cells, 15 nets routed again
+   fail slew/func/ss_100C_1v60: 12 pins over; worst u_lane2/_21756_/A 1.54 ns (at most 1.5), u_lane1/_23331_/B1 1.516 ns (at most 1.5)
+   fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_lane1/_23298_/X 82.64 fF (at most 81.49)
+
+The flow's own view of the finish stage's extraction saw the 1.54 ns pin but
+not the memory output that the sign-off had found 0.2 fF over its limit.
+repair_design resized four cells and left the 1.54 ns pin as it was. One
+resize raised the load of u_lane1/_23298_, whose eleven loads then came to
+1.516 ns. The step was taken out, and the flow scripts are those of r17 again.
+A repair of these last pins needs the eco's split on the routed path and a
+buffer at the memory output rather than resizing, and it has not been run.
