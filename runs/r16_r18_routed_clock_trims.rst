@@ -152,8 +152,8 @@ Worst paths of r17 at sign-off (func mode, clock tree lines left out):
 The setup path is the tone counter's enable from sym_out_ready, whose 6.0 ns
 budget counts from the mean clock arrival. Its register is clocked 0.47 ns
 before that mean. The trim slowed clock_delay_2163697 above it from s18 to
-s50 (+0.45 ns), without which the register stood 0.92 ns early and the path
-missed by about 0.4 ns.
+s50, which moved this register and 53 others 0.45 ns later at the slow
+corner by the trim's own timing.
 
 Run r18 (commit 9f8e90f)
 ------------------------
