@@ -185,6 +185,10 @@ the SRAMs' vccd1 and vssd1 stripes. The block's static drop from those feed
 points stays within 2% on each rail, computed with 8 mW in each SRAM and the
 logic power of the sustained workload.
 
+The sign-off's static analysis of run r17 gives a worst drop of 12.2 mV
+(0.68%) at ss_100C_1v60 with the block fed only at those strap ends. It rests
+on the SRAMs' stated 8 mW, so it is an estimate.
+
 That 2% is the block's own share. The drop in the chip's grid up to the feed
 points adds to it, so the chip's IR-drop budget must leave room for both. The
 top-level grid must therefore keep its own drop at the block's feed points
@@ -343,32 +347,37 @@ and is an estimate, as described under Estimates. No arc of the models passes
 through a memory, since report_checks at ss_100C_1v60 found no path from a data
 input or to an output through a memory pin.
 
-.. list-table:: Figures of the models from the run r10 database, outputs at 20 fF
+.. list-table:: Clock arrivals and model figures of run r17
    :header-rows: 1
 
    * - Corner
-     - Clock-to-output, every output
-     - core_clk to err_ready
-     - core_clk insertion
-     - fab_clk insertion
+     - core_clk mean arrival at the registers
+     - core_clk register range
+     - fab_clk mean arrival
+     - Clock-to-output at 20 fF, every output
    * - ss_100C_1v60
-     - 3.94 to 11.50 ns
-     - 7.48 ns
-     - 4.13 to 5.35 ns
-     - 1.30 to 1.47 ns
+     - 5.366 ns
+     - 4.932 to 5.815 ns
+     - 1.628 ns
+     - 5.001 to 10.956 ns
    * - tt_025C_1v80
-     - 2.08 to 6.09 ns
-     - 4.13 ns
-     - 2.33 to 2.98 ns
-     - 0.71 to 0.82 ns
+     - 2.971 ns
+     - not measured
+     - 0.892 ns
+     - 2.595 to 5.891 ns
    * - ff_n40C_1v95
-     - 1.33 to 3.86 ns
-     - 2.73 ns
-     - 1.56 to 1.95 ns
-     - 0.47 to 0.55 ns
+     - 1.935 ns
+     - 1.751 to 2.123 ns
+     - 0.595 ns
+     - 1.687 to 3.734 ns
 
-The r10 models were written with set_load in place, so their clock-to-output
-figures include the 20 fF load twice.
+The mean arrivals are the sign-off's figures from the core_clk and fab_clk
+ports, with the sign-off's extraction of each corner. The register ranges come
+from ``make clock-report`` on the same extraction, which reads only the slow
+and fast corners. The clock-to-output figures are those of the models that
+``make views`` wrote from r17 and checked against the timer. A top level
+balances its own clock to the block's pins against these mean arrivals, since
+every port budget counts from them.
 
 Each clock-to-output arc holds the latest path at its corner, because the tool
 writes no early value. A hold check at the top against the fast model is

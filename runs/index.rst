@@ -168,3 +168,33 @@ typical-only view are estimates.
      - not run
      - not measured
      - r14_r15_tree_and_eco_trials.rst
+   * - r16
+     - 398eeea
+     - `make signoff` from an empty build folder, tree scripts of r15 (SIGNOFF FAIL, 24 passed)
+     - -0.661
+     - -0.81
+     - +0.099 (ff)
+     - 0
+     - 0
+     - 464,550
+     - r16_r18_routed_clock_trims.rst
+   * - r17
+     - 847e6c8
+     - r16's build from the ECO stage: clock trims, rounds to a clean extraction; sign-off with all but electrical passed
+     - +0.045
+     - 0
+     - +0.101 (ff)
+     - 0
+     - 0
+     - 465,903
+     - r16_r18_routed_clock_trims.rst
+   * - r18
+     - 9f8e90f
+     - r17's build from the finish stage with a repair on its extraction (taken out again)
+     - +0.036 (finish view)
+     - 0
+     - +0.101 (finish view)
+     - 0
+     - 0
+     - not read
+     - r16_r18_routed_clock_trims.rst

@@ -13,85 +13,81 @@ gives indirect access to every coefficient.
 The block is implemented flat on sky130hd at 75 MHz (ss, 1.60 V, 100 C) and is
 synthesized on IHP SG13G2 from the same RTL as the reference.
 
-![routed layout, run r12](runs/routed.png)
+![routed layout, run r17](runs/routed.png)
 
 ## Status
 
-The block is not signed off. The RTL, the testbench, the protocol models, the
-constraints and the sky130 flow from synthesis through an ECO stage to GDS
-exist and run. The last whole sign-off is run r13: `make signoff` from an
-empty build folder with the scripts of commit 7386bba and the RTL of commit
-94a775a (the RTL of this commit), SIGNOFF FAIL with 23 checks passed. Its own
-checks were stopped at the clock report because the clock-tree scripts changed
-during the run; the clock report and the memory-pin check were then run by hand
-on its database. Runs r14 and r15 tried the current clock-tree scripts and
-stopped in the ECO stage. The layout picture is of run r12.
+The block is not signed off. The last sign-off is of run r17: SIGNOFF FAIL,
+with every check passed but one. Two pins stay over their electrical limits at
+ss_100C_1v60, one logic input at 1.54 ns against the 1.5 ns slew limit and one
+memory output at 27.77 fF against 27.56 fF. Setup, hold at every corner, port
+skew, clock slew, antenna, routing, DRC, LVS, IR drop, the lock and every
+function and logic check pass.
 
-In run r13 lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl,
-structure, crossings, placement, grid, macros, parasitics, corners, power,
-ir, lvs, sdc, constrained, exceptions and goals passed. Detailed routing and
-DRC found no marker. Routing, DRC and clocks are marked failed in r13 only
-because their pending rows from r12 matched nothing, and those rows are gone.
-CI takes about 21 minutes in a clean clone here.
+r17 is the layout of run r16, a `make signoff` from an empty build folder,
+continued from the ECO stage with the flow scripts of commit 847e6c8 (the
+flow scripts of this commit; the stages up to routing were unchanged and kept
+their content keys). Its sign-off was run once more from the project folder
+on the same database, where the lock is compared as well. The RTL is that of
+commit 94a775a, which is frozen.
 
-The RTL is frozen at commit 94a775a: 55,309 cells synthesized (55,301 entering
-floorplanning, 0.3208 mm2 of standard cells), which the plan's utilization
-rule turns into a 2,970 by 1,980 um die at 44.96%. A later RTL change needs a
-reason from a report, a review finding or a failing test.
+Own checks on r17: scan shift, four-state reset, memory-pin transitions,
+floorplan and views pass, and so do their bad cases and the proofs. The clock
+report fails the plan's targets: core_clk skew 0.883 ns and insertion 5.815 ns
+at the slow corner against 0.3 and 4 ns, and the memories lead the registers
+by up to 0.810 ns against 0.8 ns. The memory-pin bad case passed a bad
+database in r16 and r17. It now weakens the driver of the slowest memory
+input and fails as it should.
 
 Open items (signoff/pending has each with its figure and cause):
 
-- setup misses by 0.049 ns at ss_100C_1v60 on one endpoint (sym_out_ready
-  into the output buffer's tone counter), and hold by 0.078 ns at tt and
-  0.050 ns at ff on four scan inputs in lane 0 (run r13);
-- 38 clock-delay-cell inputs over the 1.5 ns slew limit at the slow corner,
-  on level-3 clock nets whose buffers stood by the clock pin, and two logic
-  outputs up to 7% over their capacitance limit;
-- two memory data inputs break the antenna rule, and one of them is 0.640 ns
-  against the memory view's 0.5 ns (make macro-pins);
-- core_clk port registers up to 0.911 ns from the mean arrival against
-  0.5 ns, skew 1.61 ns over the registers and insertion 6.10 ns at the slow
-  corner against the plan's 0.3 and 4 ns;
-- the fixes for these (lowest tree buffers at their loads, memory clock pins
-  parted from registers, memory inputs buffered at the macro's edge, larger
-  ECO margins, five antenna rounds) are in the scripts but have not been
-  through a whole run;
-- the sign-off's mutant check still counts 91, 100 and 106 as survivors
-  (within the bars); `make prove` settles 91 and 106 and shows 100 breaking
-  the counter snapshot's hold, and the bench now catches 25;
+- the two electrical pins above, which the finish stage's diodes and reroutes
+  left after the ECO's last extraction had shown none; a repair on the
+  extraction of the finish stage's result was tried (run r18) and made 12
+  pins over, and it was taken out;
+- clock skew and insertion against the plan's 0.3 and 4 ns, which need the
+  trunk that the plan derives and that is not built;
+- the sign-off's mutant check counts 91, 100 and 106 (and 99 on the IHP
+  reference) as survivors within the bars; `make prove` settles 91, 106 and 99
+  and shows 100 breaking the counter snapshot's hold;
 - the IHP reference misses hold before layout at its SRAM inputs (-0.744 ns
   at the slow corner), which matters only if it were laid out.
+
+No release has been made, and there is no tag. CI takes about 12 minutes in a
+clean clone here.
 
 The design has one level, so there is no separate flat-timing step.
 
 ## Targets and results
 
-Figures marked (est.) rest on the SRAM's typical-only timing view.
+Figures marked (est.) rest on the SRAM's typical-only timing view. Commit
+847e6c8 holds the flow scripts of r16 to r17's ECO and finish stages, and
+398eeea those of r16's earlier stages, which are the same.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, func, ss_100C_1v60 | 13.333 ns, 0.4 ns setup uncertainty | routed WNS -0.049 ns, 1 endpoint | r13 |
-| hold, every corner | 0 ns after 0.05 ns uncertainty | routed WNS +0.034 (ss), -0.078 (tt), -0.050 ns (ff), 4 endpoints | r13 |
-| electrical, ss_100C_1v60 | Liberty's and the SDC's slew and capacitance | 38 pins over slew (clock delay cells), 2 over capacitance | r13 |
-| antenna | no net over the ratio | 2 nets | r13 |
-| memory input transition (own check) | 0.5 ns at the slow corner | 0.640 ns, 1 of 456 inputs over | r13 |
+| core clock, func, ss_100C_1v60 | 13.333 ns, 0.4 ns setup uncertainty | routed WNS +0.045 ns (tt +3.192, ff +4.207) | r17 |
+| hold, every corner | 0 ns after 0.05 ns uncertainty | routed WNS +0.442 (ss), +0.198 (tt), +0.101 ns (ff) | r17 |
+| electrical, ss_100C_1v60 | Liberty's and the SDC's slew and capacitance | 1 pin over slew (1.54 ns), 1 over capacitance (27.77 fF against 27.56) | r17 |
+| antenna | no net over the ratio | 0 nets | r17 |
+| memory input transition (own check) | 0.5 ns at the slow corner | 0.417 ns, none of 456 over | r17 |
 | SRAM read data in half a period | at least 1.5 ns left after placement | +1.623 ns (est.) | r09 |
-| clock skew, insertion, memory lead (own check) | 0.3 ns, 4 ns, 0 to 0.8 ns at the slow corner | core_clk 1.609 ns, 6.098 ns, memories -0.392 to 0.800 ns; fab_clk 0.239 ns, 1.691 ns | r13 |
-| port register skew | 0.5 ns from the mean at each corner | core_clk 0.911 ns (ss), 0.508 ns (tt), 0.319 ns (ff) | r13 |
-| register clock pin slew at tt | 150 ps | 104 ps, none over | r13 |
-| scan shift | 25 MHz, every chain | a pattern passes through all 8 chains of the final netlist (570 to 571 flops in 0-6, 281 in 7) | r13 |
-| four-state reset | every control output 0 or 1 after reset | pass on the final netlist | r13 |
-| latency | constant, at most 11 cycles | 10 cycles in every run, spread 0 | r13 |
-| throughput | one tone every 3 cycles | 3.0 cycles per tone | r13 |
-| outline | 3:2, 45% at floorplan | 2,970 x 1,980 um die, 44.96% | r13 |
-| layers | signals met1 to met4, grid met4 and met5 | routed on met1 to met4, no open, short or router marker | r13 |
-| static IR drop | 2% per rail, 8 mW per SRAM, fed at the strap ends | 0.70% (12.7 mV) (est.) | r13 |
-| DRC, LVS | no marker, every pin on its net | no DRC marker, LVS every pin matched | r13 |
-| cells | 70,000 planned | 55,309 synthesized, 63,649 placed, 459,967 um2 | r13 |
-| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100% and 100%; 30/30 and 18/20 | r13 |
-| gate-level bench | the twelve runs on the synthesized and final netlists | pass on both (sky130); pass on the synthesized IHP netlist | r13, r12 |
-| hand-off views | Liberty at three corners, LEF, netlists, SPEF, SDC, GDS, IHP files | written and checked by `make views` on r12 (views of r13 not built) | r12 |
-| IHP reference at slow_1p08V_125C | 13.333 ns pre-layout | +1.422 ns, 34,887 cells; logic checks pass | r13 |
+| clock skew, insertion, memory lead (own check) | 0.3 ns, 4 ns, 0 to 0.8 ns at the slow corner | core_clk 0.883 ns, 5.815 ns, memories 0.174 to 0.810 ns; fast corner 0.372 ns, 2.123 ns; fab_clk 0.252 ns, 1.697 ns | r17 |
+| port register skew | 0.5 ns from the mean at each corner | core_clk 0.331 ns (sign-off figure, worst corner) | r17 |
+| register clock pin slew at tt | 150 ps | 92 ps, none over | r17 |
+| scan shift | 25 MHz, every chain | a pattern passes through all 8 chains of the final netlist | r17 |
+| four-state reset | every control output 0 or 1 after reset | pass on the final netlist | r17 |
+| latency | constant, at most 11 cycles | 10 cycles in every run, spread 0 | r17 |
+| throughput | one tone every 3 cycles | 3.0 cycles per tone | r17 |
+| outline | 3:2, 45% at floorplan | 2,970 x 1,980 um die, 44.96% | r17 |
+| layers | signals met1 to met4, grid met4 and met5 | routed on met1 to met4, no open, short or router marker | r17 |
+| static IR drop | 2% per rail, 8 mW per SRAM, fed at the strap ends | 0.68% (12.2 mV) (est.) | r17 |
+| DRC, LVS | no marker, every pin on its net | no DRC marker, LVS every pin matched | r17 |
+| cells | 70,000 planned | 55,301 entering layout, 64,191 placed, 465,903 um2 | r17 |
+| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100% and 100%; 30/30 and 17/20 | r17 |
+| gate-level bench | the twelve runs on the synthesized and final netlists | pass on both (sky130) | r17 |
+| hand-off views | Liberty at three corners, LEF, netlists, SPEF, SDC, GDS, IHP files | written and checked by `make views` | r17 |
+| IHP reference at slow_1p08V_125C | 13.333 ns pre-layout | +1.422 ns, 34,887 cells; logic checks pass | r17 |
 
 ## Layout of the repository
 
@@ -121,7 +117,7 @@ Icarus Verilog, KLayout, and the sky130A and ihp-sg13g2 kits in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the CI test: bench, mutants and early checks through `signoff`, synthesis and the sky130 flow through placement, the floorplan check and its bad case, IHP synthesis, and the mutant proofs with their bad cases |
 | `make bench` | `signoff run signoff/vpc_slice.toml --only lock,design,bench` |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make eco`, `make route`, `make gds` | the sky130 flow stages, each from the previous stage's database; `make eco` repairs the routed design in two rounds on the sign-off's extraction; `make gds` ends with build/flow/base/final.odb, final.v and final.gds. A stage runs again only when the content of one of its inputs has changed (scripts/stage_key.sh) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make eco`, `make route`, `make gds` | the sky130 flow stages, each from the previous stage's database; `make eco` repairs the routed design and trims its clock tree in rounds on the sign-off's extraction until it is clean, at most four; `make gds` ends with build/flow/base/final.odb, final.v and final.gds. A stage runs again only when the content of one of its inputs has changed (scripts/stage_key.sh) |
 | `make views`, `make views-bad` | the hand-off views (Liberty at three corners, LEF, netlist, GDS) from the routed design and the sign-off's extraction, their check, and its bad cases |
 | `make signoff` | the whole sign-off from an empty build folder (about three hours here): the layout, `signoff run` on both kits with the sky130 figures recorded in runs/signoff.csv, the IHP pre-layout timing, the own checks below, the views, every own check's bad case and the proofs |
 | `make macro-pins`, `make macro-pins-bad` | memory input transitions at the slow corner against 0.5 ns on the sign-off's extraction, and its bad case |
