@@ -124,7 +124,10 @@ make clock-report on r17 (the sign-off's SPEF): core_clk skew 0.883 ns and
 insertion 5.815 ns at the slow corner (0.372 and 2.123 ns at the fast
 corner), and the memories lead the registers' mean by 0.174 to 0.810 ns. The
 plan's 0.3 ns, 4 ns and 0.8 ns stay unmet. make macro-pins: 0.417 ns worst
-against 0.5 ns.
+against 0.5 ns. The memory-pin bad case of r17's own run was the old one and
+passed the bad database as in r16; the new one, run by hand on r17's
+database, took u_lane0/u_ram_even.u_sram/addr0[7] from 0.417 to 1.706 ns and
+the check failed on that pin alone.
 
 The sign-off marks the lock comparison not applicable in a clone outside the
 project's own folder. `signoff run --only lock` in the project's folder passed

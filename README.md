@@ -37,7 +37,8 @@ report fails the plan's targets: core_clk skew 0.883 ns and insertion 5.815 ns
 at the slow corner against 0.3 and 4 ns, and the memories lead the registers
 by up to 0.810 ns against 0.8 ns. The memory-pin bad case passed a bad
 database in r16 and r17. It now weakens the driver of the slowest memory
-input and fails as it should.
+input, and on r17's database the check then fails at 1.706 ns on that pin
+alone, as it should.
 
 Open items (signoff/pending has each with its figure and cause):
 
