@@ -17,8 +17,8 @@ synthesized on IHP SG13G2 from the same RTL as the reference.
 
 ## Status
 
-The block is not signed off. The last sign-off is of run r17: SIGNOFF FAIL,
-with every check passed but one. Two pins stay over their electrical limits at
+The block is not signed off. The last sign-off is of run r17: SIGNOFF OPEN,
+28 checks passed and only electrical open. Two pins stay over their electrical limits at
 ss_100C_1v60, one logic input at 1.54 ns against the 1.5 ns slew limit and one
 memory output at 27.77 fF against 27.56 fF. Setup, hold at every corner, port
 skew, clock slew, antenna, routing, DRC, LVS, IR drop, the lock and every
@@ -27,8 +27,10 @@ function and logic check pass.
 r17 is the layout of run r16, a `make signoff` from an empty build folder,
 continued from the ECO stage with the flow scripts of commit 847e6c8 (the
 flow scripts of this commit; the stages up to routing were unchanged and kept
-their content keys). Its sign-off was run once more from the project folder
-on the same database, where the lock is compared as well. The RTL is that of
+their content keys). Its `make signoff` gave SIGNOFF FAIL only because three
+pending rows matched nothing any more. The sign-off was then run once more
+from the project folder on the same database with those rows gone, where the
+lock is compared as well, and recorded in runs/signoff.csv: SIGNOFF OPEN. The RTL is that of
 commit 94a775a, which is frozen.
 
 Own checks on r17: scan shift, four-state reset, memory-pin transitions,
