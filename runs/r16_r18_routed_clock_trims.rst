@@ -130,8 +130,14 @@ database, took u_lane0/u_ram_even.u_sram/addr0[7] from 0.417 to 1.706 ns and
 the check failed on that pin alone.
 
 The sign-off marks the lock comparison not applicable in a clone outside the
-project's own folder. `signoff run --only lock` in the project's folder passed
-for both kits on the same lock files.
+project's own folder. With the stale rows gone, the sign-off was run again on
+r17's database from the project's folder and recorded:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   OPEN  electrical   15 of 19 items passed, 248 s
+   SIGNOFF OPEN vpc_slice (not signed off): 28 passed; open: electrical
 
 Worst paths of r17 at sign-off (func mode, clock tree lines left out):
 
