@@ -68,8 +68,9 @@ $(eval $(call keyed,4_1_cts,3_4_detailed,flow/sky130/4_1_cts.tcl flow/sky130/com
 	flow/sky130/balance_clock.tcl $(openroad_reads)))
 $(eval $(call keyed,5_1_groute,4_1_cts,flow/sky130/5_1_groute.tcl flow/sky130/common.tcl $(openroad_reads)))
 $(eval $(call keyed,5_2_route,5_1_groute,flow/sky130/5_2_route.tcl flow/sky130/common.tcl $(openroad_reads)))
-$(eval $(call keyed,5_3_eco,5_2_route,flow/sky130/5_3_eco.tcl flow/sky130/eco_clock.tcl flow/sky130/balance_clock.tcl flow/sky130/common.tcl $(openroad_reads) $(eco_reads)))
-$(eval $(call keyed,final,5_3_eco,flow/sky130/5_4_finish.tcl flow/sky130/common.tcl $(openroad_reads)))
+$(eval $(call keyed,5_3_eco,5_2_route,flow/sky130/5_3_eco.tcl flow/sky130/eco_clock.tcl flow/sky130/balance_clock.tcl flow/sky130/eco_common.tcl flow/sky130/common.tcl $(openroad_reads) $(eco_reads)))
+$(eval $(call keyed,5_4_finish,5_3_eco,flow/sky130/5_4_finish.tcl flow/sky130/eco_common.tcl flow/sky130/common.tcl $(openroad_reads)))
+$(eval $(call keyed,final,5_4_finish,flow/sky130/5_5_touchup.tcl flow/sky130/eco_common.tcl flow/sky130/common.tcl $(openroad_reads) $(eco_reads)))
 $(eval $(call keyed,gds,final,scripts/stream_gds.sh))
 
 platform: $(platform_ready)
@@ -148,7 +149,7 @@ place: $(stages)/3_4_detailed.odb
 	cat $(stages)/reports/place_summary.txt
 
 # clock tree, routing, the eco and the layout, each stage after the one before
-route_stages = 4_1_cts 5_1_groute 5_2_route 5_3_eco
+route_stages = 4_1_cts 5_1_groute 5_2_route 5_3_eco 5_4_finish
 .PHONY: $(route_stages) eco route gds layout
 
 $(stages)/4_1_cts.odb: $(stale.4_1_cts) | $(stages)/3_4_detailed.odb
@@ -169,11 +170,19 @@ $(stages)/5_3_eco.odb: $(stale.5_3_eco) | $(stages)/5_2_route.odb
 	@grep -h "^stage" $(stages)/logs/5_3_eco.log || true
 	$(call key_done,5_3_eco)
 
-$(stages)/final.odb: $(stale.final) | $(stages)/5_3_eco.odb
+$(stages)/5_4_finish.odb: $(stale.5_4_finish) | $(stages)/5_3_eco.odb
 	@mkdir -p $(stages)/logs $(stages)/reports
-	$(call key_start,final)
+	$(call key_start,5_4_finish)
 	$(openroad_stage) $(flow_scripts)/5_4_finish.tcl > $(stages)/logs/5_4_finish.log 2>&1 || (tail -40 $(stages)/logs/5_4_finish.log; exit 1)
 	@grep -h "^stage" $(stages)/logs/5_4_finish.log || true
+	$(call key_done,5_4_finish)
+
+# the touch-up reads the sign-off's own extraction of the finished database and writes final.odb
+$(stages)/final.odb: $(stale.final) | $(stages)/5_4_finish.odb
+	@mkdir -p $(stages)/logs $(stages)/reports
+	$(call key_start,final)
+	$(openroad_stage) $(flow_scripts)/5_5_touchup.tcl > $(stages)/logs/5_5_touchup.log 2>&1 || (tail -40 $(stages)/logs/5_5_touchup.log; exit 1)
+	@grep -h "^stage" $(stages)/logs/5_5_touchup.log || true
 	$(call key_done,final)
 $(route_stages): %: $(stages)/%.odb
 

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] eco_clock.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 read_db $stages/5_2_route.odb
 source $platform/sky130hd/setRC.tcl
 set_dont_use {*probe_p_8 *probec_p_8 *lpflow_*}
@@ -29,13 +30,8 @@ proc read_extraction {folder} {
 # all its loads. an input driven from more than 50 um away gets one as well: the memories' met4 pins
 # take long met4 wires, and two such din nets kept their antenna violations through three rounds of
 # diodes (run r13)
-proc pin_of {iterm} {
-  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
 proc buffer_macro_pins {} {
   global block
-  set reach [ord::microns_to_dbu 12.0]
   set far [ord::microns_to_dbu 50.0]
   set count 0
   set report [file join $::stages reports macro_pins_cap.rpt]
@@ -47,7 +43,6 @@ proc buffer_macro_pins {} {
   close $channel
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
@@ -69,18 +64,7 @@ proc buffer_macro_pins {} {
         if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= 0.4 && $distance <= $far} continue
         set targets $pin
       }
-      lassign [$iterm getAvgXY] found x y
-      if {$y >= [$box yMax] - 2000} {
-        set y [expr {[$box yMax] + $reach}]
-      } elseif {$y <= [$box yMin] + 2000} {
-        set y [expr {[$box yMin] - $reach}]
-      } elseif {$x <= [$box xMin] + 2000} {
-        set x [expr {[$box xMin] - $reach}]
-      } else {
-        set x [expr {[$box xMax] + $reach}]
-      }
-      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $targets \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name macro_pin_[incr count] -net_name macro_pin_net
+      buffer_at_macro_edge $iterm $targets macro_pin_[incr count]
     }
   }
   puts "stage eco: $count memory pins buffered"
@@ -91,20 +75,6 @@ proc buffer_macro_pins {} {
 # through the next one, 2 mm for 0.5 mm of distance and 0.48 pF (2.1 ns at the slow corner, 1.6 ns with a
 # buf_16), and repair_design neither splits nor reroutes them; each such net gets a buf_8 on its own
 # route, at the point farthest from both its driver and its far loads, which drives those loads
-proc wire_points {net} {
-  set points {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { return $points }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-      lappend points [lrange [$decoder getPoint] 0 1]
-    }
-  }
-  return $points
-}
-
 proc split_detoured_nets {} {
   global block
   set report [file join $::stages reports detoured_slew.rpt]
@@ -121,91 +91,9 @@ proc split_detoured_nets {} {
   set near [ord::microns_to_dbu 250.0]
   set count 0
   dict for {name net} $nets {
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
-    }
-    if {$driver eq "" || ![llength $loads]} continue
-    if {[regexp {clk|clock_|sdlclkp} "[[[$driver getInst] getMaster] getName] [[$driver getInst] getName]"]} continue
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set far {}
-    set farthest ""
-    set longest -1
-    foreach iterm $loads {
-      if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} continue
-      lassign [$iterm getAvgXY] found x y
-      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-      if {$distance > $near} { lappend far $iterm }
-      if {$distance > $longest} { set longest $distance; set farthest $iterm }
-    }
-    if {![llength $far]} { set far [list $farthest] }
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $far {
-      lassign [$iterm getAvgXY] found x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set load_x [expr {$sum_x / [llength $far]}]
-    set load_y [expr {$sum_y / [llength $far]}]
-    set best ""
-    set best_reach -1
-    foreach point [wire_points $net] {
-      lassign $point x y
-      set reach [expr {min(abs($x - $driver_x) + abs($y - $driver_y), abs($x - $load_x) + abs($y - $load_y))}]
-      if {$reach > $best_reach} { set best_reach $reach; set best $point }
-    }
-    if {$best eq "" || $best_reach < $near} continue
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [lmap iterm $far {pin_of $iterm}] \
-      -location [lmap value $best {ord::dbu_to_microns $value}] -buffer_name detour_[incr count] -net_name detour_net
-
-    # a weak driver still drove the route up to the split, 450 um from a clkbuf_1 with 1.83 ns at its end
-    # (run r15), so the route gets a buf_8 beside the driver too
-    if {[regexp {__(buf|clkbuf)_(8|12|16)$} [[[$driver getInst] getMaster] getName]]} continue
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { lappend loads [pin_of $iterm] }
-    }
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads \
-      -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
-      -buffer_name detour_drive_$count -net_name detour_drive_net
+    if {[split_net_on_route $net $near detour [expr {$count + 1}]]} { incr count }
   }
   puts "stage eco: [dict size $nets] nets over the slew limit, $count split on their routes"
-}
-
-# detailed routing of a round
-# the router can stop on a pin without an access point (DRT-1231) on a net that the round did not touch
-# (run r14: RESET_B of a tone counter flop); the nets of that pin's cell lose their wires and are routed
-# again, up to three times. the pin is read from the stage's log, since the error carries only its code
-proc route_again {round} {
-  global block stages
-  set log [file join $stages logs 5_3_eco.log]
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $stages/reports/route_drc_eco$round.rpt -droute_end_iter 64 -verbose 1 \
-        -save_guide_updates} message]} return
-    flush stdout
-    after 2000
-    set pins {}
-    if {[file readable $log]} {
-      set pins [regexp -all -inline {Pin (\S+) does not have access point} [read [set channel [open $log]]]]
-      close $channel
-    }
-    if {$attempt > 3 || ![llength $pins]} { error "detailed routing of eco round $round failed: $message" }
-    set pin [string map {\\ ""} [lindex $pins end]]
-    set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $pin]]]
-    if {$inst eq "NULL"} { set inst [$block findInst [file dirname $pin]] }
-    if {$inst eq "NULL"} { error "detailed routing of eco round $round failed at $pin, whose cell is not found" }
-    puts "stage eco: round $round, $pin has no access point, the nets of [$inst getName] are routed again"
-    global_route -start_incremental
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    global_route -end_incremental
-  }
 }
 
 # one round: repairs on the extracted parasitics, only new and resized cells legalized, their nets
@@ -276,7 +164,7 @@ proc eco_round {round} {
   global_route -end_incremental -congestion_report_file $stages/reports/congestion_eco$round.rpt
 
   set_thread_count 12
-  route_again $round
+  route_again eco$round [file join $stages logs 5_3_eco.log]
   set_thread_count 4
   return $changed
 }

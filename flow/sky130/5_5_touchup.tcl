@@ -1,0 +1,164 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
+read_db $stages/5_4_finish.odb
+source $platform/sky130hd/setRC.tcl
+set_dont_use {*probe_p_8 *probec_p_8 *lpflow_*}
+set block [ord::get_db_block]
+set project [file normalize [file join [file dirname [info script]] .. ..]]
+routing_layers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# touch-up on the sign-off's extraction of the finish stage's result
+# the ECO's last extraction was clean, and the finish stage's diodes and reroutes on 180 nets then put one
+# input at 1.54 ns against 1.5 ns (a buf_6 driving a 2.1 mm detour for 0.5 mm of distance) and one memory
+# output at 27.77 fF against 27.56 fF (run r17). repair_design on that extraction resized drivers whose new
+# nets were timed without wire and left 12 pins over (run r18), so this stage changes only the violating
+# nets, in the ECO's own terms: a memory output gets a buf_4 just outside the memory's edge that takes all
+# its loads, and any other net a buf_8 on its own route (eco_common.tcl, split_net_on_route). setup and hold
+# are repaired only where the extraction shows a miss, with the ECO's margins. the touched nets are routed
+# again, their antennas repaired, and the result extracted again, until an extraction shows no miss, at
+# most three rounds of changes
+set hold_margin 0.1
+set setup_margin 0.2
+set near [ord::microns_to_dbu 150.0]
+set log [file join $stages logs 5_5_touchup.log]
+
+proc extract {tag db} {
+  global project stages
+  set out $stages/touchup_parasitics_$tag
+  catch {exec sh -c "cd $project && signoff run signoff/vpc_slice.toml --only parasitics --out $out \
+    -D routed=$db -j 3 > $stages/logs/touchup_parasitics_$tag.log 2>&1"}
+  set channel [open $stages/logs/touchup_parasitics_$tag.log]
+  set last [lindex [split [string trim [read $channel]] \n] end]
+  close $channel
+  if {![string match "SIGNOFF PARTIAL*" $last]} {
+    error "the sign-off's extraction of $db failed, see $stages/logs/touchup_parasitics_$tag.log"
+  }
+  read_spef -corner slow $out/parasitics/ss_100C_1v60.spef
+  read_spef -corner fast $out/parasitics/ff_n40C_1v95.spef
+}
+
+# the signal nets of the slew and capacitance violators in the session's view, by name
+proc violating_nets {report} {
+  report_check_types -max_slew -max_capacitance -violators -digits 3 > $report
+  set nets {}
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
+    if {[llength $pin] != 1} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} { dict set nets [$net getName] $net }
+  }
+  close $channel
+  return $nets
+}
+
+proc touchup_round {round nets} {
+  global block stages near hold_margin setup_margin log
+  foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+
+  global_route -start_incremental
+  set split 0
+  set buffered 0
+  dict for {name net} $nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {$driver ne "" && [[[$driver getInst] getMaster] isBlock] && [llength $loads]} {
+      buffer_at_macro_edge $driver [lmap load $loads {pin_of $load}] touchup_macro_${round}_[incr buffered]
+      puts "stage touchup: round $round, memory output [[$driver getInst] getName]/[[$driver getMTerm] getName] buffered at its pin"
+    } elseif {[split_net_on_route $net $near touchup_detour_$round [expr {$split + 1}]]} {
+      incr split
+      puts "stage touchup: round $round, net $name split on its route"
+    } else {
+      puts "stage touchup: round $round, net $name has no point on its route for a split and is left as it is"
+    }
+  }
+  if {[sta::worst_slack -max] < 0} { repair_timing -setup -skip_last_gasp -setup_margin $setup_margin }
+  if {[sta::worst_slack -min] < 0} { repair_timing -hold -hold_margin $hold_margin }
+  report_slack "touchup $round"
+
+  # only new and resized cells are legalized, and their nets routed again
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+      incr changed
+    } elseif {[lindex $before($name) 2] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  clear_channels
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 2] eq "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  global_connect
+  check_placement
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName] &&
+        [lindex $before($name) 1] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "stage touchup: round $round, $changed new or resized cells, [dict size $touched] nets routed again"
+  global_route -end_incremental -congestion_report_file $stages/reports/congestion_touchup$round.rpt
+
+  set_thread_count 12
+  route_again touchup$round $log
+  repair_antenna_rounds touchup touchup${round}_
+  set_thread_count 4
+}
+
+set database $stages/5_4_finish.odb
+for {set round 1} {1} {incr round} {
+  extract round$round $database
+  if {$round == 1} {
+    set ::clock_tree_built 1
+    read_sdc $::env(VPC_SDC)
+  }
+  report_slack "touchup check $round"
+  set nets [violating_nets $stages/reports/touchup${round}_electrical.rpt]
+  report_checks -path_delay max -group_path_count 20 -format end > $stages/reports/touchup${round}_setup.rpt
+  report_checks -path_delay min -group_path_count 20 -format end > $stages/reports/touchup${round}_hold.rpt
+  puts "stage touchup: extraction $round, [dict size $nets] nets with slew or capacitance violators"
+  if {![dict size $nets] && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+    puts "stage touchup: extraction $round shows no miss"
+    break
+  }
+  if {$round > 3} {
+    puts "stage touchup: extraction $round still shows misses after three rounds, left to the sign-off"
+    break
+  }
+  touchup_round $round $nets
+  set database $stages/5_5_touchup_round$round.odb
+  write_db $database
+}
+
+# filler cells in every gap, with their rails on the supplies
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement
+
+write_db $stages/final.odb
+write_def $stages/final.def
+write_verilog $stages/final.v

@@ -1,0 +1,161 @@
+# procedures of the routed-database stages: the ECO (5_3_eco.tcl), the finish stage (5_4_finish.tcl) and the
+# touch-up after it (5_5_touchup.tcl)
+
+# the timing pin of a database pin
+proc pin_of {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# a buf_4 just outside the memory's edge beside the pin, driving the given timing pins
+# (5_3_eco.tcl, "memory pins", gives why)
+proc buffer_at_macro_edge {iterm targets name} {
+  set box [[$iterm getInst] getBBox]
+  set reach [ord::microns_to_dbu 12.0]
+  lassign [$iterm getAvgXY] found x y
+  if {$y >= [$box yMax] - 2000} {
+    set y [expr {[$box yMax] + $reach}]
+  } elseif {$y <= [$box yMin] + 2000} {
+    set y [expr {[$box yMin] - $reach}]
+  } elseif {$x <= [$box xMin] + 2000} {
+    set x [expr {[$box xMin] - $reach}]
+  } else {
+    set x [expr {[$box xMax] + $reach}]
+  }
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $targets \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name macro_pin_net
+}
+
+# the points of a net's routed wire
+proc wire_points {net} {
+  set points {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return $points }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      lappend points [lrange [$decoder getPoint] 0 1]
+    }
+  }
+  return $points
+}
+
+# a detoured net gets a buf_8 on its own route, at the point farthest from both its driver and its loads
+# beyond near (dbu) from the driver (or its farthest load), which drives those loads; a driver weaker than
+# buf_8 gets a buf_8 beside it as well (5_3_eco.tcl, "detoured nets", gives why). the buffers are named
+# prefix_index and prefix_drive_index; returns 1 when the net was split, 0 when it has no such point
+proc split_net_on_route {net near prefix index} {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {$driver eq "" || ![llength $loads]} { return 0 }
+  if {[regexp {clk|clock_|sdlclkp} "[[[$driver getInst] getMaster] getName] [[$driver getInst] getName]"]} { return 0 }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  set farthest ""
+  set longest -1
+  foreach iterm $loads {
+    if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} continue
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $near} { lappend far $iterm }
+    if {$distance > $longest} { set longest $distance; set farthest $iterm }
+  }
+  if {![llength $far]} { set far [list $farthest] }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set load_x [expr {$sum_x / [llength $far]}]
+  set load_y [expr {$sum_y / [llength $far]}]
+  set best ""
+  set best_reach -1
+  foreach point [wire_points $net] {
+    lassign $point x y
+    set reach [expr {min(abs($x - $driver_x) + abs($y - $driver_y), abs($x - $load_x) + abs($y - $load_y))}]
+    if {$reach > $best_reach} { set best_reach $reach; set best $point }
+  }
+  if {$best eq "" || $best_reach < $near} { return 0 }
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [lmap iterm $far {pin_of $iterm}] \
+    -location [lmap value $best {ord::dbu_to_microns $value}] -buffer_name ${prefix}_$index -net_name detour_net
+
+  # a weak driver still drove the route up to the split, 450 um from a clkbuf_1 with 1.83 ns at its end
+  # (run r15), so the route gets a buf_8 beside the driver too
+  if {[regexp {__(buf|clkbuf)_(8|12|16)$} [[[$driver getInst] getMaster] getName]]} { return 1 }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [pin_of $iterm] }
+  }
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads \
+    -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
+    -buffer_name ${prefix}_drive_$index -net_name detour_drive_net
+  return 1
+}
+
+# detailed routing of a round, tagged in its reports and messages
+# the router can stop on a pin without an access point (DRT-1231) on a net that the round did not touch
+# (run r14: RESET_B of a tone counter flop); the nets of that pin's cell lose their wires and are routed
+# again, up to three times. the pin is read from the stage's log, since the error carries only its code
+proc route_again {tag log} {
+  set block [ord::get_db_block]
+  set stages $::stages
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $stages/reports/route_drc_$tag.rpt -droute_end_iter 64 -verbose 1 \
+        -save_guide_updates} message]} return
+    flush stdout
+    after 2000
+    set pins {}
+    if {[file readable $log]} {
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} [read [set channel [open $log]]]]
+      close $channel
+    }
+    if {$attempt > 3 || ![llength $pins]} { error "detailed routing of $tag failed: $message" }
+    set pin [string map {\\ ""} [lindex $pins end]]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $pin]]]
+    if {$inst eq "NULL"} { set inst [$block findInst [file dirname $pin]] }
+    if {$inst eq "NULL"} { error "detailed routing of $tag failed at $pin, whose cell is not found" }
+    puts "stage $tag: $pin has no access point, the nets of [$inst getName] are routed again"
+    global_route -start_incremental
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+  }
+}
+
+# antennas left by detailed routing get diodes and another routing pass, up to five rounds, since
+# rerouted nets can break the rule again, and the repair takes one iteration on detailed routes (GRT-0121)
+# only the new diodes move while they are legalized: cells that the legalizer moved here kept their old
+# wires, and detailed routing then stopped on their broken nets (DRT-0206). returns the nets that still
+# break the rule
+proc repair_antenna_rounds {stage prefix} {
+  set block [ord::get_db_block]
+  set stages $::stages
+  for {set round 1} {$round <= 5} {incr round} {
+    set antennas [check_antennas -report_file $stages/reports/${prefix}antenna_round$round.rpt]
+    puts "stage $stage: round $round, $antennas nets break the antenna rule"
+    if {!$antennas} break
+    set placed {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} { lappend placed $inst }
+    }
+    repair_antennas -iterations 1
+    foreach inst $placed { $inst setPlacementStatus LOCKED }
+    detailed_placement
+    foreach inst $placed { $inst setPlacementStatus PLACED }
+    global_connect
+    detailed_route -droute_end_iter 64 -verbose 1 \
+      -output_drc $stages/reports/route_drc_${prefix}antenna$round.rpt
+  }
+  set antennas [check_antennas -report_file $stages/reports/${prefix}antenna.rpt]
+  puts "stage $stage: $antennas nets break the antenna rule"
+  return $antennas
+}
