@@ -523,6 +523,21 @@ after any diode. The memories' input pins carry an antenna gate area of
 0.06 um2 in the flow's copy of their abstract, so their nets are repaired like
 any other.
 
+The finish stage's diodes and reroutes come after the ECO's last extraction.
+In run r17 they put a detoured net (2.1 mm of route for 0.5 mm of distance,
+driven by a buf_6) at 1.54 ns against 1.5 ns and a memory output at 27.77 fF
+against its 27.56 fF. repair_design on the extraction of the finish stage's
+result (run r18) resized drivers whose new nets were then timed without wire,
+and left 12 pins over. A touch-up stage after the finish stage
+(flow/sky130/5_5_touchup.tcl) therefore has the sign-off extract the finished
+database and reads the sign-off's own slew and capacitance reports at every
+corner and mode. Only the nets that they show over a limit change: a memory
+output gets a buf_4 just outside the memory's edge that takes all its loads,
+and any other net a buf_8 on its own route as in the ECO. The touched nets are
+routed again and their antennas repaired, and the result is extracted again
+until an extraction shows no violator and no setup or hold miss, at most three
+rounds. The filler cells are placed last.
+
 Clock structure
 ---------------
 

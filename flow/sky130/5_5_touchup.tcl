@@ -39,19 +39,39 @@ proc extract {tag db} {
   read_spef -corner fast $out/parasitics/ff_n40C_1v95.spef
 }
 
-# the signal nets of the slew and capacitance violators in the session's view, by name
-proc violating_nets {report} {
+# the signal nets of the slew and capacitance violators in the sign-off's own reports of the extraction, every
+# mode and corner, and in the session's view. the session's view with both corners loaded did not show the
+# memory output at 27.77 fF that the sign-off's report of the slow corner shows (run r17's finish stage). the
+# memory's input slew limit of 0.04 ns is where its Liberty is characterized, not the electrical limit, which
+# is the SDC's (those pins are held to 0.5 ns by the ECO and by make macro-pins), so slew lines with a limit
+# under 0.1 ns are left out
+proc violating_nets {folder report} {
   report_check_types -max_slew -max_capacitance -violators -digits 3 > $report
+  set files [concat [list $report] [glob -nocomplain $folder/timing/*/*/max_slew.rpt $folder/timing/*/*/max_capacitance.rpt]]
+  if {[llength $files] < 13} { error "the sign-off's slew and capacitance reports are missing in $folder/timing" }
   set nets {}
-  set channel [open $report]
-  foreach line [split [read $channel] \n] {
-    if {![string match *VIOLATED* $line]} continue
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
-    if {[llength $pin] != 1} continue
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} { dict set nets [$net getName] $net }
+  foreach file $files {
+    set channel [open $file]
+    set slew [string match *max_slew* $file]
+    foreach line [split [read $channel] \n] {
+      if {![string match *VIOLATED* $line]} continue
+      if {$slew && [lindex $line 1] < 0.1} continue
+      set name [lindex $line 0]
+      set block [ord::get_db_block]
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]] }
+      if {$slash > 0 && $inst ne "NULL" && [set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]] ne "NULL"} {
+        set net [$iterm getNet]
+      } elseif {[set port [$block findBTerm $name]] ne "NULL"} {
+        set net [$port getNet]
+      } else {
+        error "violator $name in $file is not found"
+      }
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} { dict set nets [$net getName] $net }
+    }
+    close $channel
   }
-  close $channel
   return $nets
 }
 
@@ -125,7 +145,7 @@ proc touchup_round {round nets} {
 
   set_thread_count 12
   route_again touchup$round $log
-  repair_antenna_rounds touchup touchup${round}_
+  repair_antenna_rounds "touchup $round, antenna" touchup${round}_
   set_thread_count 4
 }
 
@@ -137,7 +157,7 @@ for {set round 1} {1} {incr round} {
     read_sdc $::env(VPC_SDC)
   }
   report_slack "touchup check $round"
-  set nets [violating_nets $stages/reports/touchup${round}_electrical.rpt]
+  set nets [violating_nets $stages/touchup_parasitics_round$round $stages/reports/touchup${round}_electrical.rpt]
   report_checks -path_delay max -group_path_count 20 -format end > $stages/reports/touchup${round}_setup.rpt
   report_checks -path_delay min -group_path_count 20 -format end > $stages/reports/touchup${round}_hold.rpt
   puts "stage touchup: extraction $round, [dict size $nets] nets with slew or capacitance violators"
