@@ -2,7 +2,7 @@ name,figure,value
 vpc_slice,bench_latency_max_cycles,10
 vpc_slice,bench_latency_min_cycles,10
 vpc_slice,bench_tone_cycles,3
-vpc_slice,cell_area_um2,465903
+vpc_slice,cell_area_um2,465943
 vpc_slice,core_area_um2,5.77634e+06
 vpc_slice,die_area_um2,5.8806e+06
 vpc_slice,excepted_endpoints,860
@@ -12,7 +12,7 @@ vpc_slice,latency_spread_cycles,0
 vpc_slice,max_delays_ns,13.333
 vpc_slice,period_ns,13.333
 vpc_slice,power_mw,126.501
-vpc_slice,setup_slack_ns,0.045262
+vpc_slice,setup_slack_ns,0.045377
 vpc_slice,synth_cells,55301
 vpc_slice,timed_endpoints,18995
-vpc_slice,wire_length_um,3.26469e+06
+vpc_slice,wire_length_um,3.2644e+06
