@@ -132,14 +132,14 @@ was written and F and G by the Murphi models, and were settled in the same way. 
      - These units sit at the south side of the band's centre, with the AHB
        and err pins at the mouths of the inner channels next to the centre, so
        only port nets cross.
-     - global route of runs r10, r12, r13 and r16, detailed route of r17
+     - global route of runs r10, r12, r13 and r16, detailed route of r17 and r19
      - covered in part: the placer keeps the units in the south strip
        (drawing them into the band pushed lane 1 beyond the north row, run
        r09). Global routing ends with no overflow (r10 after 44 extra
        iterations, r12 after 30 at 18.8% usage), once the buffers that split
        long nets are kept out of the inner channels and met1 and met2 carry
-       adjustments of 0.35 and 0.25 (run r11). Run r17 routed with no router
-       marker and no DRC marker
+       adjustments of 0.35 and 0.25 (run r11). Runs r17 and r19 routed with no
+       router marker and no DRC marker, and r19 passed the sign-off
    * - 13
      - The cycle budget left out flop overhead and OCV. 13.333 - 0.4 - 0.65 -
        0.45 leaves 11.8 ns, 11.2 ns with 5% OCV and about 10.7 ns across the
@@ -150,7 +150,8 @@ was written and F and G by the Murphi models, and were settled in the same way. 
        cycle as the fallback.
      - placed and routed timing at ss_100C_1v60
      - covered: at placement WNS +0.488 ns (run r09) and +0.104 ns with long
-       nets split (run r12); routed WNS +0.045 ns at sign-off (run r17). The
+       nets split (run r12); routed WNS +0.045 ns at sign-off (runs r17 and
+       r19, the signed-off run). The
        worst path there runs from the sym_out_ready input into the output
        buffer's tone counter, which met only once the ECO's clock trim moved
        that register's clock 0.45 ns later. A detour in lane 0's accumulator

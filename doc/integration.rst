@@ -13,8 +13,7 @@ Hand-off views
 
 ``make views`` writes the views below from the final routed database and
 the sign-off's extraction into build/flow/base/views, as Making the hand-off
-views describes. The block is not signed off, so the views describe the open
-state that the README lists.
+views describes. The views describe the signed-off run r19.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +184,7 @@ the SRAMs' vccd1 and vssd1 stripes. The block's static drop from those feed
 points stays within 2% on each rail, computed with 8 mW in each SRAM and the
 logic power of the sustained workload.
 
-The sign-off's static analysis of run r17 gives a worst drop of 12.2 mV
+The sign-off's static analysis of run r19 gives a worst drop of 12.2 mV
 (0.68%) at ss_100C_1v60 with the block fed only at those strap ends. It rests
 on the SRAMs' stated 8 mW, so it is an estimate.
 
@@ -347,7 +346,7 @@ and is an estimate, as described under Estimates. No arc of the models passes
 through a memory, since report_checks at ss_100C_1v60 found no path from a data
 input or to an output through a memory pin.
 
-.. list-table:: Clock arrivals and model figures of run r17
+.. list-table:: Clock arrivals and model figures of run r19
    :header-rows: 1
 
    * - Corner
@@ -375,7 +374,7 @@ The mean arrivals are the sign-off's figures from the core_clk and fab_clk
 ports, with the sign-off's extraction of each corner. The register ranges come
 from ``make clock-report`` on the same extraction, which reads only the slow
 and fast corners. The clock-to-output figures are those of the models that
-``make views`` wrote from r17 and checked against the timer. A top level
+``make views`` wrote from r19 and checked against the timer. A top level
 balances its own clock to the block's pins against these mean arrivals, since
 every port budget counts from them.
 
@@ -393,9 +392,9 @@ vpc_slice.sdc. The port budgets of vpc_slice.sdc are counted from the register
 that at_mean_arrival picks nearest the mean clock arrival, and that register
 depends on the routed tree. The slow session therefore resolves it once for
 each clock with the functional constraints, and both files name its clock pin
-with -reference_pin. On the run r12 database these are
-u_lane1/other_im[4]$_DFF_P_/CLK for core_clk and u_cdc/cmd_hold[5]$_DFF_P_/CLK
-for fab_clk. The pins exist in vpc_slice.v, so the files apply where the
+with -reference_pin. On the run r19 database these are
+u_lane3/second_symbol[17]$_DFF_P_/CLK for core_clk and
+u_cdc/cfg_hold[8]$_DFF_P_/CLK for fab_clk. The pins exist in vpc_slice.v, so the files apply where the
 block's netlist is read, and a top level that reads only the Liberty model
 keeps the budgets and clocks and must replace the two reference pins.
 

@@ -537,6 +537,9 @@ and any other net a buf_8 on its own route as in the ECO. The touched nets are
 routed again and their antennas repaired, and the result is extracted again
 until an extraction shows no violator and no setup or hold miss, at most three
 rounds. The filler cells are placed last.
+In run r19 one round split the detour and buffered the memory output, and
+the next extraction showed neither (0.381 ns and 10 fF) and no other
+violator.
 
 Clock structure
 ---------------

@@ -198,3 +198,13 @@ typical-only view are estimates.
      - 0
      - not read
      - r16_r18_routed_clock_trims.rst
+   * - r19
+     - 9b4ac5d
+     - `make signoff` from an empty build folder with the touch-up stage after the finish stage: SIGNOFF PASS, 29 passed; the release run on its database: SIGNOFF PASS, 30 passed
+     - +0.045
+     - 0
+     - +0.101 (ff)
+     - 0
+     - 0
+     - 465,943
+     - r19_touchup_signoff.rst

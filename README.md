@@ -13,84 +13,82 @@ gives indirect access to every coefficient.
 The block is implemented flat on sky130hd at 75 MHz (ss, 1.60 V, 100 C) and is
 synthesized on IHP SG13G2 from the same RTL as the reference.
 
-![routed layout, run r17](runs/routed.png)
+![routed layout, run r19](runs/routed.png)
 
 ## Status
 
-The block is not signed off. The last sign-off is of run r17: SIGNOFF OPEN,
-28 checks passed and only electrical open. Two pins stay over their electrical limits at
-ss_100C_1v60, one logic input at 1.54 ns against the 1.5 ns slew limit and one
-memory output at 27.77 fF against 27.56 fF. Setup, hold at every corner, port
-skew, clock slew, antenna, routing, DRC, LVS, IR drop, the lock and every
-function and logic check pass.
+The block is signed off on sky130hd. Run r19, a `make signoff` from an empty
+build folder in a clean clone of commit 9b4ac5d, gave SIGNOFF PASS for
+vpc_slice with 29 checks passed (frozen, rebuilt, levels, faults and record
+not applicable), and its figures are recorded in runs/signoff.csv.
+`signoff run signoff/vpc_slice.toml --release` on the same database gave
+SIGNOFF PASS with 30 checks passed, the record among them (every figure
+within its bar of runs/signoff.csv). This is release 1.0, tagged v1.0. The RTL is that of commit 94a775a, which is frozen. The
+flow scripts of 9b4ac5d are those of this commit.
 
-r17 is the layout of run r16, a `make signoff` from an empty build folder,
-continued from the ECO stage with the flow scripts of commit 847e6c8 (the
-flow scripts of this commit; the stages up to routing were unchanged and kept
-their content keys). Its `make signoff` gave SIGNOFF FAIL only because three
-pending rows matched nothing any more. The sign-off was then run once more
-from the project folder on the same database with those rows gone, where the
-lock is compared as well, and recorded in runs/signoff.csv: SIGNOFF OPEN. The RTL is that of
-commit 94a775a, which is frozen.
+What r19 added to run r17 is a touch-up stage after the finish stage. The
+finish stage's diodes had left one input at 1.54 ns against 1.5 ns and one
+memory output at 27.77 fF against 27.56 fF. The touch-up split that net on its
+route and buffered the memory output at its pin, and the next extraction
+showed no violator. Everything before it gave the same figures as r17.
 
-Own checks on r17: scan shift, four-state reset, memory-pin transitions,
-floorplan and views pass, and so do their bad cases and the proofs. The clock
-report fails the plan's targets: core_clk skew 0.883 ns and insertion 5.815 ns
-at the slow corner against 0.3 and 4 ns, and the memories lead the registers
-by up to 0.810 ns against 0.8 ns. The memory-pin bad case passed a bad
-database in r16 and r17. It now weakens the driver of the slowest memory
-input, and on r17's database the check then fails at 1.706 ns on that pin
-alone, as it should.
+Own checks on r19: scan shift, four-state reset, memory-pin transitions
+(0.417 ns against 0.5 ns), floorplan and views pass, and so do every bad case
+and the proofs. The clock report fails the plan's targets: core_clk skew
+0.883 ns and insertion 5.815 ns at the slow corner against 0.3 and 4 ns, and
+the memories lead the registers by up to 0.810 ns against 0.8 ns.
 
 Open items (signoff/pending has each with its figure and cause):
 
-- the two electrical pins above, which the finish stage's diodes and reroutes
-  left after the ECO's last extraction had shown none; a repair on the
-  extraction of the finish stage's result was tried (run r18) and made 12
-  pins over, and it was taken out;
-- clock skew and insertion against the plan's 0.3 and 4 ns, which need the
-  trunk that the plan derives and that is not built;
+- clock skew and insertion against the plan's 0.3 and 4 ns (own check), which
+  need the trunk that the plan derives and that is not built;
 - the sign-off's mutant check counts 91, 100 and 106 (and 99 on the IHP
   reference) as survivors within the bars; `make prove` settles 91, 106 and 99
-  and shows 100 breaking the counter snapshot's hold;
+  as equivalent and shows 100 breaking the counter snapshot's hold, which the
+  bench cannot see;
 - the IHP reference misses hold before layout at its SRAM inputs (-0.744 ns
   at the slow corner), which matters only if it were laid out.
 
-No release has been made, and there is no tag. CI takes about 12 minutes in a
-clean clone here.
+Thin margins at sign-off, all within the limits: setup +0.045 ns at the slow
+corner (the tone counter's enable from sym_out_ready), hold +0.101 ns at the
+fast corner, one memory output at 27.09 fF against 27.56 fF, and logic pins
+up to 1.463 ns against the 1.5 ns slew limit in the flow's view of the
+touch-up's last extraction.
+
+CI takes about 12 minutes in a clean clone here, and `make signoff` took 2 h
+53 min for r19.
 
 The design has one level, so there is no separate flat-timing step.
 
 ## Targets and results
 
-Figures marked (est.) rest on the SRAM's typical-only timing view. Commit
-847e6c8 holds the flow scripts of r16 to r17's ECO and finish stages, and
-398eeea those of r16's earlier stages, which are the same.
+Figures marked (est.) rest on the SRAM's typical-only timing view. Every r19
+figure comes from the flow scripts of commit 9b4ac5d.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, func, ss_100C_1v60 | 13.333 ns, 0.4 ns setup uncertainty | routed WNS +0.045 ns (tt +3.192, ff +4.207) | r17 |
-| hold, every corner | 0 ns after 0.05 ns uncertainty | routed WNS +0.442 (ss), +0.198 (tt), +0.101 ns (ff) | r17 |
-| electrical, ss_100C_1v60 | Liberty's and the SDC's slew and capacitance | 1 pin over slew (1.54 ns), 1 over capacitance (27.77 fF against 27.56) | r17 |
-| antenna | no net over the ratio | 0 nets | r17 |
-| memory input transition (own check) | 0.5 ns at the slow corner | 0.417 ns, none of 456 over | r17 |
+| core clock, func, ss_100C_1v60 | 13.333 ns, 0.4 ns setup uncertainty | routed WNS +0.045 ns (tt +3.192, ff +4.207) | r19 |
+| hold, every corner | 0 ns after 0.05 ns uncertainty | routed WNS +0.442 (ss), +0.198 (tt), +0.101 ns (ff) | r19 |
+| electrical, every corner and mode | Liberty's and the SDC's slew and capacitance | 0 pins over; worst capacitance 27.09 fF against 27.56 fF | r19 |
+| antenna | no net over the ratio | 0 nets | r19 |
+| memory input transition (own check) | 0.5 ns at the slow corner | 0.417 ns, none of 456 over | r19 |
 | SRAM read data in half a period | at least 1.5 ns left after placement | +1.623 ns (est.) | r09 |
-| clock skew, insertion, memory lead (own check) | 0.3 ns, 4 ns, 0 to 0.8 ns at the slow corner | core_clk 0.883 ns, 5.815 ns, memories 0.174 to 0.810 ns; fast corner 0.372 ns, 2.123 ns; fab_clk 0.252 ns, 1.697 ns | r17 |
-| port register skew | 0.5 ns from the mean at each corner | core_clk 0.331 ns (sign-off figure, worst corner) | r17 |
-| register clock pin slew at tt | 150 ps | 92 ps, none over | r17 |
-| scan shift | 25 MHz, every chain | a pattern passes through all 8 chains of the final netlist | r17 |
-| four-state reset | every control output 0 or 1 after reset | pass on the final netlist | r17 |
-| latency | constant, at most 11 cycles | 10 cycles in every run, spread 0 | r17 |
-| throughput | one tone every 3 cycles | 3.0 cycles per tone | r17 |
-| outline | 3:2, 45% at floorplan | 2,970 x 1,980 um die, 44.96% | r17 |
-| layers | signals met1 to met4, grid met4 and met5 | routed on met1 to met4, no open, short or router marker | r17 |
-| static IR drop | 2% per rail, 8 mW per SRAM, fed at the strap ends | 0.68% (12.2 mV) (est.) | r17 |
-| DRC, LVS | no marker, every pin on its net | no DRC marker, LVS every pin matched | r17 |
-| cells | 70,000 planned | 55,301 entering layout, 64,191 placed, 465,903 um2 | r17 |
-| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100% and 100%; 30/30 and 17/20 | r17 |
-| gate-level bench | the twelve runs on the synthesized and final netlists | pass on both (sky130) | r17 |
-| hand-off views | Liberty at three corners, LEF, netlists, SPEF, SDC, GDS, IHP files | written and checked by `make views` | r17 |
-| IHP reference at slow_1p08V_125C | 13.333 ns pre-layout | +1.422 ns, 34,887 cells; logic checks pass | r17 |
+| clock skew, insertion, memory lead (own check) | 0.3 ns, 4 ns, 0 to 0.8 ns at the slow corner | core_clk 0.883 ns, 5.815 ns, memories 0.174 to 0.810 ns; fast corner 0.372 ns, 2.123 ns; fab_clk 0.252 ns, 1.697 ns | r19 |
+| port register skew | 0.5 ns from the mean at each corner | core_clk 0.331 ns (sign-off figure, worst corner) | r19 |
+| register clock pin slew at tt | 150 ps | 92 ps, none over | r19 |
+| scan shift | 25 MHz, every chain | a pattern passes through all 8 chains of the final netlist | r19 |
+| four-state reset | every control output 0 or 1 after reset | pass on the final netlist | r19 |
+| latency | constant, at most 11 cycles | 10 cycles in every run, spread 0 | r19 |
+| throughput | one tone every 3 cycles | 3.0 cycles per tone | r19 |
+| outline | 3:2, 45% at floorplan | 2,970 x 1,980 um die, 44.96% | r19 |
+| layers | signals met1 to met4, grid met4 and met5 | routed on met1 to met4, no open, short or router marker | r19 |
+| static IR drop | 2% per rail, 8 mW per SRAM, fed at the strap ends | 0.68% (12.2 mV) (est.) | r19 |
+| DRC, LVS | no marker, every pin on its net | no DRC marker, LVS every pin matched | r19 |
+| cells | 70,000 planned | 55,301 entering layout, 64,195 placed, 465,943 um2 | r19 |
+| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100% and 100%; 30/30 and 17/20 | r19 |
+| gate-level bench | the twelve runs on the synthesized and final netlists | pass on both (sky130) | r19 |
+| hand-off views | Liberty at three corners, LEF, netlists, SPEF, SDC, GDS, IHP files | written and checked by `make views` | r19 |
+| IHP reference at slow_1p08V_125C | 13.333 ns pre-layout | +1.422 ns, 34,887 cells; logic checks pass | r19 |
 
 ## Layout of the repository
 
