@@ -17,14 +17,17 @@ synthesized on IHP SG13G2 from the same RTL as the reference.
 
 ## Status
 
-The block is signed off on sky130hd. Run r19, a `make signoff` from an empty
-build folder in a clean clone of commit 9b4ac5d, gave SIGNOFF PASS for
-vpc_slice with 29 checks passed (frozen, rebuilt, levels, faults and record
-not applicable), and its figures are recorded in runs/signoff.csv.
+The block is signed off on sky130hd, and one target of its own plan is not
+met: the clock tree's skew and insertion delay (below). Run r19, a `make
+signoff` from an empty build folder in a clean clone of commit 9b4ac5d, gave
+SIGNOFF PASS for vpc_slice with 29 checks passed (frozen, rebuilt, levels,
+faults and record not applicable), and its figures are recorded in
+runs/signoff.csv.
 `signoff run signoff/vpc_slice.toml --release` on the same database gave
 SIGNOFF PASS with 30 checks passed, the record among them (every figure
-within its bar of runs/signoff.csv). This is release 1.0, tagged v1.0. The RTL is that of commit 94a775a, which is frozen. The
-flow scripts of 9b4ac5d are those of this commit.
+within its bar of runs/signoff.csv). This is release 1.0, tagged v1.0.
+The RTL is that of commit 94a775a, which is frozen. The flow scripts of
+9b4ac5d are those of this commit.
 
 What r19 added to run r17 is a touch-up stage after the finish stage. The
 finish stage's diodes had left one input at 1.54 ns against 1.5 ns and one
@@ -43,9 +46,10 @@ Open items (signoff/pending has each with its figure and cause):
 - clock skew and insertion against the plan's 0.3 and 4 ns (own check), which
   need the trunk that the plan derives and that is not built;
 - the sign-off's mutant check counts 91, 100 and 106 (and 99 on the IHP
-  reference) as survivors within the bars; `make prove` settles 91, 106 and 99
-  as equivalent and shows 100 breaking the counter snapshot's hold, which the
-  bench cannot see;
+  reference) as survivors within the bars; `make prove` proves 91 and 106
+  equivalent under the stated reset and clock assumptions, refutes 99 (no
+  memory port may be enabled while scan_en is 1), and shows 100 breaking the
+  counter snapshot's hold, which RTL simulation cannot see;
 - the IHP reference misses hold before layout at its SRAM inputs (-0.744 ns
   at the slow corner), which matters only if it were laid out.
 
@@ -120,7 +124,7 @@ Icarus Verilog, KLayout, and the sky130A and ihp-sg13g2 kits in `$PDK_ROOT`.
 | `make bench` | `signoff run signoff/vpc_slice.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make eco`, `make route`, `make gds` | the sky130 flow stages, each from the previous stage's database; `make eco` repairs the routed design and trims its clock tree in rounds on the sign-off's extraction until it is clean, at most four; `make route` runs the finish stage (antenna rounds) and the touch-up, which changes only the nets that the sign-off's extraction of the finished database shows over a slew or capacitance limit, in rounds until that extraction is clean, at most three; `make gds` ends with build/flow/base/final.odb, final.v and final.gds. A stage runs again only when the content of one of its inputs has changed (scripts/stage_key.sh) |
 | `make views`, `make views-bad` | the hand-off views (Liberty at three corners, LEF, netlist, GDS) from the routed design and the sign-off's extraction, their check, and its bad cases |
-| `make signoff` | the whole sign-off from an empty build folder (about two and a half hours here): the layout, `signoff run` on both kits with the sky130 figures recorded in runs/signoff.csv, the IHP pre-layout timing, the own checks below, the views, every own check's bad case and the proofs |
+| `make signoff` | the whole sign-off from an empty build folder (about three hours here): the layout, `signoff run` on both kits with the sky130 figures recorded in runs/signoff.csv, the IHP pre-layout timing, the own checks below, the views, every own check's bad case and the proofs |
 | `make macro-pins`, `make macro-pins-bad` | memory input transitions at the slow corner against 0.5 ns on the sign-off's extraction, and its bad case |
 | `make scan-shift-bad`, `make reset-x-bad` | the scan shift and four-state reset checks on a netlist with a cut chain or an unknown control output, each of which must fail for that reason |
 | `make prove`, `make prove-bad` | SymbiYosys proofs for the mutants that the bench leaves alive, and the bad cases that each must refute |
