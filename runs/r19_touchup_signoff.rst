@@ -89,6 +89,20 @@ Worst paths at sign-off (func mode, clock tree lines left out):
 The setup path is the one of r17, the tone counter's enable from
 sym_out_ready against its 6.0 ns budget from the mean clock arrival.
 
+Weakness seen on r19's database
+-------------------------------
+
+The ECO buffered 410, 113 and 110 memory pins in its three rounds. Read on
+r19's final database with OpenROAD: of 633 memory-pin buffers, 223 are driven
+by another memory-pin buffer, and 109 stand more than 50 um from the memory
+pin that they drive, up to 242 um. The buffers are placed 12 um outside the
+memory's edge, which lies in a routing channel, and the legalization of each
+round moves cells out of the channels' inner part to the nearer end; the next
+round then finds the pin driven from more than 50 um away and buffers it
+again. Every memory input stays within 0.5 ns (0.417 ns worst) and no timing
+check fails, but the chains add delay and cells to the memory inputs. It is
+not repaired.
+
 Own checks of r19
 -----------------
 

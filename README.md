@@ -57,7 +57,10 @@ Thin margins at sign-off, all within the limits: setup +0.045 ns at the slow
 corner (the tone counter's enable from sym_out_ready), hold +0.101 ns at the
 fast corner, one memory output at 27.09 fF against 27.56 fF, and logic pins
 up to 1.463 ns against the 1.5 ns slew limit in the flow's view of the
-touch-up's last extraction.
+touch-up's last extraction. The ECO's memory-pin buffers partly chain: 223 of
+633 are driven by another, and 109 stand more than 50 um from their memory
+pin, because legalization moves them out of the channels and the next round
+buffers the pin again (runs/r19_touchup_signoff.rst); no check fails on it.
 
 CI takes about 12 minutes in a clean clone here, and `make signoff` took 2 h
 53 min for r19.
