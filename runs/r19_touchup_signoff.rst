@@ -146,7 +146,10 @@ The release run
 
 `signoff run signoff/vpc_slice.toml --release -j 8` ran from the project's
 folder on r19's build (the release bars, nothing may be open, figures
-compared with runs/signoff.csv):
+compared with runs/signoff.csv), at commit 8f3dec8 with a clean tree. The
+commits after it up to the tag change only the README and this record. An
+earlier release run at commit 3ee4c82, while these documents were being
+edited, gave the same verdict.
 
 .. code-block:: text
 

@@ -22,12 +22,11 @@ met: the clock tree's skew and insertion delay (below). Run r19, a `make
 signoff` from an empty build folder in a clean clone of commit 9b4ac5d, gave
 SIGNOFF PASS for vpc_slice with 29 checks passed (frozen, rebuilt, levels,
 faults and record not applicable), and its figures are recorded in
-runs/signoff.csv.
-`signoff run signoff/vpc_slice.toml --release` on the same database gave
-SIGNOFF PASS with 30 checks passed, the record among them (every figure
-within its bar of runs/signoff.csv). This is release 1.0, tagged v1.0.
-The RTL is that of commit 94a775a, which is frozen. The flow scripts of
-9b4ac5d are those of this commit.
+runs/signoff.csv. `signoff run signoff/vpc_slice.toml --release` on the
+same database, at commit 8f3dec8, gave SIGNOFF PASS with 30 checks passed,
+the record among them (every figure within its bar of runs/signoff.csv). This
+is release 1.0, tagged v1.0. The RTL is that of commit 94a775a, which is
+frozen. The flow scripts of 9b4ac5d are those of this commit.
 
 What r19 added to run r17 is a touch-up stage after the finish stage. The
 finish stage's diodes had left one input at 1.54 ns against 1.5 ns and one
