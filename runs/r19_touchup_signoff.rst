@@ -103,6 +103,11 @@ again. Every memory input stays within 0.5 ns (0.417 ns worst) and no timing
 check fails, but the chains add delay and cells to the memory inputs. It is
 not repaired.
 
+The touch-up's lines that legalize the new cells and route their nets again
+repeat those of the ECO round in flow/sky130/5_3_eco.tcl (32 lines). Moving
+them into flow/sky130/eco_common.tcl changes the ECO stage's content key and
+so reruns it from routing; it is left for the next change of that stage.
+
 Own checks of r19
 -----------------
 
