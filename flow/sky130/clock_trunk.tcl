@@ -1,8 +1,8 @@
 # core_clk trunk (plan, "Clock structure")
 # each clkbuf_16 level costs 0.35 to 0.6 ns at the slow corner whatever its wire, so the trunk has as few
-# levels as the loads allow: a clkbuf_16 at the pin drives two at the band's centre over the centre channel,
-# and each of those drives four taps along the middle of its half of the band. the south stem gets a tap of
-# its own from the pin buffer
+# levels as the loads allow. a clkbuf_16 at the pin drives four at the band's centre over the centre
+# channel, and each of those drives the clock gates of its quarter of the band and two taps along the
+# band's middle for the free registers and the memories. the south stem gets the same from a fifth buffer
 
 proc trunk_buffer {name x y} {
   set block [ord::get_db_block]
@@ -45,14 +45,16 @@ set pin_x [ord::dbu_to_microns [[[$block findBTerm core_clk] getBBox] xCenter]]
 # trunk
 set root [trunk_buffer clock_trunk_root $pin_x [expr {$core_y0 + 5.0}]]
 set eighth [expr {$core_width / 8.0}]
+set quarters {}
 set taps {}
-foreach half {0 1} {
-  set half_buffer [trunk_buffer clock_trunk_half$half $pin_x $band_y]
-  trunk_drive $root $half_buffer
-  foreach quarter {0 1 2 3} {
-    set tap [expr {4 * $half + $quarter}]
+foreach quarter {0 1 2 3} {
+  set quarter_buffer [trunk_buffer clock_trunk_quarter$quarter $pin_x $band_y]
+  trunk_drive $root $quarter_buffer
+  lappend quarters $quarter_buffer
+  foreach side {0 1} {
+    set tap [expr {2 * $quarter + $side}]
     set tap_buffer [trunk_buffer clock_trunk_tap$tap [expr {$core_x0 + ($tap + 0.5) * $eighth}] $band_y]
-    trunk_drive $half_buffer $tap_buffer
+    trunk_drive $quarter_buffer $tap_buffer
     lappend taps $tap_buffer
   }
 }
@@ -62,10 +64,13 @@ set stem_low [expr {$pin_x - 500.0}]
 set stem_high [expr {$pin_x + 500.0}]
 set stem [trunk_buffer clock_trunk_stem $pin_x [expr {$band_low / 2.0}]]
 trunk_drive $root $stem
+set stem_tap [trunk_buffer clock_trunk_stem_tap $pin_x [expr {$band_low / 2.0}]]
+trunk_drive $stem $stem_tap
 
-# sinks to the taps
-# a memory goes to the tap of its column, since its write clock on the far edge is reached through the
-# channel; a register or gate below the band near the centre goes to the stem
+# sinks to the trunk
+# a gate hangs on the trunk itself, one level above the registers' taps, since its own tree adds three or
+# four levels below it. a memory goes to the tap of its column, since its write clock on the far edge is
+# reached through the channel
 set moved 0
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
@@ -74,24 +79,27 @@ foreach iterm [$clock_net getITerms] {
   if {!$found} { lassign [$inst getLocation] x y }
   set x [ord::dbu_to_microns $x]
   set y [ord::dbu_to_microns $y]
+  set gate [regexp {__(sdlclkp|dlclkp)_} [[$inst getMaster] getName]]
+  set slot [expr {min(7, max(0, int(($x - $core_x0) / $eighth)))}]
   if {![[$inst getMaster] isBlock] && $y < $band_low && $x > $stem_low && $x < $stem_high} {
-    set target $stem
+    set target [expr {$gate ? $stem : $stem_tap}]
+  } elseif {$gate} {
+    set target [lindex $quarters [expr {$slot / 2}]]
   } else {
-    set tap [expr {min(7, max(0, int(($x - $core_x0) / $eighth)))}]
-    set target [lindex $taps $tap]
+    set target [lindex $taps $slot]
   }
   $iterm disconnect
   $iterm connect [[$target findITerm X] getNet]
   incr moved
 }
 [$root findITerm A] connect $clock_net
-puts "stage cts: core_clk trunk of [expr {[llength $taps] + 4}] clkbuf_16, $moved sinks moved to its taps"
+puts "stage cts: core_clk trunk of [expr {[llength $taps] + 7}] clkbuf_16, $moved sinks moved to it"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 legalize
 
-# nets that the builder grows: the stem, every clock gate's output and fab_clk
-set tree_nets [list [[[$block findBTerm fab_clk] getNet] getName] [[[$stem findITerm X] getNet] getName]]
+# nets that the builder grows: the stem's tap, every clock gate's output and fab_clk
+set tree_nets [list [[[$block findBTerm fab_clk] getNet] getName] [[[$stem_tap findITerm X] getNet] getName]]
 foreach inst [$block getInsts] {
   if {[regexp {__(sdlclkp|dlclkp)_} [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
