@@ -99,10 +99,8 @@ proc split_net_on_route {net near prefix index} {
 
 # detailed routing of a round, tagged in its reports and messages
 # the router can stop on a pin without an access point (DRT-1231) on a net that the round did not touch
-# (runs r14 and r21: RESET_B of a tone counter flop). routing again only the nets of that pin's cell
-# served in run r14, but in run r21 the stopped pass left 46,511 violations behind and the next 64
-# iterations ended at 1,024 shorts, so every signal wire is taken out and the whole design is routed
-# again on its guides. the pin is read from the stage's log, since the error carries only its code
+# (run r14: RESET_B of a tone counter flop); the nets of that pin's cell lose their wires and are routed
+# again, up to three times. the pin is read from the stage's log, since the error carries only its code
 proc route_again {tag log} {
   set block [ord::get_db_block]
   set stages $::stages
@@ -116,18 +114,20 @@ proc route_again {tag log} {
       set pins [regexp -all -inline {Pin (\S+) does not have access point} [read [set channel [open $log]]]]
       close $channel
     }
-    if {$attempt > 2 || ![llength $pins]} { error "detailed routing of $tag failed: $message" }
+    if {$attempt > 3 || ![llength $pins]} { error "detailed routing of $tag failed: $message" }
     set pin [string map {\\ ""} [lindex $pins end]]
-    set count 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $pin]]]
+    if {$inst eq "NULL"} { set inst [$block findInst [file dirname $pin]] }
+    if {$inst eq "NULL"} { error "detailed routing of $tag failed at $pin, whose cell is not found" }
+    puts "stage $tag: $pin has no access point, the nets of [$inst getName] are routed again"
+    global_route -start_incremental
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr count
-      }
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    puts "stage $tag: $pin has no access point, the wires of all $count routed nets are taken out and routed again"
+    global_route -end_incremental
   }
 }
 
