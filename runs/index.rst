@@ -208,3 +208,33 @@ typical-only view are estimates.
      - 0
      - 465,943
      - r19_touchup_signoff.rst
+   * - r20
+     - fc12751
+     - global route, core_clk trunk with the gates on its taps; stopped
+     - +0.506
+     - 0
+     - -0.013
+     - 0
+     - none run
+     - not read
+     - r20_r22_clock_trunk.rst
+   * - r21
+     - e064992
+     - ECO round 3, core_clk trunk with the gates on its band buffers; stopped after rounds 1 and 2 left router markers
+     - +0.297 (ECO view)
+     - 0
+     - +0.100 (ECO view)
+     - 0
+     - 1,024 router markers
+     - not read
+     - r20_r22_clock_trunk.rst
+   * - r22
+     - 6aaade0
+     - ECO round 1 in r21's build folder, every wire routed again after DRT-1231; stopped
+     - +0.292 (ECO view)
+     - 0
+     - +0.100 (ECO view)
+     - 0
+     - 1,038 router markers, not converged
+     - not read
+     - r20_r22_clock_trunk.rst

@@ -17,8 +17,9 @@ synthesized on IHP SG13G2 from the same RTL as the reference.
 
 ## Status
 
-The block is signed off on sky130hd, and one target of its own plan is not
-met: the clock tree's skew and insertion delay (below). Run r19, a `make
+The sign-off command passes vpc_slice on sky130hd, but the block is not
+signed off against its own plan, because the clock tree misses the plan's
+skew and insertion targets (below). Run r19, a `make
 signoff` from an empty build folder in a clean clone of commit 9b4ac5d, gave
 SIGNOFF PASS for vpc_slice with 29 checks passed (frozen, rebuilt, levels,
 faults and record not applicable), and its figures are recorded in
@@ -38,12 +39,18 @@ Own checks on r19: scan shift, four-state reset, memory-pin transitions
 (0.417 ns against 0.5 ns), floorplan and views pass, and so do every bad case
 and the proofs. The clock report fails the plan's targets: core_clk skew
 0.883 ns and insertion 5.815 ns at the slow corner against 0.3 and 4 ns, and
-the memories lead the registers by up to 0.810 ns against 0.8 ns.
+the memories lead the registers by up to 0.810 ns against 0.8 ns. An own
+core_clk trunk was tried in runs r20 to r22 (runs/r20_r22_clock_trunk.rst).
+On the sign-off's extraction before the ECO it gave skew 0.438 ns and
+insertion 3.609 ns, with the memories 0.154 to 0.614 ns ahead, but the ECO's
+detailed routing of that design did not converge (1,024 router markers after
+a DRT-1231 stop), so the flow keeps r19's tree.
 
 Open items (signoff/pending has each with its figure and cause):
 
-- clock skew and insertion against the plan's 0.3 and 4 ns (own check), which
-  need the trunk that the plan derives and that is not built;
+- clock skew and insertion against the plan's 0.3 and 4 ns (own check); the
+  trunk that meets the insertion target and halves the skew before the ECO
+  is not in the flow, because the ECO could not route it;
 - the sign-off's mutant check counts 91, 100 and 106 (and 99 on the IHP
   reference) as survivors within the bars; `make prove` proves 91 and 106
   equivalent under the stated reset and clock assumptions, refutes 99 (no
