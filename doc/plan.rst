@@ -608,8 +608,8 @@ The insertion target is not reached with the builder's top tree. Its three
 levels take 1.5 to 2.4 ns to reach the gates across 1.5 mm, because each
 clkbuf_16 drives 300 to 500 fF of wire and gates there. Port and root buffer
 take 0.9 ns, a gate 0.33 ns and a gated tree 0.8 to 1.2 ns, so the latest
-registers come at about 5.8 ns before balancing (run r19) and 5.8 ns on the
-routed design. The skew over the registers is 0.88 ns there.
+registers come at 5.80 ns before balancing (run r19) and at 5.82 ns on the
+routed design, where the skew over the registers is 0.88 ns.
 
 A trunk of its own was tried in runs r20 to r22 (commit e064992,
 runs/r20_r22_clock_trunk.rst). At the slow corner a clkbuf_16 level costs 0.3
@@ -617,7 +617,8 @@ to 0.6 ns whatever its wire, while 1 mm of met4 adds only about 0.15 pF, so
 the trunk has as few levels as the loads allow: a clkbuf_16 at the pin, four
 at the centre of the band that drive the clock gates of their quarter of the
 band directly, and eight taps along the band for the free registers and the
-memories, with the builder's trees only below the gates. On the sign-off's
+memories, with the builder's trees only below the gates and the south stem's
+tap. On the sign-off's
 extraction of the routed design before the ECO, core_clk reached its registers
 at 3.171 to 3.609 ns at the slow corner (insertion 3.609 ns, skew 0.438 ns)
 and the memories led by 0.154 to 0.614 ns. The skew comes from the stem's
@@ -627,11 +628,12 @@ gate with 322 registers, which spreads over up to 0.2 ns on its own.
 
 The trunk is not in the flow. The ECO's detailed routing of that design
 stopped on a pin without an access point (DRT-1231). Routed again, it ended
-at 1,024 markers (783 of them shorts) after 64 iterations in run r21, about 200 of them
-in the dense update logic north of the centre channel and the rest spread
-over the band and the channel mouths, and stood at 1,038 after 11 iterations when run r22, which routes every net again
-after such a stop, was ended. The insertion target
-is therefore met only in that trial, and both targets stay open.
+at 1,024 markers (783 of them shorts) after 64 iterations in run r21, about
+200 of them in the dense update logic north of the centre channel and the
+rest spread over the band and the channel mouths. Run r22, which routes every
+net again after such a stop, stood at 1,038 after 11 iterations when it was
+ended. The insertion target is therefore met only in that trial, and both
+targets stay open.
 
 Scan
 ----
