@@ -17,9 +17,11 @@ synthesized on IHP SG13G2 from the same RTL as the reference.
 
 ## Status
 
-The sign-off command passes vpc_slice on sky130hd, but the block is not
-signed off against its own plan, because the clock tree misses the plan's
-skew and insertion targets (below). Run r19, a `make
+The block is not signed off. The sign-off command passes vpc_slice on
+sky130hd, but the clock tree misses the plan's skew and insertion targets
+(below), which three different attempts have not closed: the builder's
+tree with own balancing (runs r10 to r14), trims of the routed tree in the
+ECO (runs r15 to r19) and an own trunk (runs r20 to r22). Run r19, a `make
 signoff` from an empty build folder in a clean clone of commit 9b4ac5d, gave
 SIGNOFF PASS for vpc_slice with 29 checks passed (frozen, rebuilt, levels,
 faults and record not applicable), and its figures are recorded in
