@@ -103,8 +103,10 @@ module vpc_egress (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cnt_tones <= '0;
-    end else begin
-      cnt_tones <= cnt_tones + 32'(transfer);
+    end else if (transfer) begin
+      // the handshake is the register's enable, not an addend: an addend made sym_out_ready the carry-in
+      // of the 32-bit adder, and the east port's budget ran through the whole carry chain (run r19)
+      cnt_tones <= cnt_tones + 32'd1;
     end
   end
 

@@ -340,8 +340,10 @@ module vpc_update (
       cnt_updates <= '0;
       cnt_drops <= '0;
     end else begin
-      cnt_updates <= cnt_updates + 32'(start_lms);
-      cnt_drops <= cnt_drops + 32'(drop);
+      // each event is its counter's enable, not an addend, so that the handshake reaches only the enable
+      // and not the carry chain (the same change as the egress tone counter, run r19)
+      if (start_lms) cnt_updates <= cnt_updates + 32'd1;
+      if (drop) cnt_drops <= cnt_drops + 32'd1;
     end
   end
 
