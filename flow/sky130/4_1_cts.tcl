@@ -30,7 +30,12 @@ puts "stage cts: $moved clock gates moved to their registers"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 legalize
 
-# clock tree for both clocks
+source [file join [file dirname [info script]] clock_trunk.tcl]
+
+# clock trees below the gates and the stem, and for fab_clk
+# the trunk's taps get no tree of their own: the builder put three levels of clkbuf_16 (1.3 ns at the slow
+# corner) under each tap ahead of the gates, and the leaf step below splits the taps' free registers into
+# groups instead
 # without non-default rules: the double-spaced root nets held up global routing in the channels, which
 # disabled the rule on them one by one (GRT-0273) and converged only once all were gone
 # the builder's own latency balancing strings up to five clkbuf_16 above the clock gates and the memories
@@ -38,7 +43,8 @@ legalize
 # balanced below by delay cells at the early branch roots
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable -balance_levels -no_insertion_delay -apply_ndr none
+  -sink_clustering_enable -balance_levels -no_insertion_delay -apply_ndr none \
+  -clk_nets [join $tree_nets " "]
 repair_clock_nets
 legalize
 

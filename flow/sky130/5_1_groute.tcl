@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] macro_buffers.tcl]
 read_db $stages/4_1_cts.odb
 source $platform/sky130hd/setRC.tcl
 set_dont_use {*probe_p_8 *probec_p_8 *lpflow_*}
@@ -18,6 +19,9 @@ report_slack groute
 
 # repairs with global-route parasitics run outside the incremental router, which stopped with GRT-0183
 # when rerouting inside them
+# the memory pins are buffered here and not in the ECO: 409 pin buffers in the first ECO round of run r21
+# left its detailed routing at 2,475 violations after the first pass
+buffer_macro_pins groute
 repair_long_nets
 global_route -start_incremental
 legalize

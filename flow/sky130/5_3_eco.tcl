@@ -23,53 +23,6 @@ proc read_extraction {folder} {
   read_spef -corner fast $folder/ff_n40C_1v95.spef
 }
 
-# memory pins
-# repair_design resizes the drivers of routed nets but does not split them, and memory address pins saw up
-# to 1.28 ns against the view's 0.5 ns, and read-data pins drove up to 121 fF against 27.6 fF. an input
-# over 0.4 ns gets a buf_4 just outside the memory's edge, and an output over its limit a buf_4 that takes
-# all its loads. an input driven from more than 50 um away gets one as well: the memories' met4 pins
-# take long met4 wires, and two such din nets kept their antenna violations through three rounds of
-# diodes (run r13)
-proc buffer_macro_pins {} {
-  global block
-  set far [ord::microns_to_dbu 50.0]
-  set count 0
-  set report [file join $::stages reports macro_pins_cap.rpt]
-  report_check_types -max_capacitance -violators > $report
-  set overloaded {}
-  foreach line [split [read [set channel [open $report]]] \n] {
-    if {[string match *VIOLATED* $line]} { dict set overloaded [lindex $line 0] 1 }
-  }
-  close $channel
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-      set name [[$iterm getMTerm] getName]
-      if {[string match clk* $name]} continue
-      set pin [pin_of $iterm]
-      if {[$iterm isOutputSignal]} {
-        set loads [lmap load [$net getITerms] {expr {$load eq $iterm ? [continue] : $load}}]
-        if {![llength $loads] || ![dict exists $overloaded [get_full_name $pin]]} continue
-        set targets [lmap load $loads {pin_of $load}]
-      } else {
-        lassign [$iterm getAvgXY] found x y
-        set distance 0
-        foreach driver [$net getITerms] {
-          if {![$driver isOutputSignal]} continue
-          lassign [$driver getAvgXY] found driver_x driver_y
-          set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        }
-        if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= 0.4 && $distance <= $far} continue
-        set targets $pin
-      }
-      buffer_at_macro_edge $iterm $targets macro_pin_[incr count]
-    }
-  }
-  puts "stage eco: $count memory pins buffered"
-}
-
 # detoured nets
 # a few nets between the south strip and the band found the channel beside them full and were routed
 # through the next one, 2 mm for 0.5 mm of distance and 0.48 pF (2.1 ns at the slow corner, 1.6 ns with a
@@ -114,7 +67,7 @@ proc eco_round {round} {
   set ::eco_rerouted_nets {}
   trim_port_skew 0.35
   split_clock_nets
-  buffer_macro_pins
+  buffer_macro_pins eco$round
   repair_design
   split_detoured_nets
   repair_timing -setup -skip_last_gasp -setup_margin $::eco_setup_margin
@@ -132,6 +85,16 @@ proc eco_round {round} {
   }
   clear_channels
   detailed_placement
+  set placed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName] ||
+        [lindex $before($name) 1] ne [$inst getLocation]} { lappend placed $inst }
+  }
+  global_connect
+  set_thread_count 12
+  check_pin_access eco$round $placed
+  set_thread_count 4
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists before($name)] && [lindex $before($name) 2] eq "PLACED"} {

@@ -8,6 +8,8 @@ proc legalize {} {
 # the soft blockages that keep the global placer out of the channels don't bind repair or the legalizer, and
 # the buffers that split long nets settled in the centre channel (170 cells) and overflowed global routing
 # there; each such cell goes to the nearer end of its channel, and the 20 um mouths stay open for buffers
+# memory pin buffers stay beside their pins: moved to a channel's end, 109 of them stood over 50 um from their
+# pins in run r19, and the next ECO round buffered those pins again
 proc clear_channels {} {
   set block [ord::get_db_block]
   set mouth [ord::microns_to_dbu 20.0]
@@ -18,7 +20,7 @@ proc clear_channels {} {
     set low [expr {[$box yMin] + $mouth}]
     set high [expr {[$box yMax] - $mouth}]
     foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] ne "PLACED"} continue
+      if {[$inst getPlacementStatus] ne "PLACED" || [regexp {(^|/)(macro_pin|touchup_macro)_} [$inst getName]]} continue
       set cell [$inst getBBox]
       if {[$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax] || [$cell yMax] <= $low || [$cell yMin] >= $high} continue
       if {[$cell yMin] - $low < $high - [$cell yMin]} {

@@ -1,29 +1,7 @@
 # procedures of the routed-database stages: the ECO (5_3_eco.tcl), the finish stage (5_4_finish.tcl) and the
 # touch-up after it (5_5_touchup.tcl)
 
-# the timing pin of a database pin
-proc pin_of {iterm} {
-  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-# a buf_4 just outside the memory's edge beside the pin, driving the given timing pins
-# (5_3_eco.tcl, "memory pins", gives why)
-proc buffer_at_macro_edge {iterm targets name} {
-  set box [[$iterm getInst] getBBox]
-  set reach [ord::microns_to_dbu 12.0]
-  lassign [$iterm getAvgXY] found x y
-  if {$y >= [$box yMax] - 2000} {
-    set y [expr {[$box yMax] + $reach}]
-  } elseif {$y <= [$box yMin] + 2000} {
-    set y [expr {[$box yMin] - $reach}]
-  } elseif {$x <= [$box xMin] + 2000} {
-    set x [expr {[$box xMin] - $reach}]
-  } else {
-    set x [expr {[$box xMax] + $reach}]
-  }
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $targets \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name macro_pin_net
-}
+source [file join [file dirname [info script]] macro_buffers.tcl]
 
 # the points of a net's routed wire
 proc wire_points {net} {
@@ -95,6 +73,44 @@ proc split_net_on_route {net near prefix index} {
     -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
     -buffer_name ${prefix}_drive_$index -net_name detour_drive_net
   return 1
+}
+
+# pin access on the legalized placement, ahead of detailed routing
+# the ECO's detailed routing of run r21 stopped on a pin without an access point (DRT-1231) and the recovery
+# rerouted the whole design, so the round's new and moved cells are checked first. a cell with a pin that has
+# no preferred access point moves by one to four sites, and the check runs again
+proc pin_access_pins {insts} {
+  set missing {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {![llength [$iterm getPrefAccessPoints]]} { lappend missing $iterm }
+    }
+  }
+  return $missing
+}
+
+proc check_pin_access {tag insts} {
+  set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+  set step [$site getWidth]
+  for {set attempt 0} {1} {incr attempt} {
+    pin_access
+    set missing [pin_access_pins $insts]
+    puts "stage $tag: [llength $insts] new or moved cells, [llength $missing] of their pins without an access point"
+    if {![llength $missing]} return
+    if {$attempt == 4} { error "stage $tag: [lmap iterm $missing {iterm_name $iterm}] still have no access point" }
+    set cells {}
+    foreach iterm $missing { dict set cells [[$iterm getInst] getName] [$iterm getInst] }
+    dict for {name inst} $cells {
+      lassign [$inst getLocation] x y
+      set shift [expr {($attempt % 2 ? -1 : 1) * ($attempt / 2 + 1) * $step}]
+      $inst setLocation [expr {$x + $shift}] $y
+      puts "stage $tag: $name moved by [ord::dbu_to_microns $shift] um for pin access"
+    }
+    detailed_placement
+    global_connect
+  }
 }
 
 # detailed routing of a round, tagged in its reports and messages
