@@ -12,6 +12,10 @@ set block [ord::get_db_block]
 routing_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# insert_buffer -location crashed (signal 8 in Opendp::pointOffMacro) until the legalizer had run in the
+# session; on the legal placement of the tree stage it moves nothing
+detailed_placement
+
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $stages/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
