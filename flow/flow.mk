@@ -241,7 +241,8 @@ macro-pins: $(MACRO_DB)
 	  status=$$?; grep -E "^(FAIL|macro_pins|Error)" $(stages)/logs/macro_pins.log; exit $$status
 
 # the check must fail on a database in which the driver of the slowest memory input is the weakest cell of
-# its kind, and for that reason alone
+# its kind and one pin buffer in limits is moved 100 um from its pin. of the transitions it must name that
+# input alone, and it must name the moved buffer at its new distance
 macro-pins-bad: $(MACRO_DB)
 	@mkdir -p $(stages)/logs
 	env MACRO_DB=$(MACRO_DB) BAD_DB=$(stages)/bad_macro_pins.odb PLATFORM=$(flow_build)/platform \
@@ -249,10 +250,14 @@ macro-pins-bad: $(MACRO_DB)
 	  $(flow_root)/tests/cases/macro_pins_bad.tcl > $(stages)/logs/macro_pins_bad_case.log 2>&1 \
 	  || { cat $(stages)/logs/macro_pins_bad_case.log; exit 1; }
 	pins=`sed -n 's/^weakened .*, the driver of //p' $(stages)/logs/macro_pins_bad_case.log` && test -n "$$pins" && \
+	moved=`sed -n 's/^moved \([^ ]*\) 100 um, to \([^ ]*\) um from \([^ ]*\) .*/FAIL \1 is \2 um from \3 (/p' \
+	  $(stages)/logs/macro_pins_bad_case.log` && test -n "$$moved" && \
 	if MACRO_DB=$(stages)/bad_macro_pins.odb MACRO_REPORT_DIR=$(stages)/reports/macro_pins_bad $(macro_pins) \
 	  > $(stages)/logs/macro_pins_bad.log 2>&1; then echo "macro_pins passed a database with a known fault"; exit 1; fi; \
-	grep -E "^(weakened)" $(stages)/logs/macro_pins_bad_case.log; grep -E "^(FAIL|macro_pins)" $(stages)/logs/macro_pins_bad.log; \
-	test `grep -c "^FAIL" $(stages)/logs/macro_pins_bad.log` -eq `echo $$pins | wc -w` && \
+	grep -E "^(weakened|moved)" $(stages)/logs/macro_pins_bad_case.log; \
+	grep -E "^(FAIL .* transition |macro_pins)" $(stages)/logs/macro_pins_bad.log; \
+	grep -F "$$moved" $(stages)/logs/macro_pins_bad.log && \
+	test `grep -c "^FAIL .* transition " $(stages)/logs/macro_pins_bad.log` -eq `echo $$pins | wc -w` && \
 	for pin in $$pins; do grep -qF "FAIL $$pin transition" $(stages)/logs/macro_pins_bad.log || exit 1; done
 
 # hand-off views of the routed block from the sign-off's extraction of it

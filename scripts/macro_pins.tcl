@@ -8,6 +8,9 @@ proc fail {message} {
   puts "FAIL $message"
   incr failures
 }
+proc is_pin_buffer {inst} {
+  return [regexp {(^|/)(macro_pin|touchup_macro)_} [$inst getName]]
+}
 proc give_up {message} {
   fail $message
   puts "macro_pins: $::failures failures"
@@ -63,5 +66,42 @@ foreach inst [$block getInsts] {
   }
 }
 if {$checked == 0} { give_up "no memory input pins found" }
+
+# pin buffers
+# the 50 um is the flow's own reach for a buffer at a memory pin (macro_buffers.tcl). a buffer is measured
+# only against a memory pin on its own nets, because the first buffer of a chain reaches its pin through
+# the next one, and that one fails as chained
+set reach 50.0
+set buffers 0
+set chained 0
+set farthest {0.0 none none}
+foreach inst [$block getInsts] {
+  if {![is_pin_buffer $inst]} continue
+  incr buffers
+  set input [$inst findITerm A]
+  set output [$inst findITerm X]
+  set pairs {}
+  foreach iterm [[$input getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} { lappend pairs [list $input $iterm] }
+    if {[is_pin_buffer [$iterm getInst]]} {
+      fail "[$inst getName] is chained behind [[$iterm getInst] getName]"
+      incr chained
+    }
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { lappend pairs [list $output $iterm] }
+  }
+  foreach pair $pairs {
+    lassign $pair own memory
+    lassign [$own getAvgXY] found x y
+    lassign [$memory getAvgXY] found memory_x memory_y
+    set distance [ord::dbu_to_microns [expr {abs($x - $memory_x) + abs($y - $memory_y)}]]
+    set pin "[[$memory getInst] getName]/[[$memory getMTerm] getName]"
+    if {$distance > $reach} { fail [format "%s is %.2f um from %s (at most %.0f um)" [$inst getName] $distance $pin $reach] }
+    if {$distance > [lindex $farthest 0]} { set farthest [list $distance [$inst getName] $pin] }
+  }
+}
+puts [format "macro_pins: %d pin buffers, %d chained, farthest %.2f um (%s, %s)" $buffers $chained {*}$farthest]
 puts [format "macro_pins: %d memory inputs, worst transition %.3f ns (at most %.3f), %d failures" $checked $worst $limit $failures]
 exit [expr {$failures ? 1 : 0}]
