@@ -8,6 +8,9 @@ proc legalize {} {
 # the soft blockages that keep the global placer out of the channels don't bind repair or the legalizer, and
 # the buffers that split long nets settled in the centre channel (170 cells) and overflowed global routing
 # there; each such cell goes to the nearer end of its channel, and the 20 um mouths stay open for buffers
+# the end is the one nearer the cells that the cell connects to: sent to the nearer end of its own position,
+# a clkbuf_1 delay cell that the legalizer had put into a channel above the south stem drove its tree buffer
+# over 443 um with a 1.96 ns edge (run r23's tree stage)
 # memory pin buffers stay beside their pins: moved to a channel's end, 109 of them stood over 50 um from their
 # pins in run r19, and the next ECO round buffered those pins again
 proc clear_channels {} {
@@ -23,7 +26,21 @@ proc clear_channels {} {
       if {[$inst getPlacementStatus] ne "PLACED" || [regexp {(^|/)(macro_pin|touchup_macro)_} [$inst getName]]} continue
       set cell [$inst getBBox]
       if {[$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax] || [$cell yMax] <= $low || [$cell yMin] >= $high} continue
-      if {[$cell yMin] - $low < $high - [$cell yMin]} {
+      set y [$cell yMin]
+      set pins 0
+      set sum 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+          if {[$other getInst] eq $inst} continue
+          lassign [[$other getInst] getLocation] x other_y
+          incr sum $other_y
+          incr pins
+        }
+      }
+      if {$pins} { set y [expr {$sum / $pins}] }
+      if {$y - $low < $high - $y} {
         $inst setLocation [$cell xMin] [expr {$low - [$cell getDY]}]
       } else {
         $inst setLocation [$cell xMin] $high
