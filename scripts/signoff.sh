@@ -49,6 +49,8 @@ run clock_report env SPEF_slow="$(ls build/signoff/vpc_slice/parasitics/*ss_100C
   SPEF_fast="$(ls build/signoff/vpc_slice/parasitics/*ff_n40C_1v95*.spef 2>/dev/null | head -1)" \
   make clock-report CLOCK_DB="$stages/final.odb"
 run macro_pins make macro-pins
+run clock_power make clock-power
+run read_data make read-data
 run floorplan make check-floorplan
 run views make views
 
@@ -57,6 +59,7 @@ run scan_shift_bad make scan-shift-bad
 run reset_x_bad make reset-x-bad
 run clock_report_bad make clock-report-bad
 run macro_pins_bad make macro-pins-bad
+run read_data_bad make read-data-bad
 run floorplan_bad make check-floorplan-bad
 run views_bad make views-bad
 run prove make prove

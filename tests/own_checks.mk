@@ -40,3 +40,54 @@ reset-x-bad:
 	test `grep -c "^unknown" $(reset_x_bad)/work/result.log` -eq 1
 	grep -q "^unknown $(bad_output)\[0\] at " $(reset_x_bad)/work/result.log
 	grep -q "^RESET_X FAIL: 1 control outputs unknown after reset$$" $(reset_x_bad)/work/result.log
+
+# timing and power reports on the routed database with the sign-off's extraction
+CHECK_DB ?= $(own_checks_root)/build/flow/base/final.odb
+CHECK_SPEF_DIR ?= $(own_checks_root)/build/signoff/vpc_slice/parasitics
+CHECK_LOGS ?= $(own_checks_root)/build/own_checks
+check_tool = env PLATFORM=$(own_checks_root)/build/flow/platform SDC=$(own_checks_root)/constraints/vpc_slice.func.sdc \
+	openroad -no_init -no_splash -threads 4 -exit
+
+.PHONY: clock-power read-data read-data-bad
+
+# total power and the clock network's share at the typical corner, an estimate
+POWER_DB ?= $(CHECK_DB)
+POWER_SPEF ?= $(CHECK_SPEF_DIR)/tt_025C_1v80.spef
+
+clock-power:
+	@mkdir -p $(CHECK_LOGS)
+	POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) $(check_tool) $(own_checks_root)/scripts/clock_power.tcl \
+	  > $(CHECK_LOGS)/clock_power.log 2>&1; status=$$?; \
+	  sed -n '/^Group/,$$p' $(CHECK_LOGS)/clock_power.log; grep -E "^(FAIL|Error)" $(CHECK_LOGS)/clock_power.log; \
+	  test $$status -eq 0 && grep -q "^clock_power: estimate" $(CHECK_LOGS)/clock_power.log
+
+# setup slack of the memories' read data at the slow corner (plan, Timing budgets)
+READ_DATA_DB ?= $(CHECK_DB)
+READ_DATA_SPEF ?= $(CHECK_SPEF_DIR)/ss_100C_1v60.spef
+READ_DATA_MIN ?= 1.5
+read_data = env READ_DATA_SPEF=$(READ_DATA_SPEF) READ_DATA_MIN=$(READ_DATA_MIN) $(check_tool) \
+	$(own_checks_root)/scripts/read_data.tcl
+
+read-data:
+	@mkdir -p $(CHECK_LOGS)
+	READ_DATA_DB=$(READ_DATA_DB) $(read_data) > $(CHECK_LOGS)/read_data.log 2>&1; status=$$?; \
+	  grep -E "^(FAIL|memory|read_data|Error)" $(CHECK_LOGS)/read_data.log; \
+	  test $$status -eq 0 && grep -q "^read_data: pass" $(CHECK_LOGS)/read_data.log
+
+# the check must fail on a database in which the driver after one read-data pin of a memory that meets the
+# limit is the weakest cell of its kind, and must name that memory
+read_data_bad = $(CHECK_LOGS)/read_data_bad
+
+read-data-bad:
+	@mkdir -p $(read_data_bad)
+	rm -f $(read_data_bad)/bad.odb $(read_data_bad)/check.log
+	env READ_DATA_DB=$(READ_DATA_DB) BAD_DB=$(read_data_bad)/bad.odb READ_DATA_SPEF=$(READ_DATA_SPEF) \
+	  READ_DATA_MIN=$(READ_DATA_MIN) $(check_tool) $(own_checks_root)/tests/cases/read_data_bad.tcl \
+	  > $(read_data_bad)/case.log 2>&1 || { grep -vE "^\[(WARNING|INFO)" $(read_data_bad)/case.log; exit 1; }
+	grep "^weakened" $(read_data_bad)/case.log
+	memory=`sed -n 's/^weakened .*, the driver after \(.*\)\/dout1.*/\1/p' $(read_data_bad)/case.log` && test -n "$$memory" && \
+	if READ_DATA_DB=$(read_data_bad)/bad.odb $(read_data) > $(read_data_bad)/check.log 2>&1; then \
+	  echo "read_data passed a database with a known fault"; exit 1; fi; \
+	grep -E "^(FAIL|memory|read_data)" $(read_data_bad)/check.log; \
+	grep -F "memory $$memory slack" $(read_data_bad)/check.log | grep -q " FAIL$$" && \
+	grep -q "^read_data: FAIL" $(read_data_bad)/check.log
