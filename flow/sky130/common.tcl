@@ -8,7 +8,8 @@ proc legalize {} {
 # the soft blockages that keep the global placer out of the channels don't bind repair or the legalizer, and
 # the buffers that split long nets settled in the centre channel (170 cells) and overflowed global routing
 # there; each such cell goes to the nearer end of its channel, and the 20 um mouths stay open for buffers
-# the end is the one nearer the cells that the cell connects to: sent to the nearer end of its own position,
+# the end is the one nearer the drivers of the cell's inputs and the loads of its outputs: sent to the nearer
+# end of its own position,
 # a clkbuf_1 delay cell that the legalizer had put into a channel above the south stem drove its tree buffer
 # over 443 um with a 1.96 ns edge (run r23's tree stage)
 # memory pin buffers stay beside their pins: moved to a channel's end, 109 of them stood over 50 um from their
@@ -33,7 +34,7 @@ proc clear_channels {} {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         foreach other [$net getITerms] {
-          if {[$other getInst] eq $inst} continue
+          if {[$other getInst] eq $inst || [$other isOutputSignal] == [$iterm isOutputSignal]} continue
           lassign [[$other getInst] getLocation] x other_y
           incr sum $other_y
           incr pins
