@@ -71,6 +71,31 @@ if {$checked == 0} { give_up "no memory input pins found" }
 # the 50 um is the flow's own reach for a buffer at a memory pin (macro_buffers.tcl). a buffer is measured
 # only against a memory pin on its own nets, because the first buffer of a chain reaches its pin through
 # the next one, and that one fails as chained
+# a pin on a memory side whose strip is blocked (the memories flush with the core's west and east edges) is
+# measured from the nearer end of that side, the nearest point where a cell can stand
+proc blocked {x y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  if {$x <= [$core xMin] || $x >= [$core xMax]} { return 1 }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 1 }
+  }
+  return 0
+}
+proc reach_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  set step [ord::microns_to_dbu 12.0]
+  lassign [$iterm getAvgXY] found x y
+  if {$y >= [$box yMax] - 2000 || $y <= [$box yMin] + 2000} { return [list $x $y] }
+  set side_x [expr {$x <= [$box xMin] + 2000 ? [$box xMin] - $step : [$box xMax] + $step}]
+  if {![blocked $side_x $y]} { return [list $x $y] }
+  incr ::side_pins
+  return [list $x [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] : [$box yMax]}]]
+}
+set side_pins 0
+set detached 0
 set reach 50.0
 set buffers 0
 set chained 0
@@ -92,10 +117,11 @@ foreach inst [$block getInsts] {
   foreach iterm [[$output getNet] getITerms] {
     if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { lappend pairs [list $output $iterm] }
   }
+  if {![llength $pairs]} { incr detached }
   foreach pair $pairs {
     lassign $pair own memory
     lassign [$own getAvgXY] found x y
-    lassign [$memory getAvgXY] found memory_x memory_y
+    lassign [reach_point $memory] memory_x memory_y
     set distance [ord::dbu_to_microns [expr {abs($x - $memory_x) + abs($y - $memory_y)}]]
     set pin "[[$memory getInst] getName]/[[$memory getMTerm] getName]"
     if {$distance > $reach} { fail [format "%s is %.2f um from %s (at most %.0f um)" [$inst getName] $distance $pin $reach] }
@@ -103,5 +129,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts [format "macro_pins: %d pin buffers, %d chained, farthest %.2f um (%s, %s)" $buffers $chained {*}$farthest]
+puts "macro_pins: $side_pins buffered pins on a blocked side measured from the side's end, $detached pin buffers with a repair buffer between them and their pin"
+
 puts [format "macro_pins: %d memory inputs, worst transition %.3f ns (at most %.3f), %d failures" $checked $worst $limit $failures]
 exit [expr {$failures ? 1 : 0}]

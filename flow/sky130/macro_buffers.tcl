@@ -11,20 +11,34 @@ proc is_pin_buffer {inst} {
 }
 
 # a spot just outside the memory's edge beside the pin, in dbu
+# the memories of lanes 0 and 3 stand flush with the core's west and east edges, where a hard blockage
+# fills the strip beside them, and a spot there was legalized to the memory's corner 90 to 230 um away. a
+# pin on such a side gets its spot at the nearer end of that side instead, below or above the memory
+proc spot_blocked {x y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  if {$x <= [$core xMin] || $x >= [$core xMax] || $y <= [$core yMin] || $y >= [$core yMax]} { return 1 }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 1 }
+  }
+  return 0
+}
+
 proc macro_edge_spot {iterm} {
   set box [[$iterm getInst] getBBox]
   set reach [ord::microns_to_dbu 12.0]
   lassign [$iterm getAvgXY] found x y
   if {$y >= [$box yMax] - 2000} {
-    set y [expr {[$box yMax] + $reach}]
+    return [list $x [expr {[$box yMax] + $reach}]]
   } elseif {$y <= [$box yMin] + 2000} {
-    set y [expr {[$box yMin] - $reach}]
-  } elseif {$x <= [$box xMin] + 2000} {
-    set x [expr {[$box xMin] - $reach}]
-  } else {
-    set x [expr {[$box xMax] + $reach}]
+    return [list $x [expr {[$box yMin] - $reach}]]
   }
-  return [list $x $y]
+  set side_x [expr {$x <= [$box xMin] + 2000 ? [$box xMin] - $reach : [$box xMax] + $reach}]
+  if {![spot_blocked $side_x $y]} { return [list $side_x $y] }
+  set end_y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $reach : [$box yMax] + $reach}]
+  return [list $x $end_y]
 }
 
 # a buf_4 at that spot, driving the given timing pins
@@ -49,7 +63,8 @@ proc iterm_distance {a b} {
 # diodes (run r13)
 # a pin that already has its buffer gets no second one: each ECO round of run r19 buffered again the pins
 # whose buffers the round before had left in a channel, which gave 223 chained buffers up to 242 um from
-# their pins. such a buffer goes back beside its pin, and one whose pin is still slow becomes a buf_8
+# their pins. a buffer more than 50 um from its spot goes back there, and one whose pin is still slow becomes
+# a buf_8
 proc buffer_macro_pins {tag} {
   set block [ord::get_db_block]
   set far [ord::microns_to_dbu 50.0]
@@ -80,8 +95,9 @@ proc buffer_macro_pins {tag} {
           if {[is_pin_buffer [$load getInst]]} { set buffer [$load getInst] }
         }
         if {$buffer ne ""} {
-          if {[iterm_distance $iterm [$buffer findITerm A]] > $far} {
-            lassign [macro_edge_spot $iterm] x y
+          lassign [macro_edge_spot $iterm] x y
+          lassign [[$buffer findITerm A] getAvgXY] found buffer_x buffer_y
+          if {abs($buffer_x - $x) + abs($buffer_y - $y) > $far} {
             $buffer setLocation $x $y
             incr moved
           }
@@ -97,8 +113,9 @@ proc buffer_macro_pins {tag} {
         set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
         if {$driver ne "" && [is_pin_buffer [$driver getInst]]} {
           set buffer [$driver getInst]
-          if {[iterm_distance $iterm $driver] > $far} {
-            lassign [macro_edge_spot $iterm] x y
+          lassign [macro_edge_spot $iterm] x y
+          lassign [$driver getAvgXY] found driver_x driver_y
+          if {abs($driver_x - $x) + abs($driver_y - $y) > $far} {
             $buffer setLocation $x $y
             incr moved
           } elseif {$slew > 0.4 && [[$buffer getMaster] getName] ne [$buf_8 getName]} {
