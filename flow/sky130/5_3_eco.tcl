@@ -74,10 +74,12 @@ proc eco_round {round} {
   repair_timing -hold -hold_margin $::eco_hold_margin
   report_slack "eco $round"
 
+  # pin buffers that the round moved back are legalized with the new cells
   set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+    if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName] ||
+        [lindex $before($name) 1] ne [$inst getLocation]} {
       incr changed
     } elseif {[lindex $before($name) 2] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
