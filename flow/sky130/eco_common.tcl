@@ -2,6 +2,7 @@
 # touch-up after it (5_5_touchup.tcl)
 
 source [file join [file dirname [info script]] macro_buffers.tcl]
+set ::flow_scripts [file dirname [file normalize [info script]]]
 
 # the points of a net's routed wire
 proc wire_points {net} {
@@ -76,33 +77,41 @@ proc split_net_on_route {net near prefix index} {
 }
 
 # pin access on the legalized placement, ahead of detailed routing
-# the ECO's detailed routing of run r21 stopped on a pin without an access point (DRT-1231) and the recovery
-# rerouted the whole design, so the round's new and moved cells are checked first. a cell with a pin that has
-# no preferred access point moves by one to four sites, and the check runs again
-proc pin_access_pins {insts} {
-  set missing {}
-  foreach inst $insts {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      if {![llength [$iterm getPrefAccessPoints]]} { lappend missing $iterm }
-    }
-  }
-  return $missing
-}
-
+# the ECO's detailed routing of run r21 stopped on a pin without an access point (DRT-1231), so the round's
+# new and moved cells are checked first. a cell with a pin that has no preferred access point moves by one
+# to four sites, and the check runs again. the check runs in a session of its own: after pin_access, or
+# after a stopped detailed_route, the next detailed_route of the same session routed every net again
+# (46,243 violations after its first pass in the test on run r21's design, against 2,475 for the
+# incremental route)
 proc check_pin_access {tag insts} {
+  set stages $::stages
   set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
   set step [$site getWidth]
+  set cells $stages/${tag}_pin_access.cells
+  set result $stages/${tag}_pin_access.txt
   for {set attempt 0} {1} {incr attempt} {
-    pin_access
-    set missing [pin_access_pins $insts]
+    set channel [open $cells w]
+    puts $channel [join [lmap inst $insts {$inst getName}] \n]
+    close $channel
+    file delete $result
+    write_db $stages/${tag}_pin_access.odb
+    exec env PIN_ACCESS_DB=$stages/${tag}_pin_access.odb PIN_ACCESS_CELLS=$cells PIN_ACCESS_OUT=$result \
+      openroad -no_init -no_splash -threads 12 -exit $::flow_scripts/pin_access_check.tcl \
+      > $stages/logs/${tag}_pin_access.log 2>&1
+    set channel [open $result]
+    set lines [split [string trim [read $channel]] \n]
+    close $channel
+    if {![regexp {^checked (\d+)$} [lindex $lines end] -> checked] || $checked != [llength $insts]} {
+      error "stage $tag: the pin access check did not cover the [llength $insts] cells, see $stages/logs/${tag}_pin_access.log"
+    }
+    set missing [lmap line [lrange $lines 0 end-1] {expr {[lindex $line 0] eq "noaccess" ? $line : [continue]}}]
     puts "stage $tag: [llength $insts] new or moved cells, [llength $missing] of their pins without an access point"
     if {![llength $missing]} return
-    if {$attempt == 4} { error "stage $tag: [lmap iterm $missing {iterm_name $iterm}] still have no access point" }
-    set cells {}
-    foreach iterm $missing { dict set cells [[$iterm getInst] getName] [$iterm getInst] }
-    dict for {name inst} $cells {
+    if {$attempt == 4} { error "stage $tag: [lmap line $missing {lrange $line 1 2}] still have no access point" }
+    set moving {}
+    foreach line $missing { dict set moving [lindex $line 1] 1 }
+    foreach name [dict keys $moving] {
+      set inst [[ord::get_db_block] findInst $name]
       lassign [$inst getLocation] x y
       set shift [expr {($attempt % 2 ? -1 : 1) * ($attempt / 2 + 1) * $step}]
       $inst setLocation [expr {$x + $shift}] $y
