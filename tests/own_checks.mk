@@ -91,3 +91,15 @@ read-data-bad:
 	grep -E "^(FAIL|memory|read_data)" $(read_data_bad)/check.log; \
 	grep -F "memory $$memory slack" $(read_data_bad)/check.log | grep -q " FAIL$$" && \
 	grep -q "^read_data: FAIL" $(read_data_bad)/check.log
+
+# the ECO's pin access check (eco_common.tcl) must stop on a cell fixed inside a memory. it does not: pin_access
+# gives such a cell preferred access points, since it does not see the memory's obstructions, so this bad case
+# fails and the check covers only access points of a cell on its own and among its row neighbours
+.PHONY: pin-access-bad
+pin-access-bad:
+	@mkdir -p $(CHECK_LOGS)/pin_access_bad
+	env PIN_ACCESS_SOURCE=$(CHECK_DB) PIN_ACCESS_WORK=$(CHECK_LOGS)/pin_access_bad \
+	  openroad -no_init -no_splash -threads 4 -exit $(own_checks_root)/tests/cases/pin_access_bad.tcl \
+	  > $(CHECK_LOGS)/pin_access_bad/check.log 2>&1 || { grep -E "^stage bad|^pin access check" $(CHECK_LOGS)/pin_access_bad/check.log; exit 1; }
+	grep -E "^stage bad|^pin access check" $(CHECK_LOGS)/pin_access_bad/check.log
+	grep -q "^pin access check stopped: stage bad: .*pin_access_bad" $(CHECK_LOGS)/pin_access_bad/check.log

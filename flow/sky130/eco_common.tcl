@@ -95,8 +95,11 @@ proc check_pin_access {tag insts} {
     close $channel
     file delete $result
     write_db $stages/${tag}_pin_access.odb
+    set channel [open $stages/${tag}_pin_access.tcl w]
+    puts $channel "source $::flow_scripts/common.tcl\nsource $::flow_scripts/eco_common.tcl\npin_access_report"
+    close $channel
     exec env PIN_ACCESS_DB=$stages/${tag}_pin_access.odb PIN_ACCESS_CELLS=$cells PIN_ACCESS_OUT=$result \
-      openroad -no_init -no_splash -threads 12 -exit $::flow_scripts/pin_access_check.tcl \
+      openroad -no_init -no_splash -threads 12 -exit $stages/${tag}_pin_access.tcl \
       > $stages/logs/${tag}_pin_access.log 2>&1
     set channel [open $result]
     set lines [split [string trim [read $channel]] \n]
@@ -120,6 +123,34 @@ proc check_pin_access {tag insts} {
     detailed_placement
     global_connect
   }
+}
+
+# the child session of check_pin_access: pin access of the named cells on the saved database
+proc pin_access_report {} {
+  read_db $::env(PIN_ACCESS_DB)
+  routing_layers
+  pin_access
+  set block [ord::get_db_block]
+  set channel [open $::env(PIN_ACCESS_CELLS)]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  set out [open $::env(PIN_ACCESS_OUT) w]
+  set checked 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      puts $out "missing $name"
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {![llength [$iterm getPrefAccessPoints]]} { puts $out "noaccess $name [[$iterm getMTerm] getName]" }
+    }
+    incr checked
+  }
+  puts $out "checked $checked"
+  close $out
 }
 
 # detailed routing of a round, tagged in its reports and messages
