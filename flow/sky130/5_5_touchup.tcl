@@ -39,6 +39,23 @@ proc extract {tag db} {
   read_spef -corner fast $out/parasitics/ff_n40C_1v95.spef
 }
 
+# a weak driver of a net with no point for a split gets a buf_8 beside it that takes all its loads
+# a flop's Q drove 103 fF with three diodes to 1.511 ns against 1.5 ns at the slow corner, on a route that
+# stays within 150 um of its loads (run r26's touch-up). returns 1 when the buffer was inserted
+proc buffer_at_driver {net name} {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads [pin_of $iterm] }
+  }
+  if {$driver eq "" || ![llength $loads] || [[[$driver getInst] getMaster] isBlock]} { return 0 }
+  if {[regexp {__(buf|clkbuf)_(8|12|16)$} [[[$driver getInst] getMaster] getName]]} { return 0 }
+  lassign [$driver getAvgXY] found x y
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name drive_net
+  return 1
+}
+
 # the signal nets of the slew and capacitance violators in the sign-off's own reports of the extraction, every
 # mode and corner, and in the session's view. the session's view with both corners loaded did not show the
 # memory output at 27.77 fF that the sign-off's report of the slow corner shows (run r17's finish stage). the
@@ -96,6 +113,9 @@ proc touchup_round {round nets} {
     } elseif {[split_net_on_route $net $near touchup_detour_$round [expr {$split + 1}]]} {
       incr split
       puts "stage touchup: round $round, net $name split on its route"
+    } elseif {[buffer_at_driver $net touchup_drive_${round}_[expr {$split + 1}]]} {
+      incr split
+      puts "stage touchup: round $round, net $name has no point on its route for a split, a buf_8 beside its driver takes its loads"
     } else {
       puts "stage touchup: round $round, net $name has no point on its route for a split and is left as it is"
     }
