@@ -92,13 +92,68 @@ proc violating_nets {folder report} {
   return $nets
 }
 
-proc touchup_round {round nets} {
+# clock leaves
+# the sign-off holds register clock pins to 150 ps at the typical corner, which the session's slow and fast
+# view does not show. in run r26 four clkbuf_8 that split the trunk taps' free registers into groups of 21 to
+# 40 left 112 pins at up to 273 ps, so a session of its own reads the typical extraction, and every clock
+# buffer with a register pin over 140 ps becomes a clkbuf_16
+proc slow_clock_leaves {database spef} {
+  global stages platform
+  set result $stages/touchup_clock_leaves.txt
+  set script $stages/touchup_clock_leaves.tcl
+  set channel [open $script w]
+  puts $channel [join [list \
+    "read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib" \
+    "read_liberty $platform/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" \
+    "read_db $database" "read_spef $spef" "set ::clock_tree_built 1" "read_sdc $::env(VPC_SDC)" \
+    "set out \[open $result w\]" \
+    "set pins 0" \
+    "foreach pin \[all_registers -clock_pins\] \{" \
+    "  if \{\[string match *sram* \[get_property \[get_cells -of_objects \$pin\] ref_name\]\]\} continue" \
+    "  if \{max(\[get_property \$pin slew_max_rise\], \[get_property \$pin slew_max_fall\]) <= 0.140\} continue" \
+    "  incr pins" \
+    "  foreach driver \[get_pins -of_objects \[get_nets -of_objects \$pin\] -filter \"direction == output\"\] \{ puts \$out \"driver \[get_full_name \[get_cells -of_objects \$driver\]\] \[get_property \[get_cells -of_objects \$driver\] ref_name\]\" \}" \
+    "\}" \
+    "puts \$out \"pins \$pins\"" \
+    "close \$out"] \n]
+  close $channel
+  file delete $result
+  exec openroad -no_init -no_splash -threads 4 -exit $script > $stages/logs/touchup_clock_leaves.log 2>&1
+  set channel [open $result]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  if {![regexp {^pins (\d+)$} [lindex $lines end] -> pins]} { error "the clock leaf check gave no count, see $stages/logs/touchup_clock_leaves.log" }
+  set drivers {}
+  foreach line [lsort -unique [lrange $lines 0 end-1]] {
+    lassign $line word name master
+    if {[regexp {__clkbuf_(1|2|4|8)$} $master]} {
+      lappend drivers $name
+    } else {
+      puts "stage touchup: clock driver $name ($master) has register pins over 140 ps and is not resized"
+    }
+  }
+  puts "stage touchup: $pins register clock pins over 140 ps at the typical corner, [llength $drivers] clock buffers to resize"
+  return $drivers
+}
+
+proc touchup_round {round nets leaves} {
   global block stages near hold_margin setup_margin log
   foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
   }
 
   global_route -start_incremental
+  set strong [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  foreach name $leaves {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+    if {$inst eq "NULL" || ![regexp {__clkbuf_(1|2|4|8)$} [[$inst getMaster] getName]]} {
+      puts "stage touchup: round $round, clock driver $name is left as it is"
+      continue
+    }
+    $inst swapMaster $strong
+    puts "stage touchup: round $round, clock driver $name made a clkbuf_16"
+  }
   set split 0
   set buffered 0
   dict for {name net} $nets {
@@ -181,7 +236,8 @@ for {set round 1} {1} {incr round} {
   report_checks -path_delay max -group_path_count 20 -format end > $stages/reports/touchup${round}_setup.rpt
   report_checks -path_delay min -group_path_count 20 -format end > $stages/reports/touchup${round}_hold.rpt
   puts "stage touchup: extraction $round, [dict size $nets] nets with slew or capacitance violators"
-  if {![dict size $nets] && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+  set leaves [slow_clock_leaves $database $stages/touchup_parasitics_round$round/parasitics/tt_025C_1v80.spef]
+  if {![dict size $nets] && ![llength $leaves] && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
     puts "stage touchup: extraction $round shows no miss"
     break
   }
@@ -189,7 +245,7 @@ for {set round 1} {1} {incr round} {
     puts "stage touchup: extraction $round still shows misses after three rounds, left to the sign-off"
     break
   }
-  touchup_round $round $nets
+  touchup_round $round $nets $leaves
   set database $stages/5_5_touchup_round$round.odb
   write_db $database
 }
