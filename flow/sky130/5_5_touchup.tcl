@@ -126,14 +126,55 @@ proc slow_clock_leaves {database spef} {
   set drivers {}
   foreach line [lsort -unique [lrange $lines 0 end-1]] {
     lassign $line word name master
-    if {[regexp {__clkbuf_(1|2|4|8)$} $master]} {
-      lappend drivers $name
+    if {[regexp {__clkbuf_(1|2|4|8|16)$} $master]} {
+      lappend drivers [list $name $master]
     } else {
-      puts "stage touchup: clock driver $name ($master) has register pins over 140 ps and is not resized"
+      puts "stage touchup: clock driver $name ($master) has register pins over 140 ps and is left as it is"
     }
   }
-  puts "stage touchup: $pins register clock pins over 140 ps at the typical corner, [llength $drivers] clock buffers to resize"
+  puts "stage touchup: $pins register clock pins over 140 ps at the typical corner, behind [llength $drivers] clock buffers"
   return $drivers
+}
+
+# a clkbuf_16 whose far registers still see over 140 ps gets a twin on the same input net, at the centre of
+# the farther half of its registers, which takes that half: the wire, not the drive, sets those edges (two
+# leaves of 29 and 40 registers kept 165 and 171 ps behind a clkbuf_16 in run r26), and a twin adds no level
+proc clone_clock_driver {inst name} {
+  set block [ord::get_db_block]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  lassign [$inst getLocation] x y
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst || ![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found load_x load_y
+    lappend loads [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $iterm $load_x $load_y]
+  }
+  set loads [lsort -real -index 0 $loads]
+  set far [lrange $loads [expr {[llength $loads] / 2}] end]
+  if {[llength $far] < 2} {
+    puts "stage touchup: clock driver [$inst getName] has too few loads to share and is left as it is"
+    return
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach entry $far {
+    incr sum_x [lindex $entry 2]
+    incr sum_y [lindex $entry 3]
+  }
+  set twin [odb::dbInst_create $block [$inst getMaster] $name]
+  $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $twin setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$twin findITerm A] connect $input
+  [$twin findITerm X] connect $net
+  foreach entry $far {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "stage touchup: clock driver [$inst getName] shares its [llength $loads] registers with $name, which takes the farther [llength $far]"
 }
 
 proc touchup_round {round nets leaves} {
@@ -144,15 +185,22 @@ proc touchup_round {round nets leaves} {
 
   global_route -start_incremental
   set strong [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-  foreach name $leaves {
+  set clones 0
+  foreach entry $leaves {
+    lassign $entry name master
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
-    if {$inst eq "NULL" || ![regexp {__clkbuf_(1|2|4|8)$} [[$inst getMaster] getName]]} {
-      puts "stage touchup: round $round, clock driver $name is left as it is"
-      continue
+    if {$inst eq "NULL"} {
+      puts "stage touchup: round $round, clock driver $name is not found and is left as it is"
+    } else {
+      if {[[$inst getMaster] getName] ne [$strong getName]} {
+        $inst swapMaster $strong
+        puts "stage touchup: round $round, clock driver $name made a clkbuf_16"
+      }
+      if {[[$inst getMaster] getName] eq [lindex $entry 1] || [[[$inst findITerm X] getNet] getITermCount] > 16} {
+        clone_clock_driver $inst clock_clone_${round}_[incr clones]
+      }
     }
-    $inst swapMaster $strong
-    puts "stage touchup: round $round, clock driver $name made a clkbuf_16"
   }
   set split 0
   set buffered 0
