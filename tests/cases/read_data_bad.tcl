@@ -37,12 +37,16 @@ if {![llength $candidates]} {
 }
 lassign [lindex [lsort -real -index 1 $candidates] 0] name before
 set path [find_timing_paths -from [read_pins $name] -path_delay max]
-set weakened {}
+# the cells are collected first, since a path's points are stale once a cell on it has been swapped
+set cells {}
 foreach point [get_property $path points] {
   set pin [get_property $point pin]
   if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
   set inst [$block findInst [get_full_name [$pin instance]]]
-  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+  if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} { lappend cells $inst }
+}
+set weakened {}
+foreach inst $cells {
   set master [$inst getMaster]
   if {![regexp {^(sky130_fd_sc_hd__\w+)_(\d+)$} [$master getName] -> kind strength] || $strength == 1} continue
   set weak [[ord::get_db] findMaster ${kind}_1]
