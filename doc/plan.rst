@@ -188,8 +188,18 @@ design-wide 1.5 ns, and sign-off holds the pins to that (listed under
 [[timing.macro_pin]]). make macro-pins holds every memory input but the clocks
 to 0.5 ns on the routed design with the sign-off's slow extraction instead.
 repair_design resizes the driver of a routed net but does not split it, so the
-ECO stage puts a buf_4 12 um outside the memory's edge in front of every input
-over 0.4 ns, and behind every output over its capacitance limit. Every delay
+global-route stage puts a buf_4 12 um outside the memory's edge in front of
+every input over 0.4 ns or driven from more than 50 um away, and behind every
+output over its capacitance limit, before detailed routing. The memories of
+lanes 0 and 3 stand flush with the core's west and east edges, where a hard
+blockage fills the strip beside them, so a pin on such a side gets its
+buffer at the nearer end of that side. The channels between the memories
+are kept clear of other cells, but the pin buffers stay in them. An ECO round
+that finds a pin already buffered moves the buffer back to its spot or
+resizes it and never adds a second one. In run r19 these buffers were placed
+by the ECO, whose rounds had moved them out of the channels and then
+buffered the same pins again (223 of 633 driven by another, up to 242 um from
+the pin). Every delay
 and check at the memory pins comes from the typical view with a 10% derate, so
 the read and write timing at the memories is an estimate.
 
@@ -536,7 +546,14 @@ output gets a buf_4 just outside the memory's edge that takes all its loads,
 and any other net a buf_8 on its own route as in the ECO. The touched nets are
 routed again and their antennas repaired, and the result is extracted again
 until an extraction shows no violator and no setup or hold miss, at most three
-rounds. The filler cells are placed last.
+rounds. A net whose route offers no point for a split gets a buf_8 beside its
+driver instead. The touch-up also reads the typical extraction in a session
+of its own, since its slow and fast view does not show the sign-off's 150 ps
+limit on register clock pins there: a clock buffer with a register pin over
+140 ps becomes a clkbuf_16, and one that drives more than 16 pins or is a
+clkbuf_16 already gets a twin on its input net at the centre of the farther
+half of its registers (run r26: 112 pins up to 273 ps behind four clkbuf_8,
+none over after one round). The filler cells are placed last.
 In run r19 one round split the detour and buffered the memory output, and
 the next extraction showed neither (0.381 ns and 10 fF) and no other
 violator.
@@ -604,36 +621,38 @@ registers of each clock: skew 0.3 ns and insertion delay 4 ns. The memories'
 lead on the registers' mean must lie between 0 and 0.8 ns. make clock-report
 measures all three.
 
-The insertion target is not reached with the builder's top tree. Its three
-levels take 1.5 to 2.4 ns to reach the gates across 1.5 mm, because each
-clkbuf_16 drives 300 to 500 fF of wire and gates there. Port and root buffer
-take 0.9 ns, a gate 0.33 ns and a gated tree 0.8 to 1.2 ns, so the latest
-registers come at 5.80 ns before balancing (run r19) and at 5.82 ns on the
-routed design, where the skew over the registers is 0.88 ns.
+The builder's top tree does not reach the insertion target. Its three levels
+take 1.5 to 2.4 ns to reach the gates across 1.5 mm, because each clkbuf_16
+drives 300 to 500 fF of wire and gates there. Port and root buffer take
+0.9 ns, a gate 0.33 ns and a gated tree 0.8 to 1.2 ns, so the latest
+registers came at 5.80 ns before balancing and at 5.82 ns on the routed
+design of run r19, where the skew over the registers was 0.88 ns.
 
-A trunk of its own was tried in runs r20 to r22 (commit e064992,
-runs/r20_r22_clock_trunk.rst). At the slow corner a clkbuf_16 level costs 0.3
-to 0.6 ns whatever its wire, while 1 mm of met4 adds only about 0.15 pF, so
-the trunk has as few levels as the loads allow: a clkbuf_16 at the pin, four
-at the centre of the band that drive the clock gates of their quarter of the
-band directly, and eight taps along the band for the free registers and the
-memories, with the builder's trees only below the gates and the south stem's
-tap. On the sign-off's
-extraction of the routed design before the ECO, core_clk reached its registers
-at 3.171 to 3.609 ns at the slow corner (insertion 3.609 ns, skew 0.438 ns)
-and the memories led by 0.154 to 0.614 ns. The skew comes from the stem's
-free registers (about 3.2 ns) against the gated branches of the input stage
-and two LMS word gates (about 3.6 ns), and from the builder's tree below a
-gate with 322 registers, which spreads over up to 0.2 ns on its own.
+core_clk therefore has a trunk of its own (flow/sky130/clock_trunk.tcl). At
+the slow corner a clkbuf_16 level costs 0.3 to 0.6 ns whatever its wire,
+while 1 mm of met4 adds only about 0.15 pF, so the trunk has as few levels as
+the loads allow: a clkbuf_16 at the pin, four at the centre of the band that
+drive the clock gates of their quarter of the band directly, and eight taps
+along the band for the free registers and the memories. The south stem gets
+a buffer for its gates and a tap for its free registers. The builder grows
+trees only below the gates, below the stem's tap and for fab_clk, and the
+balancing above runs on the result. Runs r20 to r22 tried this trunk
+(runs/r20_r22_clock_trunk.rst), and run r26 is the first to route it through
+the ECO (runs/r23_r26_trunk_eco.rst).
 
-The trunk is not in the flow. The ECO's detailed routing of that design
-stopped on a pin without an access point (DRT-1231). Routed again, it ended
-at 1,024 markers (783 of them shorts) after 64 iterations in run r21, about
-200 of them in the dense update logic north of the centre channel and the
-rest spread over the band and the channel mouths. Run r22, which routes every
-net again after such a stop, stood at 1,038 after 11 iterations when it was
-ended. The insertion target is therefore met only in that trial, and both
-targets stay open.
+On the sign-off's extraction of run r26's final database, core_clk reaches
+its registers at 3.064 to 3.589 ns at the slow corner (insertion 3.589 ns,
+skew 0.526 ns), and the memories lead the registers' mean by 0.082 to
+0.555 ns. At the fast corner the registers see 1.088 to 1.284 ns (skew
+0.196 ns), and the memories -0.006 to 0.200 ns. The insertion target is met
+and the skew target is not. The south stem's free registers and the gates
+that hang on the stem come 0.13 to 0.16 ns before the mean on average. The
+tree below lane 0's pipeline gate spreads from 0.04 to 0.28 ns after it, and
+a few small gated branches (an egress tone gate and LMS word gates of lanes 0
+and 1) come up to 0.26 ns after it. The balancing at placement does not see
+these differences, and its smallest step is a clkbuf_1 (0.25 ns). A
+balancing pass on global-route parasitics widened the spread instead
+(runs/r23_r26_trunk_eco.rst).
 
 Scan
 ----
@@ -709,6 +728,13 @@ must remain after placement.
      - 6 ns by hand, 10.7 ns allowed
    * - port registers
      - within 1 mm of their pins
+
+A port's handshake reaches only register enables. The status counters
+(cnt_tones, cnt_updates, cnt_drops) count by one under their event as the
+enable. Written as an addend, sym_out_ready was the carry-in of the 32-bit
+tone counter, and the east port's budget ran through its whole carry chain
+(6.5 ns from the input buffer to the flop, +0.045 ns at sign-off in run
+r19).
 
 Multiplier stage 1 was expected to be the tightest path. The lanes split each
 product into the coefficient's high and low halves, so stage 1 is two narrow

@@ -238,3 +238,43 @@ typical-only view are estimates.
      - 1,038 router markers, not converged
      - not read
      - r20_r22_clock_trunk.rst
+   * - r23
+     - ad46cf2
+     - global route, trunk, counters and pin buffers before routing; stopped after the tree stage left u_update's request-gate registers 2 ns late
+     - +0.110 (groute)
+     - 0
+     - -2.325 (groute)
+     - 0
+     - none run
+     - not read
+     - r23_r26_trunk_eco.rst
+   * - r24
+     - f2eb2c6
+     - global route; stopped after the tree stage left the south stem's delay cell 447 um from the stem
+     - not read
+     - not read
+     - +0.076 (cts)
+     - not read
+     - none run
+     - not read
+     - r23_r26_trunk_eco.rst
+   * - r25
+     - 92e783f
+     - global route; stopped when 29 memory pin buffers were found legalized 90 to 230 um from their pins in the test on r21's design
+     - +0.385 (cts)
+     - 0
+     - +0.069 (cts)
+     - not read
+     - none run
+     - not read
+     - r23_r26_trunk_eco.rst
+   * - r26
+     - 61bbba2, e09505d, 439fa8c
+     - `make signoff` from an empty build folder, the touch-up run three more times in its build folder: SIGNOFF PASS, 29 passed
+     - +0.186
+     - 0
+     - +0.056 (ff)
+     - 0
+     - 0
+     - 458,049
+     - r23_r26_trunk_eco.rst

@@ -13,46 +13,63 @@ gives indirect access to every coefficient.
 The block is implemented flat on sky130hd at 75 MHz (ss, 1.60 V, 100 C) and is
 synthesized on IHP SG13G2 from the same RTL as the reference.
 
-![routed layout, run r19](runs/routed.png)
+![routed layout, run r26](runs/routed.png)
 
 ## Status
 
-The block is not signed off. The sign-off command passes vpc_slice on
-sky130hd, but the clock tree misses the plan's skew and insertion targets
-(below), which three different attempts have not closed: the builder's
-tree with own balancing (runs r10 to r14), trims of the routed tree in the
-ECO (runs r15 to r19) and an own trunk (runs r20 to r22). Run r19, a `make
-signoff` from an empty build folder in a clean clone of commit 9b4ac5d, gave
-SIGNOFF PASS for vpc_slice with 29 checks passed (frozen, rebuilt, levels,
-faults and record not applicable), and its figures are recorded in
-runs/signoff.csv. `signoff run signoff/vpc_slice.toml --release` on the
-same database, at commit 8f3dec8, gave SIGNOFF PASS with 30 checks passed,
-the record among them (every figure within its bar of runs/signoff.csv). This
-is release 1.0, tagged v1.0. The RTL is that of commit 94a775a, which is
-frozen. The flow scripts of 9b4ac5d are those of this commit.
+Sign-off: `make signoff` ran the layout of run r26 from an empty build folder
+and `signoff run signoff/vpc_slice.toml --record` on it gave SIGNOFF PASS with 29 checks passed (frozen, rebuilt, levels, faults and record not applicable), its figures recorded in runs/signoff.csv.
+`signoff run signoff/vpc_slice.toml --release` on the same database, at
+commit 13ed497, gave SIGNOFF PASS with 30 checks passed, the record among
+them (every figure within its bar of runs/signoff.csv). Run r26's stages ran the scripts of three commits, each stage's
+inputs identical by content to those of the release commit: 61bbba2 up to
+detailed routing, e09505d for the ECO and the finish stage, and 439fa8c for
+the touch-up. The touch-up ran three more times in r26's build folder, at
+commits 7accf4e, f4ee606 and 439fa8c, after the sign-off or the touch-up's
+own check had shown what it left: one net at 1.511 ns against 1.5 ns, then
+112 register clock pins over 150 ps at the typical corner, then 69 of them
+once their buffers had become clkbuf_16. A single `make
+signoff` from an empty build folder at the release commit has not been run.
+This is release 1.1: its flow scripts and RTL are those of this commit, and
+the release run's commit is 13ed497.
 
-What r19 added to run r17 is a touch-up stage after the finish stage. The
-finish stage's diodes had left one input at 1.54 ns against 1.5 ns and one
-memory output at 27.77 fF against 27.56 fF. The touch-up split that net on its
-route and buffered the memory output at its pin, and the next extraction
-showed no violator. Everything before it gave the same figures as r17.
+Release 1.0 stays buildable: run r19 was `make signoff` from an empty build
+folder at commit 9b4ac5d (SIGNOFF PASS, 29 passed), the release run on its
+database ran at commit 8f3dec8 (SIGNOFF PASS, 30 passed), and its RTL is that
+of commit 94a775a.
 
-Own checks on r19: scan shift, four-state reset, memory-pin transitions
-(0.417 ns against 0.5 ns), floorplan and views pass, and so do every bad case
-and the proofs. The clock report fails the plan's targets: core_clk skew
-0.883 ns and insertion 5.815 ns at the slow corner against 0.3 and 4 ns, and
-the memories lead the registers by up to 0.810 ns against 0.8 ns. An own
-core_clk trunk was tried in runs r20 to r22 (runs/r20_r22_clock_trunk.rst).
-On the sign-off's extraction before the ECO it gave skew 0.438 ns and
-insertion 3.609 ns, with the memories 0.154 to 0.614 ns ahead, but the ECO's
-detailed routing of that design did not converge (1,024 router markers after
-a DRT-1231 stop), so the flow keeps r19's tree.
+Own checks of r26's `make signoff` on its final database: scan shift,
+four-state reset, memory pins (transitions and pin buffers), clock power,
+read data, floorplan and views pass, and so do the proofs and every bad case
+but read-data-bad, which crashed in that run (the test walked a timing path
+after swapping a cell on it). Fixed in commit 3b6da02 and run again on
+the same database, it passes. The clock report fails (below).
+
+The plan's clock-tree targets are not part of the sign-off. They stand
+beside it as follows (make clock-report, slow corner over the registers,
+with the sign-off's extraction of the final database):
+
+| Target | Plan | r19 (release 1.0) | r26 (release 1.1) | State |
+|---|---|---|---|---|
+| core_clk skew | 0.3 ns | 0.883 ns | 0.526 ns | open |
+| core_clk insertion | 4 ns | 5.815 ns | 3.589 ns | met |
+| memory lead on the registers' mean | 0 to 0.8 ns | 0.174 to 0.810 ns | 0.082 to 0.555 ns | met at the slow corner |
+| fast corner skew and insertion | measured | 0.372 and 2.123 ns | 0.196 and 1.284 ns; memory lead -0.006 to 0.200 ns | measured |
+
+In r26 core_clk has its own trunk (pin buffer, four band buffers that drive
+the clock gates of their quarter, eight register taps and the south stem),
+and the ECO that could not route it in runs r21 and r22 now adds tens of
+cells: the memory pins are buffered before detailed routing, a round checks
+pin access apart from its routing session, and r26's single round (98 new or
+moved cells, 197 nets) routed to 0 violations (runs/r23_r26_trunk_eco.rst).
+The skew comes from the south stem's free registers, about 0.16 ns before
+the mean, against the lane 0 pipeline gate's tree and a few LMS word and
+egress tone gates, up to 0.26 ns after it.
 
 Open items (signoff/pending has each with its figure and cause):
 
-- clock skew and insertion against the plan's 0.3 and 4 ns (own check); the
-  trunk that meets the insertion target and halves the skew before the ECO
-  is not in the flow, because the ECO could not route it;
+- core_clk skew against the plan's 0.3 ns (own check);
+- the memories' lead at the fast corner, where one memory's clock comes 0.006 ns after the registers' mean (own check, -0.006 to 0.200 ns against 0 to 0.8 ns);
 - the sign-off's mutant check counts 91, 100 and 106 (and 99 on the IHP
   reference) as survivors within the bars; `make prove` proves 91 and 106
   equivalent under the stated reset and clock assumptions, refutes 99 (no
@@ -61,49 +78,52 @@ Open items (signoff/pending has each with its figure and cause):
 - the IHP reference misses hold before layout at its SRAM inputs (-0.744 ns
   at the slow corner), which matters only if it were laid out.
 
-Thin margins at sign-off, all within the limits: setup +0.045 ns at the slow
-corner (the tone counter's enable from sym_out_ready), hold +0.101 ns at the
-fast corner, one memory output at 27.09 fF against 27.56 fF, and logic pins
-up to 1.463 ns against the 1.5 ns slew limit in the flow's view of the
-touch-up's last extraction. The ECO's memory-pin buffers partly chain: 223 of
-633 are driven by another, and 109 stand more than 50 um from their memory
-pin, because legalization moves them out of the channels and the next round
-buffers the pin again (runs/r19_touchup_signoff.rst); no check fails on it.
+Known weaknesses: hold +0.056 ns at the fast corner and one logic output at 92.72 fF against 93.39 fF at the slow corner in r26, both within their limits. The ECO's pin access check does not see other
+objects' obstructions (`make pin-access-bad`, a buf_4 fixed inside a memory,
+fails), and a detailed routing stopped by DRT-1231 is still recovered in the
+same session, which routes every net again. Four memory pin buffers have a repair buffer between them and their pin, which make macro-pins reports without failing. The child sessions of the ECO's pin access check and of the touch-up's clock-leaf check send their error output to a file named '&1' in the project folder, because Tcl's exec reads 2>&1 as a file name.
 
-CI takes about 12 minutes in a clean clone here, and `make signoff` took 2 h
-53 min for r19.
+`make signoff` takes about three hours on this machine (15 cores): 2 h 53 min
+for r19; r26's layout took 2 h 10 min to the end of its first touch-up. Allow
+up to five hours on a slower machine. CI takes about 12 minutes in a clean
+clone here.
 
 The design has one level, so there is no separate flat-timing step.
 
 ## Targets and results
 
-Figures marked (est.) rest on the SRAM's typical-only timing view. Every r19
-figure comes from the flow scripts of commit 9b4ac5d.
+Figures marked (est.) rest on the SRAM's typical-only timing view. Every r26
+figure comes from the sign-off's extraction of run r26's final database
+(stages up to detailed routing at 61bbba2, the ECO and the finish stage at
+e09505d, the touch-up at 439fa8c); r19 figures, where given, are release
+1.0's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, func, ss_100C_1v60 | 13.333 ns, 0.4 ns setup uncertainty | routed WNS +0.045 ns (tt +3.192, ff +4.207) | r19 |
-| hold, every corner | 0 ns after 0.05 ns uncertainty | routed WNS +0.442 (ss), +0.198 (tt), +0.101 ns (ff) | r19 |
-| electrical, every corner and mode | Liberty's and the SDC's slew and capacitance | 0 pins over; worst capacitance 27.09 fF against 27.56 fF | r19 |
-| antenna | no net over the ratio | 0 nets | r19 |
-| memory input transition (own check) | 0.5 ns at the slow corner | 0.417 ns, none of 456 over | r19 |
-| SRAM read data in half a period | at least 1.5 ns left after placement | +1.623 ns (est.) | r09 |
-| clock skew, insertion, memory lead (own check) | 0.3 ns, 4 ns, 0 to 0.8 ns at the slow corner | core_clk 0.883 ns, 5.815 ns, memories 0.174 to 0.810 ns; fast corner 0.372 ns, 2.123 ns; fab_clk 0.252 ns, 1.697 ns | r19 |
-| port register skew | 0.5 ns from the mean at each corner | core_clk 0.331 ns (sign-off figure, worst corner) | r19 |
-| register clock pin slew at tt | 150 ps | 92 ps, none over | r19 |
-| scan shift | 25 MHz, every chain | a pattern passes through all 8 chains of the final netlist | r19 |
-| four-state reset | every control output 0 or 1 after reset | pass on the final netlist | r19 |
-| latency | constant, at most 11 cycles | 10 cycles in every run, spread 0 | r19 |
-| throughput | one tone every 3 cycles | 3.0 cycles per tone | r19 |
-| outline | 3:2, 45% at floorplan | 2,970 x 1,980 um die, 44.96% | r19 |
-| layers | signals met1 to met4, grid met4 and met5 | routed on met1 to met4, no open, short or router marker | r19 |
-| static IR drop | 2% per rail, 8 mW per SRAM, fed at the strap ends | 0.68% (12.2 mV) (est.) | r19 |
-| DRC, LVS | no marker, every pin on its net | no DRC marker, LVS every pin matched | r19 |
-| cells | 70,000 planned | 55,301 entering layout, 64,195 placed, 465,943 um2 | r19 |
-| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100% and 100%; 30/30 and 17/20 | r19 |
-| gate-level bench | the twelve runs on the synthesized and final netlists | pass on both (sky130) | r19 |
-| hand-off views | Liberty at three corners, LEF, netlists, SPEF, SDC, GDS, IHP files | written and checked by `make views` | r19 |
-| IHP reference at slow_1p08V_125C | 13.333 ns pre-layout | +1.422 ns, 34,887 cells; logic checks pass | r19 |
+| core clock, func, ss_100C_1v60 | 13.333 ns, 0.4 ns setup uncertainty | routed WNS +0.186 ns (tt +3.398, ff +4.646); r19 +0.045 ns | r26 |
+| hold, every corner | 0 ns after 0.05 ns uncertainty | routed WNS +0.371 (ss), +0.141 (tt), +0.056 ns (ff) | r26 |
+| electrical, every corner and mode | Liberty's and the SDC's slew and capacitance | 0 pins over; worst capacitance 92.72 fF against 93.39 fF (ss), memory output 22.89 fF against 27.56 fF (tt) | r26 |
+| antenna | no net over the ratio | 0 nets | r26 |
+| memory input transition (own check) | 0.5 ns at the slow corner | 0.355 ns, none of 456 over | r26 |
+| memory pin buffers (own check) | none driven by another, each within 50 um of its pin (or of its side's end where the side faces the core's edge) | 417 buffers, none chained, farthest 37.14 um; r19 634, 223 chained, farthest 241.77 um | r26 |
+| SRAM read data in half a period (own check) | at least 1.5 ns of setup slack at ss | +2.442 to +3.641 ns over the eight memories (est.); r19 +0.893 to +3.066 ns | r26 |
+| clock skew, insertion, memory lead (own check) | 0.3 ns, 4 ns, 0 to 0.8 ns at the slow corner | core_clk 0.526 ns, 3.589 ns, memories 0.082 to 0.555 ns; fast corner 0.196 ns, 1.284 ns, memories -0.006 to 0.200 ns; fab_clk 0.283 ns, 1.722 ns | r26 |
+| port register skew | 0.5 ns from the mean at each corner | core_clk 0.258 ns, fab_clk 0.204 ns (sign-off figures) | r26 |
+| register clock pin slew at tt | 150 ps | 126 ps, none over | r26 |
+| clock network power (own report) | none | 10.66 of 169.2 mW (6.3%) at tt with OpenSTA's default activity (est.), r19 12.70 of 180.6 mW (7.0%); the sign-off's workload run gives 7.69 of 124.4 mW, r19 9.43 of 126.5 mW | r26 |
+| scan shift | 25 MHz, every chain | a pattern passes through all 8 chains of the final netlist | r26 |
+| four-state reset | every control output 0 or 1 after reset | pass on the final netlist | r26 |
+| latency | constant, at most 11 cycles | 10 cycles in every run, spread 0 | r26 |
+| throughput | one tone every 3 cycles | 3.0 cycles per tone | r26 |
+| outline | 3:2, 45% at floorplan | 2,970 x 1,980 um die, 44.97% | r26 |
+| layers | signals met1 to met4, grid met4 and met5 | routed on met1 to met4, no open, short or router marker | r26 |
+| static IR drop | 2% per rail, 8 mW per SRAM, fed at the strap ends | 0.51% (9.21 mV) (est.) | r26 |
+| DRC, LVS | no marker, every pin on its net | no DRC marker, LVS every pin matched | r26 |
+| cells | 70,000 planned | 55,345 entering layout, 63,357 placed, 458,049 um2 | r26 |
+| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100% and 100%; 30/30 and 17/20 | r26 |
+| gate-level bench | the twelve runs on the synthesized and final netlists | pass on both (sky130) | r26 |
+| hand-off views | Liberty at three corners, LEF, netlists, SPEF, SDC, GDS, IHP files | written and checked by `make views` | r26 |
+| IHP reference at slow_1p08V_125C | 13.333 ns pre-layout | +2.765 ns, 35,052 cells; logic checks pass; r19 +1.422 ns | r26 |
 
 ## Layout of the repository
 
@@ -136,7 +156,10 @@ Icarus Verilog, KLayout, and the sky130A and ihp-sg13g2 kits in `$PDK_ROOT`.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make eco`, `make route`, `make gds` | the sky130 flow stages, each from the previous stage's database; `make eco` repairs the routed design and trims its clock tree in rounds on the sign-off's extraction until it is clean, at most four; `make route` runs the finish stage (antenna rounds) and the touch-up, which changes only the nets that the sign-off's extraction of the finished database shows over a slew or capacitance limit, in rounds until that extraction is clean, at most three; `make gds` ends with build/flow/base/final.odb, final.v and final.gds. A stage runs again only when the content of one of its inputs has changed (scripts/stage_key.sh) |
 | `make views`, `make views-bad` | the hand-off views (Liberty at three corners, LEF, netlist, GDS) from the routed design and the sign-off's extraction, their check, and its bad cases |
 | `make signoff` | the whole sign-off from an empty build folder (about three hours here): the layout, `signoff run` on both kits with the sky130 figures recorded in runs/signoff.csv, the IHP pre-layout timing, the own checks below, the views, every own check's bad case and the proofs |
-| `make macro-pins`, `make macro-pins-bad` | memory input transitions at the slow corner against 0.5 ns on the sign-off's extraction, and its bad case |
+| `make macro-pins`, `make macro-pins-bad` | memory input transitions at the slow corner against 0.5 ns on the sign-off's extraction, and the memory pin buffers (none driven by another, each within 50 um of its pin or, on a memory side that faces the core's edge, of that side's end), and its bad case |
+| `make clock-power` | total power and the clock network's share at tt_025C_1v80 on the sign-off's extraction (OpenSTA's default activity, an estimate) |
+| `make read-data`, `make read-data-bad` | the memories' read-data setup slack at ss_100C_1v60 on the sign-off's extraction against the plan's 1.5 ns (an estimate), and its bad case |
+| `make pin-access-bad` | the ECO's pin access check on a cell fixed inside a memory; it fails, because the check does not see other objects' obstructions |
 | `make scan-shift-bad`, `make reset-x-bad` | the scan shift and four-state reset checks on a netlist with a cut chain or an unknown control output, each of which must fail for that reason |
 | `make prove`, `make prove-bad` | SymbiYosys proofs for the mutants that the bench leaves alive, and the bad cases that each must refute |
 | `make clock-report`, `make clock-report-bad` | register clock skew, insertion delay and the memories' lead at both corners against the plan's 0.3 ns, 4 ns and 0 to 0.8 ns, and its bad case |
