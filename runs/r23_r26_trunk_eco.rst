@@ -158,8 +158,10 @@ Results
 -------
 
 ``signoff run signoff/vpc_slice.toml --record`` on the final database gave
-SIGNOFF PASS with 29 checks passed. The own checks below ran on the same
-database with the sign-off's extraction.
+SIGNOFF PASS with 29 checks passed, and ``signoff run
+signoff/vpc_slice.toml --release`` on it at commit 13ed497 gave SIGNOFF PASS
+with 30 checks passed, the record among them. The own checks below ran on the
+same database with the sign-off's extraction.
 
 .. code-block:: text
 
