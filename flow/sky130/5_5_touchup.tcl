@@ -118,7 +118,7 @@ proc slow_clock_leaves {database spef} {
     "close \$out"] \n]
   close $channel
   file delete $result
-  exec openroad -no_init -no_splash -threads 4 -exit $script > $stages/logs/touchup_clock_leaves.log 2>&1
+  exec openroad -no_init -no_splash -threads 4 -exit $script >& $stages/logs/touchup_clock_leaves.log
   set channel [open $result]
   set lines [split [string trim [read $channel]] \n]
   close $channel

@@ -100,7 +100,7 @@ proc check_pin_access {tag insts} {
     close $channel
     exec env PIN_ACCESS_DB=$stages/${tag}_pin_access.odb PIN_ACCESS_CELLS=$cells PIN_ACCESS_OUT=$result \
       openroad -no_init -no_splash -threads 12 -exit $stages/${tag}_pin_access.tcl \
-      > $stages/logs/${tag}_pin_access.log 2>&1
+      >& $stages/logs/${tag}_pin_access.log
     set channel [open $result]
     set lines [split [string trim [read $channel]] \n]
     close $channel
