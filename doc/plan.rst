@@ -640,7 +640,8 @@ balancing above runs on the result. Runs r20 to r22 tried this trunk
 (runs/r20_r22_clock_trunk.rst), and run r26 is the first to route it through
 the ECO (runs/r23_r26_trunk_eco.rst).
 
-On the sign-off's extraction of run r26's final database, core_clk reaches
+On the sign-off's extraction of run r27's final database (the same figures
+as run r26's), core_clk reaches
 its registers at 3.064 to 3.589 ns at the slow corner (insertion 3.589 ns,
 skew 0.526 ns), and the memories lead the registers' mean by 0.082 to
 0.555 ns. At the fast corner the registers see 1.088 to 1.284 ns (skew
@@ -652,7 +653,10 @@ a few small gated branches (an egress tone gate and LMS word gates of lanes 0
 and 1) come up to 0.26 ns after it. The balancing at placement does not see
 these differences, and its smallest step is a clkbuf_1 (0.25 ns). A
 balancing pass on global-route parasitics widened the spread instead
-(runs/r23_r26_trunk_eco.rst).
+(runs/r23_r26_trunk_eco.rst). Resizing the tree's own cells, tried in the
+timer alone on r27's extraction, narrows the spread only to 0.425 ns: the
+latest registers hang four levels below lane 0's pipeline gate on clkbuf_16
+cells already (runs/r27_release.rst).
 
 Scan
 ----

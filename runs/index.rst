@@ -278,3 +278,13 @@ typical-only view are estimates.
      - 0
      - 458,049
      - r23_r26_trunk_eco.rst
+   * - r27
+     - 28c9aeb
+     - `make signoff` from an empty build folder, one pass, then the release run on its database at the same commit: SIGNOFF PASS, 29 passed; every figure as in r26
+     - +0.186
+     - 0
+     - +0.056 (ff)
+     - 0
+     - 0
+     - 458,049
+     - r27_release.rst
