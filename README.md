@@ -13,58 +13,59 @@ gives indirect access to every coefficient.
 The block is implemented flat on sky130hd at 75 MHz (ss, 1.60 V, 100 C) and is
 synthesized on IHP SG13G2 from the same RTL as the reference.
 
-![routed layout, run r26](runs/routed.png)
+![routed layout, run r27](runs/routed.png)
 
 ## Status
 
-Sign-off: `make signoff` ran the layout of run r26 from an empty build folder
-and `signoff run signoff/vpc_slice.toml --record` on it gave SIGNOFF PASS with 29 checks passed (frozen, rebuilt, levels, faults and record not applicable), its figures recorded in runs/signoff.csv.
-`signoff run signoff/vpc_slice.toml --release` on the same database, at
-commit 13ed497, gave SIGNOFF PASS with 30 checks passed, the record among
-them (every figure within its bar of runs/signoff.csv). Run r26's stages ran the scripts of three commits, each stage's
-inputs identical by content to those of the release commit: 61bbba2 up to
-detailed routing, e09505d for the ECO and the finish stage, and 439fa8c for
-the touch-up. The touch-up ran three more times in r26's build folder, at
-commits 7accf4e, f4ee606 and 439fa8c, after the sign-off or the touch-up's
-own check had shown what it left: one net at 1.511 ns against 1.5 ns, then
-112 register clock pins over 150 ps at the typical corner, then 69 of them
-once their buffers had become clkbuf_16. A single `make
-signoff` from an empty build folder at the release commit has not been run.
-This is release 1.1: its flow scripts and RTL are those of this commit, and
-the release run's commit is 13ed497.
+Sign-off: run r27 was `make signoff` from an empty build folder in a clean
+clone of commit 28c9aeb, and `signoff run signoff/vpc_slice.toml --record`
+in it gave SIGNOFF PASS with 29 checks passed (frozen, rebuilt, levels,
+faults and record not applicable). Its figures are those in
+runs/signoff.csv, which --record left unchanged. `signoff run
+signoff/vpc_slice.toml --release` on r27's database at the same commit gave
+SIGNOFF PASS with 30 checks passed, the record among them (19 of 19
+figures within their bars of runs/signoff.csv). This is release 1.1: its
+RTL, flow scripts, constraints and record are those of commit 28c9aeb;
+later commits change documents and the wording of signoff/pending's reasons
+(not its items), and add flow/trials/, which no make target runs.
+
+Run r26 (stages at 61bbba2, e09505d and 439fa8c, its touch-up run four times
+in one build folder, release run at 13ed497) gave the same verdict and the
+same figures; r27 repeats it in one pass from an empty folder.
 
 Release 1.0 stays buildable: run r19 was `make signoff` from an empty build
 folder at commit 9b4ac5d (SIGNOFF PASS, 29 passed), the release run on its
 database ran at commit 8f3dec8 (SIGNOFF PASS, 30 passed), and its RTL is that
 of commit 94a775a.
 
-Own checks of r26's `make signoff` on its final database: scan shift,
+Own checks of r27's `make signoff` on its final database: scan shift,
 four-state reset, memory pins (transitions and pin buffers), clock power,
-read data, floorplan and views pass, and so do the proofs and every bad case
-but read-data-bad, which crashed in that run (the test walked a timing path
-after swapping a cell on it). Fixed in commit 3b6da02 and run again on
-the same database, it passes. The clock report fails (below).
+read data, floorplan and views pass, and so do the proofs and every bad
+case. The clock report fails (below).
 
 The plan's clock-tree targets are not part of the sign-off. They stand
 beside it as follows (make clock-report, slow corner over the registers,
 with the sign-off's extraction of the final database):
 
-| Target | Plan | r19 (release 1.0) | r26 (release 1.1) | State |
+| Target | Plan | r19 (release 1.0) | r27 (release 1.1) | State |
 |---|---|---|---|---|
 | core_clk skew | 0.3 ns | 0.883 ns | 0.526 ns | open |
 | core_clk insertion | 4 ns | 5.815 ns | 3.589 ns | met |
 | memory lead on the registers' mean | 0 to 0.8 ns | 0.174 to 0.810 ns | 0.082 to 0.555 ns | met at the slow corner |
 | fast corner skew and insertion | measured | 0.372 and 2.123 ns | 0.196 and 1.284 ns; memory lead -0.006 to 0.200 ns | measured |
 
-In r26 core_clk has its own trunk (pin buffer, four band buffers that drive
-the clock gates of their quarter, eight register taps and the south stem),
-and the ECO that could not route it in runs r21 and r22 now adds tens of
+Since r26 core_clk has its own trunk (pin buffer, four band buffers that
+drive the clock gates of their quarter, eight register taps and the south
+stem), and the ECO that could not route it in runs r21 and r22 adds tens of
 cells: the memory pins are buffered before detailed routing, a round checks
-pin access apart from its routing session, and r26's single round (98 new or
-moved cells, 197 nets) routed to 0 violations (runs/r23_r26_trunk_eco.rst).
-The skew comes from the south stem's free registers, about 0.16 ns before
-the mean, against the lane 0 pipeline gate's tree and a few LMS word and
-egress tone gates, up to 0.26 ns after it.
+pin access apart from its routing session, and the single round of r26 and
+r27 (98 new or moved cells, 197 nets) routed to 0 violations
+(runs/r23_r26_trunk_eco.rst, runs/r27_release.rst). The skew comes from the
+south stem's free registers, up to 0.25 ns before the mean, against the tree
+below lane 0's pipeline gate (four buffer levels under the gate) and the
+balancing chains of a few egress tone and LMS word gates, up to 0.28 ns
+after it. Resizing the tree's own cells, tried in the timer alone on r27's
+extraction, narrows the spread only to 0.425 ns (runs/r27_release.rst).
 
 Open items (signoff/pending has each with its figure and cause):
 
@@ -78,52 +79,53 @@ Open items (signoff/pending has each with its figure and cause):
 - the IHP reference misses hold before layout at its SRAM inputs (-0.744 ns
   at the slow corner), which matters only if it were laid out.
 
-Known weaknesses: hold +0.056 ns at the fast corner and one logic output at 92.72 fF against 93.39 fF at the slow corner in r26, both within their limits. The ECO's pin access check does not see other
+Known weaknesses: hold +0.056 ns at the fast corner and one logic output at 92.72 fF against 93.39 fF at the slow corner in r27, both within their limits. The ECO's pin access check does not see other
 objects' obstructions (`make pin-access-bad`, a buf_4 fixed inside a memory,
 fails), and a detailed routing stopped by DRT-1231 is still recovered in the
-same session, which routes every net again. Four memory pin buffers have a repair buffer between them and their pin, which make macro-pins reports without failing. The child sessions of the ECO's pin access check and of the touch-up's clock-leaf check send their error output to a file named '&1' in the project folder, because Tcl's exec reads 2>&1 as a file name.
+same session, which routes every net again. Four memory pin buffers have a repair buffer between them and their pin, which make macro-pins reports without failing.
 
-`make signoff` takes about three hours on this machine (15 cores): 2 h 53 min
-for r19; r26's layout took 2 h 10 min to the end of its first touch-up. Allow
-up to five hours on a slower machine. CI takes about 12 minutes in a clean
-clone here.
+`make signoff` took 3 h 39 min for r27 on a 15-core machine of the `chip`
+image (layout 2 h 46 min, the sign-off 31 min, the own checks, views, bad
+cases and proofs 22 min), and 2 h 53 min for r19; the same run of r19 has
+also taken 4 h 35 min on another 15-core machine. Allow three and a half to
+five hours. CI takes about 12 minutes in a clean clone.
 
 The design has one level, so there is no separate flat-timing step.
 
 ## Targets and results
 
-Figures marked (est.) rest on the SRAM's typical-only timing view. Every r26
-figure comes from the sign-off's extraction of run r26's final database
-(stages up to detailed routing at 61bbba2, the ECO and the finish stage at
-e09505d, the touch-up at 439fa8c); r19 figures, where given, are release
-1.0's.
+Figures marked (est.) rest on the SRAM's typical-only timing view. Every r27
+figure comes from run r27's `make signoff` at commit 28c9aeb, on the
+sign-off's extraction of its final database; run r26 gave the same figures.
+r19 figures, where given, are release 1.0's. The worst setup and hold paths
+are in runs/r27_worst_paths.txt.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, func, ss_100C_1v60 | 13.333 ns, 0.4 ns setup uncertainty | routed WNS +0.186 ns (tt +3.398, ff +4.646); r19 +0.045 ns | r26 |
-| hold, every corner | 0 ns after 0.05 ns uncertainty | routed WNS +0.371 (ss), +0.141 (tt), +0.056 ns (ff) | r26 |
-| electrical, every corner and mode | Liberty's and the SDC's slew and capacitance | 0 pins over; worst capacitance 92.72 fF against 93.39 fF (ss), memory output 22.89 fF against 27.56 fF (tt) | r26 |
-| antenna | no net over the ratio | 0 nets | r26 |
-| memory input transition (own check) | 0.5 ns at the slow corner | 0.355 ns, none of 456 over | r26 |
-| memory pin buffers (own check) | none driven by another, each within 50 um of its pin (or of its side's end where the side faces the core's edge) | 417 buffers, none chained, farthest 37.14 um; r19 634, 223 chained, farthest 241.77 um | r26 |
-| SRAM read data in half a period (own check) | at least 1.5 ns of setup slack at ss | +2.442 to +3.641 ns over the eight memories (est.); r19 +0.893 to +3.066 ns | r26 |
-| clock skew, insertion, memory lead (own check) | 0.3 ns, 4 ns, 0 to 0.8 ns at the slow corner | core_clk 0.526 ns, 3.589 ns, memories 0.082 to 0.555 ns; fast corner 0.196 ns, 1.284 ns, memories -0.006 to 0.200 ns; fab_clk 0.283 ns, 1.722 ns | r26 |
-| port register skew | 0.5 ns from the mean at each corner | core_clk 0.258 ns, fab_clk 0.204 ns (sign-off figures) | r26 |
-| register clock pin slew at tt | 150 ps | 126 ps, none over | r26 |
-| clock network power (own report) | none | 10.66 of 169.2 mW (6.3%) at tt with OpenSTA's default activity (est.), r19 12.70 of 180.6 mW (7.0%); the sign-off's workload run gives 7.69 of 124.4 mW, r19 9.43 of 126.5 mW | r26 |
-| scan shift | 25 MHz, every chain | a pattern passes through all 8 chains of the final netlist | r26 |
-| four-state reset | every control output 0 or 1 after reset | pass on the final netlist | r26 |
-| latency | constant, at most 11 cycles | 10 cycles in every run, spread 0 | r26 |
-| throughput | one tone every 3 cycles | 3.0 cycles per tone | r26 |
-| outline | 3:2, 45% at floorplan | 2,970 x 1,980 um die, 44.97% | r26 |
-| layers | signals met1 to met4, grid met4 and met5 | routed on met1 to met4, no open, short or router marker | r26 |
-| static IR drop | 2% per rail, 8 mW per SRAM, fed at the strap ends | 0.51% (9.21 mV) (est.) | r26 |
-| DRC, LVS | no marker, every pin on its net | no DRC marker, LVS every pin matched | r26 |
-| cells | 70,000 planned | 55,345 entering layout, 63,357 placed, 458,049 um2 | r26 |
-| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100% and 100%; 30/30 and 17/20 | r26 |
-| gate-level bench | the twelve runs on the synthesized and final netlists | pass on both (sky130) | r26 |
-| hand-off views | Liberty at three corners, LEF, netlists, SPEF, SDC, GDS, IHP files | written and checked by `make views` | r26 |
-| IHP reference at slow_1p08V_125C | 13.333 ns pre-layout | +2.765 ns, 35,052 cells; logic checks pass; r19 +1.422 ns | r26 |
+| core clock, func, ss_100C_1v60 | 13.333 ns, 0.4 ns setup uncertainty | routed WNS +0.186 ns (tt +3.398, ff +4.646); r19 +0.045 ns | r27 |
+| hold, every corner | 0 ns after 0.05 ns uncertainty | routed WNS +0.371 (ss), +0.141 (tt), +0.056 ns (ff) | r27 |
+| electrical, every corner and mode | Liberty's and the SDC's slew and capacitance | 0 pins over; worst capacitance 92.72 fF against 93.39 fF (ss), memory output 22.89 fF against 27.56 fF (tt) | r27 |
+| antenna | no net over the ratio | 0 nets | r27 |
+| memory input transition (own check) | 0.5 ns at the slow corner | 0.355 ns, none of 456 over | r27 |
+| memory pin buffers (own check) | none driven by another, each within 50 um of its pin (or of its side's end where the side faces the core's edge) | 417 buffers, none chained, farthest 37.14 um; r19 634, 223 chained, farthest 241.77 um | r27 |
+| SRAM read data in half a period (own check) | at least 1.5 ns of setup slack at ss | +2.442 to +3.641 ns over the eight memories (est.); r19 +0.893 to +3.066 ns | r27 |
+| clock skew, insertion, memory lead (own check) | 0.3 ns, 4 ns, 0 to 0.8 ns at the slow corner | core_clk 0.526 ns, 3.589 ns, memories 0.082 to 0.555 ns; fast corner 0.196 ns, 1.284 ns, memories -0.006 to 0.200 ns; fab_clk 0.283 ns, 1.722 ns | r27 |
+| port register skew | 0.5 ns from the mean at each corner | core_clk 0.258 ns, fab_clk 0.204 ns (sign-off figures) | r27 |
+| register clock pin slew at tt | 150 ps | 126 ps, none over | r27 |
+| clock network power (own report) | none | 10.66 of 169.2 mW (6.3%) at tt with OpenSTA's default activity (est.), r19 12.70 of 180.6 mW (7.0%); the sign-off's workload run gives 7.69 of 124.4 mW, r19 9.43 of 126.5 mW | r27 |
+| scan shift | 25 MHz, every chain | a pattern passes through all 8 chains of the final netlist | r27 |
+| four-state reset | every control output 0 or 1 after reset | pass on the final netlist | r27 |
+| latency | constant, at most 11 cycles | 10 cycles in every run, spread 0 | r27 |
+| throughput | one tone every 3 cycles | 3.0 cycles per tone | r27 |
+| outline | 3:2, 45% at floorplan | 2,970 x 1,980 um die, 44.97% | r27 |
+| layers | signals met1 to met4, grid met4 and met5 | routed on met1 to met4, no open, short or router marker | r27 |
+| static IR drop | 2% per rail, 8 mW per SRAM, fed at the strap ends | 0.51% (9.21 mV) (est.) | r27 |
+| DRC, LVS | no marker, every pin on its net | no DRC marker, LVS every pin matched | r27 |
+| cells | 70,000 planned | 55,345 entering layout, 63,357 placed, 458,049 um2 | r27 |
+| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100% and 100%; 30/30 and 17/20 | r27 |
+| gate-level bench | the twelve runs on the synthesized and final netlists | pass on both (sky130) | r27 |
+| hand-off views | Liberty at three corners, LEF, netlists, SPEF, SDC, GDS, IHP files | written and checked by `make views` | r27 |
+| IHP reference at slow_1p08V_125C | 13.333 ns pre-layout | +2.765 ns, 35,052 cells; logic checks pass; r19 +1.422 ns | r27 |
 
 ## Layout of the repository
 
@@ -134,7 +136,7 @@ e09505d, the touch-up at 439fa8c); r19 figures, where given, are release
 | model/ | the Python reference model, the vector generator and the Murphi protocol models |
 | tb/, tests/cases/ | the top-level testbench, the four-state reset and scan shift benches, and the generated vectors |
 | constraints/ | SDC for the func and shift modes, sky130 and IHP |
-| flow/ | synthesis settings (OpenROAD-flow-scripts) and the own Tcl stages from floorplan onwards |
+| flow/ | synthesis settings (OpenROAD-flow-scripts) and the own Tcl stages from floorplan onwards; flow/trials/ holds trial scripts that no make target runs, each with its use in its header and its result in a run record |
 | scripts/ | platform set-up, own checks and the CI sequence |
 | signoff/ | sign-off configurations, locked limits and the pending list |
 | runs/ | the table of runs, their records, report excerpts and the layout picture |
