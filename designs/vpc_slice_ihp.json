@@ -5,6 +5,7 @@
     "rtl/vpc_reset_sync.sv",
     "rtl/kit/ihp/vpc_clock_gate.sv",
     "rtl/kit/ihp/vpc_coef_ram.sv",
+    "rtl/kit/ihp/vpc_revision.sv",
     "rtl/vpc_lms.sv",
     "rtl/vpc_lane.sv",
     "rtl/vpc_ingress.sv",

@@ -56,7 +56,7 @@ module vpc_regs (
   localparam logic [3:0] COEF_DATA_INDEX      = 4'd10;
   localparam logic [3:0] COEF_CMD_INDEX       = 4'd11;
 
-  localparam logic [31:0] ID_VALUE   = 32'h5650_4301;
+  localparam logic [23:0] ID_PRODUCT = 24'h56_5043;
   localparam logic [8:0]  TONE_LIMIT = 9'd336;
 
   logic       address_taken;
@@ -103,6 +103,7 @@ module vpc_regs (
 
   logic [31:0] status_word;
   logic [31:0] read_word;
+  logic [7:0]  revision;
 
   // address phase
   assign address_taken = ahb_hsel & ahb_htrans[1] & ahb_hready;
@@ -274,12 +275,19 @@ module vpc_regs (
     end
   end
 
+  // revision, from tie cells that a metal change can rewire
+  vpc_revision #(
+    .VALUE (8'h01)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // read data
   assign status_word = {23'd0, command_error, 4'd0, core_in_reset, command_busy, clear_busy, config_pending};
 
   always_comb begin
     case (phase_index)
-      ID_INDEX:             read_word = ID_VALUE;
+      ID_INDEX:             read_word = {ID_PRODUCT, revision};
       CTRL_INDEX:           read_word = {30'd0, update_en, precode_en};
       STEP_INDEX:           read_word = {24'd0, step};
       TONE_BASE_INDEX:      read_word = {21'd0, tone_base};
