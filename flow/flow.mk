@@ -48,8 +48,8 @@ key_done = @mv $(call key_file,$(1)).next $(call key_file,$(1))
 FORCE:
 
 rtl_sources = $(or $(RTL_FILES),$(wildcard $(flow_root)/rtl/*.sv $(flow_root)/rtl/kit/sky130/*.sv))
-openroad_reads = flow/sky130/setup.tcl constraints/vpc_slice.sdc constraints/vpc_slice.func.sdc
-eco_reads = signoff/vpc_slice.toml signoff/vpc_slice.limits.toml
+openroad_reads = flow/sky130/setup.tcl flow/sky130/margins.tcl constraints/vpc_slice.sdc constraints/vpc_slice.func.sdc
+eco_reads = signoff/vpc_slice.toml signoff/vpc_slice.limits.toml scripts/margin_liberty.py
 
 $(eval $(call keyed,platform,,scripts/make_platform.sh))
 $(eval $(call keyed,synth,platform,$(patsubst $(flow_root)/%,%,$(rtl_sources)) flow/sky130/config.mk \
@@ -63,7 +63,7 @@ $(eval $(call keyed,2_6_pdn,2_5_scan,flow/sky130/2_6_pdn.tcl $(openroad_reads)))
 $(eval $(call keyed,3_1_global,2_6_pdn,flow/sky130/3_1_global.tcl $(openroad_reads)))
 $(eval $(call keyed,3_2_stitch,3_1_global,flow/sky130/3_2_stitch.tcl $(openroad_reads)))
 $(eval $(call keyed,3_3_repair,3_2_stitch,flow/sky130/3_3_repair.tcl flow/sky130/common.tcl $(openroad_reads)))
-$(eval $(call keyed,3_4_detailed,3_3_repair,flow/sky130/3_4_detailed.tcl flow/sky130/common.tcl $(openroad_reads)))
+$(eval $(call keyed,3_4_detailed,3_3_repair,flow/sky130/3_4_detailed.tcl flow/sky130/spares.tcl flow/sky130/common.tcl $(openroad_reads)))
 $(eval $(call keyed,4_1_cts,3_4_detailed,flow/sky130/4_1_cts.tcl flow/sky130/common.tcl \
 	flow/sky130/clock_trunk.tcl flow/sky130/balance_clock.tcl $(openroad_reads)))
 $(eval $(call keyed,5_1_groute,4_1_cts,flow/sky130/5_1_groute.tcl flow/sky130/macro_buffers.tcl flow/sky130/common.tcl $(openroad_reads)))
@@ -156,16 +156,23 @@ $(stages)/4_1_cts.odb: $(stale.4_1_cts) | $(stages)/3_4_detailed.odb
 $(stages)/5_1_groute.odb: $(stale.5_1_groute) | $(stages)/4_1_cts.odb
 $(stages)/5_2_route.odb: $(stale.5_2_route) | $(stages)/5_1_groute.odb
 
+# the eco and the touch-up read the slow library with its capacitance limits scaled to the margin
+margin_lib = $(flow_build)/margin/sky130_fd_sc_hd__ss_100C_1v60_margin.lib
+make_margin_lib = mkdir -p $(dir $(margin_lib)) && python3 $(flow_root)/scripts/margin_liberty.py \
+	  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(margin_lib) \
+	  $$(awk '$$2 == "::margin_cap_scale" { print $$3 }' $(flow_root)/flow/sky130/margins.tcl)
+
 # the eco reads the sign-off's own extraction of the routed database
 eco_parasitics = $(stages)/eco_parasitics
 $(stages)/5_3_eco.odb: $(stale.5_3_eco) | $(stages)/5_2_route.odb
 	@mkdir -p $(stages)/logs $(stages)/reports
 	$(call key_start,5_3_eco)
+	$(make_margin_lib)
 	cd $(flow_root) && signoff run signoff/vpc_slice.toml --only parasitics --out $(eco_parasitics) \
 	  -D routed=$(stages)/5_2_route.odb -j 3 > $(stages)/logs/eco_parasitics.log 2>&1 \
 	  && tail -1 $(stages)/logs/eco_parasitics.log | grep -q "^SIGNOFF PARTIAL" \
 	  || (tail -20 $(stages)/logs/eco_parasitics.log; exit 1)
-	VPC_SPEF_DIR=$(eco_parasitics)/parasitics $(openroad_stage) $(flow_scripts)/5_3_eco.tcl \
+	VPC_SPEF_DIR=$(eco_parasitics)/parasitics VPC_MARGIN_LIB=$(margin_lib) $(openroad_stage) $(flow_scripts)/5_3_eco.tcl \
 	  > $(stages)/logs/5_3_eco.log 2>&1 || (tail -40 $(stages)/logs/5_3_eco.log; exit 1)
 	@grep -h "^stage" $(stages)/logs/5_3_eco.log || true
 	$(call key_done,5_3_eco)
@@ -181,7 +188,8 @@ $(stages)/5_4_finish.odb: $(stale.5_4_finish) | $(stages)/5_3_eco.odb
 $(stages)/final.odb: $(stale.final) | $(stages)/5_4_finish.odb
 	@mkdir -p $(stages)/logs $(stages)/reports
 	$(call key_start,final)
-	$(openroad_stage) $(flow_scripts)/5_5_touchup.tcl > $(stages)/logs/5_5_touchup.log 2>&1 || (tail -40 $(stages)/logs/5_5_touchup.log; exit 1)
+	$(make_margin_lib)
+	VPC_MARGIN_LIB=$(margin_lib) $(openroad_stage) $(flow_scripts)/5_5_touchup.tcl > $(stages)/logs/5_5_touchup.log 2>&1 || (tail -40 $(stages)/logs/5_5_touchup.log; exit 1)
 	@grep -h "^stage" $(stages)/logs/5_5_touchup.log || true
 	$(call key_done,final)
 $(route_stages): %: $(stages)/%.odb

@@ -53,6 +53,8 @@ run clock_power make clock-power
 run read_data make read-data
 run floorplan make check-floorplan
 run views make views
+run spares make spare-report
+run margins make margin-report
 
 # the own checks' bad cases and the proofs, each of which must fail or refute as its target expects
 run scan_shift_bad make scan-shift-bad
@@ -62,6 +64,8 @@ run macro_pins_bad make macro-pins-bad
 run read_data_bad make read-data-bad
 run floorplan_bad make check-floorplan-bad
 run views_bad make views-bad
+run spares_bad make spare-report-bad
+run margins_bad make margin-report-bad
 run prove make prove
 run prove_bad make prove-bad
 

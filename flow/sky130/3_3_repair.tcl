@@ -16,6 +16,15 @@ foreach name {scan_en test_mode} {
     -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [expr {[$box yCenter] - 20000}]]]
 }
 
+# revision ties keep their cells and names, so that a metal change can rewire each bit
+foreach inst [$block getInsts] {
+  if {![regexp {^u_regs/u_revision\.g_bit\[[0-7]\]\.u_tie$} [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+  }
+}
+
 # one tie cell beside each load
 repair_tie_fanout -separation 5 [lindex [get_lib_pins */sky130_fd_sc_hd__conb_1/LO] 0]
 repair_tie_fanout -separation 5 [lindex [get_lib_pins */sky130_fd_sc_hd__conb_1/HI] 0]

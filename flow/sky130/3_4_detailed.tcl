@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 read_db $stages/3_3_repair.odb
 read_sdc $::env(VPC_SDC)
 source $platform/sky130hd/setRC.tcl
@@ -8,8 +9,10 @@ set_dont_use {*probe_p_8 *probec_p_8 *lpflow_*}
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+insert_spares
 clear_channels
 detailed_placement
+fix_spares $stages/reports/spares.tsv
 estimate_parasitics -placement
 puts "stage detailed: worst slack [format %.3f [sta::worst_slack -max]] ns after the first legalization"
 

@@ -35,7 +35,7 @@ report_slack groute
 
 # hold is not repaired here: each hold buffer reroutes its nets through the maze router, which did not
 # finish 422 endpoints in 15 minutes, so hold is repaired after the tree and in the ECO stage
-repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin $::margin_setup_ns
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $stages/reports/congestion_repair_timing.rpt

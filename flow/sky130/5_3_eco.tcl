@@ -14,8 +14,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # the eco loads the slow and fast corners only, and the finish stage's diodes and reroutes come after it:
 # with 0.03 ns of hold margin, four scan inputs missed hold by up to 0.078 ns at the typical corner at
 # sign-off, and with 0.1 ns of setup margin the tone counter missed setup by 0.049 ns (run r13)
-set ::eco_hold_margin 0.1
-set eco_setup_margin 0.2
+# both sit on top of the margins that the routed base keeps for a metal-only change
+set ::eco_hold_margin [expr {$::margin_hold_ns + 0.1}]
+set eco_setup_margin [expr {$::margin_setup_ns + 0.2}]
 
 # the sign-off's own extraction, slow and fast corners
 proc read_extraction {folder} {
@@ -68,6 +69,7 @@ proc eco_round {round} {
   trim_port_skew 0.35
   split_clock_nets
   buffer_macro_pins eco$round
+  upsize_weak_drivers
   repair_design
   split_detoured_nets
   repair_timing -setup -skip_last_gasp -setup_margin $::eco_setup_margin
@@ -134,18 +136,21 @@ proc eco_round {round} {
   return $changed
 }
 
-# no setup or hold miss and no slew or capacitance violator in the session's view
+# no setup or hold slack below the margins and no net over the transition or capacitance margin in the
+# session's view
 proc eco_clean {} {
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
   report_slack "eco check"
   puts "stage eco: $slew slew and $capacitance capacitance violators"
-  return [expr {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $slew == 0 && $capacitance == 0}]
+  return [expr {[sta::worst_slack -max] >= $::margin_setup_ns && [sta::worst_slack -min] >= $::margin_hold_ns &&
+    $slew == 0 && $capacitance == 0}]
 }
 
 read_extraction $::env(VPC_SPEF_DIR)
 set ::clock_tree_built 1
 read_sdc $::env(VPC_SDC)
+margin_limits
 
 eco_round 1
 

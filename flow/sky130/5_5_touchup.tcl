@@ -19,8 +19,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # are repaired only where the extraction shows a miss, with the ECO's margins. the touched nets are routed
 # again, their antennas repaired, and the result extracted again, until an extraction shows no miss, at
 # most three rounds of changes
-set hold_margin 0.1
-set setup_margin 0.2
+set hold_margin [expr {$::margin_hold_ns + 0.1}]
+set setup_margin [expr {$::margin_setup_ns + 0.2}]
 set near [ord::microns_to_dbu 150.0]
 set log [file join $stages logs 5_5_touchup.log]
 
@@ -223,8 +223,9 @@ proc touchup_round {round nets leaves} {
       puts "stage touchup: round $round, net $name has no point on its route for a split and is left as it is"
     }
   }
-  if {[sta::worst_slack -max] < 0} { repair_timing -setup -skip_last_gasp -setup_margin $setup_margin }
-  if {[sta::worst_slack -min] < 0} { repair_timing -hold -hold_margin $hold_margin }
+  upsize_weak_drivers
+  if {[sta::worst_slack -max] < $::margin_setup_ns} { repair_timing -setup -skip_last_gasp -setup_margin $setup_margin }
+  if {[sta::worst_slack -min] < $::margin_hold_ns} { repair_timing -hold -hold_margin $hold_margin }
   report_slack "touchup $round"
 
   # only new and resized cells are legalized, and their nets routed again
@@ -278,6 +279,7 @@ for {set round 1} {1} {incr round} {
   if {$round == 1} {
     set ::clock_tree_built 1
     read_sdc $::env(VPC_SDC)
+    margin_limits
   }
   report_slack "touchup check $round"
   set nets [violating_nets $stages/touchup_parasitics_round$round $stages/reports/touchup${round}_electrical.rpt]
@@ -285,7 +287,8 @@ for {set round 1} {1} {incr round} {
   report_checks -path_delay min -group_path_count 20 -format end > $stages/reports/touchup${round}_hold.rpt
   puts "stage touchup: extraction $round, [dict size $nets] nets with slew or capacitance violators"
   set leaves [slow_clock_leaves $database $stages/touchup_parasitics_round$round/parasitics/tt_025C_1v80.spef]
-  if {![dict size $nets] && ![llength $leaves] && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+  if {![dict size $nets] && ![llength $leaves] && [sta::worst_slack -max] >= $::margin_setup_ns &&
+      [sta::worst_slack -min] >= $::margin_hold_ns} {
     puts "stage touchup: extraction $round shows no miss"
     break
   }

@@ -79,3 +79,38 @@ proc repair_long_nets {} {
 
 # hold margin of the ECO on the sign-off's extraction (plan, "Hold")
 set ::eco_hold_margin 0.03
+
+source [file join [file dirname [info script]] margins.tcl]
+
+# the margins on the session's view: transition on every net, capacitance through the margin library
+proc margin_limits {} {
+  if {![info exists ::env(VPC_MARGIN_LIB)]} { error "the margin library is not set (VPC_MARGIN_LIB)" }
+  set_max_transition $::margin_slew_ns [current_design]
+}
+
+# a driver of size 0 on a net of more than 50 um is made size 1 or 2, since a metal change can't resize it
+proc upsize_weak_drivers {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set far [ord::microns_to_dbu 50.0]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^(sky130_fd_sc_hd__.*)_0$} [$master getName] -> family]} continue
+    if {[$inst isDoNotTouch]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+      set box [$net getTermBBox]
+      if {[$box dx] + [$box dy] < $far} continue
+      foreach size {1 2} {
+        set stronger [$db findMaster ${family}_$size]
+        if {$stronger ne "NULL"} break
+      }
+      if {$stronger eq "NULL"} continue
+      $inst swapMaster $stronger
+      incr count
+    }
+  }
+  puts "stage margins: $count drivers of size 0 on nets over 50 um upsized"
+  return $count
+}
