@@ -18,7 +18,7 @@ foreach name {scan_en test_mode} {
 
 # revision ties keep their cells and names, so that a metal change can rewire each bit
 foreach inst [$block getInsts] {
-  if {![regexp {^u_regs/u_revision\.g_bit\[[0-7]\]\.u_tie$} [$inst getName]]} continue
+  if {![regexp {^u_regs/u_revision\.g_bit\\?\[[0-7]\\?\]\.u_tie$} [$inst getName]]} continue
   $inst setDoNotTouch 1
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
