@@ -103,3 +103,67 @@ pin-access-bad:
 	  > $(CHECK_LOGS)/pin_access_bad/check.log 2>&1 || { grep -E "^stage bad|^pin access check" $(CHECK_LOGS)/pin_access_bad/check.log; exit 1; }
 	grep -E "^stage bad|^pin access check" $(CHECK_LOGS)/pin_access_bad/check.log
 	grep -q "^pin access check stopped: stage bad: .*pin_access_bad" $(CHECK_LOGS)/pin_access_bad/check.log
+
+# spares and revision ties on the routed database (plan, Spare cells)
+SPARE_DB ?= $(CHECK_DB)
+SPARE_RECORD ?= $(own_checks_root)/build/flow/base/reports/spares.tsv
+margin_value = $$(awk '$$2 == "::$(1)" { print $$3 }' $(own_checks_root)/flow/sky130/margins.tcl)
+spare_report = env RTL=$(own_checks_root)/rtl/vpc_regs.sv $(check_tool) $(own_checks_root)/scripts/spare_report.tcl
+spare_reach = python3 $(own_checks_root)/scripts/spare_reach.py \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+.PHONY: spare-report spare-report-bad margin-report margin-report-bad
+
+spare-report:
+	@mkdir -p $(CHECK_LOGS)/spares
+	rm -f $(CHECK_LOGS)/spares/spare_logic.tsv $(CHECK_LOGS)/spares/spare_cells.tsv
+	SPARE_DB=$(SPARE_DB) SPARE_RECORD=$(SPARE_RECORD) REPORT_DIR=$(CHECK_LOGS)/spares $(spare_report) \
+	  > $(CHECK_LOGS)/spare_report.log 2>&1; status=$$?; \
+	  grep -E "^(FAIL|spares|  kind|  region|revision|spare_report|Error)" $(CHECK_LOGS)/spare_report.log; \
+	  $(spare_reach) $(CHECK_LOGS)/spares/spare_logic.tsv $(CHECK_LOGS)/spares/spare_cells.tsv \
+	    $(call margin_value,margin_slew_ns) $(call margin_value,margin_cap_scale); reach=$$?; \
+	  test $$status -eq 0 -a $$reach -eq 0 && grep -q "^spare_report: 0 failures" $(CHECK_LOGS)/spare_report.log
+
+# the report must fail on a database with one spare input opened and one spare moved, and name both
+spare_bad = $(CHECK_LOGS)/spares_bad
+
+spare-report-bad:
+	@mkdir -p $(spare_bad)
+	rm -f $(spare_bad)/bad.odb $(spare_bad)/check.log
+	env SPARE_DB=$(SPARE_DB) BAD_DB=$(spare_bad)/bad.odb openroad -no_init -no_splash -threads 4 -exit \
+	  $(own_checks_root)/tests/cases/spare_report_bad.tcl > $(spare_bad)/case.log 2>&1 \
+	  || { grep -vE "^\[(WARNING|INFO)" $(spare_bad)/case.log; exit 1; }
+	grep -E "^(opened|moved)" $(spare_bad)/case.log
+	opened=`sed -n 's/^opened //p' $(spare_bad)/case.log` && moved=`sed -n 's/^moved //p' $(spare_bad)/case.log` && \
+	if SPARE_DB=$(spare_bad)/bad.odb SPARE_RECORD=$(SPARE_RECORD) REPORT_DIR=$(spare_bad)/report $(spare_report) \
+	  > $(spare_bad)/check.log 2>&1; then echo "spare_report passed a database with known faults"; exit 1; fi; \
+	grep -E "^(FAIL|spare_report)" $(spare_bad)/check.log; \
+	grep -qF "FAIL input $$opened is open" $(spare_bad)/check.log && \
+	grep -qF "FAIL $$moved stands at" $(spare_bad)/check.log && \
+	test `grep -c "^FAIL" $(spare_bad)/check.log` -eq 2
+
+# transition, capacitance, setup and hold against the margins (plan, Margins for a metal-only change)
+MARGIN_DB ?= $(CHECK_DB)
+margin_report = env PLATFORM=$(own_checks_root)/build/flow/platform SDC=$(own_checks_root)/constraints/vpc_slice.func.sdc \
+	SPEF_DIR=$(CHECK_SPEF_DIR) bash $(own_checks_root)/scripts/margin_report.sh
+
+margin-report:
+	@mkdir -p $(CHECK_LOGS)
+	MARGIN_DB=$(MARGIN_DB) REPORT_DIR=$(CHECK_LOGS)/margins $(margin_report)
+
+# the report must fail on a database in which the driver of the data net with the most pins is made size 1,
+# and name that net
+margin_bad = $(CHECK_LOGS)/margins_bad
+
+margin-report-bad:
+	@mkdir -p $(margin_bad)
+	rm -f $(margin_bad)/bad.odb $(margin_bad)/margin_data_nets.txt
+	env MARGIN_DB=$(MARGIN_DB) BAD_DB=$(margin_bad)/bad.odb openroad -no_init -no_splash -threads 4 -exit \
+	  $(own_checks_root)/tests/cases/margin_report_bad.tcl > $(margin_bad)/case.log 2>&1 \
+	  || { grep -vE "^\[(WARNING|INFO)" $(margin_bad)/case.log; exit 1; }
+	grep "^weakened" $(margin_bad)/case.log
+	net=`sed -n 's/^weakened .*, the driver of \(.*\) with [0-9]* pins$$/\1/p' $(margin_bad)/case.log` && test -n "$$net" && \
+	if MARGIN_DB=$(margin_bad)/bad.odb REPORT_DIR=$(margin_bad) $(margin_report) > $(margin_bad)/check.log 2>&1; then \
+	  echo "margin_report passed a database with a known fault"; exit 1; fi; \
+	grep -E "^(FAIL|margin_report)" $(margin_bad)/check.log; \
+	grep -qxF "$$net" $(margin_bad)/margin_data_nets.txt

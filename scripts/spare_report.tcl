@@ -1,0 +1,200 @@
+# openroad -exit scripts/spare_report.tcl, with SPARE_DB, SPARE_RECORD (the placement stage's spares.tsv),
+# RTL (vpc_regs.sv, for the revision value) and REPORT_DIR set
+set failures 0
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+proc give_up {message} {
+  fail $message
+  puts "spare_report: $::failures failures"
+  exit 1
+}
+
+foreach name {SPARE_DB SPARE_RECORD RTL REPORT_DIR} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { give_up "$name is not set" }
+  if {$name ne "REPORT_DIR" && ![file readable $::env($name)]} { give_up "$::env($name) is not readable" }
+}
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+set flow_scripts [file normalize [file join [file dirname [info script]] .. flow sky130]]
+source $flow_scripts/common.tcl
+source $flow_scripts/spares.tcl
+read_db $::env(SPARE_DB)
+set block [ord::get_db_block]
+
+# record of the placement stage
+set channel [open $::env(SPARE_RECORD)]
+set lines [split [string trim [read $channel]] \n]
+close $channel
+if {[lindex $lines 0] ne "name\tmaster\tx\ty\torient\tgroup\tregion"} { give_up "the record's header is not the placement stage's" }
+set record {}
+foreach line [lrange $lines 1 end] {
+  set fields [split $line \t]
+  if {[llength $fields] != 7} { give_up "record line \"$line\" does not have 7 fields" }
+  dict set record [lindex $fields 0] $fields
+}
+if {![dict size $record]} { give_up "the record lists no spare" }
+
+# spares of the database against the record
+set spares {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_g[0-9]+_} [$inst getName]]} { dict set spares [$inst getName] $inst }
+}
+set moved 0
+dict for {name fields} $record {
+  lassign $fields name master x y orient group region
+  if {![dict exists $spares $name]} {
+    fail "$name of the record is not in the database"
+    continue
+  }
+  set inst [dict get $spares $name]
+  if {[[$inst getMaster] getName] ne $master} { fail "$name is [[$inst getMaster] getName], recorded as $master" }
+  lassign [$inst getLocation] now_x now_y
+  if {$now_x != $x || $now_y != $y || [$inst getOrient] ne $orient} {
+    fail "$name stands at [ord::dbu_to_microns $now_x] [ord::dbu_to_microns $now_y] [$inst getOrient], recorded at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $orient"
+    incr moved
+  }
+}
+dict for {name inst} $spares {
+  if {![dict exists $record $name]} { fail "$name is in the database and not in the record" }
+}
+
+# by kind and by region
+set kinds {}
+set regions {}
+dict for {name fields} $record {
+  lassign $fields name master x y orient group region
+  dict incr kinds [regsub {^sky130_fd_sc_hd__} $master {}]
+  dict incr regions $region
+}
+puts "spares: [dict size $record] cells in [llength [lsort -unique [lmap {name fields} $record {lindex $fields 5}]]] groups, ties included"
+foreach kind [lsort [dict keys $kinds]] { puts [format "  kind %-10s %4d" $kind [dict get $kinds $kind]] }
+foreach region [lsort [dict keys $regions]] { puts [format "  region %-10s %4d" $region [dict get $regions $region]] }
+
+# inputs: every one on a tie net, every flop clocked from a free core_clk leaf, outputs free
+set core_net [[$block findBTerm core_clk] getNet]
+set leaves {}
+set open_inputs 0
+dict for {name inst} $spares {
+  set master [[$inst getMaster] getName]
+  foreach iterm [$inst getITerms] {
+    set pin [$iterm getMTerm]
+    if {[$pin getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    set pin_name [$pin getName]
+    if {[$pin getIoType] eq "OUTPUT"} {
+      if {$net ne "NULL" && ![string match *conb_1 $master]} { fail "output $name/$pin_name drives [$net getName]" }
+      continue
+    }
+    if {$net eq "NULL"} {
+      fail "input $name/$pin_name is open"
+      incr open_inputs
+      continue
+    }
+    if {$pin_name eq "CLK"} {
+      dict set leaves $name $net
+      continue
+    }
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match *conb_1 [[[$other getInst] getMaster] getName]]} { set tied 1 }
+    }
+    if {!$tied} { fail "input $name/$pin_name is on [$net getName], which no tie cell drives" }
+  }
+}
+
+# a free leaf: up the tree to the core_clk port through buffers and inverters only
+set flops 0
+dict for {name net} $leaves {
+  incr flops
+  set path {}
+  set current $net
+  set free 0
+  for {set level 0} {$level < 30} {incr level} {
+    if {$current eq $core_net} { set free 1; break }
+    set driver ""
+    foreach other [$current getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} break
+    set cell [[[$driver getInst] getMaster] getName]
+    if {![regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf|dlygate|dlymetal)} $cell]} { lappend path $cell; break }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set current [$input getNet]
+  }
+  if {!$free} { fail "flop $name is clocked from [$net getName], not a free core_clk leaf ([join $path ,])" }
+}
+puts "spares: $flops flops on free core_clk leaves checked, $open_inputs open inputs"
+puts "spares: with every data and scan input tied and every output free, no spare flop is in a scan chain"
+
+# revision ties under their names, with the value that the RTL sets
+set channel [open $::env(RTL)]
+set rtl [read $channel]
+close $channel
+if {![regexp {vpc_revision\s*#\(\s*\.VALUE\s*\(\s*8'h([0-9a-fA-F]{2})\s*\)} $rtl -> value]} { give_up "no revision value in $::env(RTL)" }
+set value [expr {"0x$value"}]
+for {set bit 0} {$bit < 8} {incr bit} {
+  set name "u_regs/u_revision.g_bit\[$bit\].u_tie"
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+  if {$inst eq "NULL"} {
+    fail "revision bit $bit: $name is not in the database"
+    continue
+  }
+  if {![string match *conb_1 [[$inst getMaster] getName]]} { fail "revision bit $bit: $name is [[$inst getMaster] getName]" }
+  set want [expr {($value >> $bit) & 1 ? "HI" : "LO"}]
+  set loads 0
+  set net [[$inst findITerm $want] getNet]
+  if {$net ne "NULL"} { set loads [expr {[$net getITermCount] - 1}] }
+  set other [[$inst findITerm [expr {$want eq "HI" ? "LO" : "HI"}]] getNet]
+  if {$loads < 1} { fail "revision bit $bit: $name/$want drives nothing" }
+  if {$other ne "NULL" && [$other getITermCount] > 1} { fail "revision bit $bit: $name drives loads from both outputs" }
+  puts "revision bit $bit: $name $want, $loads loads"
+}
+
+# reach: the farthest logic cell from a spare of each kind, measured by scripts/spare_reach.py
+set channel [open $report_dir/spare_logic.tsv w]
+foreach inst [$block getInsts] {
+  if {![spare_logic_cell $inst]} continue
+  set box [$inst getBBox]
+  puts $channel "[$inst getName]\t[expr {([$box xMin] + [$box xMax]) / 2}]\t[expr {([$box yMin] + [$box yMax]) / 2}]"
+}
+close $channel
+set channel [open $report_dir/spare_cells.tsv w]
+dict for {name inst} $spares {
+  if {[string match *conb_1 [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  puts $channel "[regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}]\t[expr {([$box xMin] + [$box xMax]) / 2}]\t[expr {([$box yMin] + [$box yMax]) / 2}]"
+}
+close $channel
+
+# router access on every signal pin of every spare
+# pin_access serves only pins on a net, so each free spare pin gets a net of its own in this session, which
+# writes nothing back, and the spare's do-not-touch mark is lifted for it
+set probes 0
+dict for {name inst} $spares {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] ne "NULL"} continue
+    $inst setDoNotTouch 0
+    $iterm connect [odb::dbNet_create $block spare_probe_[incr probes]]
+  }
+}
+routing_layers
+pin_access
+set no_access 0
+dict for {name inst} $spares {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    if {![llength [$iterm getPrefAccessPoints]]} {
+      fail "$name/[[$iterm getMTerm] getName] has no access point"
+      incr no_access
+    }
+  }
+}
+puts "spares: [dict size $spares] cells, $moved moved, $no_access pins without an access point"
+
+puts "spare_report: $failures failures"
+exit [expr {$failures > 0}]
