@@ -6,7 +6,7 @@ design work, by working concrete cases through it step by step and recomputing
 its budgets. Each fault below was shown with a failing case, and the plan was
 fixed. A second review of the reset and command-crossing changes added cases A
 to D. Cases E to G were found later, E from the port budgets while the slave
-was written and F and G by the Murphi models, and were settled in the same way. Status reads covered only once the named test exists and passes.
+was written and F and G by the Murphi models, and were settled in the same way. The change that added spare cells, the revision field and the margins for a metal-only change was reviewed from the requirements and the plan in the same way, with findings R12-1 to R12-5. Status reads covered only once the named test exists and passes.
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +228,53 @@ was written and F and G by the Murphi models, and were settled in the same way. 
        not acknowledged, and the core takes no new command until it finishes.
      - model/murphi/vpc_crossing.m (order), test=reset_sweep
      - covered
+   * - R12-1
+     - A spare flop with its clock pin tied is an unclocked register, which
+       fails check_setup -no_clock. Entered in the RTL, the scan step would
+       make a spare dfrtp an sdfrtp, and stitching would stop on a flop
+       clocked by neither clock.
+     - high
+     - Spare flops enter after stitching, as sinks of a free core_clk leaf
+       near them, with D, SCD, SCE and RESET_B tied through tie cells.
+     - make spare-report (free leaf, inputs tied, outputs free), the
+       sign-off's constrained and structure checks
+     - STATUS_R12_1
+   * - R12-2
+     - Run r27 repaired with 20% slew and capacitance margins before routing,
+       but the ECO and the touch-up repaired to the bare limits, so the routed
+       base kept 140 data nets over the margins and 0.186 ns of setup slack.
+     - high
+     - The ECO and the touch-up repair to the margins on the sign-off's
+       extraction, and size-0 drivers of long nets are upsized.
+     - make margin-report on the final database
+     - STATUS_R12_2
+   * - R12-3
+     - At the slow corner an a21oi_1 is limited to 44.87 fF, so 250 um of
+       route and a 2.4 fF pin (54.9 fF) fail the electrical check, and metal
+       cannot resize the gate. A 500 um pitch would leave such spares useless.
+     - medium
+     - Complex spares are size 2, each kind's reach is derived from its
+       Liberty limits with the margins, and the pitch from the shortest reach
+       with detours.
+     - make spare-report (farthest logic cell of each kind against its reach)
+     - STATUS_R12_3
+   * - R12-4
+     - repair_tie_fanout replaces every tie cell that is not do-not-touch by a
+       new one beside each load, so the revision ties would lose their names
+       and each tied spare pin would get a tie of its own.
+     - medium
+     - The revision ties are marked before the tie repair, and the spares and
+       their two ties per group enter after it and are marked too. The spare
+       count includes the ties.
+     - make spare-report (revision ties by name and value, ties counted)
+     - STATUS_R12_4
+   * - R12-5
+     - The locked testbench compares the whole ID (0x56504301), so the
+       revision cannot change under it. On IHP the revision comes from
+       separate tie-high and tie-low cells.
+     - low
+     - No change here. The job that makes a metal-only change also changes
+       the function, the revision and the testbench, and renews the lock then.
+       The Interface specification states the IHP case.
+     - doc/interface.rst
+     - noted for the next change

@@ -219,6 +219,25 @@ patterns are shifted. No chain crosses a clock domain inside the block, so a
 top-level chain that joins chain 7 to a core_clk chain needs a lockup latch of
 its own.
 
+Metal-only changes
+------------------
+
+The block carries groups of spare cells for a change in metal and vias alone.
+Each group holds two inv_2, a buf_2, a buf_4, two nand2_2, two nor2_2, an
+a21oi_2, an o21ai_2, a mux2_2, an xor2_2, a dfrtp_1 and an sdfrtp_1, with two
+conb_1 ties. The groups stand at the logic, at most about 200 um from every
+logic cell. Instances are named spare_gNNN_KIND, and the placement stage writes
+each one's cell, place and group to reports/spares.tsv in its stage folder.
+Every spare input is tied low through its group's tie, and each spare flop is
+clocked by a free core_clk leaf and held in reset. Spare gates and ties are
+marked do-not-touch and placed FIRM, so a change must lift the mark on the
+spares that it uses.
+
+The routed block keeps a 1.2 ns transition and 80% of each capacitance limit
+on every data net, 0.6 ns of setup slack at the slow corner and 0.05 ns of hold
+slack at the fast corner, for the change's own gates and routes. The revision
+in ID[7:0] is set by metal on sky130, as the Interface specification states.
+
 AHB reset behaviour
 -------------------
 

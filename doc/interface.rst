@@ -354,7 +354,7 @@ fabric reset.
      - ID
      - RO
      - 0x56504301
-     - identification
+     - bits 31:8 product (0x565043), bits 7:0 revision (0x01)
    * - 0x004
      - CTRL
      - RW
@@ -411,6 +411,12 @@ fabric reset.
      - WO (reads 0)
      - 0
      - bits 1:0 operation: 1 indirect read, 2 indirect write
+
+The revision in ID[7:0] comes from eight tie cells, one for each bit. On
+sky130 each tie cell has a high and a low output, and the bit is wired to one
+of them in metal, so a metal-only change of the block sets a new revision. On
+IHP SG13G2 the bits come from separate tie-high and tie-low cells, and a new
+revision there changes the base layers too. The product field never changes.
 
 Unused bits read 0 and ignore writes. STATUS accepts a write (bit 8 clears
 cmd_error when written 1, other bits are ignored). The counters are 32 bits,

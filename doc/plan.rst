@@ -796,6 +796,200 @@ counts are in Planned and measured figures. No logic is added to reach a size.
    * - vpc_regs and vpc_cdc
      - 1,500
 
+Metal-only changes
+------------------
+
+Once a chip's base layers are made, a change to this block can use only its
+metal and via layers. The block therefore carries spare cells spread over its
+logic, a revision field that metal sets, and a margin on every routed net and
+path that a metal-only change needs. Spares are not function cells: none is
+connected to the function, and each is there for one kind of change, as the
+table below gives.
+
+Spare cells
+~~~~~~~~~~~
+
+Every group holds the same fourteen spares and two tie cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in a change
+   * - inv_2
+     - 2
+     - polarity, and a second stage for a weak tap
+   * - buf_2
+     - 1
+     - hold delay at the fast corner (about 0.1 ns)
+   * - buf_4
+     - 1
+     - re-driving a tapped net or a long new route
+   * - nand2_2, nor2_2
+     - 2 each
+     - gating, qualifying and combining enables
+   * - a21oi_2, o21ai_2
+     - 1 each
+     - an and-or or or-and term in one stage
+   * - mux2_2
+     - 1
+     - selecting between an old and a new value
+   * - xor2_2
+     - 1
+     - conditional inversion and comparison
+   * - dfrtp_1
+     - 1
+     - a new state bit with the core reset
+   * - sdfrtp_1
+     - 1
+     - a new state bit that a later full-layer change can stitch into a chain
+   * - conb_1
+     - 2
+     - ties, one for the 23 gate inputs and one for the 6 flop inputs
+
+The complex gates are size 2 because a spare cannot be resized. Each kind's
+reach is the route that it drives within both margins below from a 1.2 ns
+input edge at the slow corner, with 0.21 fF/um of wire and a 2.4 fF load pin:
+
+.. code-block:: text
+
+   reach = (min(0.8 x max_capacitance, load at a 1.2 ns output edge) - 2.4 fF) / 0.21 fF/um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Reach (um)
+   * - a21oi_2
+     - 278
+   * - o21ai_2, xor2_2
+     - 287
+   * - nor2_2
+     - 301
+   * - dfrtp_1, sdfrtp_1
+     - 411, 428
+   * - nand2_2, mux2_2
+     - 657, 699
+   * - inv_2, buf_2, buf_4
+     - 755, 742, 1,328
+
+Size 1 of the same gates reaches only 151 to 175 um. A route is taken as 1.25
+times the Manhattan distance, so every logic cell must lie within 278 / 1.25 =
+222 um of a spare of each kind. Groups are placed 200 um apart to leave room
+for the spread of a group's fourteen cells.
+
+Groups are found by query after the placement stage's repairs
+(flow/sky130/spares.tcl). The core is divided into 200 um squares, and the
+logic cells of the units are counted in each, leaving out buffers, ties, taps,
+clock gates and memory pin buffers. Each square with at least 100 logic cells
+gets a group on the logic cell nearest their centre, outside every channel,
+edge strip and 12 um memory halo. Logic cells that are still farther than
+200 um from every group then get further groups, the square with most of them
+first, until none is left. The band and the south stem get their groups in
+this way, and no group lands in a channel, a halo or a strip without logic.
+Each group is named by the unit that holds most of its square's logic cells.
+The spares go in at one spot and are legalized with the rest of the design.
+They are then fixed in place, and their locations are written to
+reports/spares.tsv in the stage folder.
+
+Every spare input except a flop's clock pin is tied through its group's
+conb_1, never to a rail. The flops' RESET_B is tied low, so a spare flop is
+held at 0 and has no unknown state in gate simulation. Each spare flop's clock
+pin is connected to the core_clk port before the clock tree, and the trunk step
+hangs it on the tap of its eighth of the band, or on the south stem's tap, as a
+free register. Each spare flop is therefore a sink of a free core_clk leaf
+near it, and R12-1 is settled.
+
+Spares enter in the flow after synthesis rather than in the RTL, which has
+these results:
+
+- The RTL, the testbench, coverage and mutants do not see them.
+- They come after scan replacement and stitching, so they take no part in either
+  and the chains keep their lengths.
+- The sign-off's equiv, rtl, structure, crossings and gatesim checks pass with
+  spares that drive nothing and need no [[allow]] entry. This was tried on run
+  r27's database with spares added, before the first run with them.
+- The tree builder and the ECO's leaf steps treat spare flops as registers.
+  They are not marked do-not-touch, because the builder reconnects their clock
+  pins. They lie on no data path, so no repair sizes them.
+- Spare gates, their ties and the tie nets are marked do-not-touch, so no
+  repair sizes, buffers or removes them. global_connect passes over such
+  cells, so their supply pins are connected before they are marked.
+- Placement status FIRM keeps every spare where the first legalization put it,
+  and the filler cells fill around them.
+
+A metal-only change lifts the do-not-touch mark of the spares that it uses,
+disconnects their inputs from the tie net and connects them to the logic.
+make spare-report checks the final database against all of this.
+
+Revision field
+~~~~~~~~~~~~~~
+
+ID[7:0] holds the revision, 0x01 now, and ID reads 0x56504301. Each of the eight
+bits comes from a conb_1 of its own in the kit layer (rtl/kit/sky130/
+vpc_revision.sv), and the bit is taken from the HI or the LO output by metal, so
+that a metal change alone sets the revision on sky130. Synthesis keeps the cells
+since they are instances. The repair stage marks them and their nets
+do-not-touch before repair_tie_fanout, which would otherwise replace each by a
+new tie beside every load under a new name (R12-4). On IHP the bits come from
+separate tiehi and tielo cells, so the revision can change there only with the
+base layers. The locked testbench compares the whole ID, so the revision cannot
+change under this testbench (R12-5).
+
+Margins for a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed base keeps these margins on the sign-off's extraction of the final
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Value
+     - Change that needs it
+   * - transition, every data net, slow corner
+     - 1.2 ns (80% of 1.5 ns)
+     - a tap on an existing net
+   * - capacitance, every data net, slow corner
+     - 80% of the driver's limit
+     - a tap on an existing net
+   * - setup, slow corner
+     - 0.6 ns
+     - a spare gate and its longest planned route
+   * - hold, fast corner
+     - 0.05 ns
+     - a spare flop on a clock leaf, or a spare buffer for hold
+
+A tap adds a load pin and its route. A driver's 20% headroom is 23 fF on an
+inv_1 and 40 fF on a buf_2, which is a route of about 100 and 180 um, so a tap
+farther than that goes through a spare buffer at the tap. A spare nand2_2 or
+inv_2 that drives its farthest planned route (200 um, 48.6 fF with its load
+pin) from a 0.6 ns edge adds 0.60 or 0.54 ns at the slow corner, which sets the
+setup margin. A complex spare adds up to 1.08 ns (mux2_2) and fits only a path
+with that much slack. make margin-report counts the endpoints below 1.1 ns.
+A spare flop's clock pin adds about 3 fF to a free leaf, which delays that
+leaf's registers by less than 0.01 ns at the fast corner, and a spare buf_2
+adds about 0.1 ns of hold delay. The 0.05 ns margin covers the first of these
+and leaves the second as the fix.
+
+A margin applied only before routing does not last. Run r27 repaired slew and
+capacitance with 20% margins before routing, but its ECO and touch-up repaired
+to the bare limits. Its final database kept 140 data nets over these margins
+and a worst setup slack of 0.186 ns, with seven stages over 0.6 ns on that
+path (R12-2). The ECO and the touch-up therefore work to the margins. They read
+a run-time copy of the slow library with every max_capacitance scaled to 80%
+(scripts/margin_liberty.py) and set a 1.2 ns maximum transition. Their
+rounds repeat until the sign-off's extraction shows no data net over either
+margin and no slack below 0.6 ns (setup) or 0.05 ns (hold). They repair with
+0.2 ns and 0.1 ns on top, for the nets that each round leaves without
+extraction. Before each repair a driver of size 0 on a net that spans more
+than 50 um is made size 1, or size 2 where the kit has no size 1. Global
+routing's setup repair also works to the 0.6 ns margin.
+make margin-report checks the final database against the margins in one
+session per corner.
+
 Planned and measured figures
 ----------------------------
 
