@@ -61,6 +61,22 @@ dict for {name inst} $spares {
   if {![dict exists $record $name]} { fail "$name is in the database and not in the record" }
 }
 
+# share of the standard cells, fill and taps aside
+set cell_count 0
+set cell_area 0.0
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {__(fill|tapvpwrvgnd|decap)} [$master getName]]} continue
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  incr cell_count
+  set cell_area [expr {$cell_area + $area}]
+  if {[dict exists $spares [$inst getName]]} { set spare_area [expr {$spare_area + $area}] }
+}
+puts [format "spares: %d of %d cells (%.2f%%), %.0f of %.0f um2 of cell area (%.2f%%), fill and taps aside" \
+  [dict size $spares] $cell_count [expr {100.0 * [dict size $spares] / $cell_count}] $spare_area $cell_area \
+  [expr {100.0 * $spare_area / $cell_area}]]
+
 # by kind and by region
 set kinds {}
 set regions {}
