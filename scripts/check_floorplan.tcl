@@ -251,7 +251,7 @@ foreach bterm [$block getBTerms] {
 pass "pin sides checked"
 
 # scan: eight chains from scan_in to scan_out, chains 0 to 6 on core_clk within one flop of each other,
-# chain 7 on fab_clk, every scan flop on exactly one chain, none ending on a synchronizer's first stage
+# chain 7 on fab_clk, every scan flop but the spares on exactly one chain, none ending on a synchronizer's first stage
 set domain {}
 set timer_cell {}
 foreach clock {core_clk fab_clk} {
@@ -283,9 +283,16 @@ proc next_loads {net} {
   }
   return $found
 }
+# spare scan flops stay out of the chains (plan, Spare cells)
 set scan_flops 0
+set spare_flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} { incr scan_flops }
+  if {[$inst findITerm SCD] eq "NULL"} continue
+  if {[regexp {^spare_g[0-9]+_} [$inst getName]]} {
+    lappend spare_flops [$inst getName]
+  } else {
+    incr scan_flops
+  }
 }
 set stitched {}
 set lengths {}
@@ -334,9 +341,16 @@ for {set chain 0} {$chain < 8} {incr chain} {
   if {$chain < 7} { lappend lengths [llength $members] }
   puts "     chain $chain: [llength $members] flops on $wanted"
 }
+foreach name $spare_flops {
+  if {[dict exists $stitched $name]} {
+    fail "spare $name is on chain [dict get $stitched $name]"
+    dict unset stitched $name
+  }
+}
 if {[dict size $stitched] != $scan_flops} {
   fail "[dict size $stitched] of $scan_flops scan flops are on a chain"
 }
+puts "     [llength $spare_flops] spare scan flops outside the chains"
 if {[llength $lengths] == 7 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   fail "core chains are not balanced: $lengths"
 }
