@@ -166,6 +166,8 @@ Icarus Verilog, KLayout, and the sky130A and ihp-sg13g2 kits in `$PDK_ROOT`.
 | `make prove`, `make prove-bad` | SymbiYosys proofs for the mutants that the bench leaves alive, and the bad cases that each must refute |
 | `make clock-report`, `make clock-report-bad` | register clock skew, insertion delay and the memories' lead at both corners against the plan's 0.3 ns, 4 ns and 0 to 0.8 ns, and its bad case |
 | `make check-floorplan`, `make check-floorplan-bad` | the floorplan and scan targets on the placed design, and its bad case |
+| `make spare-report`, `make spare-report-bad` | the spare cells and revision ties on the routed database: counts by kind and region, each spare against its placement record, every input tied, flops on free core_clk leaves, router access on every spare pin, each kind's farthest logic cell against its reach, and its bad case (an open input and a moved spare) |
+| `make margin-report`, `make margin-report-bad` | the margins for a metal-only change on the sign-off's extraction: data nets over 1.2 ns or 80% of their capacitance limit, setup against 0.6 ns at the slow corner and hold against 0.05 ns at the fast corner, the worst path's transitions, and its bad case (the driver of the widest data net made size 1) |
 | `make ihp-synth`, `make ihp-timing` | the IHP reference netlist and its pre-layout timing |
 | `make model` | the Murphi models (outside CI) |
 | `bash scripts/reset_x.sh [netlist]` | four-state reset simulation in Icarus |
