@@ -72,6 +72,7 @@ proc eco_round {round} {
   upsize_weak_drivers
   repair_design
   split_detoured_nets
+  straighten_chains $::eco_setup_margin eco$round
   repair_timing -setup -skip_last_gasp -setup_margin $::eco_setup_margin
   repair_timing -hold -hold_margin $::eco_hold_margin
   report_slack "eco $round"
@@ -143,9 +144,11 @@ proc eco_clean {} {
   set capacitance [sta::max_capacitance_violation_count]
   report_slack "eco check"
   puts "stage eco: $slew slew and $capacitance capacitance violators"
+  set ::eco_state [list [sta::worst_slack -max] [sta::worst_slack -min] [expr {$slew + $capacitance}]]
   return [expr {[sta::worst_slack -max] >= $::margin_setup_ns && [sta::worst_slack -min] >= $::margin_hold_ns &&
     $slew == 0 && $capacitance == 0}]
 }
+
 
 read_extraction $::env(VPC_SPEF_DIR)
 set ::clock_tree_built 1
@@ -172,6 +175,11 @@ for {set round 2} {$round <= 4} {incr round} {
     puts "stage eco: round $last left no miss on its extraction"
     break
   }
+  if {[info exists state] && ![eco_progress $state $::eco_state]} {
+    puts "stage eco: round $last made no progress on its extraction, and the rest is left to the touch-up"
+    break
+  }
+  set state $::eco_state
   eco_round $round
 }
 

@@ -224,6 +224,8 @@ proc touchup_round {round nets leaves} {
     }
   }
   upsize_weak_drivers
+  set ::eco_rerouted_nets {}
+  straighten_chains $setup_margin touchup$round
   if {[sta::worst_slack -max] < $::margin_setup_ns} { repair_timing -setup -skip_last_gasp -setup_margin $setup_margin }
   if {[sta::worst_slack -min] < $::margin_hold_ns} { repair_timing -hold -hold_margin $hold_margin }
   report_slack "touchup $round"
@@ -259,6 +261,10 @@ proc touchup_round {round nets leaves} {
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       dict set touched [$net getName] $net
     }
+  }
+  foreach name $::eco_rerouted_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
   }
   dict for {name net} $touched {
     set wire [$net getWire]
@@ -296,6 +302,23 @@ for {set round 1} {1} {incr round} {
     puts "stage touchup: extraction $round still shows misses after three rounds, left to the sign-off"
     break
   }
+
+  # once the sign-off's limits hold, a round that gained less than 0.02 ns and took away less than a tenth of
+  # the nets over the margins is the last
+  set bare 0
+  foreach file [glob -nocomplain $stages/touchup_parasitics_round$round/timing/*/*/max_slew.rpt \
+      $stages/touchup_parasitics_round$round/timing/*/*/max_capacitance.rpt] {
+    set channel [open $file]
+    incr bare [regexp -all {VIOLATED} [read $channel]]
+    close $channel
+  }
+  set state [list [sta::worst_slack -max] [sta::worst_slack -min] [dict size $nets]]
+  if {[info exists last_state] && !$bare && ![llength $leaves] && [sta::worst_slack -max] >= 0 &&
+      [sta::worst_slack -min] >= 0 && ![eco_progress $last_state $state]} {
+    puts "stage touchup: extraction $round meets the sign-off's limits, and round [expr {$round - 1}] made no progress on the margins"
+    break
+  }
+  set last_state $state
   touchup_round $round $nets $leaves
   set database $stages/5_5_touchup_round$round.odb
   write_db $database

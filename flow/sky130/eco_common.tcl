@@ -215,3 +215,144 @@ proc repair_antenna_rounds {stage prefix} {
   puts "stage $stage: $antennas nets break the antenna rule"
   return $antennas
 }
+
+# detoured repeater chains on setup paths below the margin
+# a chain of buffers that the long-net repair strung along a detour stays on it through every repair: in run
+# r28's routed design the path from sym_in_valid to u_ingress.sym_in_ready ran through sixteen buffers by way
+# of the channel at x = 720 um, about 4.7 mm of route for 3.1 mm of distance, and missed setup by 1.1 ns.
+# the last load of each such chain is taken off it and driven from the chain's start through new buf_12
+# cells at most 400 um apart, through the nearest channel where a memory row lies between. the old chain
+# keeps its other loads. returns the number of chains so straightened
+proc channel_waypoints {start_x start_y end_x end_y} {
+  set block [ord::get_db_block]
+  set crossed 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set low [expr {min($start_y, $end_y)}]
+    set high [expr {max($start_y, $end_y)}]
+    if {[$box yMin] > $low && [$box yMax] < $high} { set crossed 1; break }
+    if {[$box yMin] < $high && [$box yMax] > $low && (($start_y < [$box yMin]) != ($end_y < [$box yMin]) || ($start_y > [$box yMax]) != ($end_y > [$box yMax]))} {
+      set crossed 1
+      break
+    }
+  }
+  if {!$crossed} { return [list [list $start_x $end_y]] }
+  set best ""
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cost [expr {abs($start_x - $x) + abs($end_x - $x)}]
+    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $x [$box yMin] [$box yMax]] }
+  }
+  if {$best eq ""} { return [list [list $start_x $end_y]] }
+  lassign $best cost x low high
+  set mouth [ord::microns_to_dbu 5.0]
+  if {$start_y < $end_y} {
+    return [list [list $x [expr {$low - $mouth}]] [list $x [expr {$high + $mouth}]]]
+  }
+  return [list [list $x [expr {$high + $mouth}]] [list $x [expr {$low - $mouth}]]]
+}
+
+proc straighten_chains {slack_limit tag} {
+  set block [ord::get_db_block]
+  set step [ord::microns_to_dbu 400.0]
+  set least [ord::microns_to_dbu 500.0]
+  set done {}
+  set count 0
+  foreach path [find_timing_paths -path_delay max -slack_max $slack_limit -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+    # the data path's pins as database terminals, in order, the clock network left out
+    set terms {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      lappend terms $iterm
+    }
+    set index 0
+    while {$index < [llength $terms] - 1} {
+      set first $index
+      set chain {}
+      while {$index + 1 < [llength $terms]} {
+        set input [lindex $terms $index]
+        set inst [$input getInst]
+        if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]] || [regexp {^(spare_|macro_pin_|clock_)} [$inst getName]] ||
+            [[$input getMTerm] getName] ne "A"} break
+        lappend chain $inst
+        incr index 2
+      }
+      if {[llength $chain] < 2 || $first == 0 || $index >= [llength $terms]} {
+        incr index
+        continue
+      }
+      set source [lindex $terms [expr {$first - 1}]]
+      set sink [lindex $terms $index]
+      if {[dict exists $done [$sink getInst]]} continue
+      lassign [$source getAvgXY] found start_x start_y
+      lassign [$sink getAvgXY] found end_x end_y
+      set route 0
+      set last [list $start_x $start_y]
+      foreach inst [concat $chain [list [$sink getInst]]] {
+        lassign [$inst getLocation] x y
+        incr route [expr {abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
+        set last [list $x $y]
+      }
+      set points [concat [list [list $start_x $start_y]] [channel_waypoints $start_x $start_y $end_x $end_y] [list [list $end_x $end_y]]]
+      set direct 0
+      for {set i 1} {$i < [llength $points]} {incr i} {
+        lassign [lindex $points [expr {$i - 1}]] x0 y0
+        lassign [lindex $points $i] x1 y1
+        incr direct [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      }
+      if {$route - $direct < $least || $direct > 0.7 * $route} continue
+
+      # positions every step along the new way, from the sink back to the source
+      set places {}
+      set walked 0
+      set next $step
+      for {set i 1} {$i < [llength $points]} {incr i} {
+        lassign [lindex $points [expr {$i - 1}]] x0 y0
+        lassign [lindex $points $i] x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        while {$next < $walked + $length} {
+          set along [expr {$next - $walked}]
+          set horizontal [expr {abs($x1 - $x0)}]
+          if {$along <= $horizontal} {
+            lappend places [list [expr {$x0 + ($x1 > $x0 ? $along : -$along)}] $y0]
+          } else {
+            lappend places [list $x1 [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $horizontal)}]]
+          }
+          incr next $step
+        }
+        incr walked $length
+      }
+      set old_net [$sink getNet]
+      set source_net [$source getNet]
+      $sink disconnect
+      $sink connect $source_net
+      lappend ::eco_rerouted_nets [$old_net getName] [$source_net getName]
+      set loads [list [pin_of $sink]]
+      set number 0
+      incr count
+      foreach place [lreverse $places] {
+        set name ${tag}_straight_${count}_[incr number]
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -load_pins $loads \
+          -location [lmap value $place {ord::dbu_to_microns $value}] -buffer_name $name -net_name ${name}_net]]
+        set loads [list [pin_of [$buffer findITerm A]]]
+      }
+      dict set done [$sink getInst] 1
+      puts [format "stage %s: chain of %d buffers to %s straightened, %.0f um of route for %.0f um, %d new buffers" $tag \
+        [llength $chain] [[$sink getInst] getName] [ord::dbu_to_microns $route] [ord::dbu_to_microns $direct] [llength $places]]
+    }
+  }
+  return $count
+}
+
+# progress of a round, from the figures {setup hold violators} before and after it: less than 0.02 ns gained
+# on setup and on hold and less than a tenth of the violators taken away is none
+proc eco_progress {before after} {
+  lassign $before setup hold violators
+  lassign $after new_setup new_hold new_violators
+  return [expr {$new_setup > $setup + 0.02 || $new_hold > $hold + 0.02 || $new_violators < 0.9 * $violators}]
+}
