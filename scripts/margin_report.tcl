@@ -52,7 +52,8 @@ if {$corner eq "slow"} {
   foreach line [split [read $channel] \n] {
     if {![string match *VIOLATED* $line]} continue
     set name [lindex $line 0]
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]] }
     if {[llength $pin] == 1} {
       set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     } elseif {[set port [$block findBTerm $name]] ne "NULL"} {
