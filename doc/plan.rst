@@ -889,7 +889,12 @@ edge strip and 12 um memory halo. Logic cells that are still farther than
 first, until none is left. The band and the south stem get their groups in
 this way, and no group lands in a channel, a halo or a strip without logic.
 Each group is named by the unit that holds most of its square's logic cells.
-The spares go in at one spot and are legalized with the rest of the design.
+Run r28 placed 53 groups, 39 of them at dense squares: 742 spares and 106 ties,
+848 cells or 1.38% of the cells and 1.86% of the cell area (fill and taps
+aside), within the 1 to 2% planned. Lanes 0 to 3 hold 16, 8, 10 and 14 groups,
+and the egress, update engine, registers, crossings and top-level glue one
+each. The spares go in at one spot and are legalized with the rest of the
+design.
 They are then fixed in place, and their locations are written to
 reports/spares.tsv in the stage folder.
 
@@ -987,6 +992,21 @@ margin and no slack below 0.6 ns (setup) or 0.05 ns (hold). They repair with
 extraction. Before each repair a driver of size 0 on a net that spans more
 than 50 um is made size 1, or size 2 where the kit has no size 1. Global
 routing's setup repair also works to the 0.6 ns margin.
+
+The long-net repair strings buffers along a net's route, and a chain strung
+along a detour stays on it through every later repair. In run r28 the path
+from sym_in_valid through the south stem's credit logic to
+u_ingress.sym_in_ready ran through two such chains, 4,109 um of route for
+2,313 um and 2,367 um for 1,057 um, both by way of the channel at x = 720 um,
+and missed setup by 1.1 ns after the first ECO repair. Before each ECO and
+touch-up repair, a chain of two or more buffers on a path below the setup
+margin is therefore straightened when its route is at least 500 um and 1.4
+times longer than the direct way. The chain's last load is driven from the
+chain's start through new buf_12 cells at most 400 um apart, and where a memory
+row lies between, by way of the nearest channel's two mouths. The old chain
+keeps its other loads. Rounds of the ECO and the touch-up stop early once the
+sign-off's limits hold and a round has gained less than 0.02 ns and removed
+less than a tenth of the violators.
 make margin-report checks the final database against the margins in one
 session per corner.
 
