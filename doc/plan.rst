@@ -1000,8 +1000,8 @@ u_ingress.sym_in_ready ran through two such chains, 4,109 um of route for
 2,313 um and 2,367 um for 1,057 um, both by way of the channel at x = 720 um,
 and missed setup by 1.1 ns after the first ECO repair. Before each ECO and
 touch-up repair, a chain of two or more buffers on a path below the setup
-margin is therefore straightened when its route is at least 500 um and 1.4
-times longer than the direct way. The chain's last load is driven from the
+margin is therefore straightened when its route is at least 500 um longer
+than the direct way and at least 1.43 times as long. The chain's last load is driven from the
 chain's start through new buf_12 cells at most 400 um apart, and where a memory
 row lies between, by way of the nearest channel's two mouths. The old chain
 keeps its other loads. Rounds of the ECO and the touch-up stop early once the
