@@ -238,7 +238,12 @@ was written and F and G by the Murphi models, and were settled in the same way. 
        near them, with D, SCD, SCE and RESET_B tied through tie cells.
      - make spare-report (free leaf, inputs tied, outputs free), the
        sign-off's constrained and structure checks
-     - STATUS_R12_1
+     - covered in part: make spare-report on run r28's clock-tree
+       database (106 spare flops on free leaves, every input tied, no open
+       input); the sign-off's structure, equiv, rtl, crossings and gatesim
+       passed on run r27's database with spares added. The sign-off has not
+       run on a database of the new flow, since run r28 was stopped in its
+       ECO stage
    * - R12-2
      - Run r27 repaired with 20% slew and capacitance margins before routing,
        but the ECO and the touch-up repaired to the bare limits, so the routed
@@ -247,7 +252,10 @@ was written and F and G by the Murphi models, and were settled in the same way. 
      - The ECO and the touch-up repair to the margins on the sign-off's
        extraction, and size-0 drivers of long nets are upsized.
      - make margin-report on the final database
-     - STATUS_R12_2
+     - open: run r28 was stopped in its ECO stage, so no final
+       database has been measured. make margin-report fails on run r27's
+       final database as expected (140 data nets over the margins, setup
+       0.186 ns)
    * - R12-3
      - At the slow corner an a21oi_1 is limited to 44.87 fF, so 250 um of
        route and a 2.4 fF pin (54.9 fF) fail the electrical check, and metal
@@ -257,7 +265,9 @@ was written and F and G by the Murphi models, and were settled in the same way. 
        Liberty limits with the margins, and the pitch from the shortest reach
        with detours.
      - make spare-report (farthest logic cell of each kind against its reach)
-     - STATUS_R12_3
+     - covered on run r28's clock-tree database: the farthest logic
+       cell from an a21oi_2 is 194.8 um (243.6 um of route against 277.6 um),
+       the kind nearest its reach
    * - R12-4
      - repair_tie_fanout replaces every tie cell that is not do-not-touch by a
        new one beside each load, so the revision ties would lose their names
@@ -267,7 +277,9 @@ was written and F and G by the Murphi models, and were settled in the same way. 
        their two ties per group enter after it and are marked too. The spare
        count includes the ties.
      - make spare-report (revision ties by name and value, ties counted)
-     - STATUS_R12_4
+     - covered on run r28's clock-tree database: the eight revision
+       ties keep their names and give 0x01, and the 106 spare ties are
+       counted among the 848 spare cells
    * - R12-5
      - The locked testbench compares the whole ID (0x56504301), so the
        revision cannot change under it. On IHP the revision comes from
