@@ -288,3 +288,13 @@ typical-only view are estimates.
      - 0
      - 458,049
      - r27_release.rst
+   * - r28
+     - 5c5685f, d915e04 (ECO)
+     - `make signoff` from an empty build folder with spares, revision ties and margins; stopped in the ECO's detailed routing, no final database, no sign-off
+     - -0.931 at global route
+     - -0.9
+     - not timed routed
+     - 0
+     - not run
+     - 438,524 at the clock tree, taps aside (spare report)
+     - r28_spares_margins.rst

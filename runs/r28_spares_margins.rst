@@ -1,0 +1,101 @@
+Spare cells, revision ties and margins: first run
+=================================================
+
+Run r28 is ``make signoff`` from an empty build folder in a clean clone, with
+the spare cells, the revision ties and the margins for a metal-only change in
+the flow. It was started at a61f372 and restarted from empty at 5c5685f, once
+the repair stage was seen to replace the revision ties (their database names
+escape the brackets, which the first match missed). Its stages through
+detailed routing ran the scripts of 5c5685f. The ECO stage was then stopped
+and started again at d915e04 with the straightening of detoured repeater
+chains, and the run was stopped in that ECO stage so that the work could be
+handed in. It has no final database, so neither the sign-off nor the own
+checks on a final database ran, and release 1.2 is not made.
+
+Trials before the run
+---------------------
+
+Spares that drive nothing were added to run r27's final database (one each of
+inv_2, nand2_2, a21oi_2, mux2_2, xor2_2, dfrtp_1 and sdfrtp_1, tied through a
+conb_1, the flops on a free core_clk leaf). ``signoff run --only
+equiv,structure,crossings,gatesim,rtl`` on it gave SIGNOFF PARTIAL with all
+five passed and no [[allow]] entry. A first trial with the flops' clock pins
+left open failed structure with those two pins undriven, as it should.
+
+The ECO with the margins ran on run r27's routed database for one and a half
+rounds. Its first round added or resized 845 cells, rerouted 1,869 nets to
+0 router violations, and its extraction showed setup +0.656 ns and hold
++0.146 ns, with 121 pins over the transition margin and 14 over the
+capacitance margin. The second round added 42 cells before the trial was
+stopped.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - synthesis
+     - 55,335 cells, the eight revision ties kept as instances
+   * - placement
+     - 53 spare groups (39 at dense squares), 742 spares and 106 ties; worst
+       slack +0.682 ns (r27 +0.722 ns)
+   * - clock tree
+     - 716 sinks on the core_clk trunk (r27 610, the 106 spare flops among
+       them); latency 3.450 to 3.762 ns (r27 3.282 to 3.594 ns); setup
+       +0.587 ns, hold +0.085 ns
+   * - global route
+     - no overflow; setup -0.931 ns at u_ingress.sym_in_ready (r27 +0.120 ns)
+   * - detailed route
+     - 0 violations
+   * - ECO at 5c5685f
+     - after repair -1.111 ns at u_ingress.sym_in_ready; stopped during its
+       detailed routing
+   * - ECO at d915e04
+     - two chains straightened, +0.596 ns after repair in the ECO's own view;
+       its detailed routing stopped on a pin without an access point
+       (DRT-1231, RESET_B of u_regs/tone_base[7]) and routed every net again
+
+The path that fails at global route runs from sym_in_valid on the west edge
+through the south stem's credit logic to u_ingress.sym_in_ready in the band.
+Both of its long nets are buffered along detours through the channel at
+x = 720 um instead of the centre channel: eleven buffers carry 4,109 um of
+route for 2,313 um of distance, and six carry 2,367 um for 1,057 um. Repair
+sizes the buffers but never moves them off the detour. In run r27 the same
+path had +0.330 ns on the final database, below the new 0.6 ns setup margin
+as well. With both chains straightened, the timer on the routed database
+(placement parasitics) gave +0.659 ns for the worst path against -0.709 ns
+before.
+
+The ECO also found the core_clk mean arrival at 4.300 ns at the slow corner
+(r27 3.314 ns) and 68 port registers beyond 0.35 ns of it. The trunk's second
+quarter net had a 1.36 ns transition and was split, as were two other clock
+nets over the 1.2 ns transition margin, which the ECO's own view now applies
+to clock nets as well. The cause of the later arrival has not been analysed.
+
+Own reports
+-----------
+
+``make spare-report`` on the clock-tree database passed. The excerpt is in
+runs/r28_spares.txt. ``make spare-report-bad`` on the same database failed
+the report with exactly its two planted faults, and ``make margin-report-bad``
+on the routed database listed the weakened net. ``make margin-report`` on run
+r27's final database failed with 140 data nets over the margins and a worst
+setup slack of 0.186 ns, as expected of a base closed to the bare limits.
+
+The IHP reference, run beside the layout at 5c5685f, met its target at
++2.903 ns with 34,996 cells, and its bench and logic checks passed.
+
+Not run or not met
+------------------
+
+- No final database: no sign-off, no margin report on a base with margins, no
+  own checks on the final database, no views.
+- The ECO's detailed routing after the DRT-1231 stop had not converged when
+  the run was stopped (STATE_AT_STOP).
+- The straightening is judged in the timer only. Whether the new buffers route
+  through the centre channel without detours is not known.
+- The later clock arrival and its effect on skew and insertion are not
+  analysed.

@@ -17,7 +17,32 @@ synthesized on IHP SG13G2 from the same RTL as the reference.
 
 ## Status
 
-Sign-off: run r27 was `make signoff` from an empty build folder in a clean
+Release 1.1 (commit 28c9aeb, run r27, below) is the signed-off release.
+Release 1.2 is in progress and not signed off. The current scripts add what a
+metal-only change needs: the revision in ID[7:0] from one tie cell per bit,
+53 groups of spare cells placed at the logic by query (742 spares and 106
+ties, 1.38% of the cells and 1.86% of the cell area in run r28), margins of
+1.2 ns transition, 80% of each capacitance limit, 0.6 ns setup and 0.05 ns
+hold that the ECO and the touch-up repair to, and `make spare-report` and
+`make margin-report` with their bad cases (doc/plan.rst, "Metal-only
+changes"). The testbench and every figure of the specification are
+unchanged, and ID still reads 0x56504301.
+
+Run r28, `make signoff` from an empty build folder with these scripts, did
+not finish (runs/r28_spares_margins.rst). Through the clock tree it placed the
+spares and kept the revision ties, and `make spare-report` passes on its
+clock-tree database (runs/r28_spares.txt). At global route a path from
+sym_in_valid to u_ingress.sym_in_ready missed setup by 0.93 ns, because two of
+its buffer chains follow detours through a side channel. The ECO now
+straightens such chains, which in the timer gives +0.66 ns. The ECO's detailed
+routing after a DRT-1231 stop routed every net again and had not converged
+when the run was stopped. No sign-off has run on a database of these
+scripts, so the margins, the spares on a final database, the clock figures
+and every sign-off check remain open for release 1.2. The IHP reference at
+these scripts meets its target at +2.903 ns with 34,996 cells, and its bench
+and logic checks pass.
+
+Release 1.1: run r27 was `make signoff` from an empty build folder in a clean
 clone of commit 28c9aeb, and `signoff run signoff/vpc_slice.toml --record`
 in it gave SIGNOFF PASS with 29 checks passed (frozen, rebuilt, levels,
 faults and record not applicable). Its figures are those in
@@ -67,7 +92,17 @@ balancing chains of a few egress tone and LMS word gates, up to 0.28 ns
 after it. Resizing the tree's own cells, tried in the timer alone on r27's
 extraction, narrows the spread only to 0.425 ns (runs/r27_release.rst).
 
-Open items (signoff/pending has each with its figure and cause):
+Open items of release 1.2 (runs/r28_spares_margins.rst):
+
+- no run of these scripts has reached a final database, so the sign-off, the
+  margins and the own checks on a final database have not run;
+- the straightening of detoured buffer chains is judged in the timer only;
+- in run r28 the ECO found the core_clk mean arrival at 4.300 ns (r27
+  3.314 ns), above the plan's 4 ns insertion, with the cause not analysed;
+- the ECO's own view applies the 1.2 ns transition margin to clock nets too,
+  and split three of them in run r28.
+
+Open items of release 1.1 (signoff/pending has each with its figure and cause):
 
 - core_clk skew against the plan's 0.3 ns (own check);
 - the memories' lead at the fast corner, where one memory's clock comes 0.006 ns after the registers' mean (own check, -0.006 to 0.200 ns against 0 to 0.8 ns);
@@ -125,6 +160,8 @@ are in runs/r27_worst_paths.txt.
 | coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100% and 100%; 30/30 and 17/20 | r27 |
 | gate-level bench | the twelve runs on the synthesized and final netlists | pass on both (sky130) | r27 |
 | hand-off views | Liberty at three corners, LEF, netlists, SPEF, SDC, GDS, IHP files | written and checked by `make views` | r27 |
+| spare cells (own check, release 1.2) | about 1 to 2% of the cells; every logic cell within each kind's reach at ss with the margins, less a quarter for detours | 848 cells in 53 groups (742 spares, 106 ties), 1.38% of the cells, 1.86% of the cell area; nearest its reach a21oi_2, 243.6 um of route against 277.6 um; every input tied, every pin with an access point, 8 revision ties giving 0x01 (clock-tree database) | r28 |
+| margins for a metal-only change (own check, release 1.2) | data nets within 1.2 ns and 80% of their capacitance limit at ss; setup 0.6 ns at ss; hold 0.05 ns at ff | not met by release 1.1: 140 data nets over, setup +0.186 ns, hold +0.056 ns; no final database of release 1.2 yet | r27 |
 | IHP reference at slow_1p08V_125C | 13.333 ns pre-layout | +2.765 ns, 35,052 cells; logic checks pass; r19 +1.422 ns | r27 |
 
 ## Layout of the repository
