@@ -54,9 +54,10 @@ Stages
      - after repair -1.111 ns at u_ingress.sym_in_ready; stopped during its
        detailed routing
    * - ECO at d915e04
-     - two chains straightened, +0.596 ns after repair in the ECO's own view;
-       its detailed routing stopped on a pin without an access point
-       (DRT-1231, RESET_B of u_regs/tone_base[7]) and routed every net again
+     - two chains straightened, +0.596 ns after repair in the ECO's own view,
+       1,103 new or resized cells; its detailed routing stopped on a pin
+       without an access point (DRT-1231, RESET_B of u_regs/tone_base[7]),
+       routed every net again and stayed at 13,065 violations
 
 The path that fails at global route runs from sym_in_valid on the west edge
 through the south stem's credit logic to u_ingress.sym_in_ready in the band.
@@ -94,7 +95,7 @@ Not run or not met
 - No final database: no sign-off, no margin report on a base with margins, no
   own checks on the final database, no views.
 - The ECO's detailed routing after the DRT-1231 stop had not converged when
-  the run was stopped (STATE_AT_STOP).
+  the run was stopped (it fell from 60,685 violations after the first pass to 14,413 after the tenth and stayed at 13,065 from the fortieth to the sixty-fifth, when the run was stopped at 23:43). The cause was not found, since the router writes its marker report only at its end.
 - The straightening is judged in the timer only. Whether the new buffers route
   through the centre channel without detours is not known.
 - The later clock arrival and its effect on skew and insertion are not
