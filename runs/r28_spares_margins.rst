@@ -94,8 +94,11 @@ Not run or not met
 
 - No final database: no sign-off, no margin report on a base with margins, no
   own checks on the final database, no views.
-- The ECO's detailed routing after the DRT-1231 stop had not converged when
-  the run was stopped (it fell from 60,685 violations after the first pass to 14,413 after the tenth and stayed at 13,065 from the fortieth to the sixty-fifth, when the run was stopped at 23:43). The cause was not found, since the router writes its marker report only at its end.
+- The ECO's detailed routing after the DRT-1231 stop did not converge. It
+  fell from 60,685 violations after the first pass to 14,413 after the tenth
+  and stayed at 13,065 from the fortieth pass to the sixty-fifth, when the run
+  was stopped. The cause was not found, since the router writes its marker
+  report only at its end.
 - The straightening is judged in the timer only. Whether the new buffers route
   through the centre channel without detours is not known.
 - The later clock arrival and its effect on skew and insertion are not

@@ -35,8 +35,8 @@ clock-tree database (runs/r28_spares.txt). At global route a path from
 sym_in_valid to u_ingress.sym_in_ready missed setup by 0.93 ns, because two of
 its buffer chains follow detours through a side channel. The ECO now
 straightens such chains, which in the timer gives +0.66 ns. The ECO's detailed
-routing after a DRT-1231 stop routed every net again and had not converged
-when the run was stopped. No sign-off has run on a database of these
+routing after a DRT-1231 stop routed every net again and stayed at 13,065
+violations for its last 25 passes, when the run was stopped. No sign-off has run on a database of these
 scripts, so the margins, the spares on a final database, the clock figures
 and every sign-off check remain open for release 1.2. The IHP reference at
 these scripts meets its target at +2.903 ns with 34,996 cells, and its bench
