@@ -76,6 +76,20 @@ quarter net had a 1.36 ns transition and was split, as were two other clock
 nets over the 1.2 ns transition margin, which the ECO's own view now applies
 to clock nets as well. The cause of the later arrival has not been analysed.
 
+Straightening at global route
+-----------------------------
+
+The straightening was also tried in the global-route stage on run r28's
+clock-tree database, after the long-net repair. It found the same three chains
+(4,114 um of route for 2,316 um to _1208_, 2,362 for 1,057 um to
+u_ingress.sym_in_ready and 4,107 for 2,322 um to _2337_). insert_buffer then
+stopped on the parasitics state after the incremental global route (EST-0104),
+and buffers made directly in the database crashed the incremental router at
+the next legalization (signal 11 in grt::GlobalRouter::addDirtyNet), with
+their supply pins connected or not. The straightening therefore stays in the
+ECO and the touch-up, where insert_buffer works on the extraction and served
+r28's ECO round.
+
 Own reports
 -----------
 
