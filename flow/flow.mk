@@ -66,7 +66,7 @@ $(eval $(call keyed,3_3_repair,3_2_stitch,flow/sky130/3_3_repair.tcl flow/sky130
 $(eval $(call keyed,3_4_detailed,3_3_repair,flow/sky130/3_4_detailed.tcl flow/sky130/spares.tcl flow/sky130/common.tcl $(openroad_reads)))
 $(eval $(call keyed,4_1_cts,3_4_detailed,flow/sky130/4_1_cts.tcl flow/sky130/common.tcl \
 	flow/sky130/clock_trunk.tcl flow/sky130/balance_clock.tcl $(openroad_reads)))
-$(eval $(call keyed,5_1_groute,4_1_cts,flow/sky130/5_1_groute.tcl flow/sky130/eco_common.tcl flow/sky130/macro_buffers.tcl flow/sky130/common.tcl $(openroad_reads)))
+$(eval $(call keyed,5_1_groute,4_1_cts,flow/sky130/5_1_groute.tcl flow/sky130/macro_buffers.tcl flow/sky130/common.tcl $(openroad_reads)))
 $(eval $(call keyed,5_2_route,5_1_groute,flow/sky130/5_2_route.tcl flow/sky130/common.tcl $(openroad_reads)))
 $(eval $(call keyed,5_3_eco,5_2_route,flow/sky130/5_3_eco.tcl flow/sky130/eco_clock.tcl flow/sky130/balance_clock.tcl flow/sky130/eco_common.tcl flow/sky130/macro_buffers.tcl flow/sky130/common.tcl $(openroad_reads) $(eco_reads)))
 $(eval $(call keyed,5_4_finish,5_3_eco,flow/sky130/5_4_finish.tcl flow/sky130/eco_common.tcl flow/sky130/macro_buffers.tcl flow/sky130/common.tcl $(openroad_reads)))

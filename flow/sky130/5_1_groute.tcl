@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] macro_buffers.tcl]
 read_db $stages/4_1_cts.odb
 source $platform/sky130hd/setRC.tcl
 set_dont_use {*probe_p_8 *probec_p_8 *lpflow_*}
@@ -30,15 +30,6 @@ repair_long_nets
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $stages/reports/congestion_repair_design.rpt
-estimate_parasitics -global_routing
-report_slack groute
-
-# detoured repeater chains on paths below the setup margin, straightened before any repair sizes them
-set ::eco_rerouted_nets {}
-puts "stage groute: [straighten_chains $::margin_setup_ns groute] detoured chains straightened"
-global_route -start_incremental
-legalize
-global_route -end_incremental -congestion_report_file $stages/reports/congestion_straighten.rpt
 estimate_parasitics -global_routing
 report_slack groute
 

@@ -222,8 +222,7 @@ proc repair_antenna_rounds {stage prefix} {
 # of the channel at x = 720 um, about 4.7 mm of route for 3.1 mm of distance, and missed setup by 1.1 ns.
 # the last load of each such chain is taken off it and driven from the chain's start through new buf_12
 # cells at most 400 um apart, through the nearest channel where a memory row lies between. the old chain
-# keeps its other loads. the cells are made in the database, since insert_buffer stopped on the parasitics
-# state after an incremental global route (EST-0104). returns the number of chains so straightened
+# keeps its other loads. returns the number of chains so straightened
 proc channel_waypoints {start_x start_y end_x end_y} {
   set block [ord::get_db_block]
   set crossed 0
@@ -308,7 +307,7 @@ proc straighten_chains {slack_limit tag} {
       }
       if {$route - $direct < $least || $direct > 0.7 * $route} continue
 
-      # positions every step along the new way, from the source to the sink
+      # positions every step along the new way, from the sink back to the source
       set places {}
       set walked 0
       set next $step
@@ -330,21 +329,18 @@ proc straighten_chains {slack_limit tag} {
       }
       set old_net [$sink getNet]
       set source_net [$source getNet]
-      lappend ::eco_rerouted_nets [$old_net getName] [$source_net getName]
-      incr count
-      set net $source_net
-      set number 0
-      foreach place $places {
-        set name ${tag}_straight_${count}_[incr number]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_12] $name]
-        $buffer setLocation {*}$place
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create $block ${name}_net]
-        [$buffer findITerm X] connect $net
-      }
       $sink disconnect
-      $sink connect $net
+      $sink connect $source_net
+      lappend ::eco_rerouted_nets [$old_net getName] [$source_net getName]
+      set loads [list [pin_of $sink]]
+      set number 0
+      incr count
+      foreach place [lreverse $places] {
+        set name ${tag}_straight_${count}_[incr number]
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -load_pins $loads \
+          -location [lmap value $place {ord::dbu_to_microns $value}] -buffer_name $name -net_name ${name}_net]]
+        set loads [list [pin_of [$buffer findITerm A]]]
+      }
       dict set done [$sink getInst] 1
       puts [format "stage %s: chain of %d buffers to %s straightened, %.0f um of route for %.0f um, %d new buffers" $tag \
         [llength $chain] [[$sink getInst] getName] [ord::dbu_to_microns $route] [ord::dbu_to_microns $direct] [llength $places]]
