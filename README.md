@@ -96,7 +96,9 @@ Open items of release 1.2 (runs/r28_spares_margins.rst):
 
 - no run of these scripts has reached a final database, so the sign-off, the
   margins and the own checks on a final database have not run;
-- the straightening of detoured buffer chains is judged in the timer only;
+- the straightening of detoured buffer chains is judged in the timer only,
+  and runs only in the ECO and the touch-up, since at global route both ways
+  of adding its buffers stopped the incremental router;
 - in run r28 the ECO found the core_clk mean arrival at 4.300 ns (r27
   3.314 ns), above the plan's 4 ns insertion, with the cause not analysed;
 - the ECO's own view applies the 1.2 ns transition margin to clock nets too,
