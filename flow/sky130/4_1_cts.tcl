@@ -8,24 +8,85 @@ set block [ord::get_db_block]
 
 # clock gates to the middle of their registers
 # the placer draws each gate toward the logic of its enable, up to 650 um from the registers it clocks,
-# and the gated branch then starts that far away; each gate is moved to the centre of its registers
+# and the gated branch then starts that far away; each gate is moved to the centre of its registers.
+# the macro rows split the core into the south strip, the band and the north strip, and a gate whose
+# registers lie on both sides of a row is cloned: the gate goes to the centre of its registers in the
+# region that holds most of them, and a copy with the same clock, enable and test enable to the centre
+# of each other region's registers. in run r30 one of lane 2's 18 addend registers stood in the south
+# strip, so the centre of all 18 fell on the lane's memory, the legalizer put the gate below the memory
+# row, and its branch crossed the row twice (646 um leaf, the latest sinks at 4.27 ns)
+set band_low 0
+set band_high 1e12
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set band_low [expr {max($band_low, [$box yMax])}]
+  } else {
+    set band_high [expr {min($band_high, [$box yMin])}]
+  }
+}
+proc core_region {y} {
+  if {$y < $::band_low} { return south }
+  if {$y > $::band_high} { return north }
+  return band
+}
 set moved 0
+set cloned 0
 foreach inst [$block getInsts] {
   if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach pin [[[$inst findITerm GCLK] getNet] getITerms] {
+  set gclk [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach pin [$gclk getITerms] {
     if {[$pin getInst] eq $inst} continue
     set box [[$pin getInst] getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    incr count
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend sinks [core_region $y] [list $pin $x $y]
   }
-  if {$count == 0} continue
-  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  if {![dict size $sinks]} continue
+  set majority ""
+  dict for {region members} $sinks {
+    if {$majority eq "" || [llength $members] > [llength [dict get $sinks $majority]]} { set majority $region }
+  }
+  set regions [concat [list $majority] [lsearch -all -inline -exact -not [dict keys $sinks] $majority]]
+  foreach region $regions {
+    set sum_x 0
+    set sum_y 0
+    foreach sink [dict get $sinks $region] {
+      lassign $sink pin x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength [dict get $sinks $region]]
+    if {$region eq [lindex $regions 0]} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$region"]
+      set net [odb::dbNet_create $block "[$gclk getName]_$region"]
+      $net setSigType CLOCK
+      foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {$name eq "GCLK"} {
+          [$gate findITerm GCLK] connect $net
+        } elseif {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          [$gate findITerm $name] connect [$iterm getNet]
+        }
+      }
+      foreach sink [dict get $sinks $region] {
+        set pin [lindex $sink 0]
+        $pin disconnect
+        $pin connect $net
+      }
+      incr cloned
+      puts "stage cts: [$gate getName] clocks the $count registers of [$inst getName] in the $region"
+    }
+    $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $gate setPlacementStatus PLACED
+  }
   incr moved
 }
+puts "stage cts: $cloned clock gates cloned for registers across a macro row"
 puts "stage cts: $moved clock gates moved to their registers"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 legalize

@@ -60,8 +60,11 @@ proc report_slack {stage} {
 # routing layers and their adjustments, the same in every routing stage
 # met1 is mostly taken by the cell rails and pins, and met2 by pin access; with 0.45 and 0.35 there, global
 # routing of the rebuilt layout did not converge in 160 extra iterations, with 0.35 and 0.25 it did in 53
+# clock nets may use met2 as well as met3 and met4: with met3 and met4 alone, the trunk's root net could
+# cross the south memory row only on met4, and where the centre channel's met4 was full of signal nets
+# (42 at y = 580 um in run r30) global routing sent it round by the channel at x = 710 um, 0.8 ns later
 proc routing_layers {} {
-  set_routing_layers -signal met1-met4 -clock met3-met4
+  set_routing_layers -signal met1-met4 -clock met2-met4
   set_global_routing_layer_adjustment met1 0.35
   set_global_routing_layer_adjustment met2 0.25
   set_global_routing_layer_adjustment met3 0.1
