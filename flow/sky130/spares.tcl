@@ -23,8 +23,16 @@ proc spare_unit {name} {
 proc spare_logic_cell {inst} {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE"} { return 0 }
-  if {[regexp {__(tapvpwrvgnd|conb|sdlclkp|fill|decap|diode|buf|clkbuf|clkinv|dlygate|dlymetal)} [$master getName]]} { return 0 }
-  return [expr {![regexp {^(macro_pin_|spare_|clock_|touchup_)} [$inst getName]]}]
+  if {[regexp {__(tapvpwrvgnd|conb|sdlclkp|fill|decap|diode|buf|clkbuf|dlygate|dlymetal)} [$master getName]]} { return 0 }
+  if {[regexp {^(macro_pin_|spare_|clock_|touchup_)} [$inst getName]]} { return 0 }
+  # an inverter is logic whatever its flavour: synthesis and repair map data inverters to clkinv too (48 at
+  # placement and 273 in the final database of run r31, none on a clock net), and run r31's repairs made one
+  # of them, _1355_ in the south strip, an inv_8 that the final report then counted beyond four kinds' reach.
+  # a cell that drives a clock net is no target
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return 0 }
+  }
+  return 1
 }
 
 # channels, edge strips and memory halos
