@@ -658,6 +658,48 @@ timer alone on r27's extraction, narrows the spread only to 0.425 ns: the
 latest registers hang four levels below lane 0's pipeline gate on clkbuf_16
 cells already (runs/r27_release.rst).
 
+Release 1.2 (run r30) came out at 4.274 ns of insertion and 0.798 ns of skew,
+for two causes that its databases show (runs/r30_release_run.rst). Global
+routing weighed the trunk's root net like any signal net: the centre channel
+of the south memory row was full on met2 and met4, so the root went round by
+the channel at x = 710 um (3,464 um of guides for 1,097 um) and every sink in
+the band came about 0.8 ns later. The ECO split the detoured net, and to bring
+the port registers back within 0.35 ns of the mean its first round slowed two
+delay cells and added 774 hold buffers. And one of lane 2's 18 LMS addend
+registers stood in the south strip, so the centre of the gate's registers
+fell on the lane's memory, the legalizer put the gate below the memory row,
+and the gated branch crossed the row with a 646 um leaf (the latest sinks, at
+4.15 to 4.27 ns).
+
+Since run r31 the flow does three things about this:
+
+- A clock gate whose registers lie on both sides of a memory row is cloned
+  before the tree is built (flow/sky130/4_1_cts.tcl). The gate goes to the
+  centre of its registers in the region (south strip, band or north strip)
+  that holds most of them, and a copy with the same clock, enable and test
+  enable goes to the centre of each other region's registers. On r30's
+  placement this clones lane 2's addend gate (one register in the south strip)
+  and the update engine's request gate (five registers in the band).
+  ``signoff run --only equiv,structure,crossings`` on that clock-tree database
+  passed.
+- After the first global route, the signal nets through the centre channel
+  lose their loads and the root net its loads below the memory row; the root
+  net is then routed alone through the empty channel, its loads come back, and
+  the signal nets are routed again around it (flow/sky130/5_1_groute.tcl). The
+  netlist ends as it began. On r30's global-route database this took the root
+  from 3,464 um to 1,097 um of guides.
+- Clock nets may use met2 as well as met3 and met4, so that a clock net that
+  crosses a memory row is not held to met4 in the channels.
+
+Run r31, the first with these changes (runs/r31_release_run.rst), routed the
+root net through the centre channel (1,104 um of guides), needed no delay-cell
+trim in the ECO, and on the sign-off's extraction of its final database
+core_clk reaches its registers at 3.259 to 3.677 ns at the slow corner
+(insertion 3.677 ns, met; skew 0.418 ns, not met) and at 1.126 to 1.320 ns at
+the fast corner; the memories lead the registers' mean by 0.286 to 0.611 ns
+(slow) and 0.080 to 0.203 ns (fast). Its ECO took 52 minutes, against 2 h
+6 min in r30.
+
 Scan
 ----
 
@@ -896,7 +938,12 @@ for the spread of a group's fourteen cells.
 Groups are found by query after the placement stage's repairs
 (flow/sky130/spares.tcl). The core is divided into 200 um squares, and the
 logic cells of the units are counted in each, leaving out buffers, ties, taps,
-clock gates and memory pin buffers. Each square with at least 100 logic cells
+clock gates, memory pin buffers and any cell that drives a clock net. An
+inverter counts as logic whatever its flavour: until commit 221831d the rule
+left clkinv cells out as clock cells, although synthesis and repair use them as
+data inverters (48 at placement and 273 in run r31's final database, none on a
+clock net), and one of them, resized to an inv_8 by r31's repairs, stood beyond
+the reach of four kinds in r31's final database (runs/r31_release_run.rst). Each square with at least 100 logic cells
 gets a group on the logic cell nearest their centre, outside every channel,
 edge strip and 12 um memory halo. Logic cells outside those keepouts that are
 still farther than 200 um from every group then get further groups, the square
@@ -912,8 +959,9 @@ still measures every logic cell of the final database against each kind's
 reach. Each group is named by the unit that holds most of its square's logic
 cells. Run r28 placed 53 groups (848 cells, 1.38% of the cells and 1.86% of the
 cell area) before this rule; with it, the same placement gets 49 groups, 39 of
-them at dense squares: 686 spares and 98 ties, 784 cells. The release run's
-figures are in the README. The spares go in at one spot and are legalized with the rest of the
+them at dense squares: 686 spares and 98 ties, 784 cells. With inverters of
+every flavour counted, r31's placement inputs get 50 groups (800 cells), a
+placement-stage trial only so far. The release run's figures are in the README. The spares go in at one spot and are legalized with the rest of the
 design.
 They are then fixed in place, and their locations are written to
 reports/spares.tsv in the stage folder.

@@ -318,3 +318,13 @@ typical-only view are estimates.
      - 0
      - 479,141
      - r30_release_run.rst
+   * - r31
+     - a1887e9 (record 78ba07e)
+     - `make signoff` from an empty build folder with cloned clock gates and the root net routed alone: release 1.2, SIGNOFF PASS with --record, 29 passed; release run 30 passed; clock insertion met, spare reach missed by one cell
+     - +0.827
+     - 0.0
+     - +0.077 (ff)
+     - 0
+     - 0
+     - 477,842
+     - r31_release_run.rst
