@@ -57,6 +57,20 @@ dict for {name fields} $record {
     incr moved
   }
 }
+# no spare in a channel, an edge strip or a memory halo: the placement's keepouts, the soft blockages at the
+# channel mouths among them, and 12 um round each memory (flow/sky130/spares.tcl)
+set keepouts [spare_keepouts]
+set in_keepout 0
+dict for {name inst} $spares {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[spare_in_keepout $x $y $keepouts]} {
+    fail "$name stands in a channel, an edge strip or a memory halo at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+    incr in_keepout
+  }
+}
+puts "spares: $in_keepout in a channel, an edge strip or a memory halo"
 dict for {name inst} $spares {
   if {![dict exists $record $name]} { fail "$name is in the database and not in the record" }
 }

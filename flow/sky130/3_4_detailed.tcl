@@ -12,6 +12,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 insert_spares
 clear_channels
 detailed_placement
+spares_out_of_keepouts
 fix_spares $stages/reports/spares.tsv
 estimate_parasitics -placement
 puts "stage detailed: worst slack [format %.3f [sta::worst_slack -max]] ns after the first legalization"

@@ -185,6 +185,59 @@ proc insert_spares {} {
   puts "stage detailed: $spares spare cells in $groups groups ($dense at dense squares), with [expr {2 * $groups}] ties"
 }
 
+# spares that the legalizer put into a keepout go just outside it, at the nearest edge that lies in no other
+# keepout, and are legalized again with the soft blockages made hard for the while, so that the legalizer
+# cannot put them back. in runs r30 and r31 two spare inverters stood in the soft blockages at the lower
+# mouths of the channels at x = 740 and 2,230 um, since the legalizer does not read soft blockages; moved
+# out with the blockages left soft, one went back three times
+proc spares_out_of_keepouts {} {
+  set block [ord::get_db_block]
+  set keepouts [spare_keepouts]
+  set hard {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend hard [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set step [ord::microns_to_dbu 3.0]
+  set core [$block getCoreArea]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^spare_g[0-9]+_} [$inst getName]]} continue
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set best ""
+      foreach keepout $keepouts {
+        lassign $keepout x0 y0 x1 y1
+        if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+        foreach {nx ny} [list [expr {$x0 - $step}] $y [expr {$x1 + $step}] $y $x [expr {$y0 - $step}] $x [expr {$y1 + $step}]] {
+          if {[spare_in_keepout $nx $ny $keepouts]} continue
+          if {$nx < [$core xMin] + $step || $nx > [$core xMax] - $step || $ny < [$core yMin] + $step || $ny > [$core yMax] - $step} continue
+          set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+          if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $nx $ny] }
+        }
+      }
+      if {$best eq ""} continue
+      lassign $best distance nx ny
+      $inst setLocation [expr {$nx - [$box getDX] / 2}] [expr {$ny - [$box getDY] / 2}]
+      incr moved
+    }
+    if {!$moved} break
+    puts "stage detailed: $moved spare cells moved out of the keepouts (pass $pass)"
+    detailed_placement
+  }
+  foreach blockage $hard { odb::dbBlockage_destroy $blockage }
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_g[0-9]+_} [$inst getName]]} continue
+    set box [$inst getBBox]
+    if {[spare_in_keepout [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $keepouts]} {
+      error "spare cells: [$inst getName] is still in a keepout after three passes"
+    }
+  }
+}
+
 # spares and their ties stay where the first legalization put them, and no repair may touch them
 # their supply pins are connected first, since global_connect passes over cells marked do not touch
 proc fix_spares {record} {
