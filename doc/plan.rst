@@ -961,7 +961,12 @@ cells. Run r28 placed 53 groups (848 cells, 1.38% of the cells and 1.86% of the
 cell area) before this rule; with it, the same placement gets 49 groups, 39 of
 them at dense squares: 686 spares and 98 ties, 784 cells. With inverters of
 every flavour counted, r31's placement inputs get 50 groups (800 cells), a
-placement-stage trial only so far. The release run's figures are in the README. The spares go in at one spot and are legalized with the rest of the
+placement-stage trial only so far. Since commit 3dbeb13 a spare that the first
+legalization puts into a keepout (two inverters in channel mouths in runs r30
+and r31, since the legalizer does not read soft blockages) moves just outside
+it and is legalized again with the soft blockages made hard for the while, and
+make spare-report fails on a spare in a keepout. The release run's figures are
+in the README. The spares go in at one spot and are legalized with the rest of the
 design.
 They are then fixed in place, and their locations are written to
 reports/spares.tsv in the stage folder.

@@ -182,6 +182,12 @@ Not run or not met
   drives a clock net; it is tried through placement only (below), and no
   ``make signoff`` has run with it.
 - core_clk skew 0.418 ns against the plan's 0.3 ns stays open.
-- Two spare inverters stand inside the soft blockages at the lower mouths of
-  two channels, as in r30; make spare-report does not check spare positions
-  against the keepouts.
+- Two spare inverters, spare_g043_inv_a and spare_g048_inv_a, stand inside
+  the soft blockages at the lower mouths of the channels at x = 740 and
+  2,230 um, as in r30. The spare report of r31's make signoff did not check
+  positions against the keepouts; the check of commit 3dbeb13 finds these
+  two on r31's final database and fails. The same commit moves such spares
+  out after the first legalization: on r31's placement inputs, with the
+  spare rule of 221831d too, one pass moved both out, and make spare-report
+  on that placement database passed (0 in a keepout, 50 groups, every kind
+  within its reach). No make signoff has run with these commits.

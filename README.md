@@ -26,8 +26,9 @@ with 30 checks passed, the record among them (19 of 19 figures within their
 bars). The record that `--record` wrote is runs/signoff.csv at commit
 78ba07e, whose flow, RTL, constraints and sign-off settings are those of
 a1887e9. Later commits change documents, run records, signoff/pending's own
-rows and the spare rule in flow/sky130/spares.tcl (below), which changes the
-content keys from detailed placement on.
+rows, the spare rule and the spares' keepout pass in flow/sky130/spares.tcl
+and 3_4_detailed.tcl, and the keepout check in scripts/spare_report.tcl
+(below); the flow changes alter the content keys from detailed placement on.
 
 Release 1.2 adds what a metal-only change needs: the revision in ID[7:0] from
 one tie cell per bit (ID still reads 0x56504301), 49 groups of spare cells
@@ -118,9 +119,15 @@ Open items of release 1.2 (signoff/pending has each with its cause):
   it drives a clock net: on r31's placement inputs it makes 50 groups (800
   cells) and the report passes on that placement database, but no
   `make signoff` has run with it;
-- two spare inverters stand inside the soft blockages at the lower mouths of
-  two channels, where legalization put them, and make spare-report does not
-  check spare positions against the keepouts.
+- two spare inverters, spare_g043_inv_a and spare_g048_inv_a, stand inside
+  the soft blockages at the lower mouths of two channels, where legalization
+  put them (as in r30). Commit 3dbeb13 makes make spare-report fail on a spare
+  in a channel, an edge strip or a memory halo, which it does on r31's final
+  database for these two, and moves such spares out after the first
+  legalization with the soft blockages made hard for the while. With both
+  spare commits, r31's placement inputs give 50 groups, none in a keepout,
+  and make spare-report passes on that placement database (every kind within
+  its reach); no `make signoff` has run with them.
 
 Open items of release 1.1 that remain (signoff/pending):
 
@@ -187,7 +194,7 @@ runs/r27_worst_paths.txt.
 | coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100% and 100%; 30/30 and 17/20 | r31 |
 | gate-level bench | the twelve runs on the synthesized and final netlists | pass on both (sky130) | r31 |
 | hand-off views | Liberty at three corners, LEF, netlists, SPEF, SDC, GDS, IHP files | written and checked by `make views` | r31 |
-| spare cells (own check, release 1.2) | about 1 to 2% of the cells; every logic cell within each kind's reach at ss with the margins, less a quarter for detours | 784 cells in 49 groups (686 spares, 98 ties), 1.20% of the cells, 1.58% of the cell area, fill and taps aside; every input tied, every pin with an access point, none moved, 98 flops on free core_clk leaves, 8 revision ties giving 0x01; reach missed by one cell, _1355_, at 297.1 um of route from the nearest a21oi_2 against 277.6 um (also nor2_2, o21ai_2, xor2_2): open | r31 |
+| spare cells (own check, release 1.2) | about 1 to 2% of the cells; every logic cell within each kind's reach at ss with the margins, less a quarter for detours | 784 cells in 49 groups (686 spares, 98 ties), 1.20% of the cells, 1.58% of the cell area, fill and taps aside; every input tied, every pin with an access point, none moved, 98 flops on free core_clk leaves, 8 revision ties giving 0x01; reach missed by one cell, _1355_, at 297.1 um of route from the nearest a21oi_2 against 277.6 um (also nor2_2, o21ai_2, xor2_2), and two spare inverters in channel mouths, found by the keepout check of a later commit: open | r31 |
 | margins for a metal-only change (own check, release 1.2) | data nets within 1.2 ns and 80% of their capacitance limit at ss; setup 0.6 ns at ss; hold 0.05 ns at ff | 0 data nets over; setup 0.792 ns in the report's session (the sign-off's 0.827 ns to an output port), hold 0.077 ns; the worst path has none of its 17 data pins over 0.6 ns of transition (highest 0.566 ns); r27 had 140 data nets over, setup 0.186 ns and hold 0.056 ns | r31 |
 | IHP reference at slow_1p08V_125C | 13.333 ns pre-layout | +2.903 ns, 34,996 cells; bench and logic checks pass; r27 +2.765 ns | r31 |
 
@@ -230,7 +237,7 @@ Icarus Verilog, KLayout, and the sky130A and ihp-sg13g2 kits in `$PDK_ROOT`.
 | `make prove`, `make prove-bad` | SymbiYosys proofs for the mutants that the bench leaves alive, and the bad cases that each must refute |
 | `make clock-report`, `make clock-report-bad` | register clock skew, insertion delay and the memories' lead at both corners against the plan's 0.3 ns, 4 ns and 0 to 0.8 ns, and its bad case |
 | `make check-floorplan`, `make check-floorplan-bad` | the floorplan and scan targets on the placed design, and its bad case |
-| `make spare-report`, `make spare-report-bad` | the spare cells and revision ties on the routed database: counts by kind and region, each spare against its placement record, every input tied, flops on free core_clk leaves, router access on every spare pin, each kind's farthest logic cell against its reach, and its bad case (an open input and a moved spare) |
+| `make spare-report`, `make spare-report-bad` | the spare cells and revision ties on the routed database: counts by kind and region, each spare against its placement record, no spare in a channel, an edge strip or a memory halo, every input tied, flops on free core_clk leaves, router access on every spare pin, each kind's farthest logic cell against its reach, and its bad case (an open input and a moved spare) |
 | `make margin-report`, `make margin-report-bad` | the margins for a metal-only change on the sign-off's extraction: data nets over 1.2 ns or 80% of their capacitance limit, setup against 0.6 ns at the slow corner and hold against 0.05 ns at the fast corner, the worst path's transitions, and its bad case (the driver of the widest data net made size 1) |
 | `make ihp-synth`, `make ihp-timing` | the IHP reference netlist and its pre-layout timing |
 | `make model` | the Murphi models (outside CI) |
