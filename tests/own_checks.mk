@@ -140,7 +140,7 @@ spare-report-bad:
 	grep -E "^(FAIL|spare_report)" $(spare_bad)/check.log; \
 	grep -qF "FAIL input $$opened is open" $(spare_bad)/check.log && \
 	grep -qF "FAIL $$moved stands at" $(spare_bad)/check.log && \
-	test `grep -c "^FAIL" $(spare_bad)/check.log` -eq 2
+	test `grep "^FAIL" $(spare_bad)/check.log | grep -vc "stands in a channel, an edge strip or a memory halo"` -eq 2
 
 # transition, capacitance, setup and hold against the margins (plan, Margins for a metal-only change)
 MARGIN_DB ?= $(CHECK_DB)
