@@ -238,11 +238,11 @@ was written and F and G by the Murphi models, and were settled in the same way. 
        near them, with D, SCD, SCE and RESET_B tied through tie cells.
      - make spare-report (free leaf, inputs tied, outputs free), the
        sign-off's constrained and structure checks
-     - covered: make spare-report on the final database of run r31 (the
-       release 1.2 run; run r30 gave the same): 98 spare flops on free
-       core_clk leaves, every input tied, no open input, no spare flop in a
-       chain; the sign-off's constrained and structure checks passed on the
-       same database (SIGNOFF PASS)
+     - covered: make spare-report on the final database of run r32 (the
+       release 1.2 run; runs r30 and r31 gave the same with 98): 100 spare
+       flops on free core_clk leaves, every input tied, no open input, no
+       spare flop in a chain; the sign-off's constrained and structure checks
+       passed on the same database (SIGNOFF PASS)
    * - R12-2
      - Run r27 repaired with 20% slew and capacitance margins before routing,
        but the ECO and the touch-up repaired to the bare limits, so the routed
@@ -251,12 +251,13 @@ was written and F and G by the Murphi models, and were settled in the same way. 
      - The ECO and the touch-up repair to the margins on the sign-off's
        extraction, and size-0 drivers of long nets are upsized.
      - make margin-report on the final database
-     - covered: make margin-report on the final database of run r31 (the
+     - covered: make margin-report on the final database of run r32 (the
        release 1.2 run) with the sign-off's extraction: 0 data nets over 1.2 ns
-       or 80% of their capacitance limit, setup 0.792 ns in its own session
-       (the sign-off's worst, to an output port, 0.827 ns) against 0.6 ns,
-       hold 0.077 ns against 0.05 ns; the worst path has no pin over 0.6 ns
-       (highest 0.566 ns), against seven up to 1.367 ns in release 1.1
+       or 80% of their capacitance limit, setup 0.781 ns in its own session
+       (the sign-off's worst, to an output port, 0.846 ns) against 0.6 ns,
+       hold 0.099 ns against 0.05 ns; the worst path has one pin over 0.6 ns
+       (0.678 ns, against the 1.2 ns margin), against seven up to 1.367 ns in
+       release 1.1
    * - R12-3
      - At the slow corner an a21oi_1 is limited to 44.87 fF, so 250 um of
        route and a 2.4 fF pin (54.9 fF) fail the electrical check, and metal
@@ -266,15 +267,16 @@ was written and F and G by the Murphi models, and were settled in the same way. 
        Liberty limits with the margins, and the pitch from the shortest reach
        with detours.
      - make spare-report (farthest logic cell of each kind against its reach)
-     - open: on the final database of run r31, the inverter _1355_ in the
-       south strip is 297.1 um of route from the nearest a21oi_2 against
-       277.6 um, and beyond the reach of nor2_2, o21ai_2 and xor2_2; it is the
-       only such cell. r30's report passed because the spare placement and
-       the report left clkinv cells out, all of them data inverters, and
-       _1355_ was a clkinv_4 there. Commit 221831d counts them; on r31's
-       placement inputs it makes 50 groups and the report passes on the
-       placement database (a21oi_2 at 252.9 um of 277.6 um), but no make
-       signoff has run with it
+     - covered: make spare-report on the final database of run r32 (the
+       release 1.2 run): every logic cell is within each kind's reach, the
+       nearest to its bound a21oi_2 at 252.9 um of route against 277.6 um,
+       nor2_2 at 248.3 against 301.3 um, o21ai_2 at 253.0 against 286.5 um
+       and xor2_2 at 246.6 against 287.0 um; no spare stands in a channel, an
+       edge strip or a memory halo. On run r31's final database the report
+       failed on one cell, the inverter _1355_ (297.1 um of route from the
+       nearest a21oi_2), because the spare placement and the report had left
+       clkinv cells out as clock cells; commit 221831d counts every inverter
+       unless it drives a clock net, and r32 is the first make signoff with it
    * - R12-4
      - repair_tie_fanout replaces every tie cell that is not do-not-touch by a
        new one beside each load, so the revision ties would lose their names
@@ -284,9 +286,9 @@ was written and F and G by the Murphi models, and were settled in the same way. 
        their two ties per group enter after it and are marked too. The spare
        count includes the ties.
      - make spare-report (revision ties by name and value, ties counted)
-     - covered on the final database of run r31 (as on r30's): the eight
-       revision ties keep their names and give 0x01, and the 98 spare ties are
-       counted among the 784 spare cells
+     - covered on the final database of run r32 (as on r30's and r31's): the
+       eight revision ties keep their names and give 0x01, and the 100 spare
+       ties are counted among the 800 spare cells
    * - R12-5
      - The locked testbench compares the whole ID (0x56504301), so the
        revision cannot change under it. On IHP the revision comes from

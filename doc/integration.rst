@@ -13,7 +13,7 @@ Hand-off views
 
 ``make views`` writes the views below from the final routed database and
 the sign-off's extraction into build/flow/base/views, as Making the hand-off
-views describes. The views describe run r31, the release 1.2 run (earlier
+views describes. The views describe run r32, the release 1.2 run (earlier
 releases' views come from their own commits in the same way).
 
 .. list-table::
@@ -185,8 +185,8 @@ the SRAMs' vccd1 and vssd1 stripes. The block's static drop from those feed
 points stays within 2% on each rail, computed with 8 mW in each SRAM and the
 logic power of the sustained workload.
 
-The sign-off's static analysis of run r31 gives a worst drop of 8.9 mV
-(0.49%) on VDD and 8.1 mV (0.45%) on VSS at ss_100C_1v60 with the block fed only at those strap ends. It rests
+The sign-off's static analysis of run r32 gives a worst drop of 8.9 mV
+(0.50%) on VDD and 7.8 mV (0.44%) on VSS at ss_100C_1v60 with the block fed only at those strap ends. It rests
 on the SRAMs' stated 8 mW, so it is an estimate.
 
 That 2% is the block's own share. The drop in the chip's grid up to the feed
@@ -366,7 +366,7 @@ and is an estimate, as described under Estimates. No arc of the models passes
 through a memory, since report_checks at ss_100C_1v60 found no path from a data
 input or to an output through a memory pin.
 
-.. list-table:: Clock arrivals and model figures of run r31
+.. list-table:: Clock arrivals and model figures of run r32
    :header-rows: 1
 
    * - Corner
@@ -375,26 +375,26 @@ input or to an output through a memory pin.
      - fab_clk mean arrival
      - Clock-to-output at 20 fF, every output
    * - ss_100C_1v60
-     - 3.444 ns
-     - 3.259 to 3.677 ns
-     - 1.630 ns
-     - 4.370 to 9.168 ns
+     - 3.483 ns
+     - 3.226 to 3.789 ns
+     - 1.629 ns
+     - 4.407 to 9.192 ns
    * - tt_025C_1v80
-     - 1.878 ns
+     - 1.904 ns
      - not measured
-     - 0.887 ns
-     - 2.337 to 4.819 ns
+     - 0.886 ns
+     - 2.360 to 4.860 ns
    * - ff_n40C_1v95
-     - 1.216 ns
-     - 1.126 to 1.320 ns
+     - 1.231 ns
+     - 1.128 to 1.363 ns
      - 0.591 ns
-     - 1.526 to 3.006 ns
+     - 1.556 to 3.034 ns
 
 The mean arrivals are the sign-off's figures from the core_clk and fab_clk
 ports, with the sign-off's extraction of each corner. The register ranges come
 from ``make clock-report`` on the same extraction, which reads only the slow
 and fast corners. The clock-to-output figures are those of the models that
-``make views`` wrote from r31 and checked against the timer, read at 20 fF
+``make views`` wrote from r32 and checked against the timer, read at 20 fF
 from each model's cell_rise and cell_fall tables. A top level
 balances its own clock to the block's pins against these mean arrivals, since
 every port budget counts from them.
@@ -413,9 +413,9 @@ vpc_slice.sdc. The port budgets of vpc_slice.sdc are counted from the register
 that at_mean_arrival picks nearest the mean clock arrival, and that register
 depends on the routed tree. The slow session therefore resolves it once for
 each clock with the functional constraints, and both files name its clock pin
-with -reference_pin. On the run r31 database these are
-u_egress.g_entry[0].data_field[70]$_DFF_P_/CLK for core_clk and
-u_cdc/cmd_hold[29]$_DFF_P_/CLK for fab_clk. The pins exist in vpc_slice.v, so the files apply where the
+with -reference_pin. On the run r32 database these are
+u_lane2/low_re_im[5]$_DFF_P_/CLK for core_clk and
+u_cdc/cmd_hold[39]$_DFF_P_/CLK for fab_clk. The pins exist in vpc_slice.v, so the files apply where the
 block's netlist is read, and a top level that reads only the Liberty model
 keeps the budgets and clocks and must replace the two reference pins.
 

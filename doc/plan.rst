@@ -699,6 +699,16 @@ core_clk reaches its registers at 3.259 to 3.677 ns at the slow corner
 the fast corner; the memories lead the registers' mean by 0.286 to 0.611 ns
 (slow) and 0.080 to 0.203 ns (fast). Its ECO took 52 minutes, against 2 h
 6 min in r30.
+Run r32, the release 1.2 run (runs/r32_release_run.rst), has the same clock
+flow with the spares of a later rule: root net 1,173 um of guides, no clock
+trim in the ECO, registers at 3.226 to 3.789 ns at the slow corner (insertion
+3.789 ns, met; skew 0.563 ns, not met) and 1.128 to 1.363 ns at the fast
+corner, memories 0.149 to 0.504 ns (slow) and 0.017 to 0.168 ns (fast) ahead
+of the registers' mean. The earliest registers are in the south stem (the
+update engine and the crossing), the latest at a few band leaves (lane 1's
+u_lms.read_result, lane 3's read_odd and two spare flops); the skew thus
+moved by 0.15 ns between two runs of one clock flow with the placement, which
+the tree's balancing does not hold closer.
 
 Scan
 ----
@@ -960,13 +970,15 @@ reach. Each group is named by the unit that holds most of its square's logic
 cells. Run r28 placed 53 groups (848 cells, 1.38% of the cells and 1.86% of the
 cell area) before this rule; with it, the same placement gets 49 groups, 39 of
 them at dense squares: 686 spares and 98 ties, 784 cells. With inverters of
-every flavour counted, r31's placement inputs get 50 groups (800 cells), a
-placement-stage trial only so far. Since commit 3dbeb13 a spare that the first
+every flavour counted, r31's placement inputs get 50 groups (800 cells), and
+so did run r32's (700 spares and 100 ties, 1.23% of the cells and 1.61% of
+the cell area in its final database). Since commit 3dbeb13 a spare that the first
 legalization puts into a keepout (two inverters in channel mouths in runs r30
 and r31, since the legalizer does not read soft blockages) moves just outside
 it and is legalized again with the soft blockages made hard for the while, and
-make spare-report fails on a spare in a keepout. The release run's figures are
-in the README. The spares go in at one spot and are legalized with the rest of the
+make spare-report fails on a spare in a keepout; in run r32 one pass moved
+two spares out, and the report found none in a keepout and every logic cell
+within each kind's reach. The release run's figures are in the README. The spares go in at one spot and are legalized with the rest of the
 design.
 They are then fixed in place, and their locations are written to
 reports/spares.tsv in the stage folder.

@@ -328,3 +328,13 @@ typical-only view are estimates.
      - 0
      - 477,842
      - r31_release_run.rst
+   * - r32
+     - 71678ab (record 4de590a)
+     - `make signoff` from an empty build folder with the spare rule of 221831d and the keepout pass of 3dbeb13: release 1.2, SIGNOFF PASS with --record, 29 passed; release run 30 passed; spare report passes; clock skew 0.563 ns open
+     - +0.846
+     - 0.0
+     - +0.113 (ff)
+     - 0
+     - 0
+     - 476,802
+     - r32_release_run.rst

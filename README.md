@@ -13,50 +13,48 @@ gives indirect access to every coefficient.
 The block is implemented flat on sky130hd at 75 MHz (ss, 1.60 V, 100 C) and is
 synthesized on IHP SG13G2 from the same RTL as the reference.
 
-![routed layout, run r31 (release 1.2)](runs/r31_routed.png)
+![routed layout, run r32 (release 1.2)](runs/r32_routed.png)
 
 ## Status
 
-Release 1.2 is run r31: `make signoff` from an empty build folder in a clean
-clone of commit a1887e9 gave SIGNOFF PASS for vpc_slice with `--record`, 29
+Release 1.2 is run r32: `make signoff` from an empty build folder in a clean
+clone of commit 71678ab gave SIGNOFF PASS for vpc_slice with `--record`, 29
 checks passed (frozen, rebuilt, levels, faults and record not applicable),
-and `signoff run signoff/vpc_slice.toml --release` on r31's database in the
-same clone (with `--out build/signoff/vpc_slice.release`) gave SIGNOFF PASS
-with 30 checks passed, the record among them (19 of 19 figures within their
-bars). The record that `--record` wrote is runs/signoff.csv at commit
-78ba07e, whose flow, RTL, constraints and sign-off settings are those of
-a1887e9. Later commits change documents, run records, signoff/pending's own
-rows, the spare rule and the spares' keepout pass in flow/sky130/spares.tcl
-and 3_4_detailed.tcl, and the keepout check in scripts/spare_report.tcl
-(below); the flow changes alter the content keys from detailed placement on.
+and `signoff run signoff/vpc_slice.toml --release` on r32's database in the
+same clone (with `--out build/signoff/vpc_slice.release`) gave
+SIGNOFF PASS with 30 checks passed, the record among them (19 of 19 figures within their bars). The record that `--record` wrote is runs/signoff.csv at
+commit 4de590a, whose flow, RTL, constraints and sign-off settings are those
+of 71678ab. Later commits change documents, run records and
+signoff/pending's own rows only.
 
 Release 1.2 adds what a metal-only change needs: the revision in ID[7:0] from
-one tie cell per bit (ID still reads 0x56504301), 49 groups of spare cells
-placed at the logic by query (686 spares and 98 ties, 784 cells, 1.20% of the
-cells and 1.58% of the cell area), and margins of 1.2 ns transition, 80% of
-each capacitance limit, 0.6 ns setup and 0.05 ns hold that the ECO and the
-touch-up repair to (doc/plan.rst, "Metal-only changes"). The testbench and
-every figure of the specification are unchanged. Run r31 also routes the
-core_clk trunk's root net alone through the centre channel of the south
-memory row and clones clock gates whose registers lie on both sides of a
-memory row (doc/plan.rst, "Clock structure"). Its record, worst paths and
-layout picture are runs/r31_release_run.rst, runs/r31_worst_paths.txt and
-runs/r31_routed.png.
+one tie cell per bit (ID still reads 0x56504301), 50 groups of spare cells
+placed at the logic by query (700 spares and 100 ties, 800 cells, 1.23% of the
+cells and 1.61% of the cell area, none in a channel, an edge strip or a memory
+halo, every logic cell within each kind's reach), and margins of 1.2 ns
+transition, 80% of each capacitance limit, 0.6 ns setup and 0.05 ns hold that
+the ECO and the touch-up repair to (doc/plan.rst, "Metal-only changes"). The
+testbench and every figure of the specification are unchanged. The core_clk
+trunk's root net is routed alone through the centre channel of the south
+memory row, and clock gates whose registers lie on both sides of a memory row
+are cloned (doc/plan.rst, "Clock structure"). r32's record, worst paths and
+layout picture are runs/r32_release_run.rst, runs/r32_worst_paths.txt and
+runs/r32_routed.png.
 
-Own checks of r31's `make signoff` on its final database: scan shift,
-four-state reset, memory pins, clock power, read data, floorplan, views and
-margins pass (0 data nets over the margins, setup 0.792 ns and hold 0.077 ns
-against 0.6 and 0.05 ns). The clock report fails on core_clk skew only
-(0.418 ns against 0.3 ns); the insertion, 3.677 ns against 4 ns, is met. The
-spare report fails on reach for one cell (below). Every own check's bad case
-failed as its target expects, and `make prove` and `make prove-bad` passed,
-all in the same `make signoff`.
+Own checks of r32's `make signoff` on its final database: scan shift,
+four-state reset, memory pins, clock power, read data, floorplan, views,
+spares and margins pass (0 data nets over the margins, setup 0.781 ns and hold 0.099 ns against 0.6 and 0.05 ns in the report's own session). The clock report fails on core_clk
+skew only (0.563 ns against 0.3 ns); the insertion, 3.789 ns against 4 ns,
+and the memory lead are met. Every own check's bad case failed as its target expects, and `make prove` and `make prove-bad` passed, all in the same `make signoff`.
 
-An earlier build of release 1.2, run r30 at commit ca9e1b4 (record f3570a8),
-also gave SIGNOFF PASS with --record and --release, but its clock report
-missed the insertion (4.274 ns) as well as the skew (0.798 ns): the root net
-went round by the channel at x = 710 um at global route, and a clock gate
-stood below lane 2's memory (runs/r30_release_run.rst). r31 supersedes it.
+Two earlier builds of release 1.2 also gave SIGNOFF PASS with --record and
+--release and are superseded: run r31 at commit a1887e9 (record 78ba07e),
+whose spare report missed the reach by one cell and, by the keepout check of
+a later commit, had two spare inverters in channel mouths
+(runs/r31_release_run.rst); and run r30 at commit ca9e1b4 (record f3570a8),
+whose clock report missed the insertion (4.274 ns) as well as the skew
+(runs/r30_release_run.rst). r32 is r31's flow with the two spare commits
+221831d and 3dbeb13 (and 71678ab, the spare report's bad case).
 
 Release 1.1 (commit 28c9aeb, run r27) and release 1.0 (commit 9b4ac5d, run
 r19) stay buildable from their commits, as below.
@@ -86,48 +84,33 @@ The plan's clock-tree targets are not part of the sign-off. They stand
 beside it as follows (make clock-report, slow corner over the registers,
 with the sign-off's extraction of the final database):
 
-| Target | Plan | r19 (release 1.0) | r27 (release 1.1) | r30 (first 1.2 build) | r31 (release 1.2) | State |
+| Target | Plan | r19 (release 1.0) | r27 (release 1.1) | r31 (earlier 1.2 build) | r32 (release 1.2) | State |
 |---|---|---|---|---|---|---|
-| core_clk skew | 0.3 ns | 0.883 ns | 0.526 ns | 0.798 ns | 0.418 ns | open |
-| core_clk insertion | 4 ns | 5.815 ns | 3.589 ns | 4.274 ns | 3.677 ns | met |
-| memory lead on the registers' mean | 0 to 0.8 ns | 0.174 to 0.810 ns | 0.082 to 0.555 ns | 0.174 to 0.558 ns | 0.286 to 0.611 ns | met |
-| fast corner skew and insertion | measured | 0.372 and 2.123 ns | 0.196 and 1.284 ns; memory lead -0.006 to 0.200 ns | 0.280 and 1.512 ns; memory lead 0.039 to 0.198 ns | 0.193 and 1.320 ns; memory lead 0.080 to 0.203 ns | measured |
+| core_clk skew | 0.3 ns | 0.883 ns | 0.526 ns | 0.418 ns | 0.563 ns | open |
+| core_clk insertion | 4 ns | 5.815 ns | 3.589 ns | 3.677 ns | 3.789 ns | met |
+| memory lead on the registers' mean | 0 to 0.8 ns | 0.174 to 0.810 ns | 0.082 to 0.555 ns | 0.286 to 0.611 ns | 0.149 to 0.504 ns | met |
+| fast corner skew and insertion | measured | 0.372 and 2.123 ns | 0.196 and 1.284 ns; memory lead -0.006 to 0.200 ns | 0.193 and 1.320 ns; memory lead 0.080 to 0.203 ns | 0.235 and 1.363 ns; memory lead 0.017 to 0.168 ns | measured |
 
 Since r26 core_clk has its own trunk (pin buffer, four band buffers that
 drive the clock gates of their quarter, eight register taps and the south
 stem). In r30 the trunk's root net went round by the channel at x = 710 um
 at global route, because the centre channel of the south memory row was
-full, and every sink in the band came about 0.8 ns later; the ECO's split of
-the net and its port-skew trim then cost 774 hold buffers and 2 h 6 min. In
-r31 the root net is routed alone through the emptied channel after the first
-global route and the channel's signal nets are routed again around it (1,104
-um of guides against 3,305 um), and the ECO needed no clock trim (mean 3.442
-ns at its first round, against 4.410 ns in r30). The remaining skew is the
-spread between the south stem's registers and the band's gated branches
-(runs/r27_release.rst, runs/r31_release_run.rst).
+full, and every sink in the band came about 0.8 ns later. Since r31 the root
+net is routed alone through the emptied channel after the first global route
+and the channel's signal nets are routed again around it (r32: 1,173 um of
+guides against 3,560 um), and the ECO needed no clock trim (core_clk mean
+3.466 ns at its first round). The remaining skew is the spread between the
+south stem's registers and the band's gated branches: in r32 the earliest
+registers are in the update engine and the crossing in the south stem (3.226
+to 3.265 ns), the latest in the band (u_lane1/u_lms.read_result,
+u_lane3/read_odd and two spare flops of group 48, 3.78 to 3.789 ns)
+(runs/r27_release.rst, runs/r32_release_run.rst).
 
 Open items of release 1.2 (signoff/pending has each with its cause):
 
-- core_clk skew 0.418 ns against the plan's 0.3 ns (own check);
-- the spare report's reach: on r31's final database one logic cell, the
-  inverter _1355_ in the south strip, is 297.1 um of route from the nearest
-  a21oi_2 against its 277.6 um reach, and beyond the reach of nor2_2,
-  o21ai_2 and xor2_2 as well. The spare placement and the report left
-  clkinv cells out as clock cells, though all of them (273 in the final
-  database) are data inverters; r30's report passed only because this cell
-  was a clkinv_4 there. Commit 221831d counts every inverter as logic unless
-  it drives a clock net: on r31's placement inputs it makes 50 groups (800
-  cells) and the report passes on that placement database, but no
-  `make signoff` has run with it;
-- two spare inverters, spare_g043_inv_a and spare_g048_inv_a, stand inside
-  the soft blockages at the lower mouths of two channels, where legalization
-  put them (as in r30). Commit 3dbeb13 makes make spare-report fail on a spare
-  in a channel, an edge strip or a memory halo, which it does on r31's final
-  database for these two, and moves such spares out after the first
-  legalization with the soft blockages made hard for the while. With both
-  spare commits, r31's placement inputs give 50 groups, none in a keepout,
-  and make spare-report passes on that placement database (every kind within
-  its reach); no `make signoff` has run with them.
+- core_clk skew 0.563 ns against the plan's 0.3 ns (own check); r31 had
+  0.418 ns with the same clock flow, so the figure moves by about 0.15 ns
+  with the placement around the spares.
 
 Open items of release 1.1 that remain (signoff/pending):
 
@@ -139,64 +122,66 @@ Open items of release 1.1 that remain (signoff/pending):
 - the IHP reference misses hold before layout at its SRAM inputs (-0.744 ns
   at the slow corner), which matters only if it were laid out.
 
-Known weaknesses: hold +0.077 ns at the fast corner, on a scan-data pin. The
+Known weaknesses: hold +0.113 ns at the fast corner, on a scan-data pin. The
 ECO's pin access check does not see other objects' obstructions (`make
 pin-access-bad`, a buf_4 fixed inside a memory, fails). A detailed routing
-stopped by DRT-1231 resumes in a new session from a saved database: in r31
-the ECO's first round stopped on RESET_B of u_lane3/coef_last and the new
-session routed it to 0 violations. Eight memory pin buffers have a repair
-buffer between them and their pin, which make macro-pins reports without
-failing. The root net's route is made once, at global route; an ECO round
-that changed the root net's pins would route it again among the others,
-which r31's ECO did not do.
+stopped by DRT-1231 resumes in a new session from a saved database (r31's
+ECO needed it once, r32's not). In r32 the ECO's first detailed routing
+took 64 minutes, with 88 met1 and met2 violations held for six passes until
+the router's stubborn-tile passes cleared them; no check bounds that time.
+Six memory pin buffers have a repair buffer between them and their pin,
+which make macro-pins reports without failing. The root net's route is made
+once, at global route; an ECO round that changed the root net's pins would
+route it again among the others, which r32's ECO did not do.
 
-`make signoff` took 3 h 33 min for r31 on a 15-core machine of the `chip`
-image (layout 2 h 31 min, of which the ECO 52 min; the sign-off 27 min; the
-own checks, views, bad cases and proofs 36 min), 5 h 8 min for r30 (ECO 2 h
-6 min), 3 h 39 min for r27 and 2 h 53 min for r19; the same run of r19 has
-also taken 4 h 35 min on another 15-core machine. Allow four to six hours.
-CI takes about 12 minutes in a clean clone.
+`make signoff` took 4 h 52 min for r32 on a 15-core machine of the `chip`
+image (layout 3 h 46 min, of which the ECO 1 h 52 min; the sign-off 30 min;
+the own checks, views, bad cases and proofs 36 min), 3 h 33 min for r31
+(ECO 52 min), 5 h 8 min for r30 (ECO 2 h 6 min), 3 h 39 min for r27 and
+2 h 53 min for r19; the same run of r19 has also taken 4 h 35 min on another
+15-core machine. Allow four to six hours. CI takes about 14 minutes in a
+clean clone.
 
 The design has one level, so there is no separate flat-timing step.
 
 ## Targets and results
 
-Figures marked (est.) rest on the SRAM's typical-only timing view. Every r31
-figure comes from run r31's `make signoff` from an empty build folder at
-commit a1887e9 (release 1.2, record at 78ba07e), on the sign-off's extraction
-of its final database; r30 (the first 1.2 build), r27 (release 1.1) and r19
+Figures marked (est.) rest on the SRAM's typical-only timing view. Every r32
+figure comes from run r32's `make signoff` from an empty build folder at
+commit 71678ab (release 1.2, record at 4de590a), on the sign-off's extraction
+of its final database; r31 (the earlier 1.2 build), r27 (release 1.1) and r19
 (release 1.0) figures are given where they help. The worst setup and hold
-paths are in runs/r31_worst_paths.txt, and release 1.1's in
+paths are in runs/r32_worst_paths.txt, and release 1.1's in
 runs/r27_worst_paths.txt.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, func, ss_100C_1v60 | 13.333 ns, 0.4 ns setup uncertainty | routed WNS +0.827 ns to an output port, +0.872 ns to a register (tt +3.645, ff +4.493); r30 +0.878 ns, r27 +0.186 ns, r19 +0.045 ns | r31 |
-| hold, every corner | 0 ns after 0.05 ns uncertainty | routed WNS +0.378 (ss), +0.153 (tt), +0.077 ns (ff); r30 +0.354, +0.146, +0.083 ns; r27 +0.371, +0.141, +0.056 ns | r31 |
-| electrical, every corner and mode | Liberty's and the SDC's slew and capacitance | 0 pins over; worst capacitance a memory output at 24.06 fF against 27.56 fF (ss), worst slew 0.373 ns at a memory address pin (ss) | r31 |
-| antenna | no net over the ratio | 0 nets | r31 |
-| memory input transition (own check) | 0.5 ns at the slow corner | 0.373 ns, none of 456 over | r31 |
-| memory pin buffers (own check) | none driven by another, each within 50 um of its pin (or of its side's end where the side faces the core's edge) | 424 buffers, none chained, farthest 40.70 um; 8 with a repair buffer between them and their pin; r19 634, 223 chained, farthest 241.77 um | r31 |
-| SRAM read data in half a period (own check) | at least 1.5 ns of setup slack at ss | +1.745 to +3.403 ns over the eight memories (est.); r30 +1.921 to +3.564 ns | r31 |
-| clock skew, insertion, memory lead (own check) | 0.3 ns, 4 ns, 0 to 0.8 ns at the slow corner | core_clk 0.418 ns, 3.677 ns, memories 0.286 to 0.611 ns; fast corner 0.193 ns, 1.320 ns, memories 0.080 to 0.203 ns; fab_clk 0.208 ns, 1.699 ns; r30 0.798 ns and 4.274 ns, r27 0.526 ns and 3.589 ns | r31 |
-| port register skew | 0.5 ns from the mean at each corner | core_clk 0.233 ns, fab_clk 0.140 ns (sign-off figures); r30 0.189 and 0.142 ns | r31 |
-| register clock pin slew at tt | 150 ps | 137.2 ps (a spare flop's clock pin), none over | r31 |
-| clock network power (own report) | none | 11.92 of 155.4 mW (7.7%) at tt with OpenSTA's default activity (est.); r30 12.00 of 155.3 mW; the sign-off's workload run gives 126.4 mW in all (r30 126.3 mW) | r31 |
-| scan shift | 25 MHz, every chain | a pattern passes through all 8 chains of the final netlist | r31 |
-| four-state reset | every control output 0 or 1 after reset | pass on the final netlist | r31 |
-| latency | constant, at most 11 cycles | 10 cycles in every run, spread 0 | r31 |
-| throughput | one tone every 3 cycles | 3.0 cycles per tone | r31 |
-| outline | 3:2, 45% at floorplan | 2,970 x 1,980 um die, 44.97% | r31 |
-| layers | signals met1 to met4, grid met4 and met5 | routed on met1 to met4, no open, short or router marker | r31 |
-| static IR drop | 2% per rail, 8 mW per SRAM, fed at the strap ends | 0.49% (8.9 mV) on VDD, 0.45% on VSS (est.) | r31 |
-| DRC, LVS | no marker, every pin on its net | no DRC marker (236 rules, density not checked by the sign-off), LVS 482,183 instances, 64,766 nets and 417 ports compared, no fault | r31 |
-| cells | 70,000 planned | 55,327 entering layout; 65,142 placed (fill and taps aside), 784 of them spares and ties; 477,842 um2; 54,087 by the sign-off's count (buffers and ties aside) | r31 |
-| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100% and 100%; 30/30 and 17/20 | r31 |
-| gate-level bench | the twelve runs on the synthesized and final netlists | pass on both (sky130) | r31 |
-| hand-off views | Liberty at three corners, LEF, netlists, SPEF, SDC, GDS, IHP files | written and checked by `make views` | r31 |
-| spare cells (own check, release 1.2) | about 1 to 2% of the cells; every logic cell within each kind's reach at ss with the margins, less a quarter for detours | 784 cells in 49 groups (686 spares, 98 ties), 1.20% of the cells, 1.58% of the cell area, fill and taps aside; every input tied, every pin with an access point, none moved, 98 flops on free core_clk leaves, 8 revision ties giving 0x01; reach missed by one cell, _1355_, at 297.1 um of route from the nearest a21oi_2 against 277.6 um (also nor2_2, o21ai_2, xor2_2), and two spare inverters in channel mouths, found by the keepout check of a later commit: open | r31 |
-| margins for a metal-only change (own check, release 1.2) | data nets within 1.2 ns and 80% of their capacitance limit at ss; setup 0.6 ns at ss; hold 0.05 ns at ff | 0 data nets over; setup 0.792 ns in the report's session (the sign-off's 0.827 ns to an output port), hold 0.077 ns; the worst path has none of its 17 data pins over 0.6 ns of transition (highest 0.566 ns); r27 had 140 data nets over, setup 0.186 ns and hold 0.056 ns | r31 |
-| IHP reference at slow_1p08V_125C | 13.333 ns pre-layout | +2.903 ns, 34,996 cells; bench and logic checks pass; r27 +2.765 ns | r31 |
+| core clock, func, ss_100C_1v60 | 13.333 ns, 0.4 ns setup uncertainty | routed WNS +0.846 ns to an output port, +0.853 ns to a register (tt +3.772, ff +4.735); r31 +0.827 ns, r27 +0.186 ns, r19 +0.045 ns | r32 |
+| hold, every corner | 0 ns after 0.05 ns uncertainty | routed WNS +0.428 (ss), +0.210 (tt), +0.113 ns (ff); r31 +0.378, +0.153, +0.077 ns; r27 +0.371, +0.141, +0.056 ns | r32 |
+| electrical, every corner and mode | Liberty's and the SDC's slew and capacitance | 0 pins over; worst capacitance a memory output at 26.25 fF against 27.56 fF (ss), worst slew 0.355 ns at a memory address pin (ss) | r32 |
+| antenna | no net over the ratio | 0 nets | r32 |
+| memory input transition (own check) | 0.5 ns at the slow corner | 0.355 ns, none of 456 over | r32 |
+| memory pin buffers (own check) | none driven by another, each within 50 um of its pin (or of its side's end where the side faces the core's edge) | 420 buffers, none chained, farthest 43.27 um; 6 with a repair buffer between them and their pin; r19 634, 223 chained, farthest 241.77 um | r32 |
+| SRAM read data in half a period (own check) | at least 1.5 ns of setup slack at ss | +2.272 to +3.466 ns over the eight memories (est.); r31 +1.745 to +3.403 ns | r32 |
+| clock skew, insertion, memory lead (own check) | 0.3 ns, 4 ns, 0 to 0.8 ns at the slow corner | core_clk 0.563 ns, 3.789 ns, memories 0.149 to 0.504 ns; fast corner 0.235 ns, 1.363 ns, memories 0.017 to 0.168 ns; fab_clk 0.207 ns, 1.695 ns; r31 0.418 ns and 3.677 ns, r27 0.526 ns and 3.589 ns | r32 |
+| port register skew | 0.5 ns from the mean at each corner | core_clk 0.256 ns, fab_clk 0.142 ns (sign-off figures); r31 0.233 and 0.140 ns | r32 |
+| register clock pin slew at tt | 150 ps | 138.8 ps (u_lane3/u_lms.ram_write_data[2]), none over | r32 |
+| clock network power (own report) | none | 11.89 of 155.05 mW (7.67%) at tt with OpenSTA's default activity (est.); r31 11.92 of 155.4 mW; the sign-off's workload run gives 126.1 mW in all (r31 126.4 mW) | r32 |
+| scan shift | 25 MHz, every chain | a pattern passes through all 8 chains of the final netlist | r32 |
+| four-state reset | every control output 0 or 1 after reset | pass on the final netlist | r32 |
+| latency | constant, at most 11 cycles | 10 cycles in every run, spread 0 | r32 |
+| throughput | one tone every 3 cycles | 3.0 cycles per tone | r32 |
+| outline | 3:2, 45% at floorplan | 2,970 x 1,980 um die, 44.97% | r32 |
+| layers | signals met1 to met4, grid met4 and met5 | routed on met1 to met4, no open, short or router marker | r32 |
+| static IR drop | 2% per rail, 8 mW per SRAM, fed at the strap ends | 0.50% (8.9 mV) on VDD, 0.44% (7.8 mV) on VSS (est.) | r32 |
+| DRC, LVS | no marker, every pin on its net | no DRC marker (236 rules, density not checked by the sign-off), LVS 482,529 instances, 64,771 nets and 417 ports compared, no fault | r32 |
+| cells | 70,000 planned | 55,327 entering layout; 65,232 placed (fill and taps aside), 800 of them spares and ties; 476,802 um2; 54,087 by the sign-off's count (buffers and ties aside) | r32 |
+| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100% and 100%; 30/30 and 17/20 | r32 |
+| gate-level bench | the twelve runs on the synthesized and final netlists | pass on both (sky130) | r32 |
+| hand-off views | Liberty at three corners, LEF, netlists, SPEF, SDC, GDS, IHP files | written and checked by `make views` | r32 |
+| spare cells (own check, release 1.2) | about 1 to 2% of the cells; every logic cell within each kind's reach at ss with the margins, less a quarter for detours | 800 cells in 50 groups (700 spares, 100 ties), 1.23% of the cells, 1.61% of the cell area, fill and taps aside; none in a channel, an edge strip or a memory halo; every input tied, every pin with an access point, none moved, 100 flops on free core_clk leaves, 8 revision ties giving 0x01; every kind within its reach, the nearest to its bound a21oi_2 at 252.9 um of route against 277.6 um; r31 missed the reach by one cell | r32 |
+| margins for a metal-only change (own check, release 1.2) | data nets within 1.2 ns and 80% of their capacitance limit at ss; setup 0.6 ns at ss; hold 0.05 ns at ff | 0 data nets over; setup 0.781 ns in the report's session (the sign-off's 0.846 ns to an output port), hold 0.099 ns (an input port, sym_in_data[77]; the sign-off's 0.113 ns at a scan-data pin); the worst path (sym_out_ready to u_egress.cnt_tones[26]) has 15 data pins, one over 0.6 ns of transition (0.678 ns at a nor4_4 output); r31 0 nets over, setup 0.792 ns, hold 0.077 ns; r27 had 140 data nets over, setup 0.186 ns and hold 0.056 ns | r32 |
+| IHP reference at slow_1p08V_125C | 13.333 ns pre-layout | +2.903 ns, 34,996 cells; bench and logic checks pass; r27 +2.765 ns | r32 |
 
 ## Layout of the repository
 
