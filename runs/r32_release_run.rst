@@ -7,8 +7,9 @@ commits after it: every inverter counts as logic for the spare placement and
 the spare report unless it drives a clock net (221831d), and spares that
 legalization puts in a channel, an edge strip or a memory halo are moved out
 after the first legalization, with the make spare-report check for it
-(3dbeb13). Its databases up to the spare placement in detailed placement
-equal r31's inputs; from there on they differ.
+(3dbeb13). Its databases through the placement repair stage
+(3_3_repair.odb) are byte for byte r31's; from detailed placement, where the
+spares go in, they differ.
 
 Stages
 ------
