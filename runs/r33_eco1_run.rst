@@ -150,4 +150,36 @@ Not run or open
   connections of both databases, and on r33's databases found 16 nets
   changed and 16 listed, with no failure (its bad case fails as expected).
 - The IHP reference of revision 0x02 has 35,405 cells against 34,996, almost
-  all in the four lanes, whose RTL the patch does not touch; not traced.
+  all in the four lanes, whose RTL the patch does not touch; traced after the
+  run (below) to synthesis's dependence on the rest of the design, not to
+  the lanes' logic.
+
+IHP cell count
+--------------
+
+Traced after the run with flow/trials/ihp_eco1_cell_count.sh, which
+synthesizes three copies of release 1.2's RTL with release 1.2's IHP
+settings: one with only the patch's revision value, one with only its new
+rule in rtl/vpc_update.sv, and one with a term in rtl/vpc_update.sv that
+nothing reads and synthesis removes. Cells of each module of the netlists
+(the lanes are kept as their own modules, the rest is flat in vpc_slice):
+
+.. code-block:: text
+
+   1_synth.v                 34996  u_lane0 7484  u_lane1 7574  u_lane2 7574  u_lane3 7574  vpc_slice 4790
+   1_synth_trial_id.v        34996  u_lane0 7484  u_lane1 7574  u_lane2 7574  u_lane3 7574  vpc_slice 4790
+   1_synth_trial_rule.v      35405  u_lane0 7653  u_lane1 7653  u_lane2 7653  u_lane3 7653  vpc_slice 4793
+   1_synth_trial_dead.v      34841  u_lane0 7519  u_lane1 7512  u_lane2 7512  u_lane3 7512  vpc_slice 4786
+   1_synth_eco1.v            35405  u_lane0 7653  u_lane1 7653  u_lane2 7653  u_lane3 7653  vpc_slice 4793
+
+The revision value changes nothing. The new rule alone gives revision
+0x02's netlist exactly (35,405 cells, 406 of the 409 more in the lanes), and
+a term that synthesis removes moves the lanes too, by -155 cells in all.
+So the lanes' mapping depends on the rest of the design, whose logic they
+do not share, and not on any change to the lanes' logic; the mechanism
+inside Yosys and ABC (for example the order in which the logic reaches ABC)
+was not traced. The lanes of the two netlists were not compared by a formal
+equivalence check (a cone-by-cone SAT comparison of one lane had proved
+about 400 of 17,000 points after six minutes and was stopped); the sign-off's
+equivalence and gate-level bench checks of vpc_slice_ihp_eco1 passed on the
+whole netlist.

@@ -174,8 +174,15 @@ Open items and weaknesses of revision 0x02:
   after r33 and run on r33's databases: 16 nets changed, 16 listed, 0
   failures; its bad case fails as expected), which make signoff runs from
   now on;
-- the IHP reference of revision 0x02 has 35,405 cells against 34,996, almost
-  all in the lanes, which the patch does not touch; not traced;
+- the IHP reference of revision 0x02 has 35,405 cells against 34,996, 406
+  of them in the lanes, which the patch does not touch: a trial
+  (flow/trials/ihp_eco1_cell_count.sh, runs/r33_eco1_run.rst) gives the same
+  netlist from the new rule alone, nothing from the revision value alone,
+  and -155 cells, the lanes among them, from a term that synthesis removes,
+  so the lanes' mapping follows the rest of the design; the mechanism inside
+  Yosys and ABC is not traced, and the lanes were not compared by a formal
+  equivalence check of their own (the sign-off's equivalence and gate-level
+  checks pass on the whole netlist);
 - the clock report's skew, 0.562 ns, is release 1.2's open item on the same
   tree.
 
