@@ -4,8 +4,8 @@
 # after the layout, independent steps run side by side in lanes, each a background job that writes its results
 # to build/signoff_logs/NAME.results:
 #   - release 1.2's sign-off, judged against runs/signoff.csv (its record check), while revision 0x02's ECO is
-#     built from release 1.2's final database and signed off with --record and --release; only the revision's
-#     run writes runs/signoff.csv, so no two runs write it at once
+#     built from release 1.2's final database and signed off with --record, then --release; only the
+#     revision's run writes runs/signoff.csv, so no two runs write it at once
 #   - the own checks that read only the databases and netlists, beside the sign-offs
 #   - the own checks that read a sign-off's extraction, once that sign-off has written it
 set -uo pipefail
@@ -60,14 +60,16 @@ run platform make platform
 # read); the proofs, which read only the RTL
 lane eco1_synth run eco1_synth make eco1-synth
 ihp() {
+  # the proofs first, while the layout is in synthesis: their covers have a time-out, which a loaded machine
+  # can reach
+  run prove make prove
+  run prove_bad make prove-bad
   run ihp_timing make ihp-timing
   run signoff_ihp signoff run signoff/vpc_slice_ihp.toml -j 4 --only lock,function,logic,goals --out build/signoff/vpc_slice_ihp.prelayout
   run signoff_ihp_early signoff run signoff/vpc_slice_ihp.toml -j 4 --early build/ihp/results/1_synth.v --out build/signoff/vpc_slice_ihp.early
   run ihp_eco1_timing make IHP_VARIANT=eco1 ihp-timing
   run signoff_ihp_eco1 signoff run signoff/vpc_slice_ihp_eco1.toml -j 4 --only lock,function,logic,goals --out build/signoff/vpc_slice_ihp_eco1.prelayout
   run signoff_ihp_eco1_early signoff run signoff/vpc_slice_ihp_eco1.toml -j 4 --early build/ihp/results/1_synth_eco1.v --out build/signoff/vpc_slice_ihp_eco1.early
-  run prove make prove
-  run prove_bad make prove-bad
 }
 lane ihp ihp
 
@@ -82,16 +84,16 @@ fi
 collect eco1_synth
 
 # revision 0x02: the metal-only ECO on a copy of the base's final database, its own checks on the databases
-# and netlist beside its sign-off, then those on the sign-off's extraction. the release run is judged against
-# the record as committed, in a folder of its own, beside the run that records
+# and netlist beside its sign-off, then those on the sign-off's extraction beside the release run, which
+# follows the run that records. no more than two sign-offs run at once: a third ran the machine out of memory
 eco1() {
   run eco1_layout make eco1-layout
   passed eco1_layout || return
   run eco1_connections_bad make eco1-connections-bad
-  lane eco1_release run signoff_eco1_release signoff run signoff/vpc_slice_eco1.toml -j 4 --release \
-    --out build/signoff/vpc_slice_eco1.release
   lane eco1_static eco1_static
   run signoff_eco1 signoff run signoff/vpc_slice_eco1.toml -j 6 --record
+  lane eco1_release run signoff_eco1_release signoff run signoff/vpc_slice_eco1.toml -j 6 --release \
+    --out build/signoff/vpc_slice_eco1.release
   run eco1_clock_report make eco1-clock-report
   run eco1_macro_pins make eco1-macro-pins
   run eco1_margins make eco1-margin-report
