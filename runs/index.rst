@@ -348,3 +348,23 @@ typical-only view are estimates.
      - 0
      - 476,802
      - r33_eco1_run.rst
+   * - r34
+     - 1076bed
+     - `make signoff` from an empty build folder, the candidate for release 1.3: IHP lane passed (+2.903 ns, 34,996 and 35,405 cells); layout equal to r32's (final database, DEF and netlist byte for byte; GDS apart from its header dates) in 5 h 29 min; stopped at 04:13, a minute into release 1.2's sign-off, so that the session's work could land within its time, so release 1.3 is not made
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not measured
+     - r34_r35_signoff_runs.rst
+   * - r35
+     - 4a83c55 with df5d05f's scripts/signoff.sh
+     - `make signoff` in lanes on r33's layout (ECO built again), beside r34: release 1.2's sign-off stopped by the kernel for want of memory, a proof's cover timed out under load; revision 0x02 SIGNOFF PASS with --record (30 passed, record unchanged), its release run also stopped by the kernel; every own check and bad case passed but the clock reports (skew 0.563 ns, open); the order was changed after it
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not measured
+     - r34_r35_signoff_runs.rst

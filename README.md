@@ -51,14 +51,25 @@ the base's final database is r32's. In that run:
   for byte.
 
 Release 1.3 is made once `make signoff` from an empty build folder at the
-release commit gives the same, which has not been run yet (about five and a
-half hours here). The run record, the worst paths through the changed logic
-and the picture of the ECO's routes are runs/r33_eco1_run.rst,
-runs/r33_eco1_paths.txt and runs/r33_eco1_routes.png.
+release commit gives the same. Run r34 tried it at commit 1076bed and did
+not finish: its layout repeated run r32's (the placement and clock-tree
+databases byte for byte, all 29 logs of its stages line for line apart
+from run times and the clone's path; its final database, DEF and netlist equal r32's byte for byte (MD5), and its GDS differs from r32's only in the date fields of its library and structure headers), but on this machine it took 5 h 29 min against r32's
+3 h 46 min, and the run was stopped at 04:13, a minute into release 1.2's sign-off, so that the session's work could land within its time. Since r34, make signoff runs
+the steps after the layout in lanes (scripts/signoff.sh): release 1.2's
+sign-off beside revision 0x02's ECO and its two sign-offs, and the own
+checks of both databases as soon as what each reads is written. Run r35
+tried the lanes on r33's layout; what it found (too many sign-offs at once
+for the machine's memory, a proof's time-out under load) changed the order,
+and the order as committed has not yet run end to end
+(runs/r34_r35_signoff_runs.rst). The run record of revision 0x02, the worst
+paths through the changed logic and the picture of the ECO's routes are
+runs/r33_eco1_run.rst, runs/r33_eco1_paths.txt and
+runs/r33_eco1_routes.png.
 
 | Release | Commit | Run | State |
 |---|---|---|---|
-| 1.3 (revision 0x02) | not made yet | r33 at 65e27ed, on r32's layout (record 0dab47f) | signed off on r32's layout; the run from an empty build folder is open |
+| 1.3 (revision 0x02) | not made yet | r33 at 65e27ed, on r32's layout (record 0dab47f); r34 from an empty build folder at 1076bed, not finished | signed off on r32's layout; the run from an empty build folder is open |
 | 1.2 | 71678ab (record 4de590a) | r32 | released |
 | 1.1 | 28c9aeb | r27 | released |
 | 1.0 | 9b4ac5d | r19 | released |
@@ -159,7 +170,9 @@ u_lane3/read_odd and two spare flops of group 48, 3.78 to 3.789 ns)
 Open items and weaknesses of revision 0x02:
 
 - release 1.3 needs one `make signoff` from an empty build folder at the
-  release commit; r33 reused r32's layout;
+  release commit; r33 reused r32's layout, and r34, from an empty build
+  folder, did not finish (its layout alone took 5 h 29 min on this
+  machine); make signoff's lanes, as committed, have not run end to end;
 - eco/rev02_bench.patch is not in the lock yet;
 - [frozen].layers lists via4 and met5, not the ECO's own layers: the frozen
   check holds every listed layer unchanged, and it counts every new mcon
@@ -219,11 +232,17 @@ image (layout 3 h 46 min, of which the ECO 1 h 52 min; the sign-off 30 min;
 the own checks, views, bad cases and proofs 36 min), 3 h 33 min for r31
 (ECO 52 min), 5 h 8 min for r30 (ECO 2 h 6 min), 3 h 39 min for r27 and
 2 h 53 min for r19; the same run of r19 has also taken 4 h 35 min on another
-15-core machine. Allow five to six hours with revision 0x02: run r33, on r32's layout,
-took 1 h 29 min for the sign-off of both configurations, the ECO (10 min),
-the own checks, bad cases and proofs. CI takes 15 to 19 minutes in a clean
-clone (8 steps, rehearsed with an empty HOME at commits bf98572 and
-f085323, the last change after it being this sentence).
+15-core machine; r34's layout took 5 h 29 min on a machine of the same
+image whose detailed routing passes ran 1.2 to 1.4 times as long with
+nothing else running, and with other runs beside it for part of the time. With revision
+0x02, run r33, on r32's layout, took 1 h 29 min in series for the sign-off
+of both configurations, the ECO (10 min), the own checks, bad cases and
+proofs, and the ECO's release run by hand; with the lanes the longest chain
+after the layout is the ECO, the revision's recording run and its release
+run, about 1 h 20 min on r32's machine (an estimate from r33's step times),
+so about 5 h 10 min in all there, and more than six hours on r34's. CI
+takes 15 to 19 minutes in a clean clone (8 steps, rehearsed with an empty
+HOME at commits bf98572 and f085323; CI does not run scripts/signoff.sh).
 
 The design has one level, so there is no separate flat-timing step.
 
@@ -330,7 +349,7 @@ Icarus Verilog, KLayout, and the sky130A and ihp-sg13g2 kits in `$PDK_ROOT`.
 | `make bench` | `signoff run signoff/vpc_slice.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make eco`, `make route`, `make gds` | the sky130 flow stages, each from the previous stage's database; `make eco` repairs the routed design and trims its clock tree in rounds on the sign-off's extraction until it is clean, at most four; `make route` runs the finish stage (antenna rounds) and the touch-up, which changes only the nets that the sign-off's extraction of the finished database shows over a slew or capacitance limit, in rounds until that extraction is clean, at most three; `make gds` ends with build/flow/base/final.odb, final.v and final.gds. A stage runs again only when the content of one of its inputs has changed (scripts/stage_key.sh) |
 | `make views`, `make views-bad` | the hand-off views (Liberty at three corners, LEF, netlist, GDS) from the routed design and the sign-off's extraction, their check, and its bad cases |
-| `make signoff` | the whole sign-off from an empty build folder (five to six hours here): the layout, `signoff run` on both kits with the sky130 figures recorded in runs/signoff.csv, the IHP pre-layout timing, the own checks below, the views, every own check's bad case and the proofs; then revision 0x02's ECO beside the base's sign-off, its `signoff run signoff/vpc_slice_eco1.toml --record` and its own checks, and the IHP reference of revision 0x02 |
+| `make signoff` | the whole sign-off from an empty build folder (scripts/signoff.sh): the layout, with revision 0x02's synthesis, the IHP references of both revisions (pre-layout timing and `signoff run`) and the proofs beside it; then, side by side, release 1.2's `signoff run signoff/vpc_slice.toml` (its record check holds the figures to runs/signoff.csv, which it does not write), revision 0x02's ECO with `signoff run signoff/vpc_slice_eco1.toml --record` and, in build/signoff/vpc_slice_eco1.release, `--release`, and the own checks and bad cases of both databases, each as soon as what it reads is written; last the comparison of the two LEFs |
 | `make macro-pins`, `make macro-pins-bad` | memory input transitions at the slow corner against 0.5 ns on the sign-off's extraction, and the memory pin buffers (none driven by another, each within 50 um of its pin or, on a memory side that faces the core's edge, of that side's end), and its bad case |
 | `make clock-power` | total power and the clock network's share at tt_025C_1v80 on the sign-off's extraction (OpenSTA's default activity, an estimate) |
 | `make read-data`, `make read-data-bad` | the memories' read-data setup slack at ss_100C_1v60 on the sign-off's extraction against the plan's 1.5 ns (an estimate), and its bad case |
