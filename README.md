@@ -197,7 +197,11 @@ Open items and weaknesses of revision 0x02:
   equivalence check of their own (the sign-off's equivalence and gate-level
   checks pass on the whole netlist);
 - the clock report's skew, 0.562 ns, is release 1.2's open item on the same
-  tree.
+  tree;
+- the proofs' covers have wall-clock time-outs: in run r35, under a load of
+  up to 41 on 15 cores, the cover of cdc_cfg_req reached its time-out and
+  make prove failed, so make signoff now runs the proofs while the layout is
+  in synthesis.
 
 Open items of release 1.2 (signoff/pending has each with its cause):
 
