@@ -2,38 +2,18 @@ Revision 0x02 of vpc_slice: RTL, model and vector changes against release 1.2 (c
 
 A beat is applied only when update_en is 1, its tone is in range and at least one bit of its
 err_valid_line field (err_data[30:27]) is 1; every other beat is dropped and counted in DROP_COUNTER.
-ID reads 0x56504302. The hunk of tests/cases/regs.hex is the output of model/gen_cases.py run on the
-patched model; no other vector file changes.
+ID reads 0x56504302. An indirect read's result is written to COEF_DATA on the edge at which cmd_busy
+clears. The registers whose outputs reach the memories' write sequencer and read ports (the engine's
+control registers, the lanes' slot registers, the ingress's tone_valid and sequence_read, and the
+configuration copies) are cleared from the synchronized core reset (stop) at a clock edge and not by the
+asynchronous reset, and assertions in vpc_update and vpc_lane check that no term of the D and enable
+inputs of the memory-port registers changes between a fall of the reset and the next clock edge. The
+hunk of tests/cases/regs.hex is the output of model/gen_cases.py run on the patched model; no other
+vector file changes.
 
 make eco1-src applies this patch, and eco/rev02_bench.patch after it, to a copy of rtl/, model/,
 tests/ and tb/ in build/eco1/src. The committed sources stay release 1.2's.
 
-diff -ru a/rtl/vpc_regs.sv b/rtl/vpc_regs.sv
---- a/rtl/vpc_regs.sv
-+++ b/rtl/vpc_regs.sv
-@@ -277,7 +277,7 @@
- 
-   // revision, from tie cells that a metal change can rewire
-   vpc_revision #(
--    .VALUE (8'h01)
-+    .VALUE (8'h02)
-   ) u_revision (
-     .revision (revision)
-   );
-diff -ru a/rtl/vpc_update.sv b/rtl/vpc_update.sv
---- a/rtl/vpc_update.sv
-+++ b/rtl/vpc_update.sv
-@@ -96,7 +96,9 @@
-   logic        beat_applied;
- 
-   assign beat_offset = {1'b0, beat[10:0]} - {1'b0, cfg_tone_base};
--  assign beat_applied = cfg_update_en & ~beat_offset[11] & (beat_offset[10:9] == 2'b00) & (beat_offset[8:0] < cfg_tone_count);
-+  // revision 0x02: a beat is applied only if at least one line reported an error (err_valid_line, beat[30:27])
-+  assign beat_applied = cfg_update_en & ~beat_offset[11] & (beat_offset[10:9] == 2'b00) & (beat_offset[8:0] < cfg_tone_count)
-+                        & (beat[30:27] != 4'b0000);
- 
-   // request order: a command waiting before the beat arrived goes first
-   logic busy;
 diff -ru a/model/vpc_model.py b/model/vpc_model.py
 --- a/model/vpc_model.py
 +++ b/model/vpc_model.py
@@ -56,6 +36,307 @@ diff -ru a/model/vpc_model.py b/model/vpc_model.py
              self.drop_counter = (self.drop_counter + 1) & 0xFFFFFFFF
              return False
          self.update_counter = (self.update_counter + 1) & 0xFFFFFFFF
+diff -ru a/rtl/vpc_cdc.sv b/rtl/vpc_cdc.sv
+--- a/rtl/vpc_cdc.sv
++++ b/rtl/vpc_cdc.sv
+@@ -3,6 +3,7 @@
+   input  logic        fab_rst_n,
+   input  logic        core_clk,
+   input  logic        core_rst_n,
++  input  logic        core_stop,
+   input  logic        scan_en,
+ 
+   input  logic        precode_en,
+@@ -214,13 +215,15 @@
+ 
+   vpc_clock_gate u_cfg_copy_gate (
+     .clk         (core_clk),
+-    .enable      (cfg_land),
++    .enable      (cfg_land | core_stop),
+     .test_enable (scan_en),
+     .gated_clk   (cfg_copy_clk)
+   );
+ 
+-  always_ff @(posedge cfg_copy_clk or negedge core_rst_n) begin
+-    if (!core_rst_n) begin
++  // the copies reach the lanes' read ports, so the core reset clears them through stop at a clock edge and
++  // its asynchronous edge does not reach them
++  always_ff @(posedge cfg_copy_clk) begin
++    if (core_stop) begin
+       {cfg_precode_en, cfg_update_en, cfg_step, cfg_tone_base, cfg_tone_count} <= '0;
+     end else begin
+       {cfg_precode_en, cfg_update_en, cfg_step, cfg_tone_base, cfg_tone_count} <= cfg_hold;
+@@ -237,7 +240,17 @@
+ 
+   assign command_ready = !command_busy & !cmd_loaded & !cmd_req & !cmd_ack_fab & core_alive;
+   assign command_fail = (cmd_loaded | (cmd_req & !cmd_ack_fab)) & !core_alive;
+-  assign read_done = cmd_req & cmd_ack_fab & (cmd_hold[46:45] == 2'd1);
++  // An indirect read's result goes to COEF_DATA on the edge at which command_busy clears, not when the
++  // acknowledge arrives, so a COEF_DATA write made while STATUS shows the read busy is overwritten by it. A read
++  // whose acknowledge has arrived delivers its result also when a core reset clears command_busy; one that
++  // ends with command_fail has no acknowledge and delivers nothing.
++  logic read_acked;
++  logic read_acked_next;
++  logic busy_clearing;
++
++  assign read_acked_next = read_acked | (cmd_req & cmd_ack_fab & (cmd_hold[46:45] == 2'd1));
++  assign busy_clearing = command_busy & !command_start & (!core_alive | (!cmd_loaded & !cmd_req & !cmd_ack_fab));
++  assign read_done = read_acked_next & busy_clearing;
+ 
+   always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+     if (!fab_rst_n) begin
+@@ -245,8 +258,10 @@
+       cmd_req <= 1'b0;
+       command_busy <= 1'b0;
+       clear_busy <= 1'b0;
++      read_acked <= 1'b0;
+     end else begin
+       cmd_loaded <= command_start;
++      read_acked <= read_acked_next & !busy_clearing;
+ 
+       if (!core_alive) begin
+         cmd_req <= 1'b0;
+diff -ru a/rtl/vpc_ingress.sv b/rtl/vpc_ingress.sv
+--- a/rtl/vpc_ingress.sv
++++ b/rtl/vpc_ingress.sv
+@@ -1,6 +1,7 @@
+ module vpc_ingress (
+   input  logic         clk,
+   input  logic         rst_n,
++  input  logic         stop,
+   input  logic         scan_en,
+ 
+   input  logic         cfg_valid,
+@@ -68,8 +69,10 @@
+   // slot sequencer: words 1 and 2 of a tone that reads the memories
+   logic [1:0] sequence_read;
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
+-    if (!rst_n) begin
++  // tone_valid and sequence_read reach the lanes' read ports, so stop clears them at a clock edge and the
++  // asynchronous reset does not reach them
++  always_ff @(posedge clk) begin
++    if (stop) begin
+       tone_valid <= 1'b0;
+       sequence_read <= 2'b00;
+     end else begin
+diff -ru a/rtl/vpc_lane.sv b/rtl/vpc_lane.sv
+--- a/rtl/vpc_lane.sv
++++ b/rtl/vpc_lane.sv
+@@ -63,8 +63,10 @@
+ 
+   assign continue_read = slot_symbol & slot_read & ~slot_step[2];
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
+-    if (!rst_n) begin
++  // the slot registers feed the read port, so stop clears them at a clock edge and the asynchronous reset
++  // does not reach them
++  always_ff @(posedge clk) begin
++    if (stop) begin
+       slot_symbol <= 1'b0;
+       slot_step <= 3'b000;
+       slot_read <= 1'b0;
+@@ -95,6 +97,24 @@
+     read_odd <= ~stop & ((sym_start & sym_read & sym_odd) | (continue_read & slot_odd) | (grant & grant_odd));
+   end
+ 
++  // simulation check, removed with the assertion by synthesis: between a fall of the asynchronous reset and the
++  // next clock edge, no term of the D and enable inputs of the read port's
++  // and the write port's registers changes. rst_n_at_edge is rst_n as the
++  // last clock edge found it, so the two differ exactly in that interval
++  logic rst_n_at_edge;
++  logic [40:0] memory_port_terms;
++
++  assign memory_port_terms = {sym_start, sym_read, sym_odd, sym_address, continue_read, slot_odd, grant, grant_odd, grant_address, stop,
++                              write_word, write_address, write_even, write_odd, write_zero};
++
++  always_ff @(posedge clk) begin
++    rst_n_at_edge <= rst_n;
++  end
++
++  always @(memory_port_terms) begin
++    assert (rst_n | ~rst_n_at_edge);
++  end
++
+   // fetch: memory latches the address
+   logic       slot_engine;
+   logic       fetch_symbol;
+diff -ru a/rtl/vpc_regs.sv b/rtl/vpc_regs.sv
+--- a/rtl/vpc_regs.sv
++++ b/rtl/vpc_regs.sv
+@@ -277,7 +277,7 @@
+ 
+   // revision, from tie cells that a metal change can rewire
+   vpc_revision #(
+-    .VALUE (8'h01)
++    .VALUE (8'h02)
+   ) u_revision (
+     .revision (revision)
+   );
+diff -ru a/rtl/vpc_slice.sv b/rtl/vpc_slice.sv
+--- a/rtl/vpc_slice.sv
++++ b/rtl/vpc_slice.sv
+@@ -44,6 +44,7 @@
+ 
+   // resets
+   logic core_rst_n_sync;
++  logic stop;
+   logic fab_rst_n_sync;
+ 
+   vpc_reset_sync u_core_reset_sync (
+@@ -98,6 +99,7 @@
+   vpc_ingress u_ingress (
+     .clk                 (core_clk),
+     .rst_n               (core_rst_n_sync),
++    .stop                (stop),
+     .scan_en             (scan_en),
+     .cfg_valid           (cfg_valid),
+     .cfg_precode_en      (cfg_precode_en),
+@@ -144,7 +146,6 @@
+   logic         write_even;
+   logic         write_odd;
+   logic         write_zero;
+-  logic         stop;
+ 
+   vpc_update u_update (
+     .clk                 (core_clk),
+@@ -445,6 +446,7 @@
+     .fab_rst_n      (fab_rst_n_sync),
+     .core_clk       (core_clk),
+     .core_rst_n     (core_rst_n_sync),
++    .core_stop      (stop),
+     .scan_en        (scan_en),
+     .precode_en     (fab_precode_en),
+     .update_en      (fab_update_en),
+diff -ru a/rtl/vpc_update.sv b/rtl/vpc_update.sv
+--- a/rtl/vpc_update.sv
++++ b/rtl/vpc_update.sv
+@@ -55,7 +55,11 @@
+   output logic         stop
+ );
+ 
+-  // core reset seen synchronously by the memory ports
++  // core reset seen synchronously by the memory ports and by the engine: every register below whose output
++  // reaches the write sequencer, the lanes' read ports or the request registers is cleared from stop at a
++  // clock edge, never by the asynchronous reset, so no reset edge between clock edges reaches a register that
++  // drives a memory pin. Only err_ready and the counters, which the Resets table ties to the reset's fall, take
++  // the asynchronous reset
+   vpc_sync #(
+     .WIDTH (1)
+   ) u_stop_sync (
+@@ -77,15 +81,21 @@
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      err_full <= 1'b0;
+       err_ready <= 1'b0;
+     end else begin
+-      err_full <= err_full_next;
+       err_ready <= cfg_valid & ~err_full_next;
+     end
+   end
+ 
+   always_ff @(posedge clk) begin
++    if (stop) begin
++      err_full <= 1'b0;
++    end else begin
++      err_full <= err_full_next;
++    end
++  end
++
++  always_ff @(posedge clk) begin
+     if (err_ready) begin
+       beat <= err_data[30:0];
+     end
+@@ -96,7 +106,9 @@
+   logic        beat_applied;
+ 
+   assign beat_offset = {1'b0, beat[10:0]} - {1'b0, cfg_tone_base};
+-  assign beat_applied = cfg_update_en & ~beat_offset[11] & (beat_offset[10:9] == 2'b00) & (beat_offset[8:0] < cfg_tone_count);
++  // revision 0x02: a beat is applied only if at least one line reported an error (err_valid_line, beat[30:27])
++  assign beat_applied = cfg_update_en & ~beat_offset[11] & (beat_offset[10:9] == 2'b00) & (beat_offset[8:0] < cfg_tone_count)
++                        & (beat[30:27] != 4'b0000);
+ 
+   // request order: a command waiting before the beat arrived goes first
+   logic busy;
+@@ -121,8 +133,8 @@
+   assign cmd_read = (cmd_op != 2'd2) & (cmd_op != 2'd3);
+   assign cmd_clear = cmd_op == 2'd3;
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
+-    if (!rst_n) begin
++  always_ff @(posedge clk) begin
++    if (stop) begin
+       cmd_seen <= 1'b0;
+       cmd_older <= 1'b0;
+     end else begin
+@@ -139,8 +151,8 @@
+   logic op_write;
+   logic op_clear;
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
+-    if (!rst_n) begin
++  always_ff @(posedge clk) begin
++    if (stop) begin
+       op_lms <= 1'b0;
+       op_read <= 1'b0;
+       op_write <= 1'b0;
+@@ -188,8 +200,8 @@
+ 
+   assign read_last = op_read | read_word[1];
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
+-    if (!rst_n) begin
++  always_ff @(posedge clk) begin
++    if (stop) begin
+       reading <= 1'b0;
+       read_word <= 2'd0;
+     end else if (start) begin
+@@ -211,8 +223,8 @@
+   logic [2:0][1:0] capture_word;
+   logic            final_capture;
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
+-    if (!rst_n) begin
++  always_ff @(posedge clk) begin
++    if (stop) begin
+       capture_valid <= 3'b000;
+       capture_last <= 3'b000;
+       capture_word <= '0;
+@@ -242,8 +254,8 @@
+   assign read_complete = final_capture & op_read;
+   assign start_write = armed & ~written & ~hold & ~stop;
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
+-    if (!rst_n) begin
++  always_ff @(posedge clk) begin
++    if (stop) begin
+       armed <= 1'b0;
+       written <= 1'b0;
+       hold <= 1'b0;
+@@ -311,6 +323,22 @@
+   assign write_odd = burst_odd;
+   assign write_zero = burst_zero;
+ 
++  // simulation check, removed with the assertion by synthesis: between a fall of the asynchronous reset and the
++  // next clock edge, no term of the D and enable inputs of the write sequencer's registers changes. rst_n_at_edge is rst_n as the
++  // last clock edge found it, so the two differ exactly in that interval
++  logic rst_n_at_edge;
++  logic [17:0] sequencer_terms;
++
++  assign sequencer_terms = {start_write, clear_continue, stop, op_clear, tone_base_word, request_tone[0], burst, last_address};
++
++  always_ff @(posedge clk) begin
++    rst_n_at_edge <= rst_n;
++  end
++
++  always @(sequencer_terms) begin
++    assert (rst_n | ~rst_n_at_edge);
++  end
++
+   // lane controls
+   assign apply = op_lms;
+   assign replace[0] = op_write & (request_lane == 2'd0);
 diff -ru a/tests/cases/regs.hex b/tests/cases/regs.hex
 --- a/tests/cases/regs.hex
 +++ b/tests/cases/regs.hex
