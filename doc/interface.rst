@@ -238,11 +238,13 @@ clear while a command is busy also leaves precode_en and update_en unchanged. A 
 value in the data phase that follows the address phase, and reflects every write
 whose data phase has ended.
 
+fab_rst_n is the reset of the slave's bus, so no transfer is issued while it
+is low (ahb_htrans is IDLE, as AMBA 3 AHB-Lite requires in reset).
 ahb_hreadyout is 0 while the slave's internal reset is asserted, that is from
 fab_rst_n falling until the second rising edge of fab_clk after it rises. An
-address phase taken in that time (another slave's ready can complete it on a
-shared bus) is recorded in a flop that the reset does not clear, and its data
-phase ends with ERROR once the reset is over. In the first cycle after the
+address phase taken in the two cycles after fab_rst_n rises (another slave's
+ready can complete it on a shared bus) is recorded in a flop that the reset
+does not clear, and its data phase ends with ERROR once the reset is over. In the first cycle after the
 internal reset ends, the slave takes an address phase as usual. The record flop
 is loaded in every cycle in which ahb_hready is 1, so the bus must drive
 ahb_hready high while fab_rst_n is low, as an AHB-Lite interconnect does in
@@ -433,14 +435,17 @@ Unused bits read 0 and ignore writes. STATUS accepts a write (bit 8 clears
 cmd_error when written 1, other bits are ignored). The counters are 32 bits,
 wrap, and are cleared by a core reset. They live in the core domain and are
 copied to the fabric domain continuously, so a read can lag the event by up to
-20 fab_clk cycles.
+20 fab_clk cycles. A fabric reset alone clears only the fabric-side copies: the
+core keeps counting, and the registers show the core's counts again within
+those 20 fab_clk cycles after the slave's internal reset ends.
 
 Configuration crossing
 ----------------------
 
 CTRL.precode_en, CTRL.update_en, STEP, TONE_BASE and TONE_COUNT form the
 configuration. A write of any of them sets STATUS.cfg_pending at once, in the
-write's data phase, so a STATUS read in the next cycle sees it. When no
+write's data phase, so a STATUS read in the next cycle sees it. Only register
+writes set it, not the transfer that resends the configuration after a reset. When no
 configuration transfer is in flight, the fabric side copies the whole
 configuration into a transfer register and sends it to the core as one set
 over a four-phase request and acknowledge handshake. cfg_pending clears when
@@ -457,8 +462,12 @@ sym_in_ready and err_ready stay 0 until the fabric side has sent the whole
 configuration again. The fabric side starts that transfer by itself once both
 domains are out of reset. It waits two fab_clk cycles after its own internal
 reset ends before it starts or abandons any transfer, so that its view of the
-core's reset has settled. The core sees a fabric reset two core_clk cycles
-late, and from then on cfg_valid is 0 until a set sent after the reset lands.
+core's reset has settled. In the core, cfg_valid falls at the third rising edge
+of core_clk after fab_rst_n falls (the fourth when the fall meets the
+synchronizer's setup window), and stays 0 until a set sent after the reset
+lands. An err beat can still start at that edge with the set held before the
+reset. sym_in_ready and err_ready are still 1 at the next edge, and a tone
+transferred there is precoded with the old set.
 
 Commands and indirect access
 ----------------------------
@@ -472,7 +481,8 @@ payload cross on their own handshake. A command uses the COEF_ADDR and
 COEF_DATA values at the time of its COEF_CMD or CTRL write, copied into
 registers that are loaded only when a command starts, so later writes of
 COEF_ADDR or COEF_DATA do not change a command in flight. The result of an
-indirect read overwrites COEF_DATA when the command completes.
+indirect read overwrites COEF_DATA when the command completes, and a read that
+ends with cmd_error leaves COEF_DATA unchanged.
 
 - Indirect read: the word at (lane, local tone, k) of COEF_ADDR is read through
   a free read slot and written to COEF_DATA when the command completes.
@@ -531,8 +541,11 @@ in the same cycle are served with the err beat first.
      - carried out on the word that COEF_ADDR names (the word address stays
        below 504)
 
-Symbol reads have priority on the memories' read ports. The update engine and
-indirect reads use the cycles in which no symbol reads. A tone that is not
+Symbol reads have priority on the memories' read ports. LMS beats, indirect
+reads and indirect writes use the cycles in which no symbol reads. An indirect
+write reads the tone's three words and writes all three back in every lane,
+with the addressed word replaced, as an LMS beat does, so under precoded
+symbols at the full rate it waits like a beat. A tone that is not
 precoded reads nothing and leaves its three cycles free. With every cycle taken
 by precoded symbols, the engine waits; in a G.fast symbol period of 1,562
 cycles with 336 precoded tones, 554 cycles are free, and each LMS beat needs

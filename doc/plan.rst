@@ -251,7 +251,9 @@ beats of one sync symbol are therefore applied within eight symbol periods,
 well inside one superframe.
 
 An indirect read takes one free read slot and returns the word to the command
-crossing. An indirect write takes one write cycle. The clear sweep writes zero
+crossing. An indirect write reads the tone's three words in free read slots and
+writes all three back in every lane, with the addressed word replaced, like an
+LMS beat. The clear sweep writes zero
 to one address of all eight memories per cycle, about 520 cycles in all, and
 the lanes apply zero coefficients while it runs. Indirect writes and the clear
 queue behind an LMS beat in progress and are applied after it, so none is lost.
