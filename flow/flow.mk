@@ -134,13 +134,15 @@ check-floorplan: $(stages)/3_4_detailed.odb
 	PLACED_DB=$(stages)/3_4_detailed.odb $(check_floorplan) > $(stages)/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(ok|FAIL|check|  )" $(stages)/logs/check_floorplan.log; exit $$status
 
-# the check must fail on a design with known faults
+# the check must fail on a design with known faults, the short channel blockage among them
 check-floorplan-bad: $(stages)/3_4_detailed.odb
 	env PLACED_DB=$(stages)/3_4_detailed.odb BAD_DB=$(stages)/bad_placed.odb \
-	  openroad -no_init -no_splash -threads 4 -exit $(flow_root)/tests/cases/check_floorplan_bad.tcl > $(stages)/logs/bad_case.log 2>&1
+	  openroad -no_init -no_splash -threads 4 -exit $(flow_root)/tests/cases/check_floorplan_bad.tcl > $(stages)/logs/bad_case.log 2>&1 \
+	  || { tail -20 $(stages)/logs/bad_case.log; exit 1; }
 	if PLACED_DB=$(stages)/bad_placed.odb $(check_floorplan) > $(stages)/logs/check_bad.log 2>&1; then \
 	  echo "check_floorplan passed a design with known faults"; exit 1; fi
 	grep -E "^FAIL|^check" $(stages)/logs/check_bad.log
+	grep -qxF "FAIL no soft blockage over the even row's channel east of lane 0" $(stages)/logs/check_bad.log
 
 place: $(stages)/3_4_detailed.odb
 	$(openroad_stage) $(flow_scripts)/report_place.tcl > $(stages)/logs/report_place.log 2>&1 || (tail -40 $(stages)/logs/report_place.log; exit 1)

@@ -170,7 +170,7 @@ if {[dict size $macros] == 4} {
     for {set lane 0} {$lane < 3} {incr lane} {
       set x1 [expr {$right($lane) + $halo}]
       set x2 [expr {$left([expr {$lane + 1}],$parity) - $halo}]
-      if {![covers $soft $x1 $bottom($lane,$parity) $x2 [expr {$bottom($lane,$parity) + [$box dy]}]]} {
+      if {![covers $soft $x1 $bottom($lane,$parity) $x2 $top($lane,$parity)]} {
         fail "no soft blockage over the $parity row's channel east of lane $lane"
       }
     }

@@ -1,7 +1,31 @@
-# a placed design with three faults that scripts/check_floorplan.tcl must report:
-# a south-row macro turned R180, sym_in_valid on the north edge, and chain 0 cut after its first flop
+# a placed design with four faults that scripts/check_floorplan.tcl must report:
+# a south-row macro turned R180, sym_in_valid on the north edge, chain 0 cut after its first flop, and the
+# soft blockage over the south row's channel east of lane 0 cut down to the bottom 5 um of the row
 read_db $::env(PLACED_DB)
 set block [ord::get_db_block]
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {^u_lane([01])/u_ram_even\M} [$inst getName] -> lane]} {
+    set even($lane) [$inst getBBox]
+  }
+}
+set row_bottom [$even(0) yMin]
+set short_blockage 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage isSoft] && [$box xMin] >= [$even(0) xMax] && [$box xMax] <= [$even(1) xMin] &&
+      [$box yMin] <= $row_bottom && [$box yMax] > $row_bottom} {
+    lassign [list [$box xMin] [$box yMin] [$box xMax]] x1 y1 x2
+    odb::dbBlockage_destroy $blockage
+    set short [odb::dbBlockage_create $block $x1 $y1 $x2 [expr {$row_bottom + 5000}]]
+    $short setSoft
+    set short_blockage 1
+    break
+  }
+}
+if {!$short_blockage} {
+  error "no soft blockage over the south row's channel east of lane 0"
+}
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0"} {
