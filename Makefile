@@ -41,9 +41,12 @@ prove-bad:
 ci:
 	bash scripts/ci.sh
 
-# hours: the layout from an empty build folder, the sign-off command on both kits and the own checks
+# hours: both layouts from an empty build folder, the sign-off command on both kits and the own checks;
+# VARIANTS=eco1 or VARIANTS=base runs one of them
+VARIANTS ?= base eco1
+
 signoff:
-	bash scripts/signoff.sh
+	VARIANTS="$(VARIANTS)" bash scripts/signoff.sh
 
 # databases that the early sign-off runs judge
 print-placed-odb:

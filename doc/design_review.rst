@@ -57,9 +57,15 @@ was written and F and G by the Murphi models, and were settled in the same way. 
      - Write-port registers without asynchronous reset. The write sequencer
        sees the reset through a synchronizer and stops at a tone boundary, and
        the minimum reset length covers the burst. The clear sweep stops the
-       same way.
-     - test=core_reset, with indirect read-back of the tone
-     - covered
+       same way. In revision 0x02 the registers that feed the sequencer are
+       cleared at a clock edge from the synchronizer's output.
+     - test=core_reset, with indirect read-back of the tone; the assertions in
+       vpc_update and vpc_lane (revision 0x02) that no term of the D and
+       enable inputs of the sequencer and the write-port registers changes
+       between a reset fall and the next clock edge, in test=core_reset,
+       both_resets and reset_sweep
+     - covered in revision 0x02; revision 0x01 (release 1.2) keeps the
+       asynchronous reset on the sequencer's control registers
    * - 5
      - Two updates of one tone back to back. The second read k = 0 from memory
        before the first had written it, losing the first update. A symbol that
@@ -170,9 +176,16 @@ was written and F and G by the Murphi models, and were settled in the same way. 
        cleared buffers (zero) into k = 1 and 2.
      - high
      - No asynchronous reset on the read-port address and csb1 registers or
-       the forward buffers. Reads stop through the synchronized core reset.
-     - test=core_reset, test=both_resets
-     - covered
+       the forward buffers. Reads stop through the synchronized core reset. In
+       revision 0x02 the slot, ingress and configuration registers that feed
+       the read port are cleared at a clock edge from the synchronizer's
+       output.
+     - test=core_reset, test=both_resets; the assertion in vpc_lane
+       (revision 0x02) that no term of the D and enable inputs of the read-port
+       registers changes between a reset fall and the next clock edge, in
+       test=core_reset, both_resets and reset_sweep
+     - covered in revision 0x02; revision 0x01 (release 1.2) keeps the
+       asynchronous reset on the read slots' control registers
    * - B
      - Clear sent as a configuration bit. A configuration resent after a reset
        repeated the clear and erased later writes, and an indirect write issued
@@ -330,7 +343,8 @@ was written and F and G by the Murphi models, and were settled in the same way. 
      - covered in run r33: the ECO log has no ODB error, and make
        eco1-spare-report shows revision bit 0 on LO and bit 1 on HI with one
        load each, the five used spares by name with their connections, and
-       the 695 other spares checked as before
+       the 695 other spares checked as before. The metal-only ECO is outside the
+       build since revision 0x02 became a new layout, and runs at 036b30c
    * - R13-3
      - The four taps on the beat register's outputs were not budgeted. A tap
        of about 190 um of route adds about 39 fF of wire to a net that can
@@ -344,7 +358,8 @@ was written and F and G by the Murphi models, and were settled in the same way. 
      - covered in run r33: the beat nets carry 41.1, 33.0, 32.1 and
        35.6 fF against 85.7 fF (80% of the sedfxtp_1 limit), and make
        eco1-margin-report names each with its figures (beat[27]: 0.0411 of 0.1071 pF, 0.592 of 1.5 ns, setup 6.775 ns, hold 0.360 ns); the
-       sign-off's electrical check passed with 0 pins over
+       sign-off's electrical check passed with 0 pins over. The metal-only ECO is outside the
+       build since revision 0x02 became a new layout, and runs at 036b30c
    * - R13-4
      - A beat cannot start on the edge after a dropped beat: the input
        register holds one beat and err_ready is 0 while the dropped beat

@@ -481,11 +481,15 @@ payload cross on their own handshake. A command uses the COEF_ADDR and
 COEF_DATA values at the time of its COEF_CMD or CTRL write, copied into
 registers that are loaded only when a command starts, so later writes of
 COEF_ADDR or COEF_DATA do not change a command in flight. The result of an
-indirect read overwrites COEF_DATA when the command completes, and a read that
-ends with cmd_error leaves COEF_DATA unchanged.
+indirect read is written to COEF_DATA on the edge at which cmd_busy clears, so
+a COEF_DATA write made while STATUS shows the read busy is overwritten by it,
+and a write that ends on that same edge stands. A read whose acknowledge has
+arrived delivers its result, without cmd_error, also when a core reset clears
+cmd_busy, and a read that ends with cmd_error leaves COEF_DATA unchanged. Revision 0x01 writes the
+result earlier (see Revisions).
 
 - Indirect read: the word at (lane, local tone, k) of COEF_ADDR is read through
-  a free read slot and written to COEF_DATA when the command completes.
+  a free read slot and written to COEF_DATA as the command completes.
 - Indirect write: COEF_DATA is written to that word.
 - Clear: every word 0 to 511 of all eight memories is written to zero, one
   address per cycle. The sweep starts when every earlier request has
@@ -561,26 +565,36 @@ Revisions
 ---------
 
 Two revisions of the block exist. They have the same ports, registers, reset
-values, latency and throughput, and the symbol path is the same. They differ
-only in the beats that the update engine applies.
+values, latency and throughput, and the symbol path is the same.
 
 .. list-table::
    :header-rows: 1
 
-   * - Revision
-     - ID
-     - Beat applied when
-     - Beat with err_valid_line = 0000, in range, update_en = 1
-   * - 0x01
+   * - Item
+     - Revision 0x01
+     - Revision 0x02
+   * - ID
      - 0x56504301
+     - 0x56504302
+   * - beat applied when
      - update_en = 1 and tone in range
+     - update_en = 1, tone in range and err_valid_line != 0000
+   * - beat with err_valid_line = 0000, in range, update_en = 1
      - applied: UPDATE_COUNTER + 1, read and write of three words, no
        coefficient changes
-   * - 0x02
-     - 0x56504302
-     - update_en = 1, tone in range and err_valid_line != 0000
-     - dropped: DROP_COUNTER + 1, no read, no write, the engine free on the next
-       edge
+     - dropped: DROP_COUNTER + 1, no read, no write, the engine free on the
+       next edge
+   * - indirect read result to COEF_DATA
+     - when the acknowledge reaches the slave, about five fab_clk cycles
+       before cmd_busy clears, so a COEF_DATA write in that interval
+       survives the result
+     - on the edge at which cmd_busy clears
+   * - core reset and the memory ports
+     - the registers that feed the write sequencer and the read port take the
+       asynchronous reset, so a reset edge near a clock edge can write a
+       tone's new words to a wrong address
+     - those registers are cleared at a clock edge through the reset's
+       synchronizer (see Resets)
 
 Software tells the two apart by ID[7:0]. On revision 0x02, UPDATE_COUNTER
 counts only beats that can change a coefficient, and a beat with no valid line
@@ -629,4 +643,8 @@ registers, the read-port address and enable registers and the forward buffers
 have no asynchronous reset. The write sequencer sees the core reset through a
 synchronizer and stops only at a tone boundary, after a started burst of three
 writes; an interrupted clear sweep stops at the same kind of boundary. The read
-port is stopped the same way, so no memory pin changes between clock edges.
+port is stopped the same way, so no memory pin changes between clock edges. In
+revision 0x02 the registers that feed the memory ports are cleared at a clock
+edge through that synchronizer, so a burst that starts before the synchronizer
+sees the reset, at most two core_clk edges after the fall, finishes on its own
+addresses.

@@ -328,6 +328,22 @@ write sequencer sees the core reset through a synchronizer and stops at a tone
 boundary, after a started burst of three writes, and an interrupted clear sweep
 stops the same way. Reads stop through the same synchronized reset.
 
+In revision 0x02 the registers that feed those, the update engine's control
+registers, the lanes' slot registers, the ingress's tone_valid and
+sequence_read and the core's configuration copies, are cleared from the
+synchronizer's output (stop) at a clock edge and have no asynchronous reset, so
+no reset edge between clock edges reaches the D or enable input of a register
+that drives a memory pin. A control register can still sample an input that
+the asynchronous reset changes, but it then has a whole core_clk period to
+settle before a memory-port register reads it. A burst armed before stop rises,
+at most two core_clk edges after the fall, starts and finishes on its own
+addresses. Registers that do not reach the memory ports keep the asynchronous
+reset, sym_in_ready, err_ready, sym_out_valid and the counters among them, as
+the Interface specification ties them to the fall. In
+revision 0x01 the engine's and the read slots' control registers take the
+asynchronous reset, and a reset edge near a clock edge can move the inputs of
+the write sequencer and the read port inside their setup window.
+
 The minimum reset length of 16 fab_clk cycles (320 ns, 24 core_clk cycles)
 covers the longest case with margin. Take a core reset during a write burst
 with a command in flight. The write sequencer needs three core_clk cycles to
@@ -1101,169 +1117,26 @@ Revision 0x02
 ~~~~~~~~~~~~~
 
 Revision 0x02 applies a beat only when at least one bit of its err_valid_line
-field is 1 (Interface specification, Revisions). It is the first metal-only
-change of the block. It is made on a copy of release 1.2's final database by
-flow/sky130/eco1.tcl, and signed off as its own configuration,
-signoff/vpc_slice_eco1.toml. The RTL, model, vector and testbench changes are
-patches in eco/ that make eco1-src applies to a copy of the sources in
-build/eco1/src, so release 1.2's own files do not change.
+field is 1, writes an indirect read's result to COEF_DATA on the edge at which
+cmd_busy clears, and clears the registers that feed the memory ports at a clock
+edge (Interface specification, Revisions; Resets above). Its RTL, model,
+vector and testbench changes are patches in eco/ that make eco1-src applies to
+a copy of the sources in build/eco1/src, so release 1.2's own files do not
+change. It is synthesized and laid out by release 1.2's flow and settings
+(make eco1-layout, FLOW_VARIANT=eco1, in build/flow/eco1) and signed off as its
+own configuration, signoff/vpc_slice_eco1.toml, against the same limits as
+vpc_slice.
 
-**Where the change enters.** In the RTL, beat_applied is one AND term. After
-synthesis it is not one net. Release 1.2's netlist (build/flow/base/final.v)
-splits it into two nets of the update engine:
+The reset and COEF_DATA changes are not a metal-only change, so the revision
+is a new layout. Its first form, the err_valid_line rule alone, was made in
+metal on release 1.2's routed database with five spare gates and two revision
+ties (runs/r33_eco1_run.rst); that stage and its own checks stay in
+flow/eco1_metal.mk and flow/sky130/eco1.tcl, outside the build, and run as
+written at commit 036b30c.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - Driver
-     - Carries
-   * - u_update/_0686_
-     - nor3_4 u_update/_1190_
-     - update_en and the upper part of the range test
-   * - u_update/_0759_
-     - nand2_2 u_update/_1263_
-     - the lower part of the range test
-
-Both nets feed exactly the same three gates and nothing else, always as a
-pair: the nand3_4 _1264_ (start of the beat's read), the nand2_2 _1299_ and
-the a21oi_4 _1502_ (the drop and its counter enable, in both polarities). The
-AND of the two equals beat_applied. This was found by evaluating the gate cone
-of release 1.2's netlist with the Liberty functions against the RTL expression
-for 20,000 random assignments of the 32 register bits that feed it, half of
-them with the beat's tone in range. Gating _0759_ by the OR of the four lines
-therefore gates beat_applied wherever it is used, and the sign-off's equiv and
-rtl checks compare the result with the patched RTL. The stage finds the nets
-by name and stops unless each still drives exactly these three gates.
-
-**Spares.** The OR stands in the spare group with the shortest taps to the
-four beat flops plus the link to the AND, and the AND in the group nearest the
-three gates. The stage chooses both by query.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Spare
-     - Function
-     - Output net
-   * - spare_g028_nor2_a
-     - NOR of beat[27] and beat[28] (lines 0 and 1)
-     - eco1_no_error_lines_01
-   * - spare_g028_nor2_b
-     - NOR of beat[29] and beat[30] (lines 2 and 3)
-     - eco1_no_error_lines_23
-   * - spare_g028_nand2_a
-     - NAND of both, 1 when any line is valid
-     - eco1_error_line
-   * - spare_g029_nand2_a
-     - NAND of _0759_ and eco1_error_line
-     - eco1_beat_applied_n
-   * - spare_g029_inv_a
-     - the gated range term, to _1264_/C, _1299_/B and _1502_/A2
-     - eco1_beat_applied
-
-Group spare_g028 stands at (1,516, 121) um and spare_g029 at (1,502, 282) um.
-The beat flops (sedfxtp_1) stand at y = 20 to 75 um near x = 1,450 um, and the
-three gates at (1,466 to 1,478, 208 to 230) um. Revision bit 0 moves from its
-tie's HI output to LO (load u_regs/_0895_/B) and bit 1 from LO to HI (load
-u_regs/_0876_/B), so ID[7:0] reads 0x02. The stage lifts the do-not-touch mark
-of the five spares, the two groups' gate tie nets and the two revision ties
-with their four nets, edits the connections and sets the marks again before
-it routes.
-
-**Loads.** Every new or lengthened net is budgeted with the Liberty pin
-capacitances of the cells used at the slow corner (4.4 fF on a nand2_2, nor2_2
-or inv_2 input, 8.8 fF on the nand3_4 C input and 9.3 fF on the a21oi_4 A2
-input) against 80% of its driver's max_capacitance. The route lengths are
-those of the routed ECO and the loads those of the sign-off's extraction at
-the slow corner, run r33, with the base's in parentheses. These are estimates
-only in that the memories' views are typical.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - Driver (80% limit)
-     - Route (um)
-     - Load (fF)
-   * - u_update/beat[27]
-     - sedfxtp_1 Q (85.7 fF)
-     - 158 (42)
-     - 41.1 (12)
-   * - u_update/beat[28]
-     - sedfxtp_1 Q (85.7 fF)
-     - 135 (21)
-     - 33.0 (7)
-   * - u_update/beat[29]
-     - sedfxtp_1 Q (85.7 fF)
-     - 146 (44)
-     - 32.1 (9)
-   * - u_update/beat[30]
-     - sedfxtp_1 Q (85.7 fF)
-     - 153 (29)
-     - 35.6 (7)
-   * - u_update/_0759_
-     - nand2_2 Y (147.2 fF)
-     - 75 (48)
-     - 19.3
-   * - eco1_no_error_lines_01, _23
-     - nor2_2 Y (68.9 fF)
-     - 19, 13
-     - 9.0, 8.1
-   * - eco1_error_line
-     - nand2_2 Y (147.2 fF)
-     - 168
-     - 34.3
-   * - eco1_beat_applied_n
-     - nand2_2 Y (147.2 fF)
-     - 3
-     - 5.0
-   * - eco1_beat_applied
-     - inv_2 Y (167.7 fF)
-     - 108
-     - 42.6
-   * - spare_g028_gate_low, spare_g029_gate_low
-     - conb_1 LO (1,537 fF)
-     - 40, 38
-     - 83.5, 97.2
-   * - revision bits 0 and 1
-     - conb_1 LO, HI
-     - 3, 4
-     - 3.1, 3.1
-
-The four taps on the beat register are each about 115 um of new route, longer
-than the 60 um beyond which a tap would get a spare buffer or a nearer group.
-No group lies nearer: spare_g028 is 127 to 151 um from the four flops and the
-next, spare_g046, farther. A spare buffer would not shorten a tap either,
-because it stands in its group too, and would add a stage to every tap. The
-taps are therefore budgeted at their full length, and the heaviest, beat[27]
-at 41.1 fF, uses less than half of its driver's 85.7 fF margin (R13-3).
-
-**Routing.** The stage takes the wires off the sixteen edited nets (the four
-beat nets, _0759_, the five new nets, the two tie nets and the four revision
-nets) and routes them again with the block's routing layers, met1 to met4. The
-router may move neighbours' wires, which the sign-off counts in nets_rerouted.
-A contact is an mcon via with a li1 pad of the cut's size, and the router set
-three new contacts whose pads stood up to 0.06 um beside their li1 pins. That
-would change the li1 layer, which is a base layer, so the stage moves each new
-contact whose pad is not on its pin onto the pin, along the met1 it lands on.
-The router's own pin access, held to vias inside li1 pins, found no access for
-five pins elsewhere in the block and stopped, and moving the preferred access
-points did not bind it. make eco1-li1 compares the li1 and licon layers of the
-ECO's GDS with the base's shape by shape.
-
-**Sign-off of the change.** The [frozen] table of signoff/vpc_slice_eco1.toml
-keeps the base layers (cells, places and fill), the clock tree, ports, pins,
-pin order and outline, and holds via4 and met5 unchanged. The frozen check
-holds every listed layer unchanged and counts a new mcon contact on li1 too, so
-li1 is left off the list and make eco1-li1 stands in for it. The goals of 0 on
-cells added, removed, moved and resized are in the configuration, and nets
-rerouted is recorded.
-
-On IHP SG13G2 the revision bits come from separate tie-high and tie-low cells,
-so the revision is a base-layer change there. The IHP reference of revision
-0x02 is synthesized again from build/eco1/src with release 1.2's settings (make
-IHP_VARIANT=eco1 ihp-timing) and judged by signoff/vpc_slice_ihp_eco1.toml.
+On IHP SG13G2 the revision is synthesized again from build/eco1/src with
+release 1.2's settings (make IHP_VARIANT=eco1 ihp-timing) and judged by
+signoff/vpc_slice_ihp_eco1.toml.
 
 Planned and measured figures
 ----------------------------

@@ -6,7 +6,11 @@ eco/rev02.patch leaves the revision's regs.hex. The workload mixes beats with no
 err stream, and the waiting_beat run adds directed cases: a beat with no valid line is dropped and
 leaves the coefficients and the engine free, a beat with one valid line is applied, an applied beat
 behind a dropped one is taken on the next edge and starts on the one after, and an indirect read
-behind a dropped beat starts as early as behind an out-of-range beat.
+behind a dropped beat starts as early as behind an out-of-range beat. The indirect run adds a case that
+writes COEF_DATA in each fab_clk cycle after an indirect read command, each write followed at once by a
+STATUS read, and requires the read's result to overwrite exactly the writes after which STATUS showed
+cmd_busy = 1, while the scoreboard keeps a written value after a read only when no such STATUS read
+followed the write.
 
 --- a/tb/vpc_slice_tb.sv
 +++ b/tb/vpc_slice_tb.sv
@@ -22,7 +26,45 @@ behind a dropped beat starts as early as behind an out-of-range beat.
    // mutating command window, for the order of err beats against commands
    longint mut_cmd_edge = -1000;
    int     mut_cmd_slot;
-@@ -738,7 +743,7 @@
+@@ -275,6 +280,7 @@
+   bit          coef_data_read_involved;
+   bit          coef_data_read_completed;
+   bit          coef_data_any;
++  longint      coef_data_write_edge = -10;
+   int          cfg_pending_state;
+   longint      cfg_write_end_edge = -10;
+   int          cmd_error_state;
+@@ -295,6 +301,7 @@
+   bit       cmd_active_valid;
+   command_t read_cmd;
+   longint   cmd_write_end_edge = -10;
++  longint   cmd_busy_seen_edge = -10;
+ 
+   // ahb master
+   typedef struct packed {
+@@ -509,6 +516,7 @@
+     cmd_active.end_edge = edge_no;
+     cmd_active_valid = 1;
+     cmd_write_end_edge = edge_no;
++    cmd_busy_seen_edge = edge_no;
+     if (kind == KIND_WRITE && (coef_data_read_involved || coef_data_any))
+       fail("bench: indirect write issued while COEF_DATA is not known");
+     if (kind == KIND_READ) begin
+@@ -542,10 +550,12 @@
+         fail("command pending at a core reset completed without STATUS.cmd_error");
+       cmd_error_state = cmd_error_on_completion == 1 ? 1 : int'(status[STATUS_CMD_ERROR]);
+     end
++    // a COEF_DATA write is overwritten by the read's result only when a STATUS read after it showed the read
++    // busy, because a later write may have ended on or after the edge at which cmd_busy cleared
+     if (cmd_active.kind == KIND_READ) begin
+       read_cmd = cmd_active;
+       coef_data_read_completed = 1;
+-      if (!cmd_active.aborted)
++      if (!cmd_active.aborted && coef_data_write_edge <= cmd_busy_seen_edge)
+         coef_data_old_allowed = 0;
+     end
+     cmd_active_valid = 0;
+@@ -738,7 +748,7 @@
  
    // err beats
    function automatic int beat_slot(logic [31:0] beat, config_t cfg);
@@ -31,7 +73,7 @@ behind a dropped beat starts as early as behind an out-of-range beat.
    endfunction
  
    function automatic void accept_err(logic [31:0] beat, longint edge_no);
-@@ -772,7 +777,7 @@
+@@ -772,7 +782,7 @@
      for (int cv = lo; cv <= hi; cv++) begin
        config_t cfg = cfg_list[cv];
        int position = tone_local(beat[10:0], cfg.base, cfg.count);
@@ -40,7 +82,7 @@ behind a dropped beat starts as early as behind an out-of-range beat.
          if (any_apply && (cfg.step != step || position != slot))
            conflict = 1;
          any_apply = 1;
-@@ -1006,6 +1011,11 @@
+@@ -1006,6 +1016,11 @@
          first_ready_beats += fire_err;
          await_beat_ready = 0;
        end
@@ -52,7 +94,24 @@ behind a dropped beat starts as early as behind an out-of-range beat.
        if (err_ready) begin
          if (beat_waiting)
            start_err();
-@@ -1929,10 +1939,11 @@
+@@ -1200,6 +1215,7 @@
+       REG_COEF_DATA: begin
+         coef_data_value = data;
+         coef_data_old_allowed = 1;
++        coef_data_write_edge = edge_no;
+       end
+       REG_COEF_CMD:
+         issue_command(data[1:0] == 2'd1 ? KIND_READ : KIND_WRITE, edge_no);
+@@ -1331,6 +1347,8 @@
+     if (cmd_error_state != UNKNOWN && value[STATUS_CMD_ERROR] != cmd_error_state[0]
+         && !(cmd_active_valid && cmd_active.aborted))
+       fail($sformatf("STATUS.cmd_error reads %b, expected %0d", value[STATUS_CMD_ERROR], cmd_error_state));
++    if (value[STATUS_CMD_BUSY])
++      cmd_busy_seen_edge = phase.addr_edge;
+     if (cmd_active_valid && !value[STATUS_CMD_BUSY] && busy_expect != 1)
+       command_completed(value);
+     else if (cmd_error_state == UNKNOWN && !(cmd_active_valid && cmd_active.aborted))
+@@ -1929,10 +1947,11 @@
      static task automatic load_cases(string name, int width, output int count);
        for (int index = 0; index < 8192; index++)
          case_words[index] = 'x;
@@ -66,7 +125,7 @@ behind a dropped beat starts as early as behind an out-of-range beat.
      endtask
  
      static function automatic logic [31:0] case_word(int record, int width, int offset);
-@@ -2094,6 +2105,7 @@
+@@ -2094,6 +2113,7 @@
  
      // runs
      static task automatic test_workload();
@@ -74,7 +133,7 @@ behind a dropped beat starts as early as behind an out-of-range beat.
        logic [7:0] step = 8'(random_range(64, 255));
        logic [10:0] base = 11'(random_range(0, 2047 - MAX_TONES));
        start_slice(1, step, base);
-@@ -2104,16 +2116,22 @@
+@@ -2104,16 +2124,22 @@
          longint start = core_cycle;
          for (int slot = 0; slot < MAX_TONES; slot++)
            push_symbol(tone_of(slot), random_symbol(), 0, period + 1);
@@ -100,7 +159,49 @@ behind a dropped beat starts as early as behind an out-of-range beat.
      endtask
  
      static task automatic test_hazard();
-@@ -2889,6 +2907,122 @@
+@@ -2417,6 +2443,41 @@
+       if (sweep_old_tones == 0 || sweep_zero_tones < 100)
+         fail($sformatf("bench: the clear sweep met %0d tones before it and %0d after its start", sweep_old_tones,
+                        sweep_zero_tones));
++
++      // COEF_DATA written in each cycle of an indirect read
++      indirect_write(2, 7, 1, 32'hAAAA_5555);
++      begin
++        int busy_writes = 0;
++        int late_writes = 0;
++        for (int delay = 1; delay < 64 && late_writes < 4; delay++) begin
++          logic [31:0] written = 32'h1234_0000 | 32'(delay);
++          int ids[4];
++          ids[0] = ahb_push(REG_COEF_ADDR, 1, coef_address(2, 7, 1));
++          ids[1] = ahb_push(REG_COEF_CMD, 1, 32'd1);
++          ids[2] = ahb_push(REG_COEF_DATA, 1, written, delay);
++          ids[3] = ahb_push(REG_STATUS, 0, 0);
++          foreach (ids[index])
++            ahb_wait(ids[index], resp, status);
++          wait_command_done();
++          reg_read(REG_COEF_DATA, value, resp);
++          if (status[STATUS_CMD_BUSY]) begin
++            busy_writes++;
++            if (value != 32'hAAAA_5555)
++              fail($sformatf("COEF_DATA written %0d cycles after an indirect read command, STATUS.cmd_busy 1 right after: reads %h once cmd_busy is 0, expected the read's aaaa5555",
++                             delay, value));
++          end else begin
++            late_writes++;
++            if (value != written)
++              fail($sformatf("COEF_DATA written %0d cycles after an indirect read command, STATUS.cmd_busy 0 right after: reads %h, expected the written %h",
++                             delay, value, written));
++          end
++        end
++        $display("COEF_DATA writes during an indirect read: %0d with cmd_busy 1, %0d after it cleared", busy_writes,
++                 late_writes);
++        if (busy_writes == 0 || late_writes == 0)
++          fail($sformatf("bench: COEF_DATA writes during an indirect read: %0d with cmd_busy 1, %0d after it cleared",
++                         busy_writes, late_writes));
++      end
+       final_checks();
+     endtask
+ 
+@@ -2889,6 +2950,122 @@
          fail($sformatf("%s: DROP_COUNTER reads %0d, expected %0d", what, value, drops));
      endtask
  
@@ -223,7 +324,7 @@ behind a dropped beat starts as early as behind an out-of-range beat.
      static task automatic test_waiting_beat();
        logic [7:0] step = 8'(random_range(20, 120));
        logic [7:0] new_step = 8'(random_range(130, 255));
-@@ -2901,6 +3035,8 @@
+@@ -2901,6 +3078,8 @@
        int waited = 0;
        longint prior;
        logic [31:0] beat;
@@ -232,7 +333,7 @@ behind a dropped beat starts as early as behind an out-of-range beat.
        coef_set_t loaded;
        start_slice(1, step, base);
  
-@@ -2991,6 +3127,69 @@
+@@ -2991,6 +3170,69 @@
        settle();
        expect_slot(slot, '0, "fabric reset while the beat waited");
        expect_counters(updates, drops, "fabric reset while the beat waited");

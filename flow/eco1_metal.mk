@@ -92,3 +92,51 @@ eco1-connections-bad:
 	grep -qxF "FAIL net $$first changed its connections and is not on the list" $(eco1_checks)/connections_bad/check.log && \
 	grep -qxF "FAIL net core_clk is on the list and kept its connections" $(eco1_checks)/connections_bad/check.log && \
 	test `grep -c "^FAIL" $(eco1_checks)/connections_bad/check.log` -eq 2
+
+# own checks on the ECO's database, each in a folder of its own beside the stage, with the sign-off's
+# extraction of that database
+eco1_checks = $(eco1_stages)/checks
+eco1_spef = $(flow_root)/build/signoff/vpc_slice_eco1/parasitics
+
+.PHONY: eco1-scan-shift eco1-reset-x eco1-clock-report eco1-macro-pins eco1-views
+
+eco1-scan-shift:
+	SCAN_SHIFT_WORK=$(eco1_checks)/scan_shift bash $(flow_root)/scripts/scan_shift.sh $(eco1_stages)/final.v
+
+eco1-reset-x:
+	RESET_X_WORK=$(eco1_checks)/reset_x bash $(flow_root)/scripts/reset_x.sh $(eco1_stages)/final.v
+
+eco1-clock-report:
+	SPEF_slow=$(eco1_spef)/ss_100C_1v60.spef SPEF_fast=$(eco1_spef)/ff_n40C_1v95.spef \
+	  CLOCK_DB=$(eco1_stages)/final.odb CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) \
+	  CLOCK_MAX_MACRO_LEAD=$(CLOCK_MAX_MACRO_LEAD) REPORT_DIR=$(eco1_checks)/clock $(clock_report)
+
+eco1-macro-pins: MACRO_SPEF = $(eco1_spef)/ss_100C_1v60.spef
+eco1-macro-pins:
+	@mkdir -p $(eco1_checks)
+	MACRO_DB=$(eco1_stages)/final.odb MACRO_REPORT_DIR=$(eco1_checks)/macro_pins $(macro_pins) > $(eco1_checks)/macro_pins.log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|macro_pins|Error)" $(eco1_checks)/macro_pins.log; exit $$status
+
+# the revision's hand-off views
+eco1-views:
+	$(MAKE) --no-print-directory -C $(flow_root) views VIEWS_DB=$(eco1_stages)/final.odb VIEWS_SPEF_DIR=$(eco1_spef) \
+	  VIEWS_OUT=$(eco1_stages)/views VIEWS_WORK=$(eco1_stages)/views_work \
+	  views_ihp_netlist=$(flow_root)/build/ihp/results/1_synth_eco1.v \
+	  views_ihp_timing=$(flow_root)/build/ihp/reports/ihp-sg13g2/vpc_slice_ihp/eco1/ihp_timing.txt
+
+# both reports on revision 0x02's database (flow/eco1.mk), with the ECO's own lists of the spares that it used
+# and the nets that it touched, and the revision that the patched RTL sets
+ECO1_STAGES ?= $(or $(eco1_stages),$(own_checks_root)/build/flow/eco1)
+ECO1_SPEF_DIR ?= $(or $(eco1_spef),$(own_checks_root)/build/signoff/vpc_slice_eco1/parasitics)
+ECO1_RTL ?= $(or $(eco1_src),$(own_checks_root)/build/eco1/src)/rtl/vpc_regs.sv
+ECO1_LOGS ?= $(or $(eco1_checks),$(CHECK_LOGS)/eco1)
+
+.PHONY: eco1-spare-report eco1-margin-report
+
+eco1-spare-report:
+	$(MAKE) --no-print-directory -C $(own_checks_root) spare-report SPARE_DB=$(ECO1_STAGES)/final.odb \
+	  SPARE_USED=$(ECO1_STAGES)/spares_used.tsv SPARE_RTL=$(ECO1_RTL) CHECK_LOGS=$(ECO1_LOGS)
+
+eco1-margin-report:
+	$(MAKE) --no-print-directory -C $(own_checks_root) margin-report MARGIN_DB=$(ECO1_STAGES)/final.odb \
+	  MARGIN_TOUCHED=$(ECO1_STAGES)/nets_changed.txt CHECK_SPEF_DIR=$(ECO1_SPEF_DIR) CHECK_LOGS=$(ECO1_LOGS)

@@ -47,6 +47,10 @@ key_done = @mv $(call key_file,$(1)).next $(call key_file,$(1))
 .PHONY: FORCE
 FORCE:
 
+# revision 0x02 (FLOW_VARIANT=eco1) reads its patched copy, which make eco1-src writes
+ifeq ($(FLOW_VARIANT),eco1)
+RTL_FILES ?= $(sort $(wildcard $(flow_root)/build/eco1/src/rtl/*.sv)) $(sort $(wildcard $(flow_root)/build/eco1/src/rtl/kit/sky130/*.sv))
+endif
 rtl_sources = $(or $(RTL_FILES),$(wildcard $(flow_root)/rtl/*.sv $(flow_root)/rtl/kit/sky130/*.sv))
 openroad_reads = flow/sky130/setup.tcl flow/sky130/margins.tcl constraints/vpc_slice.sdc constraints/vpc_slice.func.sdc
 eco_reads = signoff/vpc_slice.toml signoff/vpc_slice.limits.toml scripts/margin_liberty.py

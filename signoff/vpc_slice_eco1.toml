@@ -1,6 +1,5 @@
-# revision 0x02: the metal-only ECO on release 1.2's routed database (flow/sky130/eco1.tcl). from [[mode]]
-# on, this file is signoff/vpc_slice.toml's; above that it names the patched sources (make eco1-src), their
-# synthesis and the ECO's layout, and freezes the base
+# revision 0x02, laid out from its patched sources (make eco1-src, make eco1-layout). from [[mode]] on, this
+# file is signoff/vpc_slice.toml's; above that it names the patched sources, their synthesis and their layout
 include = "signoff/vpc_slice_eco1.limits.toml"
 design = "designs/vpc_slice_eco1.json"
 patience = 4
@@ -9,47 +8,11 @@ patience = 4
 routed = "build/flow/eco1/final.odb"
 
 # build/flow/orfs/.../eco1 is the patched RTL (build/eco1/src) synthesized by release 1.2's synthesis settings
-# (make eco1-synth: the same config.mk, scripts and Liberty, only the source files differ)
+# (the same config.mk, scripts and Liberty, only the source files differ), and build/flow/eco1 its layout
 [files]
 synth = "build/flow/orfs/results/sky130hd/vpc_slice/eco1/1_2_yosys.v"
 odb = "$routed"
 gds = "build/flow/eco1/final.gds"
-
-# a metal-only change: the layout is release 1.2's in its cells, tree, ports, pins and outline, and on the
-# layers that the change may not use. layers names what stays unchanged, so it holds the layers above the
-# ECO's own (mcon, met1, via, met2, via2, met3, via3 and met4)
-[frozen]
-# the copy of release 1.2's final database (build/flow/base/final.odb) that the ECO stage began from
-start = "build/flow/eco1/start.odb"
-keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = [
-  "via4",  # the grid's vias to the met5 straps, and nothing else
-  "met5",  # the grid's straps; the ECO routes no signal above met4
-]
-# li1 stays off the list: the check counts every new contact (an mcon via) as a li1 change too, for the pad
-# that it sets on a cell's li1 pin, and a metal-only change reaches a cell only through such contacts.
-# make eco1-li1 compares the li1 layer of both layouts instead
-reason = "revision 0x02 is made in metal and vias from mcon to met4 on release 1.2's routed database: spare gates take the new logic and two revision ties change output, and no cell is placed, moved, sized or removed"
-
-# the ECO adds, removes, moves and resizes no cell; the nets that it reroutes are recorded
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
 
 [[mode]]
 name = "func"
@@ -121,7 +84,7 @@ reason = "counter snapshot held from request to acknowledge, copied under the cl
 scheme = "qualified"
 from = ["u_cdc.read_data"]
 to = ["u_regs.coef_data"]
-reason = "indirect read data held until the command's acknowledge, loaded into COEF_DATA when the synchronized acknowledge arrives"
+reason = "indirect read data held from the command's acknowledge until the next command, loaded into COEF_DATA on the edge at which cmd_busy clears after the synchronized acknowledge has arrived"
 
 [[allow]]
 what = "unread_input"

@@ -70,7 +70,7 @@ reason = "counter snapshot held from request to acknowledge, copied under the cl
 scheme = "qualified"
 from = ["u_cdc.read_data"]
 to = ["u_regs.coef_data"]
-reason = "indirect read data held until the command's acknowledge, loaded into COEF_DATA when the synchronized acknowledge arrives"
+reason = "indirect read data held from the command's acknowledge until the next command, loaded into COEF_DATA on the edge at which cmd_busy clears after the synchronized acknowledge has arrived"
 
 # structure
 [[allow]]

@@ -225,20 +225,3 @@ margin-report-touched-bad:
 	grep -qF "touched net $$slow: capacitance " $(margin_touched_bad)/check.log && \
 	! grep -qxF "$$wide" $(margin_touched_bad)/margin_data_nets.txt && \
 	test `grep "^FAIL" $(margin_touched_bad)/check.log | grep -vc "^FAIL touched net "` -eq 0
-
-# both reports on revision 0x02's database (flow/eco1.mk), with the ECO's own lists of the spares that it used
-# and the nets that it touched, and the revision that the patched RTL sets
-ECO1_STAGES ?= $(or $(eco1_stages),$(own_checks_root)/build/flow/eco1)
-ECO1_SPEF_DIR ?= $(or $(eco1_spef),$(own_checks_root)/build/signoff/vpc_slice_eco1/parasitics)
-ECO1_RTL ?= $(or $(eco1_src),$(own_checks_root)/build/eco1/src)/rtl/vpc_regs.sv
-ECO1_LOGS ?= $(or $(eco1_checks),$(CHECK_LOGS)/eco1)
-
-.PHONY: eco1-spare-report eco1-margin-report
-
-eco1-spare-report:
-	$(MAKE) --no-print-directory -C $(own_checks_root) spare-report SPARE_DB=$(ECO1_STAGES)/final.odb \
-	  SPARE_USED=$(ECO1_STAGES)/spares_used.tsv SPARE_RTL=$(ECO1_RTL) CHECK_LOGS=$(ECO1_LOGS)
-
-eco1-margin-report:
-	$(MAKE) --no-print-directory -C $(own_checks_root) margin-report MARGIN_DB=$(ECO1_STAGES)/final.odb \
-	  MARGIN_TOUCHED=$(ECO1_STAGES)/nets_changed.txt CHECK_SPEF_DIR=$(ECO1_SPEF_DIR) CHECK_LOGS=$(ECO1_LOGS)
