@@ -18,3 +18,8 @@ eco1-layout:
 
 print-eco1-stages:
 	@echo $(eco1_stages)
+
+# the reset assertions of revision 0x02 must fire on a copy whose memory ports see the asynchronous reset
+.PHONY: reset-check-bad
+reset-check-bad:
+	bash $(flow_root)/tests/cases/reset_check_bad.sh

@@ -34,6 +34,7 @@ echo $? > "$logs/eco1_src.rc"
 step bench_sky130 signoff run signoff/vpc_slice.toml -j 4 --only lock,design,bench,coverage,mutants
 step bench_eco1 signoff run signoff/vpc_slice_eco1.toml -j 4 --only lock,design,bench,coverage,mutants \
   --out build/signoff/vpc_slice_eco1.bench
+step reset_check_bad make reset-check-bad
 step bench_ihp_eco1 signoff run signoff/vpc_slice_ihp_eco1.toml -j 2 --only lock,design,bench,goals \
   --out build/signoff/vpc_slice_ihp_eco1.bench
 step bench_ihp signoff run signoff/vpc_slice_ihp.toml -j 2 --only lock,design,bench,goals --out build/signoff/vpc_slice_ihp.bench

@@ -139,6 +139,7 @@ bad_cases() {
   run views_bad make views-bad "$@"
   run macro_pins_bad make macro-pins-bad "$@"
   run read_data_bad make read-data-bad "$@"
+  run reset_check_bad make reset-check-bad
 }
 
 # one layout and everything that reads it; a sign-off of a stale or missing layout would be judged as this
