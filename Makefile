@@ -31,7 +31,7 @@ model:
 	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	bash model/murphi/run.sh
 
-# proofs for the mutants that the bench leaves alive, and their bad cases, outside ci
+# proofs for the mutants that the bench leaves alive, and their bad cases
 prove:
 	$(MAKE) --no-print-directory -f formal/formal.mk prove
 

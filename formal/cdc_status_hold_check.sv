@@ -71,12 +71,27 @@ module cdc_status_hold_check (
     .rst_n_sync (fab_rst_n_sync)
   );
 
+`ifdef ECO1
+  // revision 0x02 clears the configuration copies from stop, which vpc_update makes
+  logic core_stop;
+
+  vpc_sync u_stop_sync (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .async_in (~core_rst_n_sync),
+    .sync_out (core_stop)
+  );
+`endif
+
 `ifdef CORE_RUNNING_MUTANT
   vpc_cdc_mutant dut (
 `else
   vpc_cdc dut (
 `endif
     .fab_clk, .fab_rst_n (fab_rst_n_sync), .core_clk, .core_rst_n (core_rst_n_sync), .scan_en (1'b0),
+`ifdef ECO1
+    .core_stop,
+`endif
     .precode_en, .update_en, .step, .tone_base, .tone_count, .config_write, .command_start,
     .command_op, .coef_lane, .coef_tone, .coef_k, .coef_data, .cmd_done, .cmd_rdata, .cnt_tones,
     .cnt_updates, .cnt_drops,

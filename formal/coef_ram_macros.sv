@@ -1,4 +1,5 @@
 // port stubs of the kits' memories, enough to read the enable pins
+// with FREE_READ_DATA the sky130 read data is undriven, so sby leaves it free at every step
 
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
   input  logic        clk0,
@@ -14,8 +15,10 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   output logic [31:0] dout1
 );
 
+`ifndef FREE_READ_DATA
   assign dout0 = '0;
   assign dout1 = '0;
+`endif
 
 endmodule
 

@@ -16,6 +16,15 @@ module update_clock (
 
 endmodule
 
+// first global step, for proofs whose clocks and resets are free inputs
+module power_up (
+  output first
+);
+
+  assign first = $initstate;
+
+endmodule
+
 // clocks and resets of the crossing proofs
 module cdc_environment #(
   parameter integer MIN_RESET = 16

@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # mutated copies of rtl modules for the miters, written to the folder in $2
+# FORMAL_RTL names another source folder, such as revision 0x02's build/eco1/src/rtl
 set -euo pipefail
 
 mutant=$1
 out=$2
-rtl=$(dirname "$0")/../rtl
+rtl=${FORMAL_RTL:-$(dirname "$0")/../rtl}
 mkdir -p "$out"
 
 # each edit must find its line, so a changed rtl stops the proof instead of proving the original against itself
@@ -67,6 +68,20 @@ case $mutant in
     replace "$out/vpc_cdc_mutant.sv" \
       "  assign status_start = !status_loaded & !status_req & !status_ack_core & fab_alive & core_running;" \
       "  assign status_start = !status_loaded & !status_req & !status_ack_core & fab_alive & 1'b1;"
+    ;;
+
+  capture_valid)
+    cp "$rtl/vpc_update.sv" "$out/vpc_update_mutant.sv"
+    replace "$out/vpc_update_mutant.sv" "module vpc_update (" "module vpc_update_mutant ("
+    replace "$out/vpc_update_mutant.sv" "      capture_valid <= 3'b000;" "      capture_valid <= 3'b001;"
+    ;;
+
+  busy_clearing)
+    cp "$rtl/vpc_cdc.sv" "$out/vpc_cdc_mutant.sv"
+    replace "$out/vpc_cdc_mutant.sv" "module vpc_cdc (" "module vpc_cdc_mutant ("
+    replace "$out/vpc_cdc_mutant.sv" \
+      "  assign busy_clearing = command_busy & !command_start & (!core_alive | (!cmd_loaded & !cmd_req & !cmd_ack_fab));" \
+      "  assign busy_clearing = command_busy & !command_start & (!core_alive | (!1'b0 & !cmd_req & !cmd_ack_fab));"
     ;;
 
   read_active)
