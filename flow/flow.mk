@@ -74,7 +74,7 @@ $(eval $(call keyed,5_1_groute,4_1_cts,flow/sky130/5_1_groute.tcl flow/sky130/ma
 $(eval $(call keyed,5_2_route,5_1_groute,flow/sky130/5_2_route.tcl flow/sky130/common.tcl $(openroad_reads)))
 $(eval $(call keyed,5_3_eco,5_2_route,flow/sky130/5_3_eco.tcl flow/sky130/eco_clock.tcl flow/sky130/balance_clock.tcl flow/sky130/eco_common.tcl flow/sky130/macro_buffers.tcl flow/sky130/common.tcl $(openroad_reads) $(eco_reads)))
 $(eval $(call keyed,5_4_finish,5_3_eco,flow/sky130/5_4_finish.tcl flow/sky130/eco_common.tcl flow/sky130/macro_buffers.tcl flow/sky130/common.tcl $(openroad_reads)))
-$(eval $(call keyed,final,5_4_finish,flow/sky130/5_5_touchup.tcl flow/sky130/eco_common.tcl flow/sky130/macro_buffers.tcl flow/sky130/common.tcl $(openroad_reads) $(eco_reads)))
+$(eval $(call keyed,final,5_4_finish,flow/sky130/5_5_touchup.tcl flow/sky130/5_6_antenna.tcl flow/sky130/eco_common.tcl flow/sky130/macro_buffers.tcl flow/sky130/common.tcl $(openroad_reads) $(eco_reads)))
 $(eval $(call keyed,gds,final,scripts/stream_gds.sh))
 
 platform: $(platform_ready)
@@ -190,13 +190,16 @@ $(stages)/5_4_finish.odb: $(stale.5_4_finish) | $(stages)/5_3_eco.odb
 	@grep -h "^stage" $(stages)/logs/5_4_finish.log || true
 	$(call key_done,5_4_finish)
 
-# the touch-up reads the sign-off's own extraction of the finished database and writes final.odb
+# the touch-up reads the sign-off's own extraction of the finished database and writes final.odb, and the
+# antenna stage gives each pin that still breaks the antenna rule a diode of its own
 $(stages)/final.odb: $(stale.final) | $(stages)/5_4_finish.odb
 	@mkdir -p $(stages)/logs $(stages)/reports
 	$(call key_start,final)
 	$(make_margin_lib)
 	VPC_MARGIN_LIB=$(margin_lib) $(openroad_stage) $(flow_scripts)/5_5_touchup.tcl > $(stages)/logs/5_5_touchup.log 2>&1 || (tail -40 $(stages)/logs/5_5_touchup.log; exit 1)
 	@grep -h "^stage" $(stages)/logs/5_5_touchup.log || true
+	$(openroad_stage) $(flow_scripts)/5_6_antenna.tcl > $(stages)/logs/5_6_antenna.log 2>&1 || (tail -40 $(stages)/logs/5_6_antenna.log; exit 1)
+	@grep -h "^stage" $(stages)/logs/5_6_antenna.log || true
 	$(call key_done,final)
 $(route_stages): %: $(stages)/%.odb
 

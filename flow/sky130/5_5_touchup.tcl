@@ -247,6 +247,19 @@ proc touchup_round {round nets leaves} {
   }
   clear_channels
   detailed_placement
+  # the legalizer keeps a conb_1's padding only around cells that it moves itself, and in run r36 it set a
+  # changed cell right beside a locked tie (DPL-0033). the changed cells then take the ties' padding and are
+  # legalized again
+  if {[catch {check_placement}]} {
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+        dpl::set_padding_inst $inst 1 1
+      }
+    }
+    puts "stage touchup: round $round, the changed cells legalized again with the ties' padding"
+    detailed_placement
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists before($name)] && [lindex $before($name) 2] eq "PLACED"} {
