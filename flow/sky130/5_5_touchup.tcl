@@ -182,6 +182,54 @@ proc clone_clock_driver {inst name} {
   puts "stage touchup: clock driver [$inst getName] shares its [llength $loads] registers with $name, which takes the farther [llength $far]"
 }
 
+# cells within a site of a conb_1 break the tie's padding (npc.2), which the legalizer keeps only around cells
+# that it moves itself: in run r36 the finish stage's antenna repair set a diode right beside a spare tie, and
+# the touch-up's placement check stopped on it (DPL-0033). such a neighbour takes the ties' padding and is
+# legalized again with every other cell held, before the round's moved cells are routed again. returns the
+# number of neighbours
+proc keep_tie_padding {} {
+  set block [ord::get_db_block]
+  set width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+      set box [$inst getBBox]
+      dict lappend ties [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set neighbours {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {PLACED LOCKED}} continue
+    set box [$inst getBBox]
+    if {![dict exists $ties [$box yMin]] || [[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
+    foreach tie [dict get $ties [$box yMin]] {
+      lassign $tie left right
+      if {([$box xMax] > $left - $width && [$box xMax] <= $left) || ([$box xMin] < $right + $width && [$box xMin] >= $right)} {
+        lappend neighbours $inst
+        break
+      }
+    }
+  }
+  if {![llength $neighbours]} { return 0 }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend held $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  foreach inst $neighbours {
+    set status([$inst getName]) [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    dpl::set_padding_inst $inst 1 1
+    puts "stage touchup: [$inst getName] stands within a site of a tie"
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  foreach inst $neighbours { $inst setPlacementStatus $status([$inst getName]) }
+  return [llength $neighbours]
+}
+
 proc touchup_round {round nets leaves} {
   global block stages near hold_margin setup_margin log
   foreach inst [$block getInsts] {
@@ -247,19 +295,8 @@ proc touchup_round {round nets leaves} {
   }
   clear_channels
   detailed_placement
-  # the legalizer keeps a conb_1's padding only around cells that it moves itself, and in run r36 it set a
-  # changed cell right beside a locked tie (DPL-0033). the changed cells then take the ties' padding and are
-  # legalized again
-  if {[catch {check_placement}]} {
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
-        dpl::set_padding_inst $inst 1 1
-      }
-    }
-    puts "stage touchup: round $round, the changed cells legalized again with the ties' padding"
-    detailed_placement
-  }
+  set moved [keep_tie_padding]
+  if {$moved} { puts "stage touchup: round $round, $moved cells beside a tie legalized again with the ties' padding" }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists before($name)] && [lindex $before($name) 2] eq "PLACED"} {
