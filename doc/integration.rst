@@ -242,20 +242,23 @@ in ID[7:0] is set by metal on sky130, as the Interface specification states.
 Revision 0x02
 ~~~~~~~~~~~~~
 
-Revision 0x02 is the first metal-only change of the block (Block plan,
-Revision 0x02). It is pin- and abstract-compatible with revision 0x01: the
-ports, their places and layers, the outline and the obstructions are the same,
-and make eco1-lef checks that its LEF equals release 1.2's byte for byte. Its
-hand-off views are written by make eco1-views into build/flow/eco1/views in
-the same way as the base's, and its IHP reference netlist, synthesized from
-the revision's sources, is in their ihp/ subfolder.
+Revision 0x02 is laid out anew from its own sources by release 1.2's flow
+(Block plan, Revision 0x02), into build/flow/eco1, and its hand-off views are
+written from that layout with FLOW_VARIANT=eco1 as the base's are. Its ports,
+their places and layers, and its outline come from the same floorplan and pin
+scripts as revision 0x01's, and the abstract is the outline with every layer an
+obstruction, so the two are meant to be pin- and abstract-compatible. No
+comparison of the two LEFs has run on the new layout yet.
 
-Software sees three differences, all in the update engine. ID reads
-0x56504302. A beat whose err_valid_line field is 0000 is dropped and counted
-in DROP_COUNTER, where revision 0x01 applied it and counted it in
-UPDATE_COUNTER, so UPDATE_COUNTER counts only beats that can change a
-coefficient. Such a beat no longer holds later beats and indirect commands
-behind a read-modify-write: the engine is free on the edge after the drop.
+Software sees these differences. ID reads 0x56504302. A beat whose
+err_valid_line field is 0000 is dropped and counted in DROP_COUNTER, where
+revision 0x01 applied it and counted it in UPDATE_COUNTER, so UPDATE_COUNTER
+counts only beats that can change a coefficient, and such a beat no longer
+holds later beats and indirect commands behind a read-modify-write. An
+indirect read's result reaches COEF_DATA on the edge at which cmd_busy clears,
+so a COEF_DATA write made while STATUS shows the read busy is overwritten; on
+revision 0x01 a write in the last cycles before cmd_busy clears survives. A
+core reset can no longer write a tone's new coefficients to a wrong address.
 Coefficients, the symbol path and every other register behave as in revision
 0x01. Software that must work with both revisions reads ID[7:0] first.
 

@@ -15,64 +15,59 @@ synthesized on IHP SG13G2 from the same RTL as the reference.
 
 ![routed layout, run r32 (release 1.2)](runs/r32_routed.png)
 
-![revision 0x02's ECO routes over the update engine, run r33](runs/r33_eco1_routes.png)
-
 ## Status
 
-Revision 0x02 (release 1.3, not yet made) applies an err beat only when at
-least one bit of its err_valid_line field is 1, and reads ID 0x56504302
-(doc/interface.rst, Revisions). It is a metal-only ECO on release 1.2's
-routed database: five spare gates of two spare groups take the new logic, two
-revision ties change output, and no cell is added, removed, moved or resized
-(doc/plan.rst, "Revision 0x02"). The RTL, model, vector and testbench changes
-are patches in eco/ that `make eco1-src` applies to a copy of the sources in
-build/eco1/src; the committed rtl/, model/, tests/ and tb/ stay release 1.2's.
+Revision 0x02 (release 1.3, not made yet) applies an err beat only when at
+least one bit of its err_valid_line field is 1 and reads ID 0x56504302. It
+also mends two faults of revision 0x01 (release 1.2): an indirect read's
+result now reaches COEF_DATA on the edge at which cmd_busy clears, not when
+the acknowledge arrives some cycles earlier, and the registers that feed the
+memories' write sequencer and read ports are cleared at a clock edge through
+the core reset's synchronizer instead of by the asynchronous reset, so no reset
+edge between clock edges reaches a register that drives a memory pin
+(doc/interface.rst, Revisions; doc/plan.rst, Resets). The RTL, model, vector
+and testbench changes are patches in eco/ that `make eco1-src` applies to a
+copy of the sources in build/eco1/src; the committed rtl/, model/, tests/ and
+tb/ stay release 1.2's. The reset mend is not a metal-only change, so
+revision 0x02 is laid out anew from its patched sources by release 1.2's flow
+and settings (`make eco1-layout`, in build/flow/eco1) and signed off as
+vpc_slice_eco1.
 
-Run r33 is `make signoff` in a clean clone of commit 65e27ed, in a build
-folder that held run r32's layout (build/flow of r32, copied). Its layout
-stages were current by their content keys, so `make gds` rebuilt nothing and
-the base's final database is r32's. In that run:
+Run r36 lays revision 0x02 out from an empty build folder in a clean clone
+of commit 7c4614a and is not finished, so revision 0x02 is not signed off
+(runs/r36_eco1_layout.rst). Its synthesis, placement, clock tree, routing
+(no overflow, 0 violations), ECO (four rounds, setup +0.203 ns and hold
++0.150 ns on the last round's extraction) and finish stages ran; the
+touch-up stopped on a placement padding fault that the finish stage's
+antenna repair had left (a diode beside a spare tie), and one net kept an
+antenna fault through the finish stage (met1 side-area ratio 837 against
+400). Commits e6acdae and 1a99fd5 mend both (the touch-up legalizes a cell
+beside a tie again with the ties' padding; a stage after it gives each pin
+still over the antenna rule a diode of its own, which on a copy of the
+finish database left 0 nets over the rule), and `VARIANTS=eco1 make
+signoff` at 1a99fd5 restarted the layout from the finish stage. It was
+still in the touch-up's second round when the session's work had to land,
+so no sign-off of vpc_slice_eco1's layout and none of its own checks ran.
+In the same run the IHP reference of revision 0x02 passed its bench and
+logic checks and meets 75 MHz at slow_1p08V_125C (+2.840 ns, 34,744 cells),
+and `make prove` and `make prove-bad` passed. On the patched sources the
+sign-off's lock, design, bench, coverage and mutant checks pass for
+vpc_slice_eco1 (16 of 16 bench items, 100% of lines and branches, 29 of 30
+and 17 of 20 mutants), as in CI.
 
-- `signoff run signoff/vpc_slice.toml --record` gave SIGNOFF PASS, 29
-  passed, and left runs/signoff.csv's vpc_slice rows unchanged;
-- the ECO stage (`make eco1-layout`, 10 min) and `signoff run
-  signoff/vpc_slice_eco1.toml --record` gave SIGNOFF PASS for vpc_slice_eco1,
-  30 passed (frozen among them), recorded in runs/signoff.csv at commit
-  0dab47f;
-- `signoff run signoff/vpc_slice_eco1.toml --release` on the ECO's database
-  in the same clone gave SIGNOFF PASS, 31 passed, the record among them (19 of 19 figures within their bars);
-- the IHP reference of revision 0x02 passed its bench and logic checks and
-  meets 75 MHz at slow_1p08V_125C (+2.903 ns, 35,405 cells);
-- every own check on the ECO's database passes except the clock report's
-  skew (0.562 ns), which is release 1.2's open item on the same frozen tree:
-  scan shift, four-state reset, memory pins, spares (with the five used
-  spares named), margins (touched nets to the sign-off's limits), li1 and
-  licon equal to the base's, and views, whose LEF equals release 1.2's byte
-  for byte.
-
-Release 1.3 is made once `make signoff` from an empty build folder at the
-release commit gives the same. Run r34 tried it at commit 1076bed and did
-not finish: its layout repeated run r32's (the placement and clock-tree
-databases byte for byte, all 29 logs of its stages line for line apart
-from run times and the clone's path; its final database, DEF and netlist equal r32's byte for byte (MD5), and its GDS differs from r32's only in the date fields of its library and structure headers), but on this machine it took 5 h 29 min against r32's
-3 h 46 min, and the run was stopped at 04:13, a minute into release 1.2's sign-off, so that the session's work could land within its time. Since r34, make signoff runs
-the steps after the layout in lanes (scripts/signoff.sh): release 1.2's
-sign-off beside revision 0x02's ECO and its two sign-offs, and the own
-checks of both databases as soon as what each reads is written. Run r35
-tried the lanes on r33's layout; what it found (too many sign-offs at once
-for the machine's memory, a proof's time-out under load) changed the order,
-and the order as committed has not yet run end to end
-(runs/r34_r35_signoff_runs.rst). The run record of revision 0x02, the worst
-paths through the changed logic and the picture of the ECO's routes are
-runs/r33_eco1_run.rst, runs/r33_eco1_paths.txt and
-runs/r33_eco1_routes.png.
+The first form of revision 0x02, the err_valid_line rule alone, was a
+metal-only ECO on release 1.2's routed database, signed off in run r33 on
+r32's layout (runs/r33_eco1_run.rst). The ECO stage and its own checks stay in
+flow/eco1_metal.mk and flow/sky130/eco1.tcl, outside the build and CI; they
+run as written at commit 036b30c.
 
 | Release | Commit | Run | State |
 |---|---|---|---|
-| 1.3 (revision 0x02) | not made yet | r33 at 65e27ed, on r32's layout (record 0dab47f); r34 from an empty build folder at 1076bed, not finished | signed off on r32's layout; the run from an empty build folder is open |
+| 1.3 (revision 0x02) | not made yet | r36 from an empty build folder at 7c4614a, restarted at 1a99fd5 from the finish stage, not finished | the mended revision is not signed off; its layout is open |
 | 1.2 | 71678ab (record 4de590a) | r32 | released |
 | 1.1 | 28c9aeb | r27 | released |
 | 1.0 | 9b4ac5d | r19 | released |
+
 
 Release 1.2 is run r32: `make signoff` from an empty build folder in a clean
 clone of commit 71678ab gave SIGNOFF PASS for vpc_slice with `--record`, 29
@@ -85,7 +80,13 @@ of 71678ab. Later commits add revision 0x02 (eco/, flow/eco1.mk,
 flow/sky130/eco1.tcl, its configurations and scripts), give the spare and
 margin reports and the IHP makefiles options whose defaults keep release
 1.2's behaviour, and change documents, run records and signoff/pending's own
-rows. Run r33 signed release 1.2 off again at commit 65e27ed, on r32's
+rows. They also change three things that release 1.2's layout runs but did
+not need: the touch-up legalizes a cell that stands within a site of a
+conb_1 again with the ties' padding, and a stage after it gives each pin that
+still breaks the antenna rule a diode (r32's touch-up passed its placement
+check and its finish stage left no antenna fault, so both are idle there), and
+the floorplan check tests the channel blockages over the memory row's full
+height. Run r33 signed release 1.2 off again at commit 65e27ed, on r32's
 layout, with its record unchanged.
 
 Release 1.2 adds what a metal-only change needs: the revision in ID[7:0] from
@@ -169,39 +170,46 @@ u_lane3/read_odd and two spare flops of group 48, 3.78 to 3.789 ns)
 
 Open items and weaknesses of revision 0x02:
 
-- release 1.3 needs one `make signoff` from an empty build folder at the
-  release commit; r33 reused r32's layout, and r34, from an empty build
-  folder, did not finish (its layout alone took 5 h 29 min on this
-  machine); make signoff's lanes, as committed, have not run end to end;
-- eco/rev02_bench.patch is not in the lock yet;
-- [frozen].layers lists via4 and met5, not the ECO's own layers: the frozen
-  check holds every listed layer unchanged, and it counts every new mcon
-  contact as a li1 change, so li1 is checked by make eco1-li1 (0
-  differences), not by the sign-off;
-- the router set three new contacts beside their li1 pins, and the ECO stage
-  moves them onto the pins after routing (by up to 0.06 um); the sign-off's
-  DRC and LVS passed on the result;
-- the margin report judges the touched nets' electrical figures at the slow
-  corner only; the ECO's list of changed nets that it uses is checked
-  against the connections of both databases by make eco1-connections (added
-  after r33 and run on r33's databases: 16 nets changed, 16 listed, 0
-  failures; its bad case fails as expected), which make signoff runs from
-  now on;
-- the IHP reference of revision 0x02 has 35,405 cells against 34,996, 406
-  of them in the lanes, which the patch does not touch: a trial
-  (flow/trials/ihp_eco1_cell_count.sh, runs/r33_eco1_run.rst) gives the same
-  netlist from the new rule alone, nothing from the revision value alone,
-  and -155 cells, the lanes among them, from a term that synthesis removes,
-  so the lanes' mapping follows the rest of the design; the mechanism inside
-  Yosys and ABC is not traced, and the lanes were not compared by a formal
-  equivalence check of their own (the sign-off's equivalence and gate-level
-  checks pass on the whole netlist);
-- the clock report's skew, 0.562 ns, is release 1.2's open item on the same
-  tree;
+- release 1.3 needs revision 0x02's layout signed off: r36's layout did not
+  finish in the session (above); the sign-off, the own checks of its
+  database, its worst paths and its layout picture are open, and its
+  margins are not yet measured: the ECO's last extraction showed setup
+  +0.203 ns at u_egress.cnt_tones[19] from sym_out_ready, where release 1.2
+  keeps 0.6 ns for a metal-only change (r32's final database: 0.781 ns in
+  the margin report's session), so revision 0x02's layout will likely miss
+  the setup margin;
+- the reset assertions sit in the RTL of vpc_update and vpc_lane, beside
+  the registers whose inputs they watch, and not in the testbench, because
+  the sign-off's bench may not reach inside the design; they fire in the
+  bench's reset runs on a copy with the asynchronous reset put back on the
+  engine's armed register and the lanes' slot registers (`make
+  reset-check-bad`, in CI), and the formal models leave them out;
+- a register that stop clears can still sample an input that the
+  asynchronous reset changes near the first clock edge after the fall (for
+  example cmd_valid, cfg_valid, or sym_in_ready through a transfer); it then
+  has a whole core_clk period to settle before a memory-port register reads
+  it, and no MTBF figure has been computed;
+- a write burst armed before stop rises, at most two core_clk edges after
+  the fall, still starts and finishes on its own addresses (documented in
+  the Interface specification, Resets);
+- the bench's COEF_DATA case runs with the core idle, so it does not cover
+  reads held back by symbol traffic or ended by a core reset, nor an
+  indirect write issued after a COEF_DATA write made during a read; the
+  scoreboard accepts either value for a COEF_DATA write that no STATUS read
+  showed busy after it, since the bench cannot tell which came first;
+- release 1.2 (revision 0x01) keeps both faults: its RTL, bench and flow
+  are unchanged;
+- the proof that mutant 106 of revision 0x02 is equivalent assumes that no
+  command starts while cmd_busy is 1, which vpc_regs gives only when the
+  master holds ahb_hwdata through the wait state, as AHB-Lite requires;
+  mutant 98 breaks the counter snapshot's hold, as release 1.2's mutant 100
+  does (formal/README.rst);
+- eco/rev02_bench.patch is not in the lock;
+- make signoff with both layouts side by side (the default) has not run end
+  to end; r36 ran it with VARIANTS=eco1;
 - the proofs' covers have wall-clock time-outs: in run r35, under a load of
   up to 41 on 15 cores, the cover of cdc_cfg_req reached its time-out and
-  make prove failed, so make signoff now runs the proofs while the layout is
-  in synthesis.
+  make prove failed, so make signoff runs the proofs first.
 
 Open items of release 1.2 (signoff/pending has each with its cause):
 
@@ -238,50 +246,39 @@ the own checks, views, bad cases and proofs 36 min), 3 h 33 min for r31
 2 h 53 min for r19; the same run of r19 has also taken 4 h 35 min on another
 15-core machine; r34's layout took 5 h 29 min on a machine of the same
 image whose detailed routing passes ran 1.2 to 1.4 times as long with
-nothing else running, and with other runs beside it for part of the time. With revision
-0x02, run r33, on r32's layout, took 1 h 29 min in series for the sign-off
-of both configurations, the ECO (10 min), the own checks, bad cases and
-proofs, and the ECO's release run by hand; with the lanes the longest chain
-after the layout is the ECO, the revision's recording run and its release
-run, about 1 h 20 min on r32's machine (an estimate from r33's step times),
-so about 5 h 10 min in all there, and more than six hours on r34's. CI
-takes 15 to 19 minutes in a clean clone (8 steps, rehearsed with an empty
-HOME at commits bf98572 and f085323; CI does not run scripts/signoff.sh).
+nothing else running, and with other runs beside it for part of the time.
+Revision 0x02's new layout, run r36, reached the end of its finish stage in
+3 h 9 min (ECO 1 h 23 min); its touch-up and sign-off are not timed yet.
+With both layouts side by side, the default `make signoff` is expected to
+take about as long as the longer layout plus one sign-off and one release
+run, an estimate that no run has checked. CI
+takes 13 to 19 minutes in a clean clone (9 steps, rehearsed with an empty
+HOME at commits 7a0daf5 and 4e0b8cd; CI does not run scripts/signoff.sh).
 
 The design has one level, so there is no separate flat-timing step.
 
 ## Targets and results
 
-### Revision 0x02 (run r33) beside release 1.2 (run r32)
+### Revision 0x02 (run r36, not finished) beside release 1.2 (run r32)
 
-Every revision 0x02 figure comes from run r33 at commit 65e27ed, on the
-sign-off's extraction of the ECO's final database (build/flow/eco1); every
-release 1.2 figure from run r32. Figures marked (est.) rest on the SRAM's
-typical-only timing view.
+Revision 0x02's layout is not signed off, so its sign-off figures are open.
+The figures below come from run r36 (stage logs of build/flow/eco1, the IHP
+lane of `VARIANTS=eco1 make signoff` at 1a99fd5) and from `signoff run
+signoff/vpc_slice_eco1.toml --only lock,design,bench,coverage,mutants` on the
+patched copy at commit 4e0b8cd; every release 1.2 figure from run r32. The
+metal-only ECO of the revision's first form is recorded in
+runs/r33_eco1_run.rst.
 
-| Target | Limit | Revision 0x02, r33 | Release 1.2, r32 |
+| Target | Limit | Revision 0x02 | Release 1.2, r32 |
 |---|---|---|---|
-| core clock, func, ss_100C_1v60 | 13.333 ns | WNS +0.846 ns to an output port, +0.853 ns to a register (tt +3.772, ff +4.735) | the same |
-| paths through the changed logic (own report) | 0 ns setup and hold | worst setup +4.39 ns (through u_update/_0759_ and the gated term to the request clock gate), worst hold +0.32 ns (beat[30] to request_signs[19]) | not applicable |
-| hold, every corner | 0 ns | +0.428 (ss), +0.210 (tt), +0.113 ns (ff) | the same |
-| electrical, every corner and mode | Liberty's and the SDC's limits | 0 pins over | 0 pins over |
-| frozen: cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 | not applicable |
-| frozen: base layers, clock tree, ports, pins, pin order, outline, via4, met5 | unchanged | unchanged | not applicable |
-| frozen: nets rerouted | recorded | 24 (the 16 edited nets and 8 neighbours) | not applicable |
-| li1 and licon against the base (own check) | no difference | 0 differences; 3 new contacts moved onto their pins by up to 0.06 um | not applicable |
-| spares used | spare gates only | spare_g028_nor2_a, _nor2_b, _nand2_a; spare_g029_nand2_a, _inv_a | none |
-| spare cells (own check) | free spares within reach | 695 of 700 spares free and checked, 5 used and named; every kind within reach, the nearest nor2_2 at 285.4 of 301.3 um; revision ties give 0x02 (bit 0 on LO, bit 1 on HI, one load each) | 700 free; a21oi_2 252.9 of 277.6 um; 0x01 |
-| margins (own check) | untouched nets and paths to the margins, touched ones to the sign-off's limits | 0 untouched data nets over; setup 0.781 ns and hold 0.098 ns with paths through the 16 touched nets aside; every touched net within the sign-off's limits (beat[27] 41.1 of 107.1 fF, 0.592 of 1.5 ns) | 0 data nets over, setup 0.781 ns, hold 0.099 ns |
-| beat register taps | 80% of the sedfxtp_1 limit, 85.7 fF | 41.1, 33.0, 32.1 and 35.6 fF (beat[27] to beat[30]) | 12, 7, 9 and 7 fF |
-| antenna, DRC, LVS | no fault | 0 nets, no DRC marker, LVS 482,529 instances and 64,771 nets compared | the same |
-| static IR drop | 2% per rail | 0.49% on VDD, 0.43% on VSS (est.) | 0.50% and 0.44% |
-| power, workload at tt | none | 126.0 mW (est.) | 126.1 mW |
-| clock skew, insertion (own check) | 0.3 ns, 4 ns | 0.562 ns (open), 3.792 ns | 0.563 ns, 3.789 ns |
-| scan shift, four-state reset (own checks) | every chain, every control output | pass | pass |
-| memory input transition (own check) | 0.5 ns | 0.355 ns | 0.355 ns |
-| hand-off views (own check) | LEF equal to release 1.2's | written by make eco1-views and checked; the LEF equals release 1.2's byte for byte (make eco1-lef) | written and checked |
-| bench, coverage, mutants | twelve runs; 90%; 85% and 70% | 16 of 16 items; 100% lines and branches; 30/30 and 17/20 | the same figures on release 1.2's bench |
-| IHP reference at slow_1p08V_125C | 13.333 ns pre-layout | +2.903 ns, 35,405 cells; bench and logic checks pass | +2.903 ns, 34,996 cells |
+| bench, coverage, mutants | twelve runs; 90%; 85% and 70% | 16 of 16 items; 100% lines and branches; 29/30 and 17/20, the survivors settled by make prove | the same figures on release 1.2's bench, 30/30 and 17/20 |
+| reset assertions (RTL, in the bench's reset runs) | no D or enable term of a memory-port register changes between a reset fall and the next clock edge | pass; fail in core_reset, both_resets and reset_sweep on a copy with the asynchronous reset put back (make reset-check-bad) | not present (revision 0x01 has the fault) |
+| COEF_DATA written during an indirect read | the result overwrites every write made while STATUS shows the read busy | pass; on the sources before the mend the writes 10 to 13 fab_clk cycles after the command survived | not tested (revision 0x01 has the fault) |
+| IHP reference at slow_1p08V_125C | 13.333 ns pre-layout | +2.840 ns, 34,744 cells; bench and logic checks pass | +2.903 ns, 34,996 cells |
+| core clock at ss_100C_1v60, sign-off | 13.333 ns | open; +0.203 ns setup and +0.150 ns hold on the ECO's last extraction (u_egress.cnt_tones[19] from sym_out_ready) | +0.846 ns, hold +0.113 ns (ff) |
+| global and detailed route | no overflow, no violation | no overflow; 0 violations | the same |
+| spare cells placed | about 1 to 2% of the cells | 686 spares and 98 ties in 49 groups | 700 and 100 in 50 groups |
+| antenna, DRC, LVS, IR drop, power, electrical, own checks | as release 1.2 | open | pass (clock skew open) |
 
 ### Release 1.2 (run r32)
 
@@ -349,11 +346,11 @@ Icarus Verilog, KLayout, and the sky130A and ihp-sg13g2 kits in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test: bench, coverage, mutants and early checks through `signoff` for release 1.2 and, on the patched copy, for revision 0x02 (lock, design, bench, coverage and mutants of vpc_slice_eco1; lock, design, bench and goals of vpc_slice_ihp_eco1), synthesis and the sky130 flow through placement, the floorplan check and its bad case, IHP synthesis, and the mutant proofs with their bad cases |
+| `make ci` | the CI test: bench, coverage, mutants and early checks through `signoff` for release 1.2 and, on the patched copy, for revision 0x02 (lock, design, bench, coverage and mutants of vpc_slice_eco1; lock, design, bench and goals of vpc_slice_ihp_eco1) with the bad case of its reset assertions, synthesis and the sky130 flow through placement, the floorplan check and its bad case, IHP synthesis, and the mutant proofs of both revisions with their bad cases |
 | `make bench` | `signoff run signoff/vpc_slice.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make eco`, `make route`, `make gds` | the sky130 flow stages, each from the previous stage's database; `make eco` repairs the routed design and trims its clock tree in rounds on the sign-off's extraction until it is clean, at most four; `make route` runs the finish stage (antenna rounds) and the touch-up, which changes only the nets that the sign-off's extraction of the finished database shows over a slew or capacitance limit, in rounds until that extraction is clean, at most three; `make gds` ends with build/flow/base/final.odb, final.v and final.gds. A stage runs again only when the content of one of its inputs has changed (scripts/stage_key.sh) |
 | `make views`, `make views-bad` | the hand-off views (Liberty at three corners, LEF, netlist, GDS) from the routed design and the sign-off's extraction, their check, and its bad cases |
-| `make signoff` | the whole sign-off from an empty build folder (scripts/signoff.sh): the layout, with revision 0x02's synthesis, the IHP references of both revisions (pre-layout timing and `signoff run`) and the proofs beside it; then, side by side, release 1.2's `signoff run signoff/vpc_slice.toml` (its record check holds the figures to runs/signoff.csv, which it does not write), revision 0x02's ECO with `signoff run signoff/vpc_slice_eco1.toml --record` and, in build/signoff/vpc_slice_eco1.release, `--release`, and the own checks and bad cases of both databases, each as soon as what it reads is written; last the comparison of the two LEFs |
+| `make signoff` | the whole sign-off from an empty build folder (scripts/signoff.sh): release 1.2's layout and revision 0x02's side by side, with the IHP references of both revisions (pre-layout timing and `signoff run`) and the proofs beside them; after each layout its sign-off (release 1.2 without --record, so its record check holds it to runs/signoff.csv; revision 0x02 with --record and then, in build/signoff/vpc_slice_eco1.release, --release) and its own checks, and the bad cases on the first layout; `VARIANTS=eco1` or `VARIANTS=base` runs one of them |
 | `make macro-pins`, `make macro-pins-bad` | memory input transitions at the slow corner against 0.5 ns on the sign-off's extraction, and the memory pin buffers (none driven by another, each within 50 um of its pin or, on a memory side that faces the core's edge, of that side's end), and its bad case |
 | `make clock-power` | total power and the clock network's share at tt_025C_1v80 on the sign-off's extraction (OpenSTA's default activity, an estimate) |
 | `make read-data`, `make read-data-bad` | the memories' read-data setup slack at ss_100C_1v60 on the sign-off's extraction against the plan's 1.5 ns (an estimate), and its bad case |
@@ -366,12 +363,10 @@ Icarus Verilog, KLayout, and the sky130A and ihp-sg13g2 kits in `$PDK_ROOT`.
 | `make margin-report`, `make margin-report-bad` | the margins for a metal-only change on the sign-off's extraction: data nets over 1.2 ns or 80% of their capacitance limit, setup against 0.6 ns at the slow corner and hold against 0.05 ns at the fast corner, the worst path's transitions, and its bad case (the driver of the widest data net made size 1) |
 | `make ihp-synth`, `make ihp-timing` | the IHP reference netlist and its pre-layout timing; with `IHP_VARIANT=eco1`, revision 0x02's |
 | `make eco1-src` | revision 0x02's sources: rtl/, model/, tests/ and tb/ copied to build/eco1/src with eco/rev02.patch and eco/rev02_bench.patch applied |
-| `make eco1-synth`, `make eco1-layout` | revision 0x02's synthesis by release 1.2's settings, and its metal-only ECO (flow/sky130/eco1.tcl) on a copy of the base's final database, with its GDS, netlist, list of spares used and list of nets changed |
-| `make eco1-scan-shift`, `make eco1-reset-x`, `make eco1-clock-report`, `make eco1-macro-pins`, `make eco1-spare-report`, `make eco1-margin-report`, `make eco1-views`, `make eco1-lef` | the own checks on the ECO's database; eco1-lef compares its LEF with release 1.2's |
-| `make eco1-li1`, `make eco1-li1-bad` | li1 and licon of the ECO's GDS against the base's, shape by shape, and its bad case (one li1 rectangle added) |
-| `make spare-report-used-bad`, `make margin-report-touched-bad` | the bad cases of the ECO's spare and margin reports: a used spare missing from the list, a listed spare missing from the database and a revision bit on the wrong output; touched nets over the sign-off's limits |
-| `make eco1-connections`, `make eco1-connections-bad` | every net whose connections differ between the ECO's start and final databases against the ECO's list of changed nets, and its bad case (a net left out, an unchanged net added) |
-| `make eco1-image`, `make eco1-paths` | the picture of the ECO's routes and the worst paths through the changed nets, for the run record |
+| `make eco1-synth`, `make eco1-layout` | revision 0x02's synthesis and layout by release 1.2's flow and settings, in build/flow/eco1; every flow and own-check target runs on that layout with `FLOW_VARIANT=eco1` and the revision's paths, as scripts/signoff.sh sets them |
+| `make reset-check-bad` | revision 0x02's reset assertions on a copy whose engine and read slots take the asynchronous reset again; the bench must fail on them in its three reset runs |
+| flow/eco1_metal.mk | the metal-only ECO of revision 0x02's first form and its checks (eco1-layout on release 1.2's database, eco1-li1, eco1-lef, eco1-connections, eco1-image, eco1-paths, the used-spare and touched-net reports); the Makefile does not include it, and it runs as written at commit 036b30c |
+| `make spare-report-used-bad`, `make margin-report-touched-bad` | the bad cases of the spare and margin reports' modes for a metal-only change: a used spare missing from the list, a listed spare missing from the database and a revision bit on the wrong output; touched nets over the sign-off's limits |
 | `make model` | the Murphi models (outside CI) |
 | `bash scripts/reset_x.sh [netlist]` | four-state reset simulation in Icarus |
 | `bash scripts/scan_shift.sh netlist` | scan shift through every chain of a stitched netlist |
