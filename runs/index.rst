@@ -370,10 +370,10 @@ typical-only view are estimates.
      - r34_r35_signoff_runs.rst
    * - r36
      - 7c4614a, restarted at 1a99fd5
-     - revision 0x02 with the reset and COEF_DATA mends, laid out from an empty build folder: routed with 0 violations, ECO at setup +0.203 ns and hold +0.150 ns on its last extraction; the touch-up stopped twice on a padding fault left by the finish stage's antenna repair, and was still running in its third run when the work landed, so nothing was signed off; the IHP reference passed (+2.840 ns, 34,744 cells)
-     - +0.203 (ECO extraction)
+     - revision 0x02 with the reset and COEF_DATA mends, laid out from an empty build folder: routed with 0 violations, ECO at setup +0.203 ns and hold +0.150 ns on its last extraction; the touch-up stopped twice on a padding fault left by the finish stage's antenna repair, and its third run crashed OpenROAD in a setup repair after an extraction at setup +0.161 ns and hold +0.107 ns, so there is no final database and nothing was signed off; the IHP reference passed (+2.840 ns, 34,744 cells)
+     - +0.161 (touch-up extraction)
      - 0.0
-     - +0.150 (ECO extraction)
+     - +0.107 (touch-up extraction)
      - 0
      - 0 (router)
      - not measured

@@ -10,7 +10,8 @@ a placement padding fault that the finish stage had left, and the run went on
 from the finish stage's database with ``VARIANTS=eco1 make signoff`` at
 commit 1a99fd5, whose content keys found every earlier stage current. The run
 was still in the touch-up when the session's work had to land, so the layout
-is not finished and nothing was signed off on it.
+is not finished and nothing was signed off on it: the touch-up's third run
+crashed in OpenROAD's setup repair.
 
 Stages
 ------
@@ -63,9 +64,14 @@ Stages
    * - touch-up, third run (1a99fd5)
      - the diode beside the tie legalized again with the ties' padding
        (2.3 um); round 1 of 26 new or resized cells and 44 nets routed
-       again; the antenna net kept its fault through five more rounds;
-       extraction 2 at setup +0.226 ns and hold +0.103 ns, round 2 of 4
-       cells and 8 nets; still running when the work landed
+       again, the antenna net keeping its fault through five more rounds;
+       round 2 of 4 cells and 8 nets, after whose fourth antenna round no
+       net broke the rule. Extraction 3 met the sign-off's limits (setup
+       +0.161 ns, hold +0.107 ns, no slew or capacitance violator, no clock
+       pin over 140 ps) but not the 0.6 ns setup margin, and the setup repair
+       of round 3 crashed OpenROAD (signal 11 in Resizer::stitchTrees, called
+       from its buffer-removal move). The stage ended there, at 14:13, without
+       a final database
    * - antenna stage (5_6_antenna.tcl)
      - not reached in the run. On a copy of the finish stage's database it
        placed one diode_2 beside u_lane3/high_im_re[18] D, routed the net
@@ -99,7 +105,10 @@ What is open
 
 - the touch-up's end, the antenna stage and the GDS of revision 0x02's
   layout; its sign-off with ``--record`` and ``--release``; the own checks of
-  its database; its worst paths and layout picture;
+  its database; its worst paths and layout picture. Since the crash the
+  touch-up's setup repair skips buffer removal (-skip_buffer_removal), which
+  has not run yet; release 1.2's touch-up never called that repair (its
+  setup stayed above 0.6 ns);
 - the setup margin: the ECO's last extraction showed +0.203 ns at
   u_egress.cnt_tones[19], where release 1.2 keeps 0.6 ns for a metal-only
   change, so the margin report on this layout will likely fail on setup;

@@ -279,7 +279,10 @@ proc touchup_round {round nets leaves} {
   upsize_weak_drivers
   set ::eco_rerouted_nets {}
   straighten_chains $setup_margin touchup$round
-  if {[sta::worst_slack -max] < $::margin_setup_ns} { repair_timing -setup -skip_last_gasp -setup_margin $setup_margin }
+  # buffer removal crashed OpenROAD here (signal 11 in Resizer::stitchTrees, run r36's third round)
+  if {[sta::worst_slack -max] < $::margin_setup_ns} {
+    repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin $setup_margin
+  }
   if {[sta::worst_slack -min] < $::margin_hold_ns} { repair_timing -hold -hold_margin $hold_margin }
   report_slack "touchup $round"
 

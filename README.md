@@ -45,9 +45,13 @@ antenna fault through the finish stage (met1 side-area ratio 837 against
 beside a tie again with the ties' padding; a stage after it gives each pin
 still over the antenna rule a diode of its own, which on a copy of the
 finish database left 0 nets over the rule), and `VARIANTS=eco1 make
-signoff` at 1a99fd5 restarted the layout from the finish stage. It was
-still in the touch-up's second round when the session's work had to land,
-so no sign-off of vpc_slice_eco1's layout and none of its own checks ran.
+signoff` at 1a99fd5 restarted the layout from the finish stage. That
+touch-up reached an extraction that meets the sign-off's limits (setup
++0.161 ns, hold +0.107 ns, no slew or capacitance violator) but not the
+0.6 ns setup margin, and its next setup repair crashed OpenROAD (signal 11
+in the buffer-removal move), so the layout has no final database and no
+sign-off or own check of it ran. The touch-up's setup repair now skips
+buffer removal; that change has not run yet.
 In the same run the IHP reference of revision 0x02 passed its bench and
 logic checks and meets 75 MHz at slow_1p08V_125C (+2.840 ns, 34,744 cells),
 and `make prove` and `make prove-bad` passed. On the patched sources the
@@ -63,7 +67,7 @@ run as written at commit 036b30c.
 
 | Release | Commit | Run | State |
 |---|---|---|---|
-| 1.3 (revision 0x02) | not made yet | r36 from an empty build folder at 7c4614a, restarted at 1a99fd5 from the finish stage, not finished | the mended revision is not signed off; its layout is open |
+| 1.3 (revision 0x02) | not made yet | r36 from an empty build folder at 7c4614a, restarted at 1a99fd5 from the finish stage; the touch-up crashed in OpenROAD | the mended revision is not signed off; its layout is open |
 | 1.2 | 71678ab (record 4de590a) | r32 | released |
 | 1.1 | 28c9aeb | r27 | released |
 | 1.0 | 9b4ac5d | r19 | released |
@@ -80,13 +84,14 @@ of 71678ab. Later commits add revision 0x02 (eco/, flow/eco1.mk,
 flow/sky130/eco1.tcl, its configurations and scripts), give the spare and
 margin reports and the IHP makefiles options whose defaults keep release
 1.2's behaviour, and change documents, run records and signoff/pending's own
-rows. They also change three things that release 1.2's layout runs but did
-not need: the touch-up legalizes a cell that stands within a site of a
-conb_1 again with the ties' padding, and a stage after it gives each pin that
-still breaks the antenna rule a diode (r32's touch-up passed its placement
-check and its finish stage left no antenna fault, so both are idle there), and
-the floorplan check tests the channel blockages over the memory row's full
-height. Run r33 signed release 1.2 off again at commit 65e27ed, on r32's
+rows. They also change parts of release 1.2's flow that its layout did not
+use: the touch-up legalizes a cell that stands within a site of a conb_1 again
+with the ties' padding, its setup repair skips buffer removal, and a stage
+after it gives each pin that still breaks the antenna rule a diode (r32's
+touch-up passed its placement check and never ran its setup repair, since its
+setup stayed above 0.6 ns, and its finish stage left no antenna fault, so all
+three are idle there); and the floorplan check tests the channel blockages
+over the memory row's full height. Run r33 signed release 1.2 off again at commit 65e27ed, on r32's
 layout, with its record unchanged.
 
 Release 1.2 adds what a metal-only change needs: the revision in ID[7:0] from
@@ -171,13 +176,13 @@ u_lane3/read_odd and two spare flops of group 48, 3.78 to 3.789 ns)
 Open items and weaknesses of revision 0x02:
 
 - release 1.3 needs revision 0x02's layout signed off: r36's layout did not
-  finish in the session (above); the sign-off, the own checks of its
-  database, its worst paths and its layout picture are open, and its
-  margins are not yet measured: the ECO's last extraction showed setup
-  +0.203 ns at u_egress.cnt_tones[19] from sym_out_ready, where release 1.2
-  keeps 0.6 ns for a metal-only change (r32's final database: 0.781 ns in
-  the margin report's session), so revision 0x02's layout will likely miss
-  the setup margin;
+  finish (above); the sign-off, the own checks of its database, its worst
+  paths and its layout picture are open, and its margins are not yet
+  measured: the touch-up's last extraction showed setup +0.161 ns at
+  u_egress.cnt_tones[19] from sym_out_ready, where release 1.2 keeps 0.6 ns
+  for a metal-only change (r32's final database: 0.781 ns in the margin
+  report's session), so revision 0x02's layout will likely miss the setup
+  margin;
 - the reset assertions sit in the RTL of vpc_update and vpc_lane, beside
   the registers whose inputs they watch, and not in the testbench, because
   the sign-off's bench may not reach inside the design; they fire in the
@@ -275,7 +280,7 @@ runs/r33_eco1_run.rst.
 | reset assertions (RTL, in the bench's reset runs) | no D or enable term of a memory-port register changes between a reset fall and the next clock edge | pass; fail in core_reset, both_resets and reset_sweep on a copy with the asynchronous reset put back (make reset-check-bad) | not present (revision 0x01 has the fault) |
 | COEF_DATA written during an indirect read | the result overwrites every write made while STATUS shows the read busy | pass; on the sources before the mend the writes 10 to 13 fab_clk cycles after the command survived | not tested (revision 0x01 has the fault) |
 | IHP reference at slow_1p08V_125C | 13.333 ns pre-layout | +2.840 ns, 34,744 cells; bench and logic checks pass | +2.903 ns, 34,996 cells |
-| core clock at ss_100C_1v60, sign-off | 13.333 ns | open; +0.203 ns setup and +0.150 ns hold on the ECO's last extraction (u_egress.cnt_tones[19] from sym_out_ready) | +0.846 ns, hold +0.113 ns (ff) |
+| core clock at ss_100C_1v60, sign-off | 13.333 ns | open; +0.161 ns setup and +0.107 ns hold on the touch-up's last extraction, before its crash (u_egress.cnt_tones[19] from sym_out_ready) | +0.846 ns, hold +0.113 ns (ff) |
 | global and detailed route | no overflow, no violation | no overflow; 0 violations | the same |
 | spare cells placed | about 1 to 2% of the cells | 686 spares and 98 ties in 49 groups | 700 and 100 in 50 groups |
 | antenna, DRC, LVS, IR drop, power, electrical, own checks | as release 1.2 | open | pass (clock skew open) |
