@@ -392,6 +392,15 @@ for {set round $first} {1} {incr round} {
     puts "stage touchup: extraction $round meets the sign-off's limits, and round [expr {$round - 1}] made no progress on the margins"
     break
   }
+  # with no net or clock pin left to mend, a round can only repair setup. the repair gained at most 0.06 ns on
+  # the tone counter's path in the eco's rounds, and its call in the third round stopped openroad twice
+  # (signal 11 in buffer removal, then RSZ-0074 on a net of that path, run r36), so the stage ends here
+  if {[info exists last_state] && !$bare && ![dict size $nets] && ![llength $leaves] &&
+      [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= $::margin_hold_ns &&
+      [sta::worst_slack -max] < [lindex $last_state 0] + 0.02} {
+    puts "stage touchup: extraction $round misses only the setup margin, which round [expr {$round - 1}] did not gain"
+    break
+  }
   set last_state $state
   set ::resume_state [dict create round $round last_state $last_state]
   touchup_round $round $nets $leaves
