@@ -379,11 +379,16 @@ for {set round $first} {1} {incr round} {
 
   # once the sign-off's limits hold, a round that gained less than 0.02 ns and took away less than a tenth of
   # the nets over the margins is the last
+  # the memories' address and mask pins carry the view's 0.04 ns limit in these reports, and the sign-off
+  # holds them to the sdc's 1.5 ns instead, so they are skipped as violating_nets skips them
   set bare 0
   foreach file [glob -nocomplain $stages/touchup_parasitics_round$round/timing/*/*/max_slew.rpt \
       $stages/touchup_parasitics_round$round/timing/*/*/max_capacitance.rpt] {
     set channel [open $file]
-    incr bare [regexp -all {VIOLATED} [read $channel]]
+    set slew [string match *max_slew* $file]
+    foreach line [split [read $channel] \n] {
+      if {[string match *VIOLATED* $line] && !($slew && [lindex $line 1] < 0.1)} { incr bare }
+    }
     close $channel
   }
   set state [list [sta::worst_slack -max] [sta::worst_slack -min] [dict size $nets]]
