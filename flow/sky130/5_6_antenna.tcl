@@ -15,7 +15,7 @@ routing_layers
 # since the legalizer does not keep it around the ties that stay locked
 set count [check_antennas -report_file $stages/reports/antenna_touchup.rpt]
 puts "stage antenna: $count nets break the antenna rule after the touch-up"
-if {!$count} return
+if {!$count} { exit }
 
 set pins {}
 set channel [open $stages/reports/antenna_touchup.rpt]
