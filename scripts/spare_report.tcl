@@ -276,9 +276,16 @@ for {set bit 0} {$bit < 8} {incr bit} {
 }
 
 # reach: the farthest logic cell from a spare of each kind, measured by scripts/spare_reach.py
+# a cell whose outputs drive nothing is no target: the clock tree's dummy loads (clkload*, inverters on a
+# leaf net) are such cells, and in run r36 one in the south stem stood 2.8 um beyond the a21oi_2 reach
 set channel [open $report_dir/spare_logic.tsv w]
 foreach inst [$block getInsts] {
   if {![spare_logic_cell $inst]} continue
+  set drives 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set drives 1 }
+  }
+  if {!$drives} continue
   set box [$inst getBBox]
   puts $channel "[$inst getName]\t[expr {([$box xMin] + [$box xMax]) / 2}]\t[expr {([$box yMin] + [$box yMax]) / 2}]"
 }
