@@ -33,13 +33,12 @@ if {$macro_count != 8} {
 }
 
 # outline
-# the die is 3:2 and the core lies 10 um inside it, so (1.5 h - 20)(h - 20) = core area;
-# the height is rounded up to an even micron, which keeps the width whole
-set utilization 0.45
+# fixed at RTL freeze, where (1.5 h - 20)(h - 20) = core area at 45% utilization gave 2970 x 1980 um. a later
+# netlist keeps it, since the top level places the block by its outline: sized from its own area, revision
+# 0x02 came out 2967 x 1978 um (run r36)
 set margin 10.0
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set die_height [expr {2.0 * ceil((5.0 * $margin + sqrt($margin * $margin + 6.0 * $core_area)) / 3.0 / 2.0)}]
-set die_width [expr {1.5 * $die_height}]
+set die_width 2970.0
+set die_height 1980.0
 
 # four macro columns with two 15 um edge channels and three inner channels of at least 45 um
 set least_width [expr {4 * $macro_width + 2 * 15.0 + 3 * 45.0}]
