@@ -245,10 +245,12 @@ Revision 0x02
 Revision 0x02 is laid out anew from its own sources by release 1.2's flow
 (Block plan, Revision 0x02), into build/flow/eco1, and its hand-off views are
 written from that layout with FLOW_VARIANT=eco1 as the base's are. Its ports,
-their places and layers, and its outline come from the same floorplan and pin
-scripts as revision 0x01's, and the abstract is the outline with every layer an
-obstruction, so the two are meant to be pin- and abstract-compatible. No
-comparison of the two LEFs has run on the new layout yet.
+their places and layers come from the same floorplan and pin scripts as
+revision 0x01's, its outline is revision 0x01's 2,970 by 1,980 um, which the
+floorplan keeps for every netlist, and the abstract is the outline with every
+layer an obstruction, so the two are meant to be pin- and abstract-compatible.
+No layout of revision 0x02 at that outline is finished yet, so no comparison
+of the two LEFs has run.
 
 Software sees these differences. ID reads 0x56504302. A beat whose
 err_valid_line field is 0000 is dropped and counted in DROP_COUNTER, where

@@ -431,7 +431,9 @@ The RTL was frozen at commit 94a775a. Its netlist enters floorplanning with
 55,301 cells (55,309 synthesized) and S = 0.3208 mm2, so A = 5.772 mm2 and
 H = 1,958.2 um. On the placement grid the core is 2,949.52 by 1,958.40 um and
 the die 2,970 by 1,980 um, at 44.96% utilization. A later RTL change needs a
-reason from a report, a review finding or a failing test.
+reason from a report, a review finding or a failing test, and keeps this die:
+the floorplan stage sets it for every netlist and reports the utilization,
+which revision 0x02's netlist brings to 44.95%.
 
 The band between the rows is as tall as the lanes need, and the rest of the
 height goes to the strips between the macro rows and the core edges. The band

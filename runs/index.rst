@@ -369,12 +369,32 @@ typical-only view are estimates.
      - not measured
      - r34_r35_signoff_runs.rst
    * - r36
-     - 7c4614a, restarted at 1a99fd5
-     - revision 0x02 with the reset and COEF_DATA mends, laid out from an empty build folder: routed with 0 violations, ECO at setup +0.203 ns and hold +0.150 ns on its last extraction; the touch-up stopped twice on a padding fault left by the finish stage's antenna repair, and its third run crashed OpenROAD in a setup repair after an extraction at setup +0.161 ns and hold +0.107 ns, so there is no final database and nothing was signed off; the IHP reference passed (+2.840 ns, 34,744 cells)
+     - 7c4614a, final stage at 67b192d and 3027c65
+     - revision 0x02 with the reset and COEF_DATA mends, laid out from an empty build folder on a die sized from its own netlist (2,967 x 1,978 um): routed with 0 violations, ECO at setup +0.203 ns; the touch-up stopped six times on faults of its own script and ended at its seventh run; SIGNOFF FAIL, 27 passed, ir and goals failed on the outline (die area below the locked 5,880,000 um2, feed points off the grid); own checks pass but the spare reach (a dummy clock load, rule changed after it), clock skew (0.514 ns) and setup margin (0.175 ns); the IHP reference passed (+2.840 ns, 34,744 cells)
+     - +0.159
+     - 0.0
+     - +0.107 (ff)
+     - 0
+     - 0
+     - 473,600
+     - r36_eco1_layout.rst
+   * - r37
+     - 31caebf, final stage at 3027c65
+     - r36 again from an empty build folder: routed, ECO, finish and final databases byte for byte r36's, the final stage run under make as committed; sign-off stopped at its start
      - +0.161 (touch-up extraction)
      - 0.0
      - +0.107 (touch-up extraction)
      - 0
      - 0 (router)
+     - not measured
+     - r36_eco1_layout.rst
+   * - r38
+     - 5b7e75a
+     - revision 0x02 from an empty build folder at the fixed outline (2,970 x 1,980 um, 44.95% at floorplan); not finished when the session's work landed
+     - not timed
+     - not timed
+     - not timed
+     - not measured
+     - not run
      - not measured
      - r36_eco1_layout.rst

@@ -33,25 +33,28 @@ revision 0x02 is laid out anew from its patched sources by release 1.2's flow
 and settings (`make eco1-layout`, in build/flow/eco1) and signed off as
 vpc_slice_eco1.
 
-Run r36 lays revision 0x02 out from an empty build folder in a clean clone
-of commit 7c4614a and is not finished, so revision 0x02 is not signed off
-(runs/r36_eco1_layout.rst). Its synthesis, placement, clock tree, routing
-(no overflow, 0 violations), ECO (four rounds, setup +0.203 ns and hold
-+0.150 ns on the last round's extraction) and finish stages ran; the
-touch-up stopped on a placement padding fault that the finish stage's
-antenna repair had left (a diode beside a spare tie), and one net kept an
-antenna fault through the finish stage (met1 side-area ratio 837 against
-400). Commits e6acdae and 1a99fd5 mend both (the touch-up legalizes a cell
-beside a tie again with the ties' padding; a stage after it gives each pin
-still over the antenna rule a diode of its own, which on a copy of the
-finish database left 0 nets over the rule), and `VARIANTS=eco1 make
-signoff` at 1a99fd5 restarted the layout from the finish stage. That
-touch-up reached an extraction that meets the sign-off's limits (setup
-+0.161 ns, hold +0.107 ns, no slew or capacitance violator) but not the
-0.6 ns setup margin, and its next setup repair crashed OpenROAD (signal 11
-in the buffer-removal move), so the layout has no final database and no
-sign-off or own check of it ran. The touch-up's setup repair now skips
-buffer removal; that change has not run yet.
+Revision 0x02 is not signed off. Run r36 laid it out from an empty build
+folder in a clean clone of commit 7c4614a, and its final stage ran at
+67b192d and 3027c65 after six stops of the touch-up on faults of its own
+script, each mended (runs/r36_eco1_layout.rst). The sign-off of that layout
+at 3027c65 gave SIGNOFF FAIL with 27 checks passed: the floorplan had sized
+the die from the revision's own netlist, 2,967 x 1,978 um, so the locked
+die-area goal (the outline fixed at RTL freeze, 2,970 x 1,980 um) failed, and
+the power feed points of release 1.2's grid lay off the smaller grid, so the
+IR check could not run. Every other check passed: setup +0.159 ns at
+ss_100C_1v60 (sym_out_ready to u_egress.cnt_tones[19]), hold +0.107 ns at
+ff_n40C_1v95, no electrical, antenna, routing, DRC or LVS fault. Commit
+1c54ead keeps the frozen outline for every netlist, and run r38 lays the
+revision out again from an empty build folder at 5b7e75a; it has not
+finished. r36's own checks pass but the clock report (core_clk skew
+0.514 ns) and the margin report (setup 0.175 ns against the 0.6 ns margin
+for a metal-only change, on the tone counter's path, which a layout with the
+same placement will miss again). Its spare report failed the a21oi_2 reach by
+2.8 um at a dummy load of the clock tree, and passed on the same database once
+54e8904 had left cells that drive nothing out of the reach. Run r37, the same
+layout again from an empty build folder, gave a final database byte for byte
+r36's with its final stage run under make as committed.
+
 In the same run the IHP reference of revision 0x02 passed its bench and
 logic checks and meets 75 MHz at slow_1p08V_125C (+2.840 ns, 34,744 cells),
 and `make prove` and `make prove-bad` passed. On the patched sources the
@@ -67,7 +70,7 @@ run as written at commit 036b30c.
 
 | Release | Commit | Run | State |
 |---|---|---|---|
-| 1.3 (revision 0x02) | not made yet | r36 from an empty build folder at 7c4614a, restarted at 1a99fd5 from the finish stage; the touch-up crashed in OpenROAD | the mended revision is not signed off; its layout is open |
+| 1.3 (revision 0x02) | not made yet | r36 (7c4614a, final stage at 3027c65): SIGNOFF FAIL on the outline; r38 (5b7e75a) at the fixed outline, not finished | the mended revision is not signed off |
 | 1.2 | 71678ab (record 4de590a) | r32 | released |
 | 1.1 | 28c9aeb | r27 | released |
 | 1.0 | 9b4ac5d | r19 | released |
@@ -86,12 +89,19 @@ margin reports and the IHP makefiles options whose defaults keep release
 1.2's behaviour, and change documents, run records and signoff/pending's own
 rows. They also change parts of release 1.2's flow that its layout did not
 use: the touch-up legalizes a cell that stands within a site of a conb_1 again
-with the ties' padding, its setup repair skips buffer removal, and a stage
-after it gives each pin that still breaks the antenna rule a diode (r32's
-touch-up passed its placement check and never ran its setup repair, since its
-setup stayed above 0.6 ns, and its finish stage left no antenna fault, so all
-three are idle there); and the floorplan check tests the channel blockages
-over the memory row's full height. Run r33 signed release 1.2 off again at commit 65e27ed, on r32's
+with the ties' padding, its setup repair skips buffer removal, it ends when
+only the setup margin is missed and its last round gained nothing on it, and
+a stage after it gives each pin that still breaks the antenna rule a diode
+(r32's touch-up passed its placement check and never ran its setup repair,
+since its setup stayed above 0.6 ns, and its finish stage left no antenna
+fault, so these are idle there). The touch-up's count of the sign-off's own
+slew misses now leaves out the memory pins that the sign-off holds to the
+SDC's limit, which lets its older no-progress rule fire; whether that would
+have ended r32's touch-up a round sooner was not checked. The floorplan sets
+the die to the frozen 2,970 x 1,980 um, which release 1.2's own sizing also
+gave; the floorplan check tests the channel blockages over the memory row's
+full height; and the spare report's reach leaves out cells whose outputs drive
+nothing (r32's spare figures below come from the report before that change). Run r33 signed release 1.2 off again at commit 65e27ed, on r32's
 layout, with its record unchanged.
 
 Release 1.2 adds what a metal-only change needs: the revision in ID[7:0] from
@@ -175,14 +185,21 @@ u_lane3/read_odd and two spare flops of group 48, 3.78 to 3.789 ns)
 
 Open items and weaknesses of revision 0x02:
 
-- release 1.3 needs revision 0x02's layout signed off: r36's layout did not
-  finish (above); the sign-off, the own checks of its database, its worst
-  paths and its layout picture are open, and its margins are not yet
-  measured: the touch-up's last extraction showed setup +0.161 ns at
-  u_egress.cnt_tones[19] from sym_out_ready, where release 1.2 keeps 0.6 ns
-  for a metal-only change (r32's final database: 0.781 ns in the margin
-  report's session), so revision 0x02's layout will likely miss the setup
-  margin;
+- release 1.3 needs revision 0x02's layout at the frozen outline signed off:
+  run r38 (5b7e75a) has not finished, and its sign-off with --record and
+  --release, own checks, worst paths and picture are open. r36's layout, at
+  2,967 x 1,978 um, failed the die-area goal and is not delivered;
+- the setup margin for a metal-only change: on r36 the margin report read
+  0.175 ns against 0.6 ns, on the path from sym_out_ready to the tone
+  counter, whose registers the placer sets in the south stem beside the
+  snapshot that reads them, about 1.9 mm from the east port (r32: 0.781 ns
+  on the same path). r38 runs the same placement flow, and no placement
+  change for this path has been made or tried;
+- core_clk skew 0.514 ns on r36 against the plan's 0.3 ns (release 1.2:
+  0.563 ns);
+- the views check compares the LEF with the layout's own die and not with
+  the frozen outline, so it passed r36's smaller LEF; only the sign-off's
+  goal caught the outline;
 - the reset assertions sit in the RTL of vpc_update and vpc_lane, beside
   the registers whose inputs they watch, and not in the testbench, because
   the sign-off's bench may not reach inside the design; they fire in the
@@ -211,7 +228,7 @@ Open items and weaknesses of revision 0x02:
   does (formal/README.rst);
 - eco/rev02_bench.patch is not in the lock;
 - make signoff with both layouts side by side (the default) has not run end
-  to end; r36 ran it with VARIANTS=eco1;
+  to end; r36 to r38 ran it with VARIANTS=eco1;
 - the proofs' covers have wall-clock time-outs: in run r35, under a load of
   up to 41 on 15 cores, the cover of cdc_cfg_req reached its time-out and
   make prove failed, so make signoff runs the proofs first.
@@ -252,8 +269,8 @@ the own checks, views, bad cases and proofs 36 min), 3 h 33 min for r31
 15-core machine; r34's layout took 5 h 29 min on a machine of the same
 image whose detailed routing passes ran 1.2 to 1.4 times as long with
 nothing else running, and with other runs beside it for part of the time.
-Revision 0x02's new layout, run r36, reached the end of its finish stage in
-3 h 9 min (ECO 1 h 23 min); its touch-up and sign-off are not timed yet.
+Revision 0x02's new layout took 3 h 8 min from synthesis to GDS in run r37
+(ECO 59 min, finish 29 min, touch-up 45 min), and r36's sign-off 19 min.
 With both layouts side by side, the default `make signoff` is expected to
 take about as long as the longer layout plus one sign-off and one release
 run, an estimate that no run has checked. CI
@@ -264,26 +281,34 @@ The design has one level, so there is no separate flat-timing step.
 
 ## Targets and results
 
-### Revision 0x02 (run r36, not finished) beside release 1.2 (run r32)
+### Revision 0x02 (run r36, not deliverable) beside release 1.2 (run r32)
 
-Revision 0x02's layout is not signed off, so its sign-off figures are open.
-The figures below come from run r36 (stage logs of build/flow/eco1, the IHP
-lane of `VARIANTS=eco1 make signoff` at 1a99fd5) and from `signoff run
-signoff/vpc_slice_eco1.toml --only lock,design,bench,coverage,mutants` on the
-patched copy at commit 4e0b8cd; every release 1.2 figure from run r32. The
-metal-only ECO of the revision's first form is recorded in
-runs/r33_eco1_run.rst.
+Revision 0x02's layout is not signed off. The layout figures below come from
+run r36's sign-off and own checks at commit 3027c65 on a die of
+2,967 x 1,978 um, which failed the locked outline, so they describe a layout
+that will not be delivered and only show where the revision stands. The IHP
+figures come from the IHP lane of the same `VARIANTS=eco1 make signoff`, and
+the bench figures from `signoff run signoff/vpc_slice_eco1.toml --only
+lock,design,bench,coverage,mutants` on the patched copy at commit 4e0b8cd;
+every release 1.2 figure from run r32. The metal-only ECO of the revision's
+first form is recorded in runs/r33_eco1_run.rst.
 
-| Target | Limit | Revision 0x02 | Release 1.2, r32 |
+| Target | Limit | Revision 0x02, r36 | Release 1.2, r32 |
 |---|---|---|---|
 | bench, coverage, mutants | twelve runs; 90%; 85% and 70% | 16 of 16 items; 100% lines and branches; 29/30 and 17/20, the survivors settled by make prove | the same figures on release 1.2's bench, 30/30 and 17/20 |
 | reset assertions (RTL, in the bench's reset runs) | no D or enable term of a memory-port register changes between a reset fall and the next clock edge | pass; fail in core_reset, both_resets and reset_sweep on a copy with the asynchronous reset put back (make reset-check-bad) | not present (revision 0x01 has the fault) |
 | COEF_DATA written during an indirect read | the result overwrites every write made while STATUS shows the read busy | pass; on the sources before the mend the writes 10 to 13 fab_clk cycles after the command survived | not tested (revision 0x01 has the fault) |
 | IHP reference at slow_1p08V_125C | 13.333 ns pre-layout | +2.840 ns, 34,744 cells; bench and logic checks pass | +2.903 ns, 34,996 cells |
-| core clock at ss_100C_1v60, sign-off | 13.333 ns | open; +0.161 ns setup and +0.107 ns hold on the touch-up's last extraction, before its crash (u_egress.cnt_tones[19] from sym_out_ready) | +0.846 ns, hold +0.113 ns (ff) |
-| global and detailed route | no overflow, no violation | no overflow; 0 violations | the same |
-| spare cells placed | about 1 to 2% of the cells | 686 spares and 98 ties in 49 groups | 700 and 100 in 50 groups |
-| antenna, DRC, LVS, IR drop, power, electrical, own checks | as release 1.2 | open | pass (clock skew open) |
+| outline | 2,970 x 1,980 um (locked goal) | 2,967 x 1,978 um, fail; the floorplan keeps the frozen outline since 1c54ead | 2,970 x 1,980 um |
+| core clock at ss_100C_1v60, sign-off | 13.333 ns | +0.159 ns (sym_out_ready to u_egress.cnt_tones[19]), +0.868 ns to an output port | +0.853 ns to a register, +0.846 ns to an output port |
+| hold, sign-off | 0 ns after 0.05 ns uncertainty | +0.382 (ss), +0.192 (tt), +0.107 ns (ff) | +0.428, +0.210, +0.113 ns |
+| electrical, antenna, routing, DRC, LVS | no fault | none; LVS 479,850 instances, 64,525 nets, 417 ports | none |
+| static IR drop | 2% per rail | not measured: the feed points lay off r36's grid | 0.50% and 0.44% (est.) |
+| power, workload at tt | none | 126.2 mW (est.) | 126.3 mW (est.) |
+| spare cells | every logic cell within each kind's reach | 686 spares and 98 ties in 49 groups; a21oi_2 at 239.1 of 277.6 um with cells that drive nothing left out (failed at a dummy clock load before) | 700 and 100 in 50 groups |
+| margins for a metal-only change | 0.6 ns setup, 0.05 ns hold, data nets within the margins | setup 0.175 ns, fail; hold 0.093 ns; 0 data nets over | setup 0.781 ns, hold 0.099 ns |
+| clock skew and insertion (own check) | 0.3 ns, 4 ns | core_clk 0.514 ns (fail), 3.702 ns; memory lead 0.215 to 0.567 ns | 0.563 ns, 3.789 ns |
+| scan shift, four-state reset, floorplan, memory pins, read data, views | as release 1.2 | pass (memory inputs 0.386 ns at worst; read data 1.893 ns or more, est.) | pass |
 
 ### Release 1.2 (run r32)
 
