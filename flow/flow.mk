@@ -296,8 +296,9 @@ views_ihp_timing = $(VIEWS_IHP)/reports/ihp-sg13g2/vpc_slice_ihp/$(FLOW_VARIANT)
 views_figures = $(VIEWS_WORK)/timing_ss_100C_1v60.txt
 views_session = env VIEWS_DB=$(VIEWS_DB) VIEWS_SDC=$(VIEWS_WORK)/vpc_slice.func.sdc VPC_PLATFORM=$(VIEWS_PLATFORM) \
 	VIEWS_FIGURES=$(views_figures) openroad -no_init -no_splash -threads 4 -exit
+frozen_outline = 2970x1980
 check_views = python3 $(flow_root)/scripts/check_views.py --slow ss_100C_1v60 --typical tt_025C_1v80 --fast ff_n40C_1v95 \
-	--def $(VIEWS_DEF) --figures $(views_figures)
+	--def $(VIEWS_DEF) --figures $(views_figures) --outline $(frozen_outline)
 
 .PHONY: views views-bad
 
@@ -382,6 +383,9 @@ views-bad: views
 	$(call only_failure,timing,rising_edge core_clk err_ready: .* is beyond 0.02 ns)
 	$(call only_failure,power,vpc_slice_power.v has 0 VPWR and 0 VGND connections)
 	$(call only_failure,sdc,vpc_slice.shift.sdc is not a self-contained copy)
+	if $(check_views) $(VIEWS_OUT) --outline 2971x1980 > $(views_bad)/outline.log; then \
+	  echo "check_views passed a die that is not the frozen outline"; exit 1; fi
+	$(call only_failure,outline,the die 2970 by 1980 um differs from the outline fixed at RTL freeze, 2971 by 1980 um)
 	if VIEWS_CORNER=ff_n40C_1v95 VIEWS_SPEF_DIR=$(views_bad)/spef VIEWS_OUT=$(views_bad)/spef $(views_session) \
 	  $(flow_scripts)/views.tcl > $(views_bad)/spef.log 2>&1; then \
 	  echo "views.tcl wrote a model from parasitics without sym_in_valid"; exit 1; fi

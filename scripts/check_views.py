@@ -284,6 +284,7 @@ def main():
     parser.add_argument("--load", type=float, default=0.020, help="output load in pF, as the block's SDC sets")
     parser.add_argument("--def", dest="design", required=True, help="routed DEF that gives the die")
     parser.add_argument("--figures", required=True, help="port arcs from report_checks at the slow corner")
+    parser.add_argument("--outline", required=True, help="the die fixed at RTL freeze, WIDTHxHEIGHT in um")
     parser.add_argument("--size-tolerance", type=float, default=0.001, help="um")
     parser.add_argument("--timing-tolerance", type=float, default=0.02, help="ns, model against report_checks")
     parser.add_argument("views")
@@ -401,6 +402,12 @@ def main():
             fail(f"{files['lef'].name} SIZE {size[0]:g} BY {size[1]:g} differs from the die {die[0]:g} by {die[1]:g} um")
         else:
             ok(f"{files['lef'].name}: SIZE {size[0]:g} BY {size[1]:g} um, the die within {options.size_tolerance:g} um")
+        # the top level places the block by its outline, so every revision keeps the frozen one
+        frozen = [float(value) for value in options.outline.split("x")]
+        if max(abs(a - b) for a, b in zip(die, frozen)) > options.size_tolerance:
+            fail(f"the die {die[0]:g} by {die[1]:g} um differs from the outline fixed at RTL freeze, {frozen[0]:g} by {frozen[1]:g} um")
+        else:
+            ok(f"the die is the outline fixed at RTL freeze, {frozen[0]:g} by {frozen[1]:g} um")
 
     # liberty pins
     delays = {}

@@ -166,7 +166,8 @@ spare-report-used-bad:
 	grep -qxF "FAIL input $$unlisted/A is on spare_used_bad_first, which no tie cell drives" $(spare_used_bad)/check.log && \
 	grep -qxF "FAIL output $$unlisted/Y drives spare_used_bad_second" $(spare_used_bad)/check.log && \
 	grep -qxF "FAIL used spare spare_g999_nand2_a is not in the database" $(spare_used_bad)/check.log && \
-	grep -qF "FAIL revision bit 2: u_regs/u_revision.g_bit[2].u_tie drives from HI, and VALUE 8'h01" $(spare_used_bad)/check.log && \
+	value=`sed -n "s/.*\.VALUE (8'h\([0-9a-f]*\)).*/\1/p" $(SPARE_RTL)` && test -n "$$value" && \
+	grep -qF "FAIL revision bit 2: u_regs/u_revision.g_bit[2].u_tie drives from HI, and VALUE 8'h$$value" $(spare_used_bad)/check.log && \
 	test `grep "^FAIL" $(spare_used_bad)/check.log | grep -vc "stands in a channel, an edge strip or a memory halo"` -eq 4
 
 # transition, capacitance, setup and hold against the margins (plan, Margins for a metal-only change)
