@@ -19,7 +19,7 @@ orfs = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	$(if $(COEF_BITS),VERILOG_TOP_PARAMS="COEF_BITS $(COEF_BITS)") \
 	$(if $(RTL_FILES),VERILOG_FILES="$(RTL_FILES)")
 
-openroad_stage = env VPC_PLATFORM=$(flow_build)/platform VPC_NETLIST=$(netlist) VPC_STAGES=$(stages) \
+openroad_stage = env VPC_PLATFORM=$(flow_build)/platform VPC_NETLIST=$(netlist) VPC_STAGES=$(stages) VPC_VARIANT=$(FLOW_VARIANT) \
 	VPC_SDC=$(flow_root)/constraints/vpc_slice.func.sdc QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -threads 4 -exit
 
