@@ -444,7 +444,10 @@ in the outer columns. vpc_update, vpc_regs, vpc_cdc and the err input
 registers sit in the south strip below the centre channel, next to their pins,
 because drawing them into the band pushed lane 1 beyond the north row (run
 r09). Each macro's write-port registers stand in the strip beside its write
-pins.
+pins. In revision 0x02 the tone counter of vpc_egress (cnt_tones and its
+incrementer) stands in the south strip below the east port, because its
+enable comes from sym_out_ready and its outputs go only to the counter
+snapshot, which has a whole core_clk period for them.
 
 About 200 write-port and far-side address nets, about 130 port nets (err, AHB,
 clocks and resets) and the nets between the shared units and the lanes share

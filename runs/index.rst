@@ -390,11 +390,21 @@ typical-only view are estimates.
      - r36_eco1_layout.rst
    * - r38
      - 5b7e75a
-     - revision 0x02 from an empty build folder at the fixed outline (2,970 x 1,980 um, 44.95% at floorplan); not finished when the session's work landed
+     - revision 0x02 from an empty build folder at the fixed outline (2,970 x 1,980 um, 44.95% at floorplan): global route without overflow at setup +0.461 ns and hold +0.002 ns; a trial on its global placement moved the tone counter's cluster to the south strip below the east port (+0.727 ns at global route); stopped by hand in detailed routing
+     - +0.461 (global route)
+     - 0.0
+     - +0.002 (global route)
+     - 0
+     - not run
+     - not measured
+     - r38_r39_outline_and_counter.rst
+   * - r39
+     - 3385e8a
+     - revision 0x02 from an empty build folder at the fixed outline with the tone counter's cluster moved; not finished when the session's work landed
      - not timed
      - not timed
      - not timed
      - not measured
      - not run
      - not measured
-     - r36_eco1_layout.rst
+     - r38_r39_outline_and_counter.rst

@@ -14,8 +14,8 @@ sign-off at 3027c65 gave SIGNOFF FAIL with 27 checks passed: ir and goals
 failed, both because the floorplan had sized the die from revision 0x02's own
 netlist, 2,967 x 1,978 um, where the outline is fixed at release 1.2's
 2,970 x 1,980 um. r36's layout therefore cannot be delivered. 1c54ead fixes
-the outline, and run r38 lays the revision out again from an empty build
-folder.
+the outline, and runs r38 and r39 lay the revision out again from empty
+build folders.
 
 Stages
 ------
@@ -224,9 +224,10 @@ counter snapshot in u_cdc that reads its outputs, so the enable crosses
 about 1.9 mm in seven repeaters (2.2 ns of the path) before the carry logic.
 The repairs cannot shorten that route, and neither the ECO nor the touch-up
 gained more than 0.06 ns on it. Release 1.2's layout has the same path at
-+0.85 ns. Keeping the counter near the east port, whose outputs have more
-than 11 ns to the snapshot, is a placement change for a later layout; r38
-runs without it.
++0.85 ns. Commit 3385e8a moves the counter and its incrementer as one
+cluster into the south strip below the east port after global placement,
+since its outputs have more than 11 ns to the snapshot
+(runs/r38_r39_outline_and_counter.rst).
 
 Runs beside it
 --------------
@@ -240,20 +241,16 @@ database and its final database are byte for byte r36's (the global-route
 database differs in its bytes, not in its slack). It shares r36's outline,
 and its sign-off was stopped by hand at its start.
 
-Run r38 lays revision 0x02 out from an empty build folder in a clean clone
-of 5b7e75a, at the fixed outline: 55,318 cells, die 2,970 x 1,980 um, core
-2,949.52 x 1,958.40 um, 44.95% at floorplan. It had not finished when the
-session's work had to land; its stages are in its build folder for the next
-session, and ``VARIANTS=eco1 make signoff`` goes on from the last stage
-whose key it wrote.
+Runs r38 (5b7e75a, the fixed outline) and r39 (3385e8a, the fixed outline
+and the tone counter's cluster moved) lay revision 0x02 out again from empty
+build folders (runs/r38_r39_outline_and_counter.rst).
 
 What is open
 ------------
 
-- revision 0x02's layout at the fixed outline (r38), its sign-off with
+- revision 0x02's layout at the fixed outline (r39), its sign-off with
   ``--record`` and ``--release``, its own checks, worst paths and picture;
 - the setup margin for a metal-only change on the tone counter's path
-  (0.175 ns on r36 against 0.6 ns), which a layout with the same placement
-  will miss again;
+  (0.175 ns on r36 against 0.6 ns), which r39's placement addresses;
 - core_clk skew, 0.514 ns on r36 against the plan's 0.3 ns;
 - the views check does not hold the LEF's size to the frozen outline.

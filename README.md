@@ -44,9 +44,12 @@ the power feed points of release 1.2's grid lay off the smaller grid, so the
 IR check could not run. Every other check passed: setup +0.159 ns at
 ss_100C_1v60 (sym_out_ready to u_egress.cnt_tones[19]), hold +0.107 ns at
 ff_n40C_1v95, no electrical, antenna, routing, DRC or LVS fault. Commit
-1c54ead keeps the frozen outline for every netlist, and run r38 lays the
-revision out again from an empty build folder at 5b7e75a; it has not
-finished. r36's own checks pass but the clock report (core_clk skew
+1c54ead keeps the frozen outline for every netlist, and 3385e8a sets the tone
+counter of revision 0x02 with its incrementer in the south strip below the
+east port, which on a trial at global route gained 0.27 ns on the path that
+missed the setup margin (runs/r38_r39_outline_and_counter.rst). Run r39 lays
+the revision out from an empty build folder at 3385e8a and has not finished.
+r36's own checks pass but the clock report (core_clk skew
 0.514 ns) and the margin report (setup 0.175 ns against the 0.6 ns margin
 for a metal-only change, on the tone counter's path, which a layout with the
 same placement will miss again). Its spare report failed the a21oi_2 reach by
@@ -70,7 +73,7 @@ run as written at commit 036b30c.
 
 | Release | Commit | Run | State |
 |---|---|---|---|
-| 1.3 (revision 0x02) | not made yet | r36 (7c4614a, final stage at 3027c65): SIGNOFF FAIL on the outline; r38 (5b7e75a) at the fixed outline, not finished | the mended revision is not signed off |
+| 1.3 (revision 0x02) | not made yet | r36 (7c4614a, final stage at 3027c65): SIGNOFF FAIL on the outline; r39 (3385e8a) at the fixed outline, not finished | the mended revision is not signed off |
 | 1.2 | 71678ab (record 4de590a) | r32 | released |
 | 1.1 | 28c9aeb | r27 | released |
 | 1.0 | 9b4ac5d | r19 | released |
@@ -100,8 +103,11 @@ SDC's limit, which lets its older no-progress rule fire; whether that would
 have ended r32's touch-up a round sooner was not checked. The floorplan sets
 the die to the frozen 2,970 x 1,980 um, which release 1.2's own sizing also
 gave; the floorplan check tests the channel blockages over the memory row's
-full height; and the spare report's reach leaves out cells whose outputs drive
-nothing (r32's spare figures below come from the report before that change). Run r33 signed release 1.2 off again at commit 65e27ed, on r32's
+full height; the spare report's reach leaves out cells whose outputs drive
+nothing (r32's spare figures below come from the report before that change);
+and the views check also holds the die to the frozen outline. The tone
+counter's move at global placement applies to revision 0x02 only, so release
+1.2's placement is unchanged. Run r33 signed release 1.2 off again at commit 65e27ed, on r32's
 layout, with its record unchanged.
 
 Release 1.2 adds what a metal-only change needs: the revision in ID[7:0] from
@@ -186,15 +192,17 @@ u_lane3/read_odd and two spare flops of group 48, 3.78 to 3.789 ns)
 Open items and weaknesses of revision 0x02:
 
 - release 1.3 needs revision 0x02's layout at the frozen outline signed off:
-  run r38 (5b7e75a) has not finished, and its sign-off with --record and
+  run r39 (3385e8a) has not finished, and its sign-off with --record and
   --release, own checks, worst paths and picture are open. r36's layout, at
   2,967 x 1,978 um, failed the die-area goal and is not delivered;
 - the setup margin for a metal-only change: on r36 the margin report read
   0.175 ns against 0.6 ns, on the path from sym_out_ready to the tone
   counter, whose registers the placer sets in the south stem beside the
   snapshot that reads them, about 1.9 mm from the east port (r32: 0.781 ns
-  on the same path). r38 runs the same placement flow, and no placement
-  change for this path has been made or tried;
+  on the same path). Since 3385e8a revision 0x02's placement moves them to
+  the south strip below the port; at global route that gave +0.727 ns
+  against +0.461 ns without the move, and no run has yet carried it to an
+  extraction;
 - core_clk skew 0.514 ns on r36 against the plan's 0.3 ns (release 1.2:
   0.563 ns);
 - the views check compares the LEF with the layout's own die and not with
@@ -228,7 +236,7 @@ Open items and weaknesses of revision 0x02:
   does (formal/README.rst);
 - eco/rev02_bench.patch is not in the lock;
 - make signoff with both layouts side by side (the default) has not run end
-  to end; r36 to r38 ran it with VARIANTS=eco1;
+  to end; r36 to r39 ran it with VARIANTS=eco1;
 - the proofs' covers have wall-clock time-outs: in run r35, under a load of
   up to 41 on 15 cores, the cover of cdc_cfg_req reached its time-out and
   make prove failed, so make signoff runs the proofs first.
