@@ -30,8 +30,8 @@ and testbench changes are patches in eco/ that `make eco1-src` applies to a
 copy of the sources in build/eco1/src; the committed rtl/, model/, tests/ and
 tb/ stay release 1.2's. The reset mend is not a metal-only change, so
 revision 0x02 is laid out anew from its patched sources by release 1.2's flow
-and settings (`make eco1-layout`, in build/flow/eco1) and signed off as
-vpc_slice_eco1.
+and settings, with its tone counter placed below the east port (`make
+eco1-layout`, in build/flow/eco1), and signed off as vpc_slice_eco1.
 
 Revision 0x02 is not signed off. Run r36 laid it out from an empty build
 folder in a clean clone of commit 7c4614a, and its final stage ran at
@@ -49,10 +49,9 @@ counter of revision 0x02 with its incrementer in the south strip below the
 east port, which on a trial at global route gained 0.27 ns on the path that
 missed the setup margin (runs/r38_r39_outline_and_counter.rst). Run r39 lays
 the revision out from an empty build folder at 3385e8a and has not finished.
-r36's own checks pass but the clock report (core_clk skew
-0.514 ns) and the margin report (setup 0.175 ns against the 0.6 ns margin
-for a metal-only change, on the tone counter's path, which a layout with the
-same placement will miss again). Its spare report failed the a21oi_2 reach by
+r36's own checks pass but the clock report (core_clk skew 0.514 ns) and the
+margin report (setup 0.175 ns against the 0.6 ns margin for a metal-only
+change, on the tone counter's path that 3385e8a addresses). Its spare report failed the a21oi_2 reach by
 2.8 um at a dummy load of the clock tree, and passed on the same database once
 54e8904 had left cells that drive nothing out of the reach. Run r37, the same
 layout again from an empty build folder, gave a final database byte for byte
@@ -282,8 +281,9 @@ Revision 0x02's new layout took 3 h 8 min from synthesis to GDS in run r37
 With both layouts side by side, the default `make signoff` is expected to
 take about as long as the longer layout plus one sign-off and one release
 run, an estimate that no run has checked. CI
-takes 13 to 19 minutes in a clean clone (9 steps, rehearsed with an empty
-HOME at commits 7a0daf5 and 4e0b8cd; CI does not run scripts/signoff.sh).
+takes 10 to 19 minutes in a clean clone (9 steps, rehearsed with an empty
+HOME at commits 7a0daf5, 4e0b8cd, 5b7e75a and 3385e8a; CI does not run
+scripts/signoff.sh).
 
 The design has one level, so there is no separate flat-timing step.
 
