@@ -400,11 +400,11 @@ typical-only view are estimates.
      - r38_r39_outline_and_counter.rst
    * - r39
      - 3385e8a
-     - revision 0x02 from an empty build folder at the fixed outline with the tone counter's cluster moved; not finished when the session's work landed
-     - not timed
-     - not timed
-     - not timed
-     - not measured
+     - revision 0x02 from an empty build folder at the fixed outline with the tone counter's cluster moved: global route without overflow at +0.727 ns, detailed route 0 violations, ECO's first extraction setup +0.395 ns and hold -0.095 ns (r36: +0.153 and +0.048 ns); in the ECO's first detailed routing when the session's work landed
+     - +0.395 (ECO extraction 1)
+     - 0.0
+     - -0.095 (ECO extraction 1, before repair)
+     - 0
      - not run
      - not measured
      - r38_r39_outline_and_counter.rst

@@ -76,9 +76,22 @@ Run r39
 -------
 
 ``VARIANTS=eco1 make signoff`` from an empty build folder in a clean clone of
-3385e8a, started at 18:13. It had not finished when the session's work
-landed; its stages are in its build folder, and the same command goes on
-from the last stage whose key it wrote.
+3385e8a, started at 18:13. Its placement repeats the trial's figures exactly
+(159 cells moved, +1.006 ns after placement repair, +0.777 ns after detailed
+placement, 714 spares in 51 groups, +0.727 ns and -0.067 ns at the end of
+global route). Detailed routing ended with 0 violations in 17 min (18:49).
+
+On the ECO's first extraction setup is +0.395 ns and hold -0.095 ns, against
++0.153 ns and +0.048 ns on r36's. The worst core_clk endpoints there are output
+ports (sym_out_tone[5] +0.39 ns, sym_out_data[78] +0.58 ns) and
+u_lane2/low_im_re[18] (+0.59 ns); the tone counter is not among the first
+eight. Round 1's repairs ended at +0.771 ns and +0.150 ns in the ECO's own
+view. Its detailed routing stopped on DRT-1231 (u_regs/tone_count[5] RESET_B
+without an access point) and went on in a new session from the saved
+database, as the ECO provides. The run was still in that routing at 20:00,
+when the session's work had to land; its stages are in its build folder, and
+the same command goes on from the last stage whose key it wrote (5_2_route),
+so the ECO runs again from the routed database.
 
 What is open
 ------------

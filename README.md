@@ -48,7 +48,10 @@ ff_n40C_1v95, no electrical, antenna, routing, DRC or LVS fault. Commit
 counter of revision 0x02 with its incrementer in the south strip below the
 east port, which on a trial at global route gained 0.27 ns on the path that
 missed the setup margin (runs/r38_r39_outline_and_counter.rst). Run r39 lays
-the revision out from an empty build folder at 3385e8a and has not finished.
+the revision out from an empty build folder at 3385e8a and has not finished:
+it routed with 0 violations, and the ECO's first extraction read setup
++0.395 ns and hold -0.095 ns before repair (r36: +0.153 and +0.048 ns), its
+worst endpoints now output ports and not the tone counter.
 r36's own checks pass but the clock report (core_clk skew 0.514 ns) and the
 margin report (setup 0.175 ns against the 0.6 ns margin for a metal-only
 change, on the tone counter's path that 3385e8a addresses). Its spare report failed the a21oi_2 reach by
