@@ -5,11 +5,13 @@ err_valid_line field (err_data[30:27]) is 1; every other beat is dropped and cou
 ID reads 0x56504302. An indirect read's result is written to COEF_DATA on the edge at which cmd_busy
 clears. The registers whose outputs reach the memories' write sequencer and read ports (the engine's
 control registers, the lanes' slot registers, the ingress's tone_valid and sequence_read, and the
-configuration copies) are cleared from the synchronized core reset (stop) at a clock edge and not by the
-asynchronous reset, and assertions in vpc_update and vpc_lane check that no term of the D and enable
-inputs of the memory-port registers changes between a fall of the reset and the next clock edge. The
-hunk of tests/cases/regs.hex is the output of model/gen_cases.py run on the patched model; no other
-vector file changes.
+configuration copies) and the core side of the command and configuration handshakes, from which the
+engine takes its requests, are cleared from the synchronized core reset (stop) at a clock edge and not
+by the asynchronous reset. Assertions in vpc_update, vpc_lane and vpc_cdc check that no term of the D
+and enable inputs of the memory-port registers, of the registers that take a request and arm a burst,
+and of the handshake registers changes between a fall of the reset and the next clock edge. The hunk of
+tests/cases/regs.hex is the output of model/gen_cases.py run on the patched model; no other vector file
+changes.
 
 make eco1-src applies this patch, and eco/rev02_bench.patch after it, to a copy of rtl/, model/,
 tests/ and tb/ in build/eco1/src. The committed sources stay release 1.2's.
@@ -47,7 +49,30 @@ diff -ru a/rtl/vpc_cdc.sv b/rtl/vpc_cdc.sv
    input  logic        scan_en,
  
    input  logic        precode_en,
-@@ -214,13 +215,15 @@
+@@ -188,17 +189,19 @@
+   end
+ 
+   // configuration, core side
++  // the core side of both handshakes decides what the update engine takes, so the core reset clears it through
++  // stop at a clock edge, and its asynchronous edge reaches neither the registers nor their inputs
+   vpc_sync u_cfg_req_sync (
+     .clk      (core_clk),
+-    .rst_n    (core_rst_n),
++    .rst_n    (1'b1),
+     .async_in (cfg_req),
+     .sync_out (cfg_req_core)
+   );
+ 
+   assign cfg_land = cfg_req_core & !cfg_ack & fab_alive;
+ 
+-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+-    if (!core_rst_n) begin
++  always_ff @(posedge core_clk) begin
++    if (core_stop) begin
+       cfg_ack <= 1'b0;
+       cfg_valid <= 1'b0;
+     end else if (!fab_alive) begin
+@@ -214,13 +217,15 @@
  
    vpc_clock_gate u_cfg_copy_gate (
      .clk         (core_clk),
@@ -66,7 +91,7 @@ diff -ru a/rtl/vpc_cdc.sv b/rtl/vpc_cdc.sv
        {cfg_precode_en, cfg_update_en, cfg_step, cfg_tone_base, cfg_tone_count} <= '0;
      end else begin
        {cfg_precode_en, cfg_update_en, cfg_step, cfg_tone_base, cfg_tone_count} <= cfg_hold;
-@@ -237,7 +240,17 @@
+@@ -237,7 +242,17 @@
  
    assign command_ready = !command_busy & !cmd_loaded & !cmd_req & !cmd_ack_fab & core_alive;
    assign command_fail = (cmd_loaded | (cmd_req & !cmd_ack_fab)) & !core_alive;
@@ -85,7 +110,7 @@ diff -ru a/rtl/vpc_cdc.sv b/rtl/vpc_cdc.sv
  
    always_ff @(posedge fab_clk or negedge fab_rst_n) begin
      if (!fab_rst_n) begin
-@@ -245,8 +258,10 @@
+@@ -245,8 +260,10 @@
        cmd_req <= 1'b0;
        command_busy <= 1'b0;
        clear_busy <= 1'b0;
@@ -96,6 +121,66 @@ diff -ru a/rtl/vpc_cdc.sv b/rtl/vpc_cdc.sv
  
        if (!core_alive) begin
          cmd_req <= 1'b0;
+@@ -280,7 +297,7 @@
+   // commands, core side
+   vpc_sync u_cmd_req_sync (
+     .clk      (core_clk),
+-    .rst_n    (core_rst_n),
++    .rst_n    (1'b1),
+     .async_in (cmd_req),
+     .sync_out (cmd_req_core)
+   );
+@@ -290,8 +307,8 @@
+   // A command whose fabric side was reset still runs to its end, but it is
+   // not acknowledged, so a request raised after that reset is never completed
+   // by the old command.
+-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+-    if (!core_rst_n) begin
++  always_ff @(posedge core_clk) begin
++    if (core_stop) begin
+       cmd_valid <= 1'b0;
+       cmd_live <= 1'b0;
+       cmd_ending <= 1'b0;
+@@ -325,19 +342,36 @@
+ 
+   vpc_clock_gate u_cmd_copy_gate (
+     .clk         (core_clk),
+-    .enable      (cmd_accept),
++    .enable      (cmd_accept | core_stop),
+     .test_enable (scan_en),
+     .gated_clk   (cmd_copy_clk)
+   );
+ 
+-  always_ff @(posedge cmd_copy_clk or negedge core_rst_n) begin
+-    if (!core_rst_n) begin
++  always_ff @(posedge cmd_copy_clk) begin
++    if (core_stop) begin
+       {cmd_op, cmd_lane, cmd_tone, cmd_k, cmd_wdata} <= '0;
+     end else begin
+       {cmd_op, cmd_lane, cmd_tone, cmd_k, cmd_wdata} <= cmd_hold;
+     end
+   end
+ 
++  // simulation check, removed with the assertion by synthesis: between a fall of the asynchronous reset and the
++  // next clock edge, no term of the D and enable inputs of the core side's handshake registers changes.
++  // core_rst_n_at_edge is core_rst_n as the last clock edge found it
++  logic core_rst_n_at_edge;
++  logic [11:0] core_handshake_terms;
++
++  assign core_handshake_terms = {cmd_accept, cmd_req_core, cmd_done, cmd_valid, cmd_live, cmd_ending, cmd_ack, fab_alive,
++                                 core_stop, cfg_land, cfg_req_core, cfg_ack};
++
++  always_ff @(posedge core_clk) begin
++    core_rst_n_at_edge <= core_rst_n;
++  end
++
++  always @(core_handshake_terms) begin
++    assert (core_rst_n | ~core_rst_n_at_edge);
++  end
++
+   // read data back to the fabric
+   assign read_load = cmd_done & cmd_valid & cmd_live & (cmd_op == 2'd1);
+ 
 diff -ru a/rtl/vpc_ingress.sv b/rtl/vpc_ingress.sv
 --- a/rtl/vpc_ingress.sv
 +++ b/rtl/vpc_ingress.sv
@@ -218,9 +303,9 @@ diff -ru a/rtl/vpc_update.sv b/rtl/vpc_update.sv
 -  // core reset seen synchronously by the memory ports
 +  // core reset seen synchronously by the memory ports and by the engine: every register below whose output
 +  // reaches the write sequencer, the lanes' read ports or the request registers is cleared from stop at a
-+  // clock edge, never by the asynchronous reset, so no reset edge between clock edges reaches a register that
-+  // drives a memory pin. Only err_ready and the counters, which the Resets table ties to the reset's fall, take
-+  // the asynchronous reset
++  // clock edge, never by the asynchronous reset, and so are the command and configuration registers it takes
++  // requests from. Only err_ready and the counters, which the Resets table ties to the reset's fall, take the
++  // asynchronous reset. A beat loaded as err_ready falls starts at most a read, which stop ends before any write
    vpc_sync #(
      .WIDTH (1)
    ) u_stop_sync (
@@ -314,7 +399,7 @@ diff -ru a/rtl/vpc_update.sv b/rtl/vpc_update.sv
        armed <= 1'b0;
        written <= 1'b0;
        hold <= 1'b0;
-@@ -311,6 +323,22 @@
+@@ -311,6 +323,34 @@
    assign write_odd = burst_odd;
    assign write_zero = burst_zero;
  
@@ -331,6 +416,18 @@ diff -ru a/rtl/vpc_update.sv b/rtl/vpc_update.sv
 +  end
 +
 +  always @(sequencer_terms) begin
++    assert (rst_n | ~rst_n_at_edge);
++  end
++
++  // the same check on the terms from which the engine takes a request and arms or holds a burst, because a
++  // clear arms the sequencer on the edge at which it is taken, before stop can block it
++  logic [85:0] engine_terms;
++
++  assign engine_terms = {cmd_valid, cmd_op, cmd_lane, cmd_tone, cmd_k, cmd_wdata, cfg_valid, cfg_update_en, cfg_step,
++                         cfg_tone_base, cfg_tone_count, start, take_beat, take_cmd, final_capture, read_complete,
++                         burst_end, grant, memory_read_started};
++
++  always @(engine_terms) begin
 +    assert (rst_n | ~rst_n_at_edge);
 +  end
 +
