@@ -12,6 +12,17 @@ STATUS read, and requires the read's result to overwrite exactly the writes afte
 cmd_busy = 1, while the scoreboard keeps a written value after a read only when no such STATUS read
 followed the write.
 
+The reset_sweep run begins with a clear taken under a core reset. With TONE_COUNT = 336 and STEP = 200,
+local tones 0, 1, 145 and 294 are loaded, and each of 16 rounds writes one word of tone 145, reads word
+2 of tone 294 and writes CTRL = 7. The core reset then falls at one of 16 quarter-cycle offsets, from
+two core_clk cycles before the edge at which the engine takes the clear to 1.75 cycles after it, with
+the falls inside the take cycle first. That edge is timed from the write's data phase, because cmd_req
+rises one fab_clk cycle after it and the engine takes the clear on the fourth core_clk edge after
+cmd_req. After each reset the clear must end with STATUS.cmd_error, all twelve words of the four tones
+are read back, tones 0 and 1 must be either all zero or unchanged and tones 145 and 294 unchanged, and
+the scoreboard settles the other tones from precoded tones. The run fails if the rounds do not show both
+outcomes.
+
 --- a/tb/vpc_slice_tb.sv
 +++ b/tb/vpc_slice_tb.sv
 @@ -173,6 +173,11 @@
@@ -201,7 +212,122 @@ followed the write.
        final_checks();
      endtask
  
-@@ -2889,6 +2950,122 @@
+@@ -2698,6 +2759,8 @@
+       logic [10:0] base = 11'(random_range(0, 2047 - MAX_TONES));
+       int slot = random_range(0, MAX_TONES - 1);
+       start_slice(1, step, base);
++      clear_take_sweep();
++      set_config(1, 1, step, base, 9'(MAX_TONES));
+       load_slot(slot, random_set());
+       declare_quiet();
+       for (int kind = 0; kind < 4; kind++) begin
+@@ -2747,6 +2810,105 @@
+       final_checks();
+     endtask
+ 
++    // core reset around the edge at which the engine takes a clear
++    static task automatic clear_take_sweep();
++      int tones[4] = '{0, 1, 145, 294};
++      // fall offsets in quarter cycles from the take edge. The falls inside the take cycle come first, so that
++      // an assertion that stops the run does so on one of them
++      int quarters[16] = '{-4, -3, -2, -1, -8, -7, -6, -5, 0, 1, 2, 3, 4, 5, 6, 7};
++      coef_set_t loaded[4];
++      coef_set_t seen[4];
++      string outcome = "................";
++      int started = 0;
++      logic [31:0] value;
++      logic [31:0] status;
++      logic [1:0] resp;
++
++      set_config(1, 1, 8'd200, regs_cfg.base, 9'(MAX_TONES));
++      foreach (tones[index]) begin
++        loaded[index] = random_set();
++        load_slot(tones[index], loaded[index]);
++      end
++      declare_quiet();
++
++      foreach (quarters[round]) begin
++        int lane = random_range(0, 3);
++        int k = random_range(0, 2);
++        logic [31:0] word = random32();
++        real cycle;
++        real take_edge;
++        int zero_words = 0;
++        int kept_words = 0;
++
++        // leave tone 145 in the lanes' buffers and tone 294 in the request registers
++        indirect_write(lane, 145, k, word);
++        loaded[2][32 * (lane * 3 + k) +: 32] = word;
++        indirect_read(random_range(0, 3), 294, 2, value);
++
++        // cmd_req rises one fab_clk cycle after the data phase ends, and the engine takes the clear on the
++        // fourth core_clk edge after that
++        reg_write(REG_CTRL, {29'd0, 1'b1, regs_cfg.update_en, regs_cfg.precode_en}, resp);
++        if (resp != RESP_OKAY)
++          give_up("clear was refused");
++        while ($realtime * 1000.0 < real'(cmd_active.end_ps) + 1500.0)
++          @(posedge fab_clk);
++        @(posedge core_clk);
++        cycle = $realtime;
++        @(posedge core_clk);
++        cycle = $realtime - cycle;
++        take_edge = $realtime + 2.0 * cycle;
++        #(take_edge + real'(quarters[round]) * cycle / 4.0 - $realtime);
++        core_reset_pulse(RESET_NS);
++
++        // the clear ends with cmd_error
++        wait_core_running();
++        wait_config_landed();
++        wait_command_done(200);
++        reg_read(REG_STATUS, status, resp);
++        if (!status[STATUS_CMD_ERROR])
++          fail($sformatf("clear with a core reset %0d quarter cycles from its take edge left STATUS.cmd_error at 0",
++                         quarters[round]));
++        clear_cmd_error();
++
++        // read back
++        foreach (tones[index])
++          read_slot(tones[index], seen[index]);
++        for (int word_index = 0; word_index < 24; word_index++) begin
++          logic [31:0] got = seen[word_index / 12][32 * (word_index % 12) +: 32];
++          zero_words += got == '0;
++          kept_words += got == loaded[word_index / 12][32 * (word_index % 12) +: 32];
++        end
++        if (zero_words == 24) begin
++          started++;
++          outcome.putc(quarters[round] + 8, "c");
++        end else if (kept_words == 24) begin
++          outcome.putc(quarters[round] + 8, "k");
++        end else begin
++          fail($sformatf("clear with a core reset %0d quarter cycles from its take edge: local tones 0 and 1 are neither cleared nor kept (%0d of 24 words zero, %0d unchanged)",
++                         quarters[round], zero_words, kept_words));
++        end
++        for (int index = 2; index < 4; index++)
++          if (seen[index] != loaded[index])
++            fail($sformatf("clear with a core reset %0d quarter cycles from its take edge: local tone %0d reads back %h, expected %h",
++                           quarters[round], tones[index], seen[index], loaded[index]));
++        resolve_all();
++
++        // new words for a cleared pair
++        if (zero_words == 24) begin
++          for (int index = 0; index < 2; index++) begin
++            loaded[index] = random_set();
++            load_slot(tones[index], loaded[index]);
++          end
++          declare_quiet();
++        end
++      end
++      $display("clear taken under a core reset, quarters -8 to 7 from the take edge (c cleared, k kept): %s",
++               outcome);
++      if (started == 0 || started == $size(quarters))
++        fail($sformatf("bench: the falls around the clear's take edge cleared local tones 0 and 1 %0d times in %0d",
++                       started, $size(quarters)));
++    endtask
++
+     static task automatic test_config();
+       logic [1:0] resp;
+       logic [31:0] unused;
+@@ -2889,6 +3051,122 @@
          fail($sformatf("%s: DROP_COUNTER reads %0d, expected %0d", what, value, drops));
      endtask
  
@@ -324,7 +450,7 @@ followed the write.
      static task automatic test_waiting_beat();
        logic [7:0] step = 8'(random_range(20, 120));
        logic [7:0] new_step = 8'(random_range(130, 255));
-@@ -2901,6 +3078,8 @@
+@@ -2901,6 +3179,8 @@
        int waited = 0;
        longint prior;
        logic [31:0] beat;
@@ -333,7 +459,7 @@ followed the write.
        coef_set_t loaded;
        start_slice(1, step, base);
  
-@@ -2991,6 +3170,69 @@
+@@ -2991,6 +3271,69 @@
        settle();
        expect_slot(slot, '0, "fabric reset while the beat waited");
        expect_counters(updates, drops, "fabric reset while the beat waited");
