@@ -68,18 +68,6 @@ module cdc_cfg_req_miter (
     .rst_n_sync (fab_rst_n_sync)
   );
 
-`ifdef ECO1
-  // revision 0x02 clears the configuration copies from stop, which vpc_update makes
-  logic core_stop;
-
-  vpc_sync u_stop_sync (
-    .clk      (core_clk),
-    .rst_n    (1'b1),
-    .async_in (~core_rst_n_sync),
-    .sync_out (core_stop)
-  );
-`endif
-
   logic        reference_config_pending, mutant_config_pending;
   logic        reference_command_ready, mutant_command_ready;
   logic        reference_command_busy, mutant_command_busy;
@@ -106,9 +94,6 @@ module cdc_cfg_req_miter (
 
   vpc_cdc reference (
     .fab_clk, .fab_rst_n (fab_rst_n_sync), .core_clk, .core_rst_n (core_rst_n_sync), .scan_en (1'b0),
-`ifdef ECO1
-    .core_stop,
-`endif
     .precode_en, .update_en, .step, .tone_base, .tone_count, .config_write, .command_start,
     .command_op, .coef_lane, .coef_tone, .coef_k, .coef_data, .cmd_done, .cmd_rdata, .cnt_tones,
     .cnt_updates, .cnt_drops,
@@ -139,9 +124,6 @@ module cdc_cfg_req_miter (
 
   vpc_cdc_mutant mutant (
     .fab_clk, .fab_rst_n (fab_rst_n_sync), .core_clk, .core_rst_n (core_rst_n_sync), .scan_en (1'b0),
-`ifdef ECO1
-    .core_stop,
-`endif
     .precode_en, .update_en, .step, .tone_base, .tone_count, .config_write, .command_start,
     .command_op, .coef_lane, .coef_tone, .coef_k, .coef_data, .cmd_done, .cmd_rdata, .cnt_tones,
     .cnt_updates, .cnt_drops,
@@ -171,17 +153,12 @@ module cdc_cfg_req_miter (
   );
 
   // every flop and clock gate latch but the mutated one
-`ifdef ECO1
-  `define READ_ACKED(copy) copy.read_acked,
-`else
-  `define READ_ACKED(copy)
-`endif
   `define CDC_STATE(copy) { \
     copy.fab_running, copy.core_running, \
     copy.cfg_send, copy.cfg_loaded, copy.cfg_req, copy.config_pending, copy.cfg_hold, \
     copy.cfg_ack, copy.cfg_valid, copy.cfg_precode_en, copy.cfg_update_en, copy.cfg_step, \
     copy.cfg_tone_base, copy.cfg_tone_count, \
-    copy.cmd_loaded, copy.cmd_req, copy.command_busy, copy.clear_busy, `READ_ACKED(copy) copy.cmd_hold, \
+    copy.cmd_loaded, copy.cmd_req, copy.command_busy, copy.clear_busy, copy.cmd_hold, \
     copy.cmd_valid, copy.cmd_live, copy.cmd_ending, copy.cmd_ack, \
     copy.cmd_op, copy.cmd_lane, copy.cmd_tone, copy.cmd_k, copy.cmd_wdata, copy.read_data, \
     copy.status_loaded, copy.status_req, copy.status_hold, copy.status_ack, \

@@ -1,5 +1,5 @@
 # proofs for the mutants that the bench leaves alive: release 1.2's (91, 100, 106, and 99 on the ihp reference) and
-# revision 0x02's (29, 98, 105 and 106)
+# revision 0x02's (30, 98 and 106)
 
 formal_build ?= build/formal
 formal_out = $(abspath $(formal_build))
@@ -7,17 +7,16 @@ formal_mutant_names = op_read op_read_lms cfg_req_stage1 core_running read_activ
 
 # revision 0x02's jobs read the patched sources, and their mutants are made from them
 formal_eco1 = build/eco1/src
-formal_eco1_mutant_names = capture_valid busy_clearing cfg_req_stage1 core_running
+formal_eco1_mutant_names = capture_valid busy_clearing core_running
 
 # jobs are sby file:task pairs, and sby exits with 0 on PASS and 2 on FAIL
 formal_proofs = update_op_read:prove update_op_read:cover cdc_cfg_req:prove cdc_cfg_req:cover \
                 cdc_status_hold:prove cdc_status_hold:cover \
                 coef_ram_scan:prove_sky130 coef_ram_scan:prove_ihp coef_ram_scan:cover_sky130 coef_ram_scan:cover_ihp \
                 update_capture_valid:prove update_capture_valid:cover cdc_busy_clearing:prove cdc_busy_clearing:cover \
-                cdc_cfg_req_eco1:prove cdc_cfg_req_eco1:cover cdc_status_hold_eco1:prove cdc_status_hold_eco1:cover
+                cdc_status_hold_eco1:prove cdc_status_hold_eco1:cover
 formal_bad = update_op_read:op_lms cdc_cfg_req:short_reset cdc_status_hold:core_running coef_ram_scan:read_active \
-             update_capture_valid:rdata_always cdc_busy_clearing:start_while_busy \
-             cdc_cfg_req_eco1:short_reset cdc_status_hold_eco1:core_running
+             update_capture_valid:rdata_always cdc_busy_clearing:start_while_busy cdc_status_hold_eco1:core_running
 
 formal_sby = cd formal && FORMAL_MUTANTS=$(formal_out)/mutants FORMAL_ECO1=$(abspath $(formal_eco1)) \
              sby -f -d $(formal_out)/$${file}_$${task} $${file}.sby $${task}

@@ -1,4 +1,4 @@
-// mutant 29 of revision 0x02: the update engine against a copy whose capture_valid[0] loads 1
+// mutant 30 of revision 0x02: the update engine against a copy whose capture_valid[0] loads 1
 // while stop is 1
 //
 // The mutant's extra captures reach only next_word and load_word, and these reach only vpc_lms in
