@@ -328,21 +328,41 @@ write sequencer sees the core reset through a synchronizer and stops at a tone
 boundary, after a started burst of three writes, and an interrupted clear sweep
 stops the same way. Reads stop through the same synchronized reset.
 
-In revision 0x02 the registers that feed those, the update engine's control
-registers, the lanes' slot registers, the ingress's tone_valid and
-sequence_read and the core's configuration copies, are cleared from the
-synchronizer's output (stop) at a clock edge and have no asynchronous reset, so
-no reset edge between clock edges reaches the D or enable input of a register
-that drives a memory pin. A control register can still sample an input that
-the asynchronous reset changes, but it then has a whole core_clk period to
-settle before a memory-port register reads it. A burst armed before stop rises,
-at most two core_clk edges after the fall, starts and finishes on its own
-addresses. Registers that do not reach the memory ports keep the asynchronous
-reset, sym_in_ready, err_ready, sym_out_valid and the counters among them, as
-the Interface specification ties them to the fall. In
-revision 0x01 the engine's and the read slots' control registers take the
-asynchronous reset, and a reset edge near a clock edge can move the inputs of
-the write sequencer and the read port inside their setup window.
+In revision 0x02 the registers that feed those have no asynchronous reset and
+are cleared from the synchronizer's output (stop) at a clock edge. They are the
+update engine's control and request registers, the lanes' slot registers, the
+ingress's tone_valid and sequence_read, the core's configuration copies, and
+the core side of the command and configuration crossings (cmd_valid, the
+command copy, cfg_valid and their handshake registers, behind request
+synchronizers without reset). No reset edge between clock edges therefore
+reaches the D or enable input of a register that drives a memory pin, or of one
+from which the engine takes a request or arms a burst. The second group matters
+because a clear arms the write sequencer on the edge at which the engine takes
+it, before stop can block it. If the inputs of that edge changed at the fall,
+the registers that take the clear could each settle to a value from a different
+side of the fall, and together start a burst from a state that neither side
+has.
+
+stop rises at the second core_clk edge after the fall, or at the third when the
+fall meets the setup window of the synchronizer's first stage. A burst that
+starts at or before that edge finishes on its own addresses, and a clear taken
+between the fall and that edge either starts its sweep, which stops after the
+first burst, or changes no word.
+
+Registers that the Interface specification ties to the fall keep the
+asynchronous reset: sym_in_ready, err_ready, sym_out_valid and the counters. A
+register that samples one of them can take a value from either side of the
+fall. These are the err input register, err_full and cmd_older behind err_ready,
+and the ingress's input register and tone_valid behind sym_in_ready. What they
+start at the next edge is at most a read. A read-modify-write needs at least
+seven core_clk edges from its start to its first write, and stop clears the
+engine long before that, so none of them reaches a memory write. The order that
+err_full and cmd_older give between a beat and a waiting clear decides only
+whether the clear is taken at that edge, and the clear itself comes from
+registers that change at clock edges. In revision 0x01 the engine's, the read
+slots' and the crossings' control registers take the asynchronous reset, and a
+reset edge near a clock edge can move the inputs of the write sequencer and the
+read port inside their setup window.
 
 The minimum reset length of 16 fab_clk cycles (320 ns, 24 core_clk cycles)
 covers the longest case with margin. Take a core reset during a write burst

@@ -210,20 +210,22 @@ Open items and weaknesses of revision 0x02:
 - the views check compares the LEF with the layout's own die and not with
   the frozen outline, so it passed r36's smaller LEF; only the sign-off's
   goal caught the outline;
-- the reset assertions sit in the RTL of vpc_update and vpc_lane, beside
-  the registers whose inputs they watch, and not in the testbench, because
-  the sign-off's bench may not reach inside the design; they fire in the
-  bench's reset runs on a copy with the asynchronous reset put back on the
-  engine's armed register and the lanes' slot registers (`make
-  reset-check-bad`, in CI), and the formal models leave them out;
-- a register that stop clears can still sample an input that the
-  asynchronous reset changes near the first clock edge after the fall (for
-  example cmd_valid, cfg_valid, or sym_in_ready through a transfer); it then
-  has a whole core_clk period to settle before a memory-port register reads
-  it, and no MTBF figure has been computed;
-- a write burst armed before stop rises, at most two core_clk edges after
-  the fall, still starts and finishes on its own addresses (documented in
-  the Interface specification, Resets);
+- the reset assertions sit in the RTL of vpc_update, vpc_lane and vpc_cdc,
+  beside the registers whose inputs they watch, and not in the testbench,
+  because the sign-off's bench may not reach inside the design; they fire in
+  the bench's reset runs on two copies, one with the asynchronous reset put
+  back on the engine's armed register and the lanes' slot registers and one
+  with it put back on the core side of the command and configuration
+  crossings (`make reset-check-bad`, in CI). The formal models of vpc_cdc
+  leave its check out, since it holds only between a reset fall and the next
+  clock edge;
+- registers that sample sym_in_ready or err_ready, which fall with the reset,
+  can take a value from either side of the fall (the ingress's input
+  register and tone_valid, the err input register, err_full and cmd_older);
+  that they start at most a read, which stop ends before any write, rests on
+  the reasoning in doc/plan.rst (Resets) and on no test, since zero-delay
+  simulation cannot show a mixed capture; no MTBF figure has been computed
+  for the flops that sample a reset edge;
 - the bench's COEF_DATA case runs with the core idle, so it does not cover
   reads held back by symbol traffic or ended by a core reset, nor an
   indirect write issued after a COEF_DATA write made during a read; the
@@ -306,8 +308,8 @@ first form is recorded in runs/r33_eco1_run.rst.
 
 | Target | Limit | Revision 0x02, r36 | Release 1.2, r32 |
 |---|---|---|---|
-| bench, coverage, mutants | twelve runs; 90%; 85% and 70% | 16 of 16 items; 100% lines and branches; 29/30 and 17/20, the survivors settled by make prove | the same figures on release 1.2's bench, 30/30 and 17/20 |
-| reset assertions (RTL, in the bench's reset runs) | no D or enable term of a memory-port register changes between a reset fall and the next clock edge | pass; fail in core_reset, both_resets and reset_sweep on a copy with the asynchronous reset put back (make reset-check-bad) | not present (revision 0x01 has the fault) |
+| bench, coverage, mutants | twelve runs; 90%; 85% and 70% | 16 of 16 items; 100% lines and branches; 29/30 and 18/20, the survivors settled by make prove | the same figures on release 1.2's bench, 30/30 and 17/20 |
+| reset assertions (RTL, in the bench's reset runs) | no D or enable term of a memory-port register, of a register from which the engine takes a request or arms a burst, or of the crossings' core-side handshake registers changes between a reset fall and the next clock edge | pass; fail in core_reset, both_resets and reset_sweep on each of two copies with the asynchronous reset put back (make reset-check-bad) | not present (revision 0x01 has the fault) |
 | COEF_DATA written during an indirect read | the result overwrites every write made while STATUS shows the read busy | pass; on the sources before the mend the writes 10 to 13 fab_clk cycles after the command survived | not tested (revision 0x01 has the fault) |
 | IHP reference at slow_1p08V_125C | 13.333 ns pre-layout | +2.840 ns, 34,744 cells; bench and logic checks pass | +2.903 ns, 34,996 cells |
 | outline | 2,970 x 1,980 um (locked goal) | 2,967 x 1,978 um, fail; the floorplan keeps the frozen outline since 1c54ead | 2,970 x 1,980 um |
@@ -405,7 +407,7 @@ Icarus Verilog, KLayout, and the sky130A and ihp-sg13g2 kits in `$PDK_ROOT`.
 | `make ihp-synth`, `make ihp-timing` | the IHP reference netlist and its pre-layout timing; with `IHP_VARIANT=eco1`, revision 0x02's |
 | `make eco1-src` | revision 0x02's sources: rtl/, model/, tests/ and tb/ copied to build/eco1/src with eco/rev02.patch and eco/rev02_bench.patch applied |
 | `make eco1-synth`, `make eco1-layout` | revision 0x02's synthesis and layout by release 1.2's flow and settings, in build/flow/eco1; every flow and own-check target runs on that layout with `FLOW_VARIANT=eco1` and the revision's paths, as scripts/signoff.sh sets them |
-| `make reset-check-bad` | revision 0x02's reset assertions on a copy whose engine and read slots take the asynchronous reset again; the bench must fail on them in its three reset runs |
+| `make reset-check-bad` | revision 0x02's reset assertions on a copy whose engine and read slots take the asynchronous reset again and on one whose crossings' core side does; the bench must fail on them in its three reset runs on each |
 | flow/eco1_metal.mk | the metal-only ECO of revision 0x02's first form and its checks (eco1-layout on release 1.2's database, eco1-li1, eco1-lef, eco1-connections, eco1-image, eco1-paths, the used-spare and touched-net reports); the Makefile does not include it, and it runs as written at commit 036b30c |
 | `make spare-report-used-bad`, `make margin-report-touched-bad` | the bad cases of the spare and margin reports' modes for a metal-only change: a used spare missing from the list, a listed spare missing from the database and a revision bit on the wrong output; touched nets over the sign-off's limits |
 | `make model` | the Murphi models (outside CI) |
