@@ -61,6 +61,33 @@ proc buffer_at_driver {net name} {
   return 1
 }
 
+# repair_design and abc use clkbuf cells as plain data buffers, and split_net_on_route leaves every net that a
+# clkbuf drives alone as a clock net. a data net's clkbuf driver therefore becomes the buf of the same drive
+# first (run r40: net4918 from a clkbuf_16 went around the centre channel, 0.52 pF and 1.78 ns at its D pin).
+# a net is data when it is a signal net, no pin on it is a clock pin or the input of a clock cell, and its
+# driver's input is a signal net. returns 1 when the driver was swapped
+proc data_driver_off_clock_cells {net} {
+  if {[$net getSigType] ne "SIGNAL"} { return 0 }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { return 0 }
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[regexp {__(clkbuf|clkinv|clkdlybuf|sdlclkp)} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  if {$driver eq ""} { return 0 }
+  set inst [$driver getInst]
+  if {![regexp {__clkbuf_(1|2|4|8|16)$} [[$inst getMaster] getName] -> drive] || [string match clock_* [$inst getName]]} {
+    return 0
+  }
+  set input [[$inst findITerm A] getNet]
+  if {$input eq "NULL" || [$input getSigType] ne "SIGNAL"} { return 0 }
+  $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_$drive]
+  return 1
+}
+
 # the signal nets of the slew and capacitance violators in the sign-off's own reports of the extraction, every
 # mode and corner, and in the session's view. the session's view with both corners loaded did not show the
 # memory output at 27.77 fF that the sign-off's report of the slow corner shows (run r17's finish stage). the
@@ -262,6 +289,9 @@ proc touchup_round {round nets leaves} {
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[data_driver_off_clock_cells $net]} {
+      puts "stage touchup: round $round, net $name: its clkbuf driver becomes a buf of the same drive"
     }
     if {$driver ne "" && [[[$driver getInst] getMaster] isBlock] && [llength $loads]} {
       buffer_at_macro_edge $driver [lmap load $loads {pin_of $load}] touchup_macro_${round}_[incr buffered]
