@@ -400,7 +400,7 @@ typical-only view are estimates.
      - r38_r39_outline_and_counter.rst
    * - r39
      - 3385e8a
-     - revision 0x02 from an empty build folder at the fixed outline with the tone counter's cluster moved: global route without overflow at +0.727 ns, detailed route 0 violations, ECO's first extraction setup +0.395 ns and hold -0.095 ns (r36: +0.153 and +0.048 ns); in the ECO's first detailed routing when the session's work landed
+     - revision 0x02 from an empty build folder at the fixed outline with the tone counter's cluster moved: global route without overflow at +0.727 ns, detailed route 0 violations, ECO's first extraction setup +0.395 ns and hold -0.095 ns (r36: +0.153 and +0.048 ns); in the ECO's first detailed routing when the session's work landed, and not carried on once the crossings' reset mend changed the RTL
      - +0.395 (ECO extraction 1)
      - 0.0
      - -0.095 (ECO extraction 1, before repair)
@@ -408,3 +408,13 @@ typical-only view are estimates.
      - not run
      - not measured
      - r38_r39_outline_and_counter.rst
+   * - r40
+     - 33c25dc, final stage and sign-off at 31f1efe
+     - revision 0x02 with the crossings' reset mend, from an empty build folder (release 1.3): the sign-off at 33c25dc failed electrical on one detoured net driven by a clkbuf_16 (1.781 ns); after the touch-up change, SIGNOFF PASS with --record (29 passed) and --release (30 passed, 19 of 19 record figures); own margin report (one data net at 1.471 ns against 1.2 ns) and clock skew (0.666 ns) fail
+     - +0.980
+     - 0.0
+     - +0.094 (ff)
+     - 0
+     - 0
+     - 469,373
+     - r40_reset_mend_layout.rst

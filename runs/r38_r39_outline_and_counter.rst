@@ -93,12 +93,10 @@ when the session's work had to land; its stages are in its build folder, and
 the same command goes on from the last stage whose key it wrote (5_2_route),
 so the ECO runs again from the routed database.
 
-What is open
-------------
+What followed
+-------------
 
-- r39's layout, sign-off with ``--record`` and ``--release``, own checks,
-  worst paths and picture;
-- whether the setup margin of 0.6 ns holds on the final extraction, which
-  the trial does not show: r36 lost nothing between global route and
-  sign-off (+0.160 and +0.159 ns);
-- the hold repair of the trial's -0.067 ns, which ran only in r36's form.
+r39 was not carried on. Its RTL lacks the mend of the crossings' core side
+(33c25dc), so revision 0x02 was laid out again in run r40 from an empty build
+folder, with the same floorplan and the same tone counter move
+(runs/r40_reset_mend_layout.rst).
