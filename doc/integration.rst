@@ -249,8 +249,8 @@ their places and layers come from the same floorplan and pin scripts as
 revision 0x01's, its outline is revision 0x01's 2,970 by 1,980 um, which the
 floorplan keeps for every netlist, and the abstract is the outline with every
 layer an obstruction, so the two are meant to be pin- and abstract-compatible.
-No layout of revision 0x02 at that outline is finished yet, so no comparison
-of the two LEFs has run.
+Run r40's layout of revision 0x02 is at that outline and its views check
+passed, but no comparison of the two revisions' LEFs has run.
 
 Software sees these differences. ID reads 0x56504302. A beat whose
 err_valid_line field is 0000 is dropped and counted in DROP_COUNTER, where

@@ -166,6 +166,13 @@ sign-off's extraction:
        and memory lead 0.273 to 0.682 ns are met; the fast corner passes
        (0.221 ns, 1.308 ns)
 
+Every bad case of the own checks failed as its target expects but
+margin-report-touched-bad. It weakens two touched nets and requires every
+other line of the margin report to pass, and r40's database fails the
+report on detour_net5847 before any fault is injected; the injected faults
+were all reported (net3020 at 9.417 ns, net2923 at 2.206 ns and -1.089 ns of
+setup, and the missing net). make reset-check-bad passed.
+
 The IHP reference of the same sources meets 75 MHz at slow_1p08V_125C before
 layout (+2.580 ns, 34,856 cells), and its sign-off run of lock, function,
 logic and goals passed 12 checks. ``make prove`` and ``make prove-bad``
@@ -177,6 +184,7 @@ What is open
 - the margin report's data net: detour_net5847 was split by the touch-up in
   both rounds and still reaches 1.471 ns, and the touch-up ended on its
   no-progress rule;
+- margin-report-touched-bad, which fails on this database for that net;
 - core_clk skew 0.666 ns against the plan's 0.3 ns, the widest since r27;
 - the final stage ran twice in one build folder; no run has made this layout
   from an empty build folder at 31f1efe in one pass.

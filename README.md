@@ -13,59 +13,66 @@ gives indirect access to every coefficient.
 The block is implemented flat on sky130hd at 75 MHz (ss, 1.60 V, 100 C) and is
 synthesized on IHP SG13G2 from the same RTL as the reference.
 
-![routed layout, run r32 (release 1.2)](runs/r32_routed.png)
+![routed layout, run r40 (release 1.3, revision 0x02)](runs/r40_routed.png)
 
 ## Status
 
-Revision 0x02 (release 1.3, not made yet) applies an err beat only when at
-least one bit of its err_valid_line field is 1 and reads ID 0x56504302. It
-also mends two faults of revision 0x01 (release 1.2): an indirect read's
-result now reaches COEF_DATA on the edge at which cmd_busy clears, not when
-the acknowledge arrives some cycles earlier, and the registers that feed the
-memories' write sequencer and read ports are cleared at a clock edge through
-the core reset's synchronizer instead of by the asynchronous reset, so no reset
-edge between clock edges reaches a register that drives a memory pin
-(doc/interface.rst, Revisions; doc/plan.rst, Resets). The RTL, model, vector
-and testbench changes are patches in eco/ that `make eco1-src` applies to a
-copy of the sources in build/eco1/src; the committed rtl/, model/, tests/ and
-tb/ stay release 1.2's. The reset mend is not a metal-only change, so
-revision 0x02 is laid out anew from its patched sources by release 1.2's flow
-and settings, with its tone counter placed below the east port (`make
-eco1-layout`, in build/flow/eco1), and signed off as vpc_slice_eco1.
+Revision 0x02 (release 1.3) applies an err beat only when at least one bit of
+its err_valid_line field is 1 and reads ID 0x56504302. It also mends two faults
+of revision 0x01 (release 1.2): an indirect read's result reaches COEF_DATA on
+the edge at which cmd_busy clears, not when the acknowledge arrives some cycles
+earlier, and the registers that feed the memories' write sequencer and read
+ports, and the command and configuration registers from which the update engine
+takes its requests, are cleared at a clock edge through the core reset's
+synchronizer instead of by the asynchronous reset, so no reset edge between
+clock edges reaches a register that drives a memory pin or one that takes a
+request or arms a write burst (doc/interface.rst, Revisions and Resets;
+doc/plan.rst, Resets). The RTL, model, vector and testbench changes are
+patches in eco/ that `make eco1-src` applies to a copy of the sources in
+build/eco1/src; the committed rtl/, model/, tests/ and tb/ stay release 1.2's.
+The reset mend is not a metal-only change, so revision 0x02 is laid out anew
+from its patched sources by release 1.2's flow and settings, with its tone
+counter placed below the east port (`make eco1-layout`, in build/flow/eco1),
+and signed off as vpc_slice_eco1.
 
-Revision 0x02 is not signed off. Run r36 laid it out from an empty build
-folder in a clean clone of commit 7c4614a, and its final stage ran at
-67b192d and 3027c65 after six stops of the touch-up on faults of its own
-script, each mended (runs/r36_eco1_layout.rst). The sign-off of that layout
-at 3027c65 gave SIGNOFF FAIL with 27 checks passed: the floorplan had sized
-the die from the revision's own netlist, 2,967 x 1,978 um, so the locked
-die-area goal (the outline fixed at RTL freeze, 2,970 x 1,980 um) failed, and
-the power feed points of release 1.2's grid lay off the smaller grid, so the
-IR check could not run. Every other check passed: setup +0.159 ns at
-ss_100C_1v60 (sym_out_ready to u_egress.cnt_tones[19]), hold +0.107 ns at
-ff_n40C_1v95, no electrical, antenna, routing, DRC or LVS fault. Commit
-1c54ead keeps the frozen outline for every netlist, and 3385e8a sets the tone
-counter of revision 0x02 with its incrementer in the south strip below the
-east port, which on a trial at global route gained 0.27 ns on the path that
-missed the setup margin (runs/r38_r39_outline_and_counter.rst). Run r39 lays
-the revision out from an empty build folder at 3385e8a and has not finished:
-it routed with 0 violations, and the ECO's first extraction read setup
-+0.395 ns and hold -0.095 ns before repair (r36: +0.153 and +0.048 ns), its
-worst endpoints now output ports and not the tone counter.
-r36's own checks pass but the clock report (core_clk skew 0.514 ns) and the
-margin report (setup 0.175 ns against the 0.6 ns margin for a metal-only
-change, on the tone counter's path that 3385e8a addresses). Its spare report failed the a21oi_2 reach by
-2.8 um at a dummy load of the clock tree, and passed on the same database once
-54e8904 had left cells that drive nothing out of the reach. Run r37, the same
-layout again from an empty build folder, gave a final database byte for byte
-r36's with its final stage run under make as committed.
+Release 1.3 is run r40 (runs/r40_reset_mend_layout.rst). `VARIANTS=eco1 make
+signoff` from an empty build folder in a clean clone of commit 33c25dc laid
+the revision out, and `VARIANTS=eco1 make signoff` in a clean clone of commit
+31f1efe with the same build folder ran its final stage again, after a
+touch-up change that lets a data net driven by a clkbuf be split on its route
+(the sign-off at 33c25dc had failed electrical on one such net, 1.781 ns
+against 1.5 ns). In that run `signoff run signoff/vpc_slice_eco1.toml
+--record` gave SIGNOFF PASS with 29 checks passed (frozen, rebuilt, levels,
+faults and record not applicable), and `--release` (with `--out
+build/signoff/vpc_slice_eco1.release`) gave SIGNOFF PASS with 30 checks
+passed, the record among them (19 of 19 figures within their bars). The record
+is runs/signoff.csv at commit 6a0ce3c, whose flow, RTL, testbench, constraints
+and sign-off settings are those of 31f1efe. Setup is +0.980 ns at
+ss_100C_1v60 (+0.990 ns to a register), hold +0.094 ns at ff_n40C_1v95, with
+no electrical, antenna, routing, DRC or LVS fault, 0.59% static IR drop and
+125.5 mW (est.) on the die of 2,970 x 1,980 um. The worst paths and the layout
+picture are runs/r40_worst_paths.txt and runs/r40_routed.png.
 
-In the same run the IHP reference of revision 0x02 passed its bench and
-logic checks and meets 75 MHz at slow_1p08V_125C (+2.840 ns, 34,744 cells),
-and `make prove` and `make prove-bad` passed. On the patched sources the
-sign-off's lock, design, bench, coverage and mutant checks pass for
-vpc_slice_eco1 (16 of 16 bench items, 100% of lines and branches, 29 of 30
-and 17 of 20 mutants), as in CI.
+Own checks of the same run on r40's final database: scan shift, four-state
+reset, floorplan, spares, memory pins, read data, clock power and views pass.
+The margin report fails on one data net (detour_net5847, 1.471 ns against the
+1.2 ns transition margin for a metal-only change; setup 0.739 ns and hold
+0.094 ns meet their 0.6 and 0.05 ns margins), and the clock report fails on
+core_clk skew (0.666 ns against the plan's 0.3 ns; insertion 3.785 ns against
+4 ns is met). Every own check's bad case failed as its target expects but
+margin-report-touched-bad, which requires the margin report to find only the
+faults that it injects, while r40's database already fails it on
+detour_net5847. The IHP reference of revision 0x02 meets 75 MHz at
+slow_1p08V_125C before layout (+2.580 ns, 34,856 cells) and passes its bench
+and logic checks, and `make prove` and `make prove-bad` passed. The sign-off's
+bench, coverage and mutant checks of vpc_slice_eco1 give 16 of 16 bench
+items, 100% of lines and branches, and 29 of 30 and 18 of 20 mutants.
+
+Runs r36 (7c4614a, final stage at 3027c65) and r39 (3385e8a) laid out earlier
+RTL of revision 0x02 and are not delivered: r36's die was sized from its own
+netlist and failed the locked outline (runs/r36_eco1_layout.rst), and r39 was
+not carried on past its ECO once the crossings' reset mend had made its RTL
+obsolete (runs/r38_r39_outline_and_counter.rst).
 
 The first form of revision 0x02, the err_valid_line rule alone, was a
 metal-only ECO on release 1.2's routed database, signed off in run r33 on
@@ -75,7 +82,7 @@ run as written at commit 036b30c.
 
 | Release | Commit | Run | State |
 |---|---|---|---|
-| 1.3 (revision 0x02) | not made yet | r36 (7c4614a, final stage at 3027c65): SIGNOFF FAIL on the outline; r39 (3385e8a) at the fixed outline, not finished | the mended revision is not signed off |
+| 1.3 (revision 0x02) | 31f1efe (record 6a0ce3c) | r40 (layout at 33c25dc, final stage at 31f1efe) | signed off; own margin and clock-skew checks open |
 | 1.2 | 71678ab (record 4de590a) | r32 | released |
 | 1.1 | 28c9aeb | r27 | released |
 | 1.0 | 9b4ac5d | r19 | released |
@@ -99,7 +106,9 @@ only the setup margin is missed and its last round gained nothing on it, and
 a stage after it gives each pin that still breaks the antenna rule a diode
 (r32's touch-up passed its placement check and never ran its setup repair,
 since its setup stayed above 0.6 ns, and its finish stage left no antenna
-fault, so these are idle there). The touch-up's count of the sign-off's own
+fault, so these are idle there). The touch-up also gives a data net driven by
+a clkbuf a buf of the same drive so that it can be split on its route;
+whether r32's touch-up met such a net was not checked. The touch-up's count of the sign-off's own
 slew misses now leaves out the memory pins that the sign-off holds to the
 SDC's limit, which lets its older no-progress rule fire; whether that would
 have ended r32's touch-up a round sooner was not checked. The floorplan sets
@@ -193,23 +202,15 @@ u_lane3/read_odd and two spare flops of group 48, 3.78 to 3.789 ns)
 
 Open items and weaknesses of revision 0x02:
 
-- release 1.3 needs revision 0x02's layout at the frozen outline signed off:
-  run r39 (3385e8a) has not finished, and its sign-off with --record and
-  --release, own checks, worst paths and picture are open. r36's layout, at
-  2,967 x 1,978 um, failed the die-area goal and is not delivered;
-- the setup margin for a metal-only change: on r36 the margin report read
-  0.175 ns against 0.6 ns, on the path from sym_out_ready to the tone
-  counter, whose registers the placer sets in the south stem beside the
-  snapshot that reads them, about 1.9 mm from the east port (r32: 0.781 ns
-  on the same path). Since 3385e8a revision 0x02's placement moves them to
-  the south strip below the port; at global route that gave +0.727 ns
-  against +0.461 ns without the move, and no run has yet carried it to an
-  extraction;
-- core_clk skew 0.514 ns on r36 against the plan's 0.3 ns (release 1.2:
-  0.563 ns);
-- the views check compares the LEF with the layout's own die and not with
-  the frozen outline, so it passed r36's smaller LEF; only the sign-off's
-  goal caught the outline;
+- the margin report for a metal-only change misses on one data net:
+  detour_net5847 reaches 1.471 ns at touchup_detour_2_16468/A against the
+  1.2 ns transition margin, within the sign-off's 1.5 ns. The touch-up split
+  it in both of its rounds and then ended on its no-progress rule;
+- margin-report-touched-bad fails on r40's database for the same net, since
+  it expects no margin fault besides the ones it injects; its injected faults
+  were each reported;
+- core_clk skew 0.666 ns at the slow corner against the plan's 0.3 ns (r36:
+  0.514 ns; release 1.2: 0.563 ns);
 - the reset assertions sit in the RTL of vpc_update, vpc_lane and vpc_cdc,
   beside the registers whose inputs they watch, and not in the testbench,
   because the sign-off's bench may not reach inside the design; they fire in
@@ -226,21 +227,33 @@ Open items and weaknesses of revision 0x02:
   the reasoning in doc/plan.rst (Resets) and on no test, since zero-delay
   simulation cannot show a mixed capture; no MTBF figure has been computed
   for the flops that sample a reset edge;
+- reset_sweep's clear case finds the edge at which the engine takes the
+  clear from the crossing's depth and not by observing it, since the bench
+  may not reach inside the design, so a change of that depth moves its
+  window (it fails when the sweep no longer shows both outcomes). No fall
+  lands within 0.7 ns before a core_clk or fab_clk edge, because the bench's
+  reset task keeps its edges apart, the case runs without err beats or
+  symbol traffic, and its value checks also pass on the RTL before the mend;
+  only the assertions fail there;
 - the bench's COEF_DATA case runs with the core idle, so it does not cover
   reads held back by symbol traffic or ended by a core reset, nor an
   indirect write issued after a COEF_DATA write made during a read; the
   scoreboard accepts either value for a COEF_DATA write that no STATUS read
   showed busy after it, since the bench cannot tell which came first;
-- release 1.2 (revision 0x01) keeps both faults: its RTL, bench and flow
-  are unchanged;
+- release 1.2 (revision 0x01) keeps the faults that revision 0x02 mends: its
+  RTL, bench and flow are unchanged;
 - the proof that mutant 106 of revision 0x02 is equivalent assumes that no
   command starts while cmd_busy is 1, which vpc_regs gives only when the
   master holds ahb_hwdata through the wait state, as AHB-Lite requires;
   mutant 98 breaks the counter snapshot's hold, as release 1.2's mutant 100
   does (formal/README.rst);
+- the touch-up's swap of a clkbuf driver on a data net (31f1efe) decides by
+  the net's and pins' types; it was checked on r40's database only, where it
+  selects none of the 1,201 clock nets, and release 1.2's layout never ran
+  it;
 - eco/rev02_bench.patch is not in the lock;
 - make signoff with both layouts side by side (the default) has not run end
-  to end; r36 to r39 ran it with VARIANTS=eco1;
+  to end; r36 to r40 ran it with VARIANTS=eco1;
 - the proofs' covers have wall-clock time-outs: in run r35, under a load of
   up to 41 on 15 cores, the cover of cdc_cfg_req reached its time-out and
   make prove failed, so make signoff runs the proofs first.
@@ -281,47 +294,47 @@ the own checks, views, bad cases and proofs 36 min), 3 h 33 min for r31
 15-core machine; r34's layout took 5 h 29 min on a machine of the same
 image whose detailed routing passes ran 1.2 to 1.4 times as long with
 nothing else running, and with other runs beside it for part of the time.
-Revision 0x02's new layout took 3 h 8 min from synthesis to GDS in run r37
-(ECO 59 min, finish 29 min, touch-up 45 min), and r36's sign-off 19 min.
+Revision 0x02's layout took 2 h 12 min from synthesis to GDS in run r40
+(detailed routing 15 min, ECO 26 min, finish 10 min, touch-up 49 min; 3 h 8
+min in r37), its final stage again 14 min, its sign-off 19 min and its
+release run 23 min.
 With both layouts side by side, the default `make signoff` is expected to
 take about as long as the longer layout plus one sign-off and one release
 run, an estimate that no run has checked. CI
 takes 10 to 19 minutes in a clean clone (9 steps, rehearsed with an empty
-HOME at commits 7a0daf5, 4e0b8cd, 5b7e75a and 3385e8a; CI does not run
+HOME at commits 7a0daf5, 4e0b8cd, 5b7e75a, 3385e8a and 2505bc9; CI does not run
 scripts/signoff.sh).
 
 The design has one level, so there is no separate flat-timing step.
 
 ## Targets and results
 
-### Revision 0x02 (run r36, not deliverable) beside release 1.2 (run r32)
+### Release 1.3 (revision 0x02, run r40) beside release 1.2 (run r32)
 
-Revision 0x02's layout is not signed off. The layout figures below come from
-run r36's sign-off and own checks at commit 3027c65 on a die of
-2,967 x 1,978 um, which failed the locked outline, so they describe a layout
-that will not be delivered and only show where the revision stands. The IHP
-figures come from the IHP lane of the same `VARIANTS=eco1 make signoff`, and
-the bench figures from `signoff run signoff/vpc_slice_eco1.toml --only
-lock,design,bench,coverage,mutants` on the patched copy at commit 4e0b8cd;
-every release 1.2 figure from run r32. The metal-only ECO of the revision's
-first form is recorded in runs/r33_eco1_run.rst.
+Figures marked (est.) rest on the SRAM's typical-only timing view. Every r40
+figure comes from `VARIANTS=eco1 make signoff` in a clean clone of commit
+31f1efe on run r40's layout (its final stage run in that make), from the
+sign-off with --record and the own checks on its final database; every
+release 1.2 figure from run r32. The metal-only ECO of the revision's first
+form is recorded in runs/r33_eco1_run.rst.
 
-| Target | Limit | Revision 0x02, r36 | Release 1.2, r32 |
+| Target | Limit | Release 1.3, r40 | Release 1.2, r32 |
 |---|---|---|---|
 | bench, coverage, mutants | twelve runs; 90%; 85% and 70% | 16 of 16 items; 100% lines and branches; 29/30 and 18/20, the survivors settled by make prove | the same figures on release 1.2's bench, 30/30 and 17/20 |
 | reset assertions (RTL, in the bench's reset runs) | no D or enable term of a memory-port register, of a register from which the engine takes a request or arms a burst, or of the crossings' core-side handshake registers changes between a reset fall and the next clock edge | pass; fail in core_reset, both_resets and reset_sweep on each of two copies with the asynchronous reset put back (make reset-check-bad) | not present (revision 0x01 has the fault) |
+| clear taken under a core reset (reset_sweep) | the clear either zeroes tones 0 and 1 or changes no word; tones 145 and 294 keep their words | pass over 16 falls in quarter cycles around the take edge | not tested (revision 0x01 has the fault) |
 | COEF_DATA written during an indirect read | the result overwrites every write made while STATUS shows the read busy | pass; on the sources before the mend the writes 10 to 13 fab_clk cycles after the command survived | not tested (revision 0x01 has the fault) |
-| IHP reference at slow_1p08V_125C | 13.333 ns pre-layout | +2.840 ns, 34,744 cells; bench and logic checks pass | +2.903 ns, 34,996 cells |
-| outline | 2,970 x 1,980 um (locked goal) | 2,967 x 1,978 um, fail; the floorplan keeps the frozen outline since 1c54ead | 2,970 x 1,980 um |
-| core clock at ss_100C_1v60, sign-off | 13.333 ns | +0.159 ns (sym_out_ready to u_egress.cnt_tones[19]), +0.868 ns to an output port | +0.853 ns to a register, +0.846 ns to an output port |
-| hold, sign-off | 0 ns after 0.05 ns uncertainty | +0.382 (ss), +0.192 (tt), +0.107 ns (ff) | +0.428, +0.210, +0.113 ns |
-| electrical, antenna, routing, DRC, LVS | no fault | none; LVS 479,850 instances, 64,525 nets, 417 ports | none |
-| static IR drop | 2% per rail | not measured: the feed points lay off r36's grid | 0.50% and 0.44% (est.) |
-| power, workload at tt | none | 126.2 mW (est.) | 126.3 mW (est.) |
-| spare cells | every logic cell within each kind's reach | 686 spares and 98 ties in 49 groups; a21oi_2 at 239.1 of 277.6 um with cells that drive nothing left out (failed at a dummy clock load before) | 700 and 100 in 50 groups |
-| margins for a metal-only change | 0.6 ns setup, 0.05 ns hold, data nets within the margins | setup 0.175 ns, fail; hold 0.093 ns; 0 data nets over | setup 0.781 ns, hold 0.099 ns |
-| clock skew and insertion (own check) | 0.3 ns, 4 ns | core_clk 0.514 ns (fail), 3.702 ns; memory lead 0.215 to 0.567 ns | 0.563 ns, 3.789 ns |
-| scan shift, four-state reset, floorplan, memory pins, read data, views | as release 1.2 | pass (memory inputs 0.386 ns at worst; read data 1.893 ns or more, est.) | pass |
+| IHP reference at slow_1p08V_125C | 13.333 ns pre-layout | +2.580 ns, 34,856 cells; bench and logic checks pass | +2.903 ns, 34,996 cells |
+| outline | 2,970 x 1,980 um (locked goal) | 2,970 x 1,980 um | 2,970 x 1,980 um |
+| core clock at ss_100C_1v60, sign-off | 13.333 ns | +0.990 ns to a register (sym_in_valid to u_ingress.sym_in_ready), +0.980 ns to an output port | +0.853 ns to a register, +0.846 ns to an output port |
+| hold, sign-off | 0 ns after 0.05 ns uncertainty | +0.396 (ss), +0.177 (tt), +0.094 ns (ff) | +0.428, +0.210, +0.113 ns |
+| electrical, antenna, routing, DRC, LVS | no fault | none; LVS 483,202 instances, 64,486 nets, 417 ports | none |
+| static IR drop | 2% per rail | 0.48% (VDD) and 0.59% (VSS) (est.) | 0.50% and 0.44% (est.) |
+| power, workload at tt | none | 125.5 mW (est.) | 126.3 mW (est.) |
+| spare cells | every logic cell within each kind's reach | 672 spares and 96 ties in 48 groups (1.18% of the cells); a21oi_2 at 249.2 of 277.6 um | 700 and 100 in 50 groups |
+| margins for a metal-only change | 0.6 ns setup, 0.05 ns hold, data nets within the margins | setup 0.739 ns, hold 0.094 ns; 1 data net over (detour_net5847, 1.471 ns against 1.2 ns), fail | setup 0.781 ns, hold 0.099 ns |
+| clock skew and insertion (own check) | 0.3 ns, 4 ns | core_clk 0.666 ns (fail), 3.785 ns; memory lead 0.273 to 0.682 ns | 0.563 ns, 3.789 ns |
+| scan shift, four-state reset, floorplan, memory pins, read data, views | as release 1.2 | pass (memory inputs 0.313 ns at worst; read data slack 2.014 ns or more, est.) | pass |
 
 ### Release 1.2 (run r32)
 
