@@ -5,11 +5,14 @@ err_valid_line field (err_data[30:27]) is 1; every other beat is dropped and cou
 ID reads 0x56504302. An indirect read's result is written to COEF_DATA on the edge at which cmd_busy
 clears. The registers whose outputs reach the memories' write sequencer and read ports (the engine's
 control registers, the lanes' slot registers, the ingress's tone_valid and sequence_read, and the
-configuration copies) and the core side of the command and configuration handshakes, from which the
-engine takes its requests, are cleared from the synchronized core reset (stop) at a clock edge and not
-by the asynchronous reset. Assertions in vpc_update, vpc_lane and vpc_cdc check that no term of the D
-and enable inputs of the memory-port registers, of the registers that take a request and arm a burst,
-and of the handshake registers changes between a fall of the reset and the next clock edge. The hunk of
+configuration copies), the lanes' engine fetch flags (slot_engine, fetch_engine_even, fetch_engine_odd),
+which drive the enable and D input of the capture register whose value a write burst writes, and the
+core side of the command and configuration handshakes, from which the engine takes its requests, are
+cleared from the synchronized core reset (stop) at a clock edge and not by the asynchronous reset.
+Assertions in vpc_update, vpc_lane and vpc_cdc check that no term of the D and enable inputs of the
+memory-port registers, of the capture register, addend registers and forward buffers whose values a
+burst writes, of the registers that take a request and arm a burst, and of the handshake registers
+changes between a fall of the reset and the next clock edge. The hunk of
 tests/cases/regs.hex is the output of model/gen_cases.py run on the patched model; no other vector file
 changes.
 
@@ -221,31 +224,68 @@ diff -ru a/rtl/vpc_lane.sv b/rtl/vpc_lane.sv
        slot_symbol <= 1'b0;
        slot_step <= 3'b000;
        slot_read <= 1'b0;
-@@ -95,6 +97,24 @@
-     read_odd <= ~stop & ((sym_start & sym_read & sym_odd) | (continue_read & slot_odd) | (grant & grant_odd));
+@@ -107,26 +109,57 @@
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      slot_engine <= 1'b0;
+       fetch_symbol <= 1'b0;
+       fetch_step <= 3'b000;
+       fetch_forward <= 1'b0;
+       fetch_symbol_even <= 1'b0;
+       fetch_symbol_odd <= 1'b0;
+-      fetch_engine_even <= 1'b0;
+-      fetch_engine_odd <= 1'b0;
+     end else begin
+-      slot_engine <= grant;
+       fetch_symbol <= slot_symbol;
+       fetch_step <= slot_step & {3{slot_symbol}};
+       fetch_forward <= slot_symbol & slot_forward;
+       fetch_symbol_even <= read_even & ~slot_engine;
+       fetch_symbol_odd <= read_odd & ~slot_engine;
++    end
++  end
++
++  // fetch_engine_even and fetch_engine_odd are the enable and D terms of u_lms's capture register, whose value a
++  // write burst writes back, so stop clears them and slot_engine at a clock edge and the asynchronous reset does
++  // not reach them
++  always_ff @(posedge clk) begin
++    if (stop) begin
++      slot_engine <= 1'b0;
++      fetch_engine_even <= 1'b0;
++      fetch_engine_odd <= 1'b0;
++    end else begin
++      slot_engine <= grant;
+       fetch_engine_even <= read_even & slot_engine;
+       fetch_engine_odd <= read_odd & slot_engine;
+     end
    end
  
 +  // simulation check, removed with the assertion by synthesis: between a fall of the asynchronous reset and the
-+  // next clock edge, no term of the D and enable inputs of the read port's
-+  // and the write port's registers changes. rst_n_at_edge is rst_n as the
-+  // last clock edge found it, so the two differ exactly in that interval
++  // next clock edge, no term of the D and enable inputs of the read port's and the write port's registers
++  // changes, nor of the registers whose value a write burst started before stop writes: the fetch flags and
++  // u_lms's capture register and clock gate (capture_even, capture_odd), its addend registers and forward
++  // buffers. rst_n_at_edge is rst_n as the last clock edge found it, so the two differ exactly in that interval
 +  logic rst_n_at_edge;
 +  logic [40:0] memory_port_terms;
++  logic [66:0] write_data_terms;
 +
 +  assign memory_port_terms = {sym_start, sym_read, sym_odd, sym_address, continue_read, slot_odd, grant, grant_odd, grant_address, stop,
 +                              write_word, write_address, write_even, write_odd, write_zero};
++  assign write_data_terms = {read_even, read_odd, slot_engine, fetch_engine_even, fetch_engine_odd, next_word, load_word, apply,
++                             replace, replace_word, replace_data, error_re, error_im, error_valid, pilot_re, pilot_im, step};
 +
 +  always_ff @(posedge clk) begin
 +    rst_n_at_edge <= rst_n;
 +  end
 +
-+  always @(memory_port_terms) begin
++  always @(memory_port_terms or write_data_terms) begin
 +    assert (rst_n | ~rst_n_at_edge);
 +  end
 +
-   // fetch: memory latches the address
-   logic       slot_engine;
-   logic       fetch_symbol;
+   // coefficient memories
+   logic [31:0] ram_even_data;
+   logic [31:0] ram_odd_data;
 diff -ru a/rtl/vpc_regs.sv b/rtl/vpc_regs.sv
 --- a/rtl/vpc_regs.sv
 +++ b/rtl/vpc_regs.sv
