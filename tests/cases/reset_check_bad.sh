@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # the reset assertions of revision 0x02 must fire when registers that they guard take the asynchronous reset
 # again, as in revision 0x01: the bench's reset runs are run through the sign-off command on such a copy, in a
-# project folder of links beside the real one. two copies: the engine's armed register and the lanes' slot
-# registers, and the core side of the command and configuration handshakes
+# project folder of links beside the real one. three copies: the engine's armed register and the lanes' slot
+# registers, the core side of the command and configuration handshakes, and the lanes' engine fetch flags
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 test -s build/eco1/src/rtl/vpc_update.sv || { echo "reset_check_bad: no patched copy in build/eco1/src, run make eco1-src first"; exit 1; }
@@ -67,3 +67,6 @@ for request in cfg_req cmd_req; do
 done
 expect_fail 'vpc_cdc.sv\|vpc_update.sv'
 
+copy reset_check_fetch
+revert_block "$rtl/vpc_lane.sv" clk rst_n stop "slot_engine <= 1'b0;"
+expect_fail 'vpc_lane.sv'
