@@ -57,18 +57,24 @@ was written and F and G by the Murphi models, and were settled in the same way. 
      - Write-port registers without asynchronous reset. The write sequencer
        sees the reset through a synchronizer and stops at a tone boundary, and
        the minimum reset length covers the burst. The clear sweep stops the
-       same way. In revision 0x02 the registers that feed the sequencer, and
-       the command and configuration registers from which the engine takes a
-       clear, are cleared at a clock edge from the synchronizer's output.
+       same way. In revision 0x02 the registers that feed the sequencer, the
+       lanes' engine fetch flags that enable the capture of the words a burst
+       writes, and the command and configuration registers from which the
+       engine takes a clear, are cleared at a clock edge from the
+       synchronizer's output.
      - test=core_reset, with indirect read-back of the tone; test=reset_sweep,
        whose first case drops the core reset at 16 quarter-cycle offsets
        around the edge at which the engine takes a clear and reads back tones
-       0, 1, 145 and 294; the assertions in vpc_update, vpc_lane and vpc_cdc
-       (revision 0x02) that no term of the D and enable inputs of the
-       sequencer, the write-port registers, the registers that take a request
-       or arm a burst, and the crossings' core-side handshake registers
-       changes between a reset fall and the next clock edge, in
-       test=core_reset, both_resets and reset_sweep
+       0, 1, 145 and 294, and whose second case drops it at 28 quarter-cycle
+       offsets across the read-modify-write of an indirect write (tone 323)
+       and of an err beat (tone 130), from the first read's grant to the
+       burst's start, and reads back the tone's twelve words; the assertions
+       in vpc_update, vpc_lane and vpc_cdc (revision 0x02) that no term of
+       the D and enable inputs of the sequencer, the write-port registers, the
+       capture register, addend registers and forward buffers, the registers
+       that take a request or arm a burst, and the crossings' core-side
+       handshake registers changes between a reset fall and the next clock
+       edge, in test=core_reset, both_resets and reset_sweep
      - covered in revision 0x02; revision 0x01 (release 1.2) keeps the
        asynchronous reset on the sequencer's control registers
    * - 5
@@ -183,14 +189,16 @@ was written and F and G by the Murphi models, and were settled in the same way. 
      - No asynchronous reset on the read-port address and csb1 registers or
        the forward buffers. Reads stop through the synchronized core reset. In
        revision 0x02 the slot, ingress and configuration registers that feed
-       the read port are cleared at a clock edge from the synchronizer's
+       the read port, and the fetch flags that enable the capture of an
+       engine read, are cleared at a clock edge from the synchronizer's
        output.
      - test=core_reset, test=both_resets; test=reset_sweep's clear taken
-       under a core reset (as in row 4); the assertions in vpc_lane and
-       vpc_update (revision 0x02) that no term of the D and enable inputs of
-       the read-port registers, or of the registers that take a request,
-       changes between a reset fall and the next clock edge, in
-       test=core_reset, both_resets and reset_sweep
+       under a core reset and its resets across a read-modify-write (as in
+       row 4); the assertions in vpc_lane and vpc_update (revision 0x02) that
+       no term of the D and enable inputs of the read-port registers, the
+       capture register, or the registers that take a request, changes
+       between a reset fall and the next clock edge, in test=core_reset,
+       both_resets and reset_sweep
      - covered in revision 0x02; revision 0x01 (release 1.2) keeps the
        asynchronous reset on the read slots' control registers
    * - B

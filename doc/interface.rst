@@ -590,10 +590,12 @@ values, latency and throughput, and the symbol path is the same.
        survives the result
      - on the edge at which cmd_busy clears
    * - core reset and the memory ports
-     - the registers that feed the write sequencer and the read port, and
-       those from which the update engine takes a command, take the
-       asynchronous reset, so a reset edge near a clock edge can write a
-       tone's new words, or another tone's words, to a wrong address
+     - the registers that feed the write sequencer and the read port, those
+       from which the update engine takes a command, and the lanes' flags
+       that enable the capture of a read word take the asynchronous reset, so
+       a reset edge near a clock edge can write a tone's new words, or another
+       tone's words, to a wrong address, or one word's value over the next
+       word of the tone
      - those registers are cleared at a clock edge through the reset's
        synchronizer (see Resets)
 
@@ -645,11 +647,13 @@ have no asynchronous reset. The write sequencer sees the core reset through a
 synchronizer and stops only at a tone boundary, after a started burst of three
 writes; an interrupted clear sweep stops at the same kind of boundary. The read
 port is stopped the same way, so no memory pin changes between clock edges. In
-revision 0x02 the registers that feed the memory ports, and those from which
-the update engine takes a command or the configuration, are cleared at a clock
-edge through that synchronizer. The synchronizer sees the reset at the second
-core_clk edge after the fall, or at the third when the fall meets the setup
-window of its first stage. A burst that starts at or before that edge finishes
-on its own addresses, and a clear that the core takes between the fall and that
-edge either starts its sweep, which stops after its first burst of three
-writes, or changes no word.
+revision 0x02 the registers that feed the memory ports or the words that a
+burst writes, and those from which the update engine takes a command or the
+configuration, are cleared at a clock edge through that synchronizer. The
+synchronizer sees the reset at the second core_clk edge after the fall, or at
+the third when the fall meets the setup window of its first stage. A burst that
+starts at or before that edge finishes on its own addresses with the words that
+were read and updated before it, so an indirect write or an err beat that the
+reset interrupts takes effect in full or not at all. A clear that the core
+takes between the fall and that edge either starts its sweep, which stops
+after its first burst of three writes, or changes no word.

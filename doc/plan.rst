@@ -331,12 +331,18 @@ stops the same way. Reads stop through the same synchronized reset.
 In revision 0x02 the registers that feed those have no asynchronous reset and
 are cleared from the synchronizer's output (stop) at a clock edge. They are the
 update engine's control and request registers, the lanes' slot registers, the
-ingress's tone_valid and sequence_read, the core's configuration copies, and
-the core side of the command and configuration crossings (cmd_valid, the
-command copy, cfg_valid and their handshake registers, behind request
-synchronizers without reset). No reset edge between clock edges therefore
-reaches the D or enable input of a register that drives a memory pin, or of one
-from which the engine takes a request or arms a burst. The second group matters
+lanes' engine fetch flags (slot_engine, fetch_engine_even and
+fetch_engine_odd), the ingress's tone_valid and sequence_read, the core's
+configuration copies, and the core side of the command and configuration
+crossings (cmd_valid, the command copy, cfg_valid and their handshake
+registers, behind request synchronizers without reset). No reset edge between
+clock edges therefore reaches the D or enable input of a register that drives
+a memory pin, of one whose value a write burst writes (the capture register,
+the addend registers and the forward buffers of u_lms), or of one from which
+the engine takes a request or arms a burst. The fetch flags enable the capture
+register. A fall that cleared them before the last word's capture edge would
+leave the previous word in that register while the engine still arms, and the
+burst would write it over the tone's last word. The request group matters
 because a clear arms the write sequencer on the edge at which the engine takes
 it, before stop can block it. If the inputs of that edge changed at the fall,
 the registers that take the clear could each settle to a value from a different
@@ -350,19 +356,26 @@ between the fall and that edge either starts its sweep, which stops after the
 first burst, or changes no word.
 
 Registers that the Interface specification ties to the fall keep the
-asynchronous reset: sym_in_ready, err_ready, sym_out_valid and the counters. A
-register that samples one of them can take a value from either side of the
-fall. These are the err input register, err_full and cmd_older behind err_ready,
-and the ingress's input register and tone_valid behind sym_in_ready. What they
-start at the next edge is at most a read. A read-modify-write needs at least
+asynchronous reset: sym_in_ready, err_ready, sym_out_valid and the counters. So
+do the symbol path's control registers (the lanes' symbol fetch and pipeline
+flags, result_valid and the egress pointers). What they feed carries only
+tones that the reset drops. A register that samples sym_in_ready or err_ready can
+take a value from either side of the fall. These are the err input register,
+err_full and cmd_older behind err_ready, and the ingress's input register and
+tone_valid behind sym_in_ready. What they start at the next edge is at most a
+read. A fan-in trace of the revision's sources (flow/trials/reset_fanin.sh)
+finds no register on the asynchronous reset within three register stages of a
+write pin, and sym_in_ready, err_ready, credit_return and the ingress credits
+two or three stages from the read pins. A read-modify-write needs at least
 seven core_clk edges from its start to its first write, and stop clears the
 engine long before that, so none of them reaches a memory write. The order that
 err_full and cmd_older give between a beat and a waiting clear decides only
 whether the clear is taken at that edge, and the clear itself comes from
 registers that change at clock edges. In revision 0x01 the engine's, the read
-slots' and the crossings' control registers take the asynchronous reset, and a
-reset edge near a clock edge can move the inputs of the write sequencer and the
-read port inside their setup window.
+slots' and the crossings' control registers and the lanes' fetch flags take the
+asynchronous reset, and a reset edge near a clock edge can move the inputs of
+the write sequencer, the read port and the capture register inside their setup
+window.
 
 The minimum reset length of 16 fab_clk cycles (320 ns, 24 core_clk cycles)
 covers the longest case with margin. Take a core reset during a write burst

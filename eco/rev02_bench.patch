@@ -23,6 +23,20 @@ are read back, tones 0 and 1 must be either all zero or unchanged and tones 145 
 the scoreboard settles the other tones from precoded tones. The run fails if the rounds do not show both
 outcomes.
 
+The run continues with a core reset across the read-modify-write of an indirect write and of an err
+beat. Lane 0's words of local tone 323 are loaded with 01fe0000, 0000fe02 and 01fe0000 and the other
+nine words with distinct values, and the write of COEF_ADDR = 02030143 (lane 3, word 2) with COEF_DATA =
+555f0793 is repeated 28 times, with the fall at each quarter of a core_clk cycle from the edge that opens
+the first read's grant cycle to the end of the cycle in which the write burst starts. The write is taken
+on the same edge as a clear, so its fall is timed in the same way, and with no tone traffic its three
+reads are granted in the three cycles after that edge. A beat of local tone 130 with every valid line
+set is swept in the same way from the edge after its transfer. The four falls in the cycle before the
+last word's capture edge come first. After each reset the configuration is written again, the indirect
+write must end with STATUS.cmd_error, and the tone's twelve words are read back and must all hold either
+their old values or the command's or the beat's result. Every local tone is then precoded and checked
+against the scoreboard. Each sweep must show both outcomes, and a fall later in the window never keeps
+a tone that an earlier fall let the burst write.
+
 --- a/tb/vpc_slice_tb.sv
 +++ b/tb/vpc_slice_tb.sv
 @@ -173,6 +173,11 @@
@@ -212,16 +226,17 @@ outcomes.
        final_checks();
      endtask
  
-@@ -2698,6 +2759,8 @@
+@@ -2698,6 +2759,9 @@
        logic [10:0] base = 11'(random_range(0, 2047 - MAX_TONES));
        int slot = random_range(0, MAX_TONES - 1);
        start_slice(1, step, base);
 +      clear_take_sweep();
++      read_modify_write_sweep();
 +      set_config(1, 1, step, base, 9'(MAX_TONES));
        load_slot(slot, random_set());
        declare_quiet();
        for (int kind = 0; kind < 4; kind++) begin
-@@ -2747,6 +2810,105 @@
+@@ -2747,6 +2811,219 @@
        final_checks();
      endtask
  
@@ -324,10 +339,124 @@ outcomes.
 +                       started, $size(quarters)));
 +    endtask
 +
++    // core reset across the read-modify-write of an indirect write and of an err beat
++    static task automatic read_modify_write_sweep();
++      int slots[2] = '{323, 130};
++      string names[2] = '{"indirect write", "err beat"};
++      logic [31:0] written = 32'h555F_0793;
++      logic [31:0] beat = random_beat(tone_of(130)) | 32'h7800_0000;
++      // fall offsets in quarter cycles from the edge that opens the first grant cycle, up to the end of the cycle
++      // in which the burst starts. The cycle before the last word's capture edge (16 to 19) comes first, so that
++      // an assertion that stops the run does so there
++      int quarters[28];
++      coef_set_t loaded[2];
++      coef_set_t updated[2];
++      string outcome;
++      int applied;
++      logic [31:0] status;
++      logic [1:0] resp;
++
++      foreach (quarters[index])
++        quarters[index] = (index + 16) % 28;
++      set_config(1, 1, 8'd200, regs_cfg.base, 9'(MAX_TONES));
++
++      // lane 0 of tone 323 as reported, the other words distinct and unlike the written word
++      loaded[0][0 +: 96] = {32'h01FE_0000, 32'h0000_FE02, 32'h01FE_0000};
++      for (int word = 3; word < 12; word++)
++        loaded[0][32 * word +: 32] = {8'(word), 24'(random32())};
++      updated[0] = loaded[0];
++      updated[0][32 * 11 +: 32] = written;
++      loaded[1] = random_set();
++      updated[1] = lms_update(loaded[1], beat, 8'd200);
++
++      foreach (slots[kind]) begin
++        outcome = "............................";
++        applied = 0;
++        foreach (quarters[round]) begin
++          int quarter = quarters[round];
++          coef_set_t seen;
++          real cycle;
++          real first_grant;
++          int new_words = 0;
++          int kept_words = 0;
++
++          load_slot(slots[kind], loaded[kind]);
++          declare_quiet();
++
++          // the write is taken on the fourth core_clk edge after cmd_req, as a clear is, and the beat on the edge
++          // after its transfer. Both read word 0 in the cycle that follows
++          if (kind == 0) begin
++            int ids[3];
++            ids[0] = ahb_push(REG_COEF_ADDR, 1, coef_address(3, 323, 2));
++            ids[1] = ahb_push(REG_COEF_DATA, 1, written);
++            ids[2] = ahb_push(REG_COEF_CMD, 1, 32'd2);
++            foreach (ids[index])
++              ahb_wait(ids[index], resp, status);
++            while ($realtime * 1000.0 < real'(cmd_active.end_ps) + 1500.0)
++              @(posedge fab_clk);
++            @(posedge core_clk);
++            cycle = $realtime;
++            @(posedge core_clk);
++            cycle = $realtime - cycle;
++            first_grant = $realtime + 2.0 * cycle;
++          end else begin
++            longint prior = err_accepted_total;
++            push_err(beat, 0);
++            wait_err_taken(prior, 200);
++            cycle = core_high + core_low;
++            first_grant = $realtime + cycle;
++          end
++          #(first_grant + real'(quarter) * cycle / 4.0 - $realtime);
++          core_reset_pulse(RESET_NS);
++
++          wait_core_running();
++          wait_config_landed();
++          if (kind == 0) begin
++            wait_command_done(200);
++            reg_read(REG_STATUS, status, resp);
++            if (!status[STATUS_CMD_ERROR])
++              fail($sformatf("indirect write with a core reset %0d quarter cycles after its first grant left STATUS.cmd_error at 0",
++                             quarter));
++            clear_cmd_error();
++          end
++          set_config(1, 1, 8'd200, regs_cfg.base, 9'(MAX_TONES));
++
++          // all or nothing
++          read_slot(slots[kind], seen);
++          for (int word = 0; word < 12; word++) begin
++            new_words += seen[32 * word +: 32] == updated[kind][32 * word +: 32];
++            kept_words += seen[32 * word +: 32] == loaded[kind][32 * word +: 32];
++          end
++          if (seen == updated[kind]) begin
++            applied++;
++            outcome.putc(quarter, "a");
++          end else if (seen == loaded[kind]) begin
++            outcome.putc(quarter, "k");
++          end else begin
++            fail($sformatf("%s with a core reset %0d quarter cycles after its first grant: local tone %0d is neither updated nor kept (%0d of 12 words updated, %0d unchanged)",
++                           names[kind], quarter, slots[kind], new_words, kept_words));
++          end
++
++          // every other tone through the precoder
++          resolve_all();
++          sweep_tones(0);
++        end
++        $display("%s under a core reset, quarters 0 to 27 from its first grant (a applied, k kept): %s", names[kind],
++                 outcome);
++        if (applied == 0 || applied == $size(quarters))
++          fail($sformatf("bench: the falls across the %s's read-modify-write applied it %0d times in %0d", names[kind],
++                         applied, $size(quarters)));
++        for (int quarter = 1; quarter < 28; quarter++)
++          if (outcome[quarter] == "k" && outcome[quarter - 1] == "a")
++            fail($sformatf("%s: a core reset %0d quarter cycles after the first grant kept the tone that an earlier fall let the burst write",
++                           names[kind], quarter));
++      end
++    endtask
++
      static task automatic test_config();
        logic [1:0] resp;
        logic [31:0] unused;
-@@ -2889,6 +3051,122 @@
+@@ -2889,6 +3166,122 @@
          fail($sformatf("%s: DROP_COUNTER reads %0d, expected %0d", what, value, drops));
      endtask
  
@@ -450,7 +579,7 @@ outcomes.
      static task automatic test_waiting_beat();
        logic [7:0] step = 8'(random_range(20, 120));
        logic [7:0] new_step = 8'(random_range(130, 255));
-@@ -2901,6 +3179,8 @@
+@@ -2901,6 +3294,8 @@
        int waited = 0;
        longint prior;
        logic [31:0] beat;
@@ -459,7 +588,7 @@ outcomes.
        coef_set_t loaded;
        start_slice(1, step, base);
  
-@@ -2991,6 +3271,69 @@
+@@ -2991,6 +3386,69 @@
        settle();
        expect_slot(slot, '0, "fabric reset while the beat waited");
        expect_counters(updates, drops, "fabric reset while the beat waited");
