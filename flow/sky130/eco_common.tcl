@@ -63,6 +63,28 @@ proc split_net_on_route {net near prefix index} {
   insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [lmap iterm $far {pin_of $iterm}] \
     -location [lmap value $best {ord::dbu_to_microns $value}] -buffer_name ${prefix}_$index -net_name detour_net
 
+  # an antenna diode left on the driver's side keeps the old route out to the moved load beside it, so each
+  # diode follows the nearest load that the net had. run r40's detour_net5847 kept 26 diodes and its whole
+  # 2 mm route through two splits and stayed at 1.47 ns
+  foreach diode $loads {
+    if {[[[$diode getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} continue
+    lassign [$diode getAvgXY] found x y
+    set nearest ""
+    set shortest -1
+    foreach iterm $loads {
+      if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} continue
+      lassign [$iterm getAvgXY] found load_x load_y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$shortest < 0 || $distance < $shortest} { set shortest $distance; set nearest $iterm }
+    }
+    if {$nearest eq ""} continue
+    set target [$nearest getNet]
+    if {$target ne "NULL" && $target ne [$diode getNet]} {
+      $diode disconnect
+      $diode connect $target
+    }
+  }
+
   # a weak driver still drove the route up to the split, 450 um from a clkbuf_1 with 1.83 ns at its end
   # (run r15), so the route gets a buf_8 beside the driver too
   if {[regexp {__(buf|clkbuf)_(8|12|16)$} [[[$driver getInst] getMaster] getName]]} { return 1 }
