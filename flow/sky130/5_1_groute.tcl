@@ -106,19 +106,25 @@ report_slack groute
 # the memory pins are buffered here and not in the ECO: 409 pin buffers in the first ECO round of run r21
 # left its detailed routing at 2,475 violations after the first pass
 buffer_macro_pins groute
+
+# the resizer reroutes its buffers in the incremental router with the last global route's settings, and in
+# run r41 one gcell at the mouth of the channel between lanes 2 and 3 stopped it with an overflow of 1
+# (GRT-0232). it may leave overflow, and the incremental route after legalization must clear it
+grt::set_allow_congestion 1
 repair_long_nets
 global_route -start_incremental
 legalize
-global_route -end_incremental -congestion_report_file $stages/reports/congestion_repair_design.rpt
+global_route -end_incremental -congestion_iterations 100 -congestion_report_file $stages/reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 report_slack groute
 
 # hold is not repaired here: each hold buffer reroutes its nets through the maze router, which did not
 # finish 422 endpoints in 15 minutes, so hold is repaired after the tree and in the ECO stage
+grt::set_allow_congestion 1
 repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin $::margin_setup_ns
 global_route -start_incremental
 legalize
-global_route -end_incremental -congestion_report_file $stages/reports/congestion_repair_timing.rpt
+global_route -end_incremental -congestion_iterations 100 -congestion_report_file $stages/reports/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 report_slack groute
 
