@@ -332,6 +332,11 @@ proc balance_clocks {block tolerance rounds} {
     }
     if {$added == 0} break
     puts "stage balance: round $round [settle_delay_cells $block] delay cells moved to their loads"
+
+    # a chain's new cells stack on one spot and are estimated without wire between them until legalized,
+    # so each round is legalized ahead of the next estimate. legalized only after the last round, lane 3's
+    # gated branch came out 0.17 ns later than the balance had seen (run r40)
+    legalize
   }
   return $balance_count
 }
