@@ -582,7 +582,11 @@ the slew limit after repair_design a buf_8 on its own route, at the point
 farthest from both the driver and the far loads, and that buffer drives the
 far loads. A weak driver still drives the route up to that point (450 um
 from a clkbuf_1, 1.83 ns at its end in run r15), so unless it is already a
-buf_8 or larger, a second buf_8 beside the driver takes all of its loads. The
+buf_8 or larger, a second buf_8 beside the driver takes all of its loads. Each
+antenna diode on the net follows the nearest load that the net had, because a
+diode left on the driver's side keeps the old route out to the moved load
+beside it (run r40: a net split twice kept its 26 diodes and its whole 2 mm
+route on the driver, 1.47 ns at the second buffer). The
 repair first moves the last segment to a higher layer (a jumper) and places a
 diode only where that fails, and slew and capacitance are repaired again
 after any diode. The memories' input pins carry an antenna gate area of
@@ -636,7 +640,10 @@ a chain of delay cells at its root, four fifths of the deficit a round for
 twelve rounds. Registers hung on a net that also drives tree cells get a
 clkbuf_8 of their own at their centre, a clkbuf_16 where they spread over
 more than 200 um, and after each round every delay cell moves to the centre
-of its loads.
+of its loads and the placement is legalized. A chain's new cells stand on one
+spot until they are legalized, and the timer sees no wire between them: with a
+single legalization after the last round, one gated branch of run r40 came out
+0.17 ns later than the balancing had seen it.
 
 The builder leaves some leaf buffers far from their registers (620 um for one
 operand branch of lane 0), and some gated leaves with a few registers up to
