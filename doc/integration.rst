@@ -249,7 +249,7 @@ their places and layers come from the same floorplan and pin scripts as
 revision 0x01's, its outline is revision 0x01's 2,970 by 1,980 um, which the
 floorplan keeps for every netlist, and the abstract is the outline with every
 layer an obstruction, so the two are meant to be pin- and abstract-compatible.
-Run r40's layout of revision 0x02 is at that outline and its views check
+Run r42's layout of revision 0x02 is at that outline and its views check
 passed, but no comparison of the two revisions' LEFs has run.
 
 Software sees these differences. ID reads 0x56504302. A beat whose
@@ -260,7 +260,9 @@ holds later beats and indirect commands behind a read-modify-write. An
 indirect read's result reaches COEF_DATA on the edge at which cmd_busy clears,
 so a COEF_DATA write made while STATUS shows the read busy is overwritten; on
 revision 0x01 a write in the last cycles before cmd_busy clears survives. A
-core reset can no longer write a tone's new coefficients to a wrong address.
+core reset can no longer write a tone's new coefficients to a wrong address,
+nor one word's value over another, so an indirect write or err beat that it
+interrupts takes effect in full or not at all.
 Coefficients, the symbol path and every other register behave as in revision
 0x01. Software that must work with both revisions reads ID[7:0] first.
 

@@ -410,7 +410,7 @@ typical-only view are estimates.
      - r38_r39_outline_and_counter.rst
    * - r40
      - 33c25dc, final stage and sign-off at 31f1efe
-     - revision 0x02 with the crossings' reset mend, from an empty build folder (release 1.3): the sign-off at 33c25dc failed electrical on one detoured net driven by a clkbuf_16 (1.781 ns); after the touch-up change, SIGNOFF PASS with --record (29 passed) and --release (30 passed, 19 of 19 record figures); own margin report (one data net at 1.471 ns against 1.2 ns) and clock skew (0.666 ns) fail
+     - revision 0x02 with the crossings' reset mend, from an empty build folder (release 1.3 until r42): the sign-off at 33c25dc failed electrical on one detoured net driven by a clkbuf_16 (1.781 ns); after the touch-up change, SIGNOFF PASS with --record (29 passed) and --release (30 passed, 19 of 19 record figures); own margin report (one data net at 1.471 ns against 1.2 ns) and clock skew (0.666 ns) fail
      - +0.980
      - 0.0
      - +0.094 (ff)
@@ -418,3 +418,23 @@ typical-only view are estimates.
      - 0
      - 469,373
      - r40_reset_mend_layout.rst
+   * - r41
+     - f6fd570
+     - revision 0x02 with the fetch flags' reset mend, from an empty build folder: stopped in global route (GRT-0232, an overflow of 1 left by the resizer's own rerouting)
+     - -0.923 (global route, first estimate)
+     - -1.5
+     - +0.012
+     - 1 (one gcell, in the resizer's reroute)
+     - not run
+     - not measured
+     - r41_r42_fetch_mend_layout.rst
+   * - r42
+     - 60bd0ea
+     - revision 0x02 with the fetch flags' reset mend, from an empty build folder in one pass (release 1.3): SIGNOFF PASS with --record (29 passed) and --release (30 passed, 19 of 19 record figures); own margin report passes, core_clk skew 0.562 ns against 0.3 ns
+     - +0.854
+     - 0.0
+     - +0.123 (ff)
+     - 0
+     - 0
+     - 477,178
+     - r41_r42_fetch_mend_layout.rst

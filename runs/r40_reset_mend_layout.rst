@@ -188,3 +188,11 @@ What is open
 - core_clk skew 0.666 ns against the plan's 0.3 ns, the widest since r27;
 - the final stage ran twice in one build folder; no run has made this layout
   from an empty build folder at 31f1efe in one pass.
+
+What followed
+-------------
+
+The lanes' engine fetch flags still took the asynchronous reset in this RTL.
+Their mend, the margin net's cause (diodes left on the driver's side of a
+split) and the clock-tree balancing's legalization went into run r42, which
+replaced r40 as release 1.3 (runs/r41_r42_fetch_mend_layout.rst).

@@ -13,7 +13,7 @@ gives indirect access to every coefficient.
 The block is implemented flat on sky130hd at 75 MHz (ss, 1.60 V, 100 C) and is
 synthesized on IHP SG13G2 from the same RTL as the reference.
 
-![routed layout, run r40 (release 1.3, revision 0x02)](runs/r40_routed.png)
+![routed layout, run r42 (release 1.3, revision 0x02)](runs/r42_routed.png)
 
 ## Status
 
@@ -22,11 +22,14 @@ its err_valid_line field is 1 and reads ID 0x56504302. It also mends two faults
 of revision 0x01 (release 1.2): an indirect read's result reaches COEF_DATA on
 the edge at which cmd_busy clears, not when the acknowledge arrives some cycles
 earlier, and the registers that feed the memories' write sequencer and read
-ports, and the command and configuration registers from which the update engine
-takes its requests, are cleared at a clock edge through the core reset's
-synchronizer instead of by the asynchronous reset, so no reset edge between
-clock edges reaches a register that drives a memory pin or one that takes a
-request or arms a write burst (doc/interface.rst, Revisions and Resets;
+ports, the lanes' flags that enable the capture of the words a write burst
+writes, and the command and configuration registers from which the update
+engine takes its requests, are cleared at a clock edge through the core
+reset's synchronizer instead of by the asynchronous reset. No reset edge
+between clock edges therefore reaches a register that drives a memory pin,
+one whose value a burst writes, or one that takes a request or arms a write
+burst, and an indirect write or err beat that a core reset interrupts takes
+effect in full or not at all (doc/interface.rst, Revisions and Resets;
 doc/plan.rst, Resets). The RTL, model, vector and testbench changes are
 patches in eco/ that `make eco1-src` applies to a copy of the sources in
 build/eco1/src; the committed rtl/, model/, tests/ and tb/ stay release 1.2's.
@@ -35,44 +38,45 @@ from its patched sources by release 1.2's flow and settings, with its tone
 counter placed below the east port (`make eco1-layout`, in build/flow/eco1),
 and signed off as vpc_slice_eco1.
 
-Release 1.3 is run r40 (runs/r40_reset_mend_layout.rst). `VARIANTS=eco1 make
-signoff` from an empty build folder in a clean clone of commit 33c25dc laid
-the revision out, and `VARIANTS=eco1 make signoff` in a clean clone of commit
-31f1efe with the same build folder ran its final stage again, after a
-touch-up change that lets a data net driven by a clkbuf be split on its route
-(the sign-off at 33c25dc had failed electrical on one such net, 1.781 ns
-against 1.5 ns). In that run `signoff run signoff/vpc_slice_eco1.toml
---record` gave SIGNOFF PASS with 29 checks passed (frozen, rebuilt, levels,
-faults and record not applicable), and `--release` (with `--out
+Release 1.3 is run r42 (runs/r41_r42_fetch_mend_layout.rst): `VARIANTS=eco1
+make signoff` from an empty build folder in a clean clone of commit 60bd0ea,
+in one pass. In it `signoff run signoff/vpc_slice_eco1.toml --record` gave
+SIGNOFF PASS with 29 checks passed (frozen, rebuilt, levels, faults and record
+not applicable), and `--release` (with `--out
 build/signoff/vpc_slice_eco1.release`) gave SIGNOFF PASS with 30 checks
 passed, the record among them (19 of 19 figures within their bars). The record
-is runs/signoff.csv at commit 6a0ce3c, whose flow, RTL, testbench, constraints
-and sign-off settings are those of 31f1efe. Setup is +0.980 ns at
-ss_100C_1v60 (+0.990 ns to a register), hold +0.094 ns at ff_n40C_1v95, with
-no electrical, antenna, routing, DRC or LVS fault, 0.59% static IR drop and
-125.5 mW (est.) on the die of 2,970 x 1,980 um. The worst paths and the layout
-picture are runs/r40_worst_paths.txt and runs/r40_routed.png.
+is runs/signoff.csv at commit 0d3afd5, whose flow, RTL, testbench, constraints
+and sign-off settings are those of 60bd0ea. Setup is +0.854 ns at
+ss_100C_1v60 to a register (+0.858 ns to an output port), hold +0.123 ns at
+ff_n40C_1v95, with no electrical, antenna, routing, DRC or LVS fault, 0.50%
+static IR drop and 125.7 mW (est.) on the die of 2,970 x 1,980 um. The worst
+paths and the layout picture are runs/r42_worst_paths.txt and
+runs/r42_routed.png.
 
-Own checks of the same run on r40's final database: scan shift, four-state
-reset, floorplan, spares, memory pins, read data, clock power and views pass.
-The margin report fails on one data net (detour_net5847, 1.471 ns against the
-1.2 ns transition margin for a metal-only change; setup 0.739 ns and hold
-0.094 ns meet their 0.6 and 0.05 ns margins), and the clock report fails on
-core_clk skew (0.666 ns against the plan's 0.3 ns; insertion 3.785 ns against
-4 ns is met). Every own check's bad case failed as its target expects but
-margin-report-touched-bad, which requires the margin report to find only the
-faults that it injects, while r40's database already fails it on
-detour_net5847. The IHP reference of revision 0x02 meets 75 MHz at
-slow_1p08V_125C before layout (+2.580 ns, 34,856 cells) and passes its bench
-and logic checks, and `make prove` and `make prove-bad` passed. The sign-off's
-bench, coverage and mutant checks of vpc_slice_eco1 give 16 of 16 bench
-items, 100% of lines and branches, and 29 of 30 and 18 of 20 mutants.
+Own checks of the same run on r42's final database: scan shift, four-state
+reset, floorplan, spares, memory pins, read data, clock power, views and the
+margin report pass (0 data nets over the margins, setup 0.698 ns and hold
+0.123 ns against 0.6 and 0.05 ns). The clock report fails on core_clk skew
+alone, 0.562 ns against the plan's 0.3 ns (insertion 3.741 ns against 4 ns
+and the memories' lead are met). Every own check's bad case failed as its
+target expects, margin-report-touched-bad among them, and `make
+reset-check-bad` passed. The IHP reference of
+revision 0x02 meets 75 MHz at slow_1p08V_125C before layout (+2.580 ns, 35,222 cells) and
+passes its bench and logic checks, and `make prove` and `make prove-bad`
+passed. The sign-off's bench, coverage and mutant checks of vpc_slice_eco1
+give 16 of 16 bench items, 100% of lines and branches, and 29 of 30 and 18
+of 20 mutants.
 
-Runs r36 (7c4614a, final stage at 3027c65) and r39 (3385e8a) laid out earlier
-RTL of revision 0x02 and are not delivered: r36's die was sized from its own
-netlist and failed the locked outline (runs/r36_eco1_layout.rst), and r39 was
-not carried on past its ECO once the crossings' reset mend had made its RTL
-obsolete (runs/r38_r39_outline_and_counter.rst).
+Runs r36 (7c4614a, final stage at 3027c65), r39 (3385e8a) and r40 (33c25dc,
+final stage at 31f1efe) laid out earlier RTL of revision 0x02 and are not
+delivered. r36's die was sized from its own netlist and failed the locked
+outline (runs/r36_eco1_layout.rst), r39 was not carried on past its ECO once
+the crossings' reset mend had made its RTL obsolete
+(runs/r38_r39_outline_and_counter.rst), and r40, signed off as the previous
+form of release 1.3, kept the asynchronous reset on the lanes' fetch flags
+and its final stage ran twice in one build folder
+(runs/r40_reset_mend_layout.rst). Run r41 (f6fd570) stopped in global
+routing and was followed by r42 (runs/r41_r42_fetch_mend_layout.rst).
 
 The first form of revision 0x02, the err_valid_line rule alone, was a
 metal-only ECO on release 1.2's routed database, signed off in run r33 on
@@ -82,7 +86,7 @@ run as written at commit 036b30c.
 
 | Release | Commit | Run | State |
 |---|---|---|---|
-| 1.3 (revision 0x02) | 31f1efe (record 6a0ce3c) | r40 (layout at 33c25dc, final stage at 31f1efe) | signed off; own margin and clock-skew checks open |
+| 1.3 (revision 0x02) | 60bd0ea (record 0d3afd5) | r42 | signed off; own clock-skew check open |
 | 1.2 | 71678ab (record 4de590a) | r32 | released |
 | 1.1 | 28c9aeb | r27 | released |
 | 1.0 | 9b4ac5d | r19 | released |
@@ -118,7 +122,14 @@ full height; the spare report's reach leaves out cells whose outputs drive
 nothing (r32's spare figures below come from the report before that change);
 and the views check also holds the die to the frozen outline. The tone
 counter's move at global placement applies to revision 0x02 only, so release
-1.2's placement is unchanged. Run r33 signed release 1.2 off again at commit 65e27ed, on r32's
+1.2's placement is unchanged. Three later commits change stages that
+release 1.2's layout runs, so a layout of vpc_slice at a later commit is not
+release 1.2's: the clock-tree balancing legalizes after each round (60bd0ea),
+which changes the tree and everything after it; the global route stage lets
+the resizer's own rerouting leave overflow and gives the incremental route
+after it 100 iterations (c6b56c2); and a net split on its route takes its
+antenna diodes along with their loads (f2198cb). Release 1.2 is built from
+commit 71678ab. Run r33 signed release 1.2 off again at commit 65e27ed, on r32's
 layout, with its record unchanged.
 
 Release 1.2 adds what a metal-only change needs: the revision in ID[7:0] from
@@ -202,39 +213,41 @@ u_lane3/read_odd and two spare flops of group 48, 3.78 to 3.789 ns)
 
 Open items and weaknesses of revision 0x02:
 
-- the margin report for a metal-only change misses on one data net:
-  detour_net5847 reaches 1.471 ns at touchup_detour_2_16468/A against the
-  1.2 ns transition margin, within the sign-off's 1.5 ns. The touch-up split
-  it in both of its rounds and then ended on its no-progress rule;
-- margin-report-touched-bad fails on r40's database for the same net, since
-  it expects no margin fault besides the ones it injects; its injected faults
-  were each reported;
-- core_clk skew 0.666 ns at the slow corner against the plan's 0.3 ns (r36:
-  0.514 ns; release 1.2: 0.563 ns);
+- core_clk skew 0.562 ns at the slow corner against the plan's 0.3 ns
+  (signoff/pending, clock_tree, with its cause). The balancing at placement
+  cannot fill a deficit below a clkbuf_1's step, and routing moves single
+  branches against its estimate; a register trim in the ECO on the
+  extraction, tried in the timer alone on r40's databases, reached 0.35 ns
+  and is not in the flow. The touch-up's clock-leaf repair can hang a
+  clkbuf_16 and its clone below a weak delay cell (r40: one branch 0.3 ns
+  later), which no check bounds;
 - the reset assertions sit in the RTL of vpc_update, vpc_lane and vpc_cdc,
   beside the registers whose inputs they watch, and not in the testbench,
   because the sign-off's bench may not reach inside the design; they fire in
-  the bench's reset runs on two copies, one with the asynchronous reset put
-  back on the engine's armed register and the lanes' slot registers and one
-  with it put back on the core side of the command and configuration
-  crossings (`make reset-check-bad`, in CI). The formal models of vpc_cdc
-  leave its check out, since it holds only between a reset fall and the next
-  clock edge;
+  the bench's reset runs on three copies, with the asynchronous reset put
+  back on the engine's armed register and the lanes' slot registers, on the
+  core side of the command and configuration crossings, and on the lanes'
+  engine fetch flags (`make reset-check-bad`, in CI). The formal models of
+  vpc_cdc leave its check out, since it holds only between a reset fall and
+  the next clock edge;
 - registers that sample sym_in_ready or err_ready, which fall with the reset,
   can take a value from either side of the fall (the ingress's input
   register and tone_valid, the err input register, err_full and cmd_older);
   that they start at most a read, which stop ends before any write, rests on
-  the reasoning in doc/plan.rst (Resets) and on no test, since zero-delay
+  the reasoning in doc/plan.rst (Resets) and on a fan-in trace of the
+  sources (flow/trials/reset_fanin.sh), not on a test, since zero-delay
   simulation cannot show a mixed capture; no MTBF figure has been computed
   for the flops that sample a reset edge;
-- reset_sweep's clear case finds the edge at which the engine takes the
-  clear from the crossing's depth and not by observing it, since the bench
-  may not reach inside the design, so a change of that depth moves its
-  window (it fails when the sweep no longer shows both outcomes). No fall
-  lands within 0.7 ns before a core_clk or fab_clk edge, because the bench's
-  reset task keeps its edges apart, the case runs without err beats or
-  symbol traffic, and its value checks also pass on the RTL before the mend;
-  only the assertions fail there;
+- reset_sweep's two cases time their falls from the crossing's depth and the
+  engine's fixed read latency and not by observing the design, since the
+  bench may not reach inside it, so a change of either moves their windows
+  (they fail when a sweep no longer shows both outcomes). No fall lands
+  within 0.7 ns before a core_clk or fab_clk edge, because the bench's reset
+  task keeps its edges apart; the cases run without symbol traffic, the
+  read-modify-write case with one beat and one indirect write, and falls
+  between the engine's take and the first grant are not swept. Their value
+  checks also pass on the RTL before each mend, since zero-delay simulation
+  always sees stop at the second edge; only the assertions fail there;
 - the bench's COEF_DATA case runs with the core idle, so it does not cover
   reads held back by symbol traffic or ended by a core reset, nor an
   indirect write issued after a COEF_DATA write made during a read; the
@@ -247,13 +260,14 @@ Open items and weaknesses of revision 0x02:
   master holds ahb_hwdata through the wait state, as AHB-Lite requires;
   mutant 98 breaks the counter snapshot's hold, as release 1.2's mutant 100
   does (formal/README.rst);
-- the touch-up's swap of a clkbuf driver on a data net (31f1efe) decides by
-  the net's and pins' types; it was checked on r40's database only, where it
-  selects none of the 1,201 clock nets, and release 1.2's layout never ran
-  it;
+- the touch-up's swap of a clkbuf driver on a data net (31f1efe), the diodes
+  that follow their loads when a net is split (f2198cb), the global route
+  stage's allowance for overflow inside the resizer (c6b56c2) and the
+  legalization after each balancing round (60bd0ea) have run on r40's or
+  r41's databases and in r42 only; release 1.2's layout ran none of them;
 - eco/rev02_bench.patch is not in the lock;
 - make signoff with both layouts side by side (the default) has not run end
-  to end; r36 to r40 ran it with VARIANTS=eco1;
+  to end; r36 to r42 ran it with VARIANTS=eco1;
 - the proofs' covers have wall-clock time-outs: in run r35, under a load of
   up to 41 on 15 cores, the cover of cdc_cfg_req reached its time-out and
   make prove failed, so make signoff runs the proofs first.
@@ -294,47 +308,47 @@ the own checks, views, bad cases and proofs 36 min), 3 h 33 min for r31
 15-core machine; r34's layout took 5 h 29 min on a machine of the same
 image whose detailed routing passes ran 1.2 to 1.4 times as long with
 nothing else running, and with other runs beside it for part of the time.
-Revision 0x02's layout took 2 h 12 min from synthesis to GDS in run r40
-(detailed routing 15 min, ECO 26 min, finish 10 min, touch-up 49 min; 3 h 8
-min in r37), its final stage again 14 min, its sign-off 19 min and its
-release run 23 min.
+Revision 0x02's layout took 2 h 13 min from synthesis to GDS in run r42
+(detailed routing 23 min, ECO 40 min, finish 13 min, touch-up 28 min; 2 h 12
+min in r40 and 3 h 8 min in r37), its sign-off 20 min and its release run
+21 min; the whole `VARIANTS=eco1 make signoff` took 3 h 11 min and ended with status 2, from the clock report alone.
 With both layouts side by side, the default `make signoff` is expected to
 take about as long as the longer layout plus one sign-off and one release
 run, an estimate that no run has checked. CI
 takes 10 to 19 minutes in a clean clone (9 steps, rehearsed with an empty
-HOME at commits 7a0daf5, 4e0b8cd, 5b7e75a, 3385e8a, 2505bc9 and 2912607; CI does not run
+HOME at commits 7a0daf5, 4e0b8cd, 5b7e75a, 3385e8a, 2505bc9, 2912607 and 60bd0ea; CI does not run
 scripts/signoff.sh).
 
 The design has one level, so there is no separate flat-timing step.
 
 ## Targets and results
 
-### Release 1.3 (revision 0x02, run r40) beside release 1.2 (run r32)
+### Release 1.3 (revision 0x02, run r42) beside release 1.2 (run r32)
 
-Figures marked (est.) rest on the SRAM's typical-only timing view. Every r40
-figure comes from `VARIANTS=eco1 make signoff` in a clean clone of commit
-31f1efe on run r40's layout (its final stage run in that make), from the
-sign-off with --record and the own checks on its final database; every
-release 1.2 figure from run r32. The metal-only ECO of the revision's first
+Figures marked (est.) rest on the SRAM's typical-only timing view. Every r42
+figure comes from `VARIANTS=eco1 make signoff` from an empty build folder in
+a clean clone of commit 60bd0ea, from the sign-off with --record and the own
+checks on its final database; every release 1.2 figure from run r32. The metal-only ECO of the revision's first
 form is recorded in runs/r33_eco1_run.rst.
 
-| Target | Limit | Release 1.3, r40 | Release 1.2, r32 |
+| Target | Limit | Release 1.3, r42 | Release 1.2, r32 |
 |---|---|---|---|
 | bench, coverage, mutants | twelve runs; 90%; 85% and 70% | 16 of 16 items; 100% lines and branches; 29/30 and 18/20, the survivors settled by make prove | the same figures on release 1.2's bench, 30/30 and 17/20 |
-| reset assertions (RTL, in the bench's reset runs) | no D or enable term of a memory-port register, of a register from which the engine takes a request or arms a burst, or of the crossings' core-side handshake registers changes between a reset fall and the next clock edge | pass; fail in core_reset, both_resets and reset_sweep on each of two copies with the asynchronous reset put back (make reset-check-bad) | not present (revision 0x01 has the fault) |
+| reset assertions (RTL, in the bench's reset runs) | no D or enable term of a memory-port register, of a register whose value a burst writes (capture register, addend registers, forward buffers), of a register from which the engine takes a request or arms a burst, or of the crossings' core-side handshake registers changes between a reset fall and the next clock edge | pass; fail in core_reset, both_resets and reset_sweep on each of three copies with the asynchronous reset put back (make reset-check-bad) | not present (revision 0x01 has the fault) |
 | clear taken under a core reset (reset_sweep) | the clear either zeroes tones 0 and 1 or changes no word; tones 145 and 294 keep their words | pass over 16 falls in quarter cycles around the take edge | not tested (revision 0x01 has the fault) |
+| indirect write and err beat under a core reset (reset_sweep) | the tone's twelve words all take the command's or the beat's result or all keep their values | pass over 28 falls each, in quarter cycles from the first read's grant to the burst's start (20 kept, then 8 applied) | not tested (revision 0x01 has the fault) |
 | COEF_DATA written during an indirect read | the result overwrites every write made while STATUS shows the read busy | pass; on the sources before the mend the writes 10 to 13 fab_clk cycles after the command survived | not tested (revision 0x01 has the fault) |
-| IHP reference at slow_1p08V_125C | 13.333 ns pre-layout | +2.580 ns, 34,856 cells; bench and logic checks pass | +2.903 ns, 34,996 cells |
+| IHP reference at slow_1p08V_125C | 13.333 ns pre-layout | +2.580 ns, 35,222 cells; bench and logic checks pass | +2.903 ns, 34,996 cells |
 | outline | 2,970 x 1,980 um (locked goal) | 2,970 x 1,980 um | 2,970 x 1,980 um |
-| core clock at ss_100C_1v60, sign-off | 13.333 ns | +0.990 ns to a register (sym_in_valid to u_ingress.sym_in_ready), +0.980 ns to an output port | +0.853 ns to a register, +0.846 ns to an output port |
-| hold, sign-off | 0 ns after 0.05 ns uncertainty | +0.396 (ss), +0.177 (tt), +0.094 ns (ff) | +0.428, +0.210, +0.113 ns |
-| electrical, antenna, routing, DRC, LVS | no fault | none; LVS 483,202 instances, 64,486 nets, 417 ports | none |
-| static IR drop | 2% per rail | 0.48% (VDD) and 0.59% (VSS) (est.) | 0.50% and 0.44% (est.) |
-| power, workload at tt | none | 125.5 mW (est.) | 126.3 mW (est.) |
-| spare cells | every logic cell within each kind's reach | 672 spares and 96 ties in 48 groups (1.18% of the cells); a21oi_2 at 249.2 of 277.6 um | 700 and 100 in 50 groups |
-| margins for a metal-only change | 0.6 ns setup, 0.05 ns hold, data nets within the margins | setup 0.739 ns, hold 0.094 ns; 1 data net over (detour_net5847, 1.471 ns against 1.2 ns), fail | setup 0.781 ns, hold 0.099 ns |
-| clock skew and insertion (own check) | 0.3 ns, 4 ns | core_clk 0.666 ns (fail), 3.785 ns; memory lead 0.273 to 0.682 ns | 0.563 ns, 3.789 ns |
-| scan shift, four-state reset, floorplan, memory pins, read data, views | as release 1.2 | pass (memory inputs 0.313 ns at worst; read data slack 2.014 ns or more, est.) | pass |
+| core clock at ss_100C_1v60, sign-off | 13.333 ns | +0.854 ns to a register (sym_out_ready to u_egress.cnt_tones[28]), +0.858 ns to an output port | +0.853 ns to a register, +0.846 ns to an output port |
+| hold, sign-off | 0 ns after 0.05 ns uncertainty | +0.309 (ss), +0.177 (tt), +0.123 ns (ff) | +0.428, +0.210, +0.113 ns |
+| electrical, antenna, routing, DRC, LVS | no fault | none; worst slew 0.381 ns at a memory address pin; LVS 482,910 instances, 64,918 nets, 417 ports | none |
+| static IR drop | 2% per rail | 0.49% (VDD) and 0.50% (VSS) (est.) | 0.50% and 0.44% (est.) |
+| power, workload at tt | none | 125.7 mW (est.) | 126.3 mW (est.) |
+| spare cells | every logic cell within each kind's reach | 742 spares and 106 ties in 53 groups (1.30% of the cells); a21oi_2 at 249.8 of 277.6 um | 700 and 100 in 50 groups |
+| margins for a metal-only change | 0.6 ns setup, 0.05 ns hold, data nets within the margins | 0 data nets over; setup 0.698 ns, hold 0.123 ns | setup 0.781 ns, hold 0.099 ns |
+| clock skew and insertion (own check) | 0.3 ns, 4 ns | core_clk 0.562 ns (fail), 3.741 ns; memory lead 0.134 to 0.522 ns; fast corner 0.188 and 1.305 ns | 0.563 ns, 3.789 ns |
+| scan shift, four-state reset, floorplan, memory pins, read data, views | as release 1.2 | pass (memory inputs 0.381 ns at worst; read data slack 2.280 ns or more, est.) | pass |
 
 ### Release 1.2 (run r32)
 
