@@ -363,12 +363,12 @@ tones that the reset drops. A register that samples sym_in_ready or err_ready ca
 take a value from either side of the fall. These are the err input register,
 err_full and cmd_older behind err_ready, and the ingress's input register and
 tone_valid behind sym_in_ready. What they start at the next edge is at most a
-read. A fan-in trace of the revision's sources (flow/trials/reset_fanin.sh)
+read. A read-modify-write needs at least
+seven core_clk edges from its start to its first write, and stop clears the
+engine long before that, so none of them reaches a memory write. A fan-in trace of the revision's sources (flow/trials/reset_fanin.sh)
 finds no register on the asynchronous reset within three register stages of a
 write pin, and sym_in_ready, err_ready, credit_return and the ingress credits
-two or three stages from the read pins. A read-modify-write needs at least
-seven core_clk edges from its start to its first write, and stop clears the
-engine long before that, so none of them reaches a memory write. The order that
+two or three stages from the read pins. The order that
 err_full and cmd_older give between a beat and a waiting clear decides only
 whether the clear is taken at that edge, and the clear itself comes from
 registers that change at clock edges. In revision 0x01 the engine's, the read
