@@ -316,7 +316,7 @@ With both layouts side by side, the default `make signoff` is expected to
 take about as long as the longer layout plus one sign-off and one release
 run, an estimate that no run has checked. CI
 takes 10 to 19 minutes in a clean clone (9 steps, rehearsed with an empty
-HOME at commits 7a0daf5, 4e0b8cd, 5b7e75a, 3385e8a, 2505bc9, 2912607 and 60bd0ea; CI does not run
+HOME at commits 7a0daf5, 4e0b8cd, 5b7e75a, 3385e8a, 2505bc9, 2912607, 60bd0ea and 5b41008; CI does not run
 scripts/signoff.sh).
 
 The design has one level, so there is no separate flat-timing step.
